@@ -1,0 +1,23 @@
+// Two-stage synchronizer, one pair of flip-flops per bit
+module pic_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= '0;
+      q <= '0;
+    end else begin
+      first <= d;
+      q <= first;
+    end
+  end
+
+endmodule
