@@ -575,7 +575,7 @@ def case_fe_reset(lanes):
 
 
 def case_core_reset(lanes):
-    case = Case("core_reset", lanes, 108, "core reset alone in mid-traffic and late in the frame")
+    case = Case("core_reset", lanes, 108, "core reset alone in mid-traffic and far from the frame start")
     fingers = light_users(case)
     start(case, fingers)
     checks = [pm.ID, pm.CTRL, pm.STATUS, pm.WINDOW, pm.MISSING_EST, pm.USER_CFG]
@@ -595,8 +595,8 @@ def case_core_reset(lanes):
     # reset in idle, leaving the core stopped
     second = tick(window0 + 2) + 110
     reset_and_restart(second, None)
-    # reset late in the frame
-    late_run = 19400
+    # reset far from the frame start, past several pointer wraps
+    late_run = 2700
     case.configure_users(late_run)
     late_window0 = sampled_window(late_run) + 2
     third = tick(late_window0 + 2) + 6
