@@ -1,0 +1,192 @@
+Voltri-PIC design review
+========================
+
+The architecture was reviewed before any design work by readers who had only
+the requirements and the architecture. They worked concrete cases through it
+and kept only faults that they could show. The specification was then read the
+same way once more. Each finding below gives its failing case, the fix now in
+the design, and the bench run, sign-off check or script that covers it. The
+bench runs are named by their ``+test`` argument.
+
+Review of the architecture
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A finger at delay 63 needs the code row 63 chips before the window at
+       the first chip of every pass. A history that only shifts one way ends
+       each pass 128 rows ahead of that and must be reloaded, which costs 63
+       cycles a pass and takes twelve passes past 2,300 cycles at any lane
+       count.
+     - serious
+     - The history shifts both ways and the passes alternate in chip order.
+       The 63 look-back rows are loaded once a window.
+     - ``delay63`` (fingers at delays 0 and 63 over several windows, against
+       the model), ``workload`` (window cycles)
+   * - DR-2
+     - The despread trails the regeneration by up to 15 chips, so a finger at
+       delay 63 would need a code row 78 chips back from a history that is
+       64 deep.
+     - serious
+     - The despread takes its residual from the regeneration pipeline, and
+       each lane delays its own tapped code bits by the engines' lag, so one
+       tap serves both.
+     - ``delay63``, and a bench assertion that each lane's despread code bit
+       equals its regeneration code bit of the same chip
+   * - DR-3
+     - With 17 fingers on one stream at 16 lanes, the second regeneration
+       pass reads chip k and writes chip k - 8 in the same parity bank while
+       the despread reads a third address, so one single-port bank gets three
+       accesses.
+     - serious
+     - Combined passes feed the despread from the write data and only write.
+       Later regeneration passes read chip k and write it 7 cycles later, in
+       the other bank. Despread-only passes only read.
+     - ``split`` (17/15 and 31/1 splits), and the SRAM wrappers' assertion of
+       at most one access a cycle
+   * - DR-4
+     - A 17/15 split on both antennas needs four passes an antenna and stage,
+       sixteen a window, and the plan had no schedule or overhead budget for
+       them.
+     - serious
+     - The specification derives the pass schedule and the overhead per pass
+       for the worst split at the configured lane count, and the workload
+       contains that split.
+     - ``workload`` (``FIGURE window_cycles`` against the locked goals)
+   * - DR-5
+     - When every finger of an antenna has an even half-chip delay, the odd
+       stream gets no pass, and its residual banks send samples from four
+       windows earlier.
+     - serious
+     - Every stream gets a stage-2 pass, a copy of its samples when it has no
+       finger.
+     - ``streams`` (an empty stream, residual against the model)
+   * - DR-6
+     - Two fingers of one user on one stream, at delays 10 and 13. Adding
+       back each finger's own term alone drops the cross term between them,
+       about a quarter of the wanted term at SF 16.
+     - serious
+     - Each user's regenerated signal on the stream is summed beside the
+       total and added to the residual before the despread. A user's fingers
+       on one stream always share a pass.
+     - ``streams`` (two fingers of one user on one stream), the model's
+       add-back from the definition
+   * - DR-7
+     - Code generators that write one row for each received chip overwrite
+       the look-back rows of a window before that window, which starts 318
+       chips later at the earliest, has run its passes.
+     - serious
+     - The sequencer paces the generators, which write the next window's rows
+       in bursts once the rows they replace are no longer needed.
+     - ``delay63`` with SF 128 users over several windows
+   * - DR-8
+     - The front end cannot stall. A window that waits for a late or missing
+       rake estimate is overwritten at chip 128w + 512, or the sequencer
+       hangs.
+     - serious
+     - Window w starts when the writer reaches chip 128w + 384. A missing
+       estimate is regenerated as zero and counted, and a window that is
+       still running at the next start makes that one late.
+     - ``estimates`` (early, late, stale and missing estimates, counters and
+       outputs against the model)
+   * - DR-9
+     - A finger moves from delay 20 to 21 half chips while its SF-128 symbol
+       crosses the window edge. It changes stream and lane, and the sums
+       carried in the old lane are added to another finger.
+     - serious
+     - The carry store is kept outside the lanes, and a delay or enable
+       change takes effect at a window boundary (see R2-2 for the indexing).
+     - ``finger_move``
+   * - DR-10
+     - A front-end reset clears the Gray pointer from chip 383 to 0 in one
+       step, which the core can read as 511 and so as a finished window.
+       After the release the first valid may be a phase-1 sample, which
+       shifts every finger by half a chip.
+     - serious
+     - The front-end reset raises a hold flag in the core at once, which
+       blocks the pointer until after the release. The core abandons the
+       window in flight and restarts. The first valid after the release
+       carries phase 0, a rule of the interface.
+     - ``fe_reset``, ``resets`` (each reset alone, in mid-traffic, in each
+       cycle of a pointer transfer, at the minimum length)
+   * - DR-11
+     - The tap multiplexers, the carry store and the code history alone come
+       to about 0.95 mm2 against 0.78 mm2 planned for all cells, so the
+       planned die would start near 62% utilization.
+     - serious
+     - The area is counted at the first synthesis, the lane count is set
+       from that count, and the outline is fixed at RTL freeze for 53%.
+     - the first synthesis run's report by unit, and the placed-design check
+       of utilization in CI
+   * - DR-12
+     - A register beside a residual SRAM that drives its data input needs the
+       SRAM clock about 0.59 ns early for the 0.91 ns input hold (0.61 ns in
+       stepping B), which exceeds the 0.6 ns skew limit.
+     - serious
+     - SRAM clocks are advanced by at most 0.2 ns, and delay cells on about
+       400 inputs cover the rest, counted against the 8% hold-buffer limit.
+     - sign-off hold at the slow and fast corners, and the skew and
+       hold-buffer scripts
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - Stage 2 regenerates every symbol that runs past the window end from
+       the rake's estimate, in every window. At a large spreading factor and
+       a wide delay spread (SF 128, fingers at delays 0 and 63), part of a
+       finger's signal is therefore never regenerated from a stage-1
+       estimate.
+     - serious
+     - Open. Running stage 2 two windows behind stage 1, on the stored
+       residuals, would fix it, but it changes the architecture and needs a
+       review of its own.
+     - ``stage2_source`` shows the case and stays listed as a miss
+   * - R2-2
+     - A carry store with one entry for each finger and stage cannot hold
+       the open symbols of a finger. At SF 16 with fingers at delays 0 and
+       63, four symbols of the user are still open at a window edge, and the
+       finger at delay 0 has sums for all four.
+     - serious
+     - The carry store is kept by user and symbol, with 16 slots for each
+       user and stage.
+     - ``delay63``
+   * - R2-3
+     - The hold flag from the front-end reset reached ``clk`` logic straight
+       from an asynchronous assertion.
+     - serious
+     - The flag passes through a synchronizer before use, and the pointer
+       has two more stages than the flag, so the hold is always seen first.
+     - ``fe_reset``, ``resets``, and the crossing check
+   * - R2-4
+     - The first sample after a front-end reset could be dropped and the two
+       phases swapped.
+     - serious
+     - The interface requires ``fe_valid`` to stay low for 8 ``fe_clk``
+       cycles after the release.
+     - ``fe_reset``
+   * - R2-5
+     - A core reset alone lost the frame position, since the core can no
+       longer tell which frame chip the pointer stands for.
+     - serious
+     - The front end keeps the frame window index, which the core samples by
+       a qualified crossing. It then restarts the generators at window
+       W + 2 by fast-forward.
+     - ``core_reset`` (core reset near frame chip 20,000)

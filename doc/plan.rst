@@ -1,0 +1,957 @@
+Voltri-PIC plan
+===============
+
+Voltri-PIC is the two-stage parallel interference canceller of the NodeB
+uplink receiver, placed three times in the ASIC, once per sector. It keeps the
+last 512 chips of two receive antennas at two samples per chip and works
+through them in windows of 128 chips. For each window it regenerates the
+strong users' signal from the rake's first estimates, subtracts it from the
+samples, and despreads the residual with each user's own part added back.
+It then does the same once more with these better estimates. The second
+stage's estimates leave as soft symbols, and its residual leaves as the cleaned
+signal for the rake bank.
+
+This is the specification. What is seen at the ports and registers is given in
+the Voltri-PIC interface, and this document covers everything inside. The
+faults found in review and their fixes are listed in the Voltri-PIC design
+review.
+
+Signal model
+------------
+
+Chips are counted in the frame (38,400 chips), and windows and symbols are
+numbered as in the Voltri-PIC interface (section Receiver time). Because
+38,400 = 75 x 512 = 150 x 256, the antenna-buffer address (chip mod 512) and
+the code RAM address (chip mod 256) stay aligned with the frame.
+
+A stream is one antenna and one sample phase, numbered ``s = 2a + p`` (a0p0,
+a0p1, a1p0, a1p1). Finger ``f`` belongs to the stream of its antenna and of
+its delay's parity, and its chip delay ``d`` sets which code chip meets which
+sample. At receiver chip ``c`` of a pass over its stream, the finger meets
+code row ``n = c - d``, which belongs to symbol ``floor(n / SF)``. A row with
+``n`` below 0 belongs to the end of the previous frame.
+
+The code chip of user ``u`` at frame chip ``c`` is the uplink long scrambling
+code times the channelization code, as in 3GPP TS 25.213, Spreading and
+modulation (FDD), section 4.3.2.2 (long scrambling sequences) and section
+4.3.1.1 (channelization codes):
+
+* ``x`` is a 25-bit sequence with ``x(0..23)`` the bits of the code number
+  ``n`` (``x(0)`` its LSB) and ``x(24) = 1``, and
+  ``x(i + 25) = x(i + 3) xor x(i)``.
+* ``y`` starts with 25 ones, and
+  ``y(i + 25) = y(i + 3) xor y(i + 2) xor y(i + 1) xor y(i)``.
+* ``z(i) = x(i) xor y(i)``, and ``z2(i)`` is the xor of ``x(i + 4)``,
+  ``x(i + 7)``, ``x(i + 18)``, ``y(i + 4)``, ``y(i + 6)`` and ``y(i + 17)``.
+  Both restart at frame chip 0, with ``i = c``.
+* The channelization bit is
+  ``ch(c) = parity(bitreverse(k) and (c mod SF))`` over log2(SF) bits.
+* The I bit is ``z(c) xor ch(c)`` and the Q bit is
+  ``z(c) xor (c and 1) xor z2(c with bit 0 cleared) xor ch(c)``.
+
+Bit 0 stands for +1 and bit 1 for -1, and the code chip is
+``C = cI + j cQ``. A code RAM row holds all eight users for one chip, with
+bits [2u+1:2u] = {Q bit, I bit} of user ``u``.
+
+Arithmetic
+----------
+
+All values are two's complement. We use the unit q, a quarter of an input
+LSB, inside the regeneration path, so that terms keep two fractional bits.
+``>>>`` is an arithmetic shift (a floor), and ``satN`` saturates to N bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - value
+     - definition
+     - width
+   * - sample in q
+     - ``y4 = y << 2``
+     - 10 bits
+   * - term of a finger and symbol
+     - ``t = (sat12((ew * amp_i) >>> 11), sat12((ew * amp_q) >>> 11))``
+     - 12 bits a component, q
+   * - contribution at a chip
+     - ``t * C = (tI cI - tQ cQ, tI cQ + tQ cI)``, sign selections
+     - 13 bits
+   * - pass sum
+     - ``P``, exact sum over the pass's lanes
+     - 18 bits at 24 lanes
+   * - own-user sum
+     - ``own``, exact sum over the lanes of the finger's user in the pass
+     - 15 bits
+   * - residual
+     - ``R = sat16(Rin - P)``, with ``Rin = y4`` in the first regeneration
+       pass of the stream in the stage and the stored residual in later ones.
+       A copy pass writes ``R = y4``.
+     - 16 bits, q
+   * - despread input
+     - ``x = sat12((R + own) >>> 2)``
+     - 12 bits, LSB
+   * - despread sum
+     - ``z += x * conj(C) = (xI cI + xQ cQ, xQ cI - xI cQ)``, cleared at each
+       symbol start and at each pass start
+     - 20 bits, cannot overflow
+   * - compensation of a segment
+     - ``p = (h_i zI + h_q zQ + 2^15) >>> 16``
+     - 16 bits
+   * - carried sums
+     - ``c1[u][m] += p`` in stage 1, ``c2[u][m] += p`` in stage 2
+     - 20 bits, wrapping, cannot overflow
+   * - stage-1 estimate, soft symbol
+     - ``s1 = sat16(c1)``, soft symbol ``sat16(c2)``
+     - 16 bits
+   * - weighted estimate
+     - ``ew = sat16((e * w) >>> 7)``, with ``w = w1`` in stage 1 and ``w2``
+       in stage 2
+     - 16 bits
+   * - residual output
+     - ``sat9(R >>> 2)``
+     - 9 bits, LSB
+
+A segment is the partial sum ``z`` of one finger for one symbol within one
+pass. It ends at the symbol's last chip or at the window edge, whichever comes
+first. The compensation rounds to nearest, which the section Word lengths
+explains.
+
+The estimate ``e`` behind a term is chosen as follows. In stage 1 it is the
+rake estimate ``e0[u][m]``, or zero when the block has none, which
+``MISSING_EST`` counts. In stage 2, a symbol that ends within the window at
+every delay up to 63 (``m < m_low(u, wf + 1)``) uses ``s1``. Any other symbol
+runs past the window end, its stage-1 sum is not complete yet, and it uses
+``e0[u][m]`` (zero when absent, not counted). This last rule is a known limit
+of the design. At SF 128 with a wide delay spread, part of a finger's signal
+is never regenerated from a stage-1 estimate (R2-1 in the Voltri-PIC design
+review).
+
+A finger's delay or enable change takes effect at a window boundary, because
+the window's scan reads the finger table once at its start. The carried sums
+are kept by user and symbol, so they stay with the symbol when a finger
+changes lane or stream. A delay change from ``d`` to ``d'`` makes the finger
+see ``|d' - d|`` chips of the symbol that straddles the boundary twice (``d'``
+larger) or not at all (``d'`` smaller), and the sums carry exactly that.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - module
+     - contents
+   * - sample writer
+     - ``pic_sample_writer``
+     - front-end capture, phase tracking, antenna-buffer writes, Gray-coded
+       chip pointer and frame window index
+   * - code generators
+     - ``pic_code_gen``
+     - eight scrambling generators with fast-forward, channelization codes,
+       code RAM writes, code history
+   * - correlator lanes
+     - ``pic_lane`` x ``LANES``
+     - two finger contexts, code tap, despread accumulator, terms for the
+       current and next symbol, segment register
+   * - symbol unit
+     - ``pic_symbol_unit``
+     - term and segment ports, compensation, estimate and carry stores,
+       estimate intake, soft-symbol output
+   * - regeneration and residual
+     - ``pic_regen``
+     - pass sum and own-user sums, subtraction, residual writes and reads,
+       residual output
+   * - window sequencer
+     - ``pic_sequencer``
+     - window start, scan and plan, pass control, finger table, register port,
+       restart
+
+The regeneration engine writes each residual 7 cycles after it reads the
+stored residual of the same chip. The despread engine takes the residual from
+the write data, so it trails by a fixed lag and never reads the residual banks
+in a combined pass. The chip pipeline is counted from the sequencer's chip
+register, and at 16 lanes it runs as follows (the sum takes one more stage
+above 16 lanes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - 0
+     - chip ``k`` sent to the pipeline, history shift requested
+   * - 1
+     - residual read of chip ``k`` (later regeneration passes)
+   * - 3
+     - code tap registered in every lane
+   * - 5
+     - each lane's contribution registered, antenna-buffer read of chip
+       ``k`` (first regeneration and copy passes), residual read
+       (despread-only passes)
+   * - 5 to 7
+     - pass sum and own-user sums by a parallel prefix, two adder levels a
+       stage
+   * - 7
+     - subtraction and saturation
+   * - 8
+     - residual write of chip ``k``, despread input ``x`` registered beside
+       the write data
+   * - 9
+     - accumulate, a one-cycle loop with the adder alone in it
+
+The read-to-write distance of 7 cycles is odd, so a later regeneration pass,
+which reads chip ``k`` while it writes chip ``k - 7`` or ``k + 7``, always has
+its read and its write in different parity banks. Stalls hold the chip sequence
+for an even number of cycles and keep this relation. The antenna-buffer read
+reaches its residual write in 3 cycles, within the 8 that the requirements
+allow.
+
+Each lane taps its user's two code bits at its delay from the 64-row history,
+and delays them to meet the despread input, so one tap serves both engines.
+The tap is a 1,024-to-2 selection, pipelined over the history register and the
+tap register.
+
+The symbol unit serves one term and one segment a cycle, each by round-robin
+over the lanes. A term reaches the lane 7 cycles after its grant. A segment is
+compensated and added to its carry a few cycles after its grant. A lane holds
+the terms of its current and next symbol, and one segment waiting for its
+grant.
+
+Pass schedule
+-------------
+
+Window ``wf`` starts at its tick, when the writer's pointer reaches chip
+128 wf + 384. The sequencer then reads the 64 finger words (64 cycles) while
+the history loads the window's 63 look-back rows, and builds the plan.
+
+For each stream in order 0 to 3, and each stage, the users with active fingers
+on the stream are taken in order 0 to 7 and put into groups by next fit. A
+user goes into the current group if its fingers still fit into ``LANES``, and
+otherwise opens the next group. A stream with ``g`` groups takes these passes
+in each stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - pass
+     - reads and writes
+     - despreads
+   * - first regeneration (group 1)
+     - antenna samples, writes the residual
+     - group 1 only when ``g = 1`` (a combined pass)
+   * - later regeneration (groups 2 to ``g``)
+     - residual of chip ``k``, writes it 7 cycles later
+     - group ``g`` in the last one
+   * - despread-only (groups 1 to ``g - 1``)
+     - the final residual, one bank a cycle
+     - its group
+   * - copy (stage 2, no finger on the stream)
+     - antenna samples, writes them unchanged
+     - nothing
+
+Passes alternate in chip order through the whole window, counting copy passes,
+and the window's first pass runs upward. Each pass then starts with exactly
+the history rows it needs, so the history is loaded only once a window.
+
+A lane keeps two finger contexts. While a pass runs on one, the sequencer
+loads the other with the next pass's finger word and requests its first two
+terms, at a lower priority than the running pass's terms. When the pass ends,
+the lane switches contexts, and the old one stays with the draining despread
+until its last segment has been sent. So the setup of a pass is hidden behind
+the one before it, and only the first pass of a window sets up in the open.
+
+A pass starts when its lanes hold their first terms and its read may begin.
+Its first read follows the previous pass's last read after 1 cycle, or after 8
+cycles when it reads residual banks of the antenna that the previous pass has
+just written, so that it reads the last chip after its write. Stage 2 starts
+only when every stage-1 segment has reached its carry, because the stage-2
+terms of complete symbols need ``s1``.
+
+At the end of the window, ``m_low`` advances, the symbol unit sends the
+completed soft symbols, and the generators write the 128 code rows of the next
+window. The sequencer is then idle until the next tick, and only then serves
+register accesses and estimates.
+
+The worst split
+~~~~~~~~~~~~~~~
+
+Each antenna has at most 32 fingers, split between its two phases. At 16
+lanes the worst split is 17/15: one stream needs two groups and so three
+passes, and the other one pass. That is four passes an antenna and stage, and
+16 a window. Between 16 and 24 lanes the worst split (``LANES + 1`` against
+the rest) also gives 16. Below 16 lanes a 16/16 split gives each stream two
+groups, which is six passes an antenna and stage, and 24 a window. An
+exhaustive search over every split of 8 users of 4 fingers found nothing worse
+at any lane count from 12 to 24.
+
+At 16 lanes the stage has this sequence, repeated for both stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 34 20 20
+
+   * - pass
+     - stream
+     - kind
+     - lanes
+     - gap before
+   * - 1
+     - a0p0
+     - first regeneration
+     - 16
+     - turn
+   * - 2
+     - a0p0
+     - later regeneration, despread
+     - 1
+     - 8
+   * - 3
+     - a0p0
+     - despread-only
+     - 16
+     - 8
+   * - 4
+     - a0p1
+     - combined
+     - 15
+     - 1
+   * - 5
+     - a1p0
+     - first regeneration
+     - 16
+     - 1
+   * - 6
+     - a1p0
+     - later regeneration, despread
+     - 1
+     - 8
+   * - 7
+     - a1p0
+     - despread-only
+     - 16
+     - 8
+   * - 8
+     - a1p1
+     - combined
+     - 15
+     - 1
+
+Overhead per pass
+~~~~~~~~~~~~~~~~~
+
+We write the window span as ``N (128 + P)``, with ``N`` passes and ``P`` the
+average overhead of a pass (setup, gap, stalls, drain and the turn between the
+stages, spread over the passes). The span runs from the window's first read to
+its last despread accumulate, which is what ``WINDOW_CYCLES_MAX`` records and
+the bench reports as ``window_cycles``. Two limits bind:
+
+* The goal ``window_cycles * min(LANES, 16) / 16 <= 2,300``. With 16 passes
+  this allows ``P = 2,300 / 16 - 128 = 15.8`` cycles.
+* The real-time limit, by which the scan (64 cycles), the first pass's setup,
+  the span and the last segments must end within 3,840 cycles of the tick and
+  leave idle time for the 256 residual words and the estimates.
+
+Below 16 lanes the goal cannot be met at all. At 12 lanes the worst split takes
+24 passes, so even with no overhead the span is 24 x 128 = 3,072 cycles, and
+3,072 x 12 / 16 = 2,304, which is over 2,300. At 13 to 15 lanes the scaled
+span with no overhead is 2,496 to 2,880.
+
+If each pass set up its lanes in the open, as one might first build it, the
+setup alone would be 16 finger-word reads, 32 terms at one a cycle and the
+term latency, about 55 cycles at 16 lanes. That gives ``P`` near 36 and a span
+of about 2,630 cycles, so no lane count would meet the goal. This is why the
+lanes keep a second context.
+
+The table gives the figures of a cycle estimate of the schedule, in which
+every user has SF 16, the fingers sit at delays 1 and 63 so that each lane has
+9 symbols in a window, and the term and segment ports serve one request a
+cycle. It is produced by ``scripts/pass_schedule.py`` (the default options
+give this table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 9 8 11 11 10 12 9 10 12
+
+   * - lanes
+     - split
+     - passes
+     - P for 2,300
+     - P for 3,840
+     - P, setup in the open
+     - P, setup hidden
+     - span
+     - scaled span
+     - busy from tick
+   * - 12
+     - 16/16
+     - 24
+     - -0.2
+     - 26.7
+     - 29.2
+     - 8.1
+     - 3,266
+     - 2,450
+     - 3,394
+   * - 16
+     - 17/15
+     - 16
+     - 15.8
+     - 102.4
+     - 36.1
+     - 12.2
+     - 2,243
+     - 2,243
+     - 2,396
+   * - 20
+     - 21/11
+     - 16
+     - 15.8
+     - 101.8
+     - 41.7
+     - 19.1
+     - 2,353
+     - 2,353
+     - 2,516
+   * - 24
+     - 25/7
+     - 16
+     - 15.8
+     - 101.2
+     - 48.1
+     - 26.9
+     - 2,479
+     - 2,479
+     - 2,652
+
+At 16 lanes the hidden setup gives ``P`` = 12.2, inside the 15.8 allowed, with
+57 cycles to spare, and the window is busy for 2,396 of its 3,840 cycles. With
+setup in the open, 16 lanes still meet the real-time limit but miss the goal.
+At 20 and 24 lanes and SF 16 the term port is the limit, since more than 16
+lanes need more than one term a cycle, and the goal is missed. With SF 32 and
+above the same lane counts reach ``P`` near 10 and meet it. At 12 lanes the
+hidden setup meets the real-time limit with about 450 cycles to spare, and
+setup in the open misses it. In short, only 16 lanes meet both limits for
+every spreading factor, and 12 to 24 lanes meet the real-time limit once the
+setup is hidden.
+
+The turn between the stages is the largest single overhead, over 100 cycles
+at SF 16, because the last stage-1 passes fill the segment port and the first
+stage-2 terms must wait for them. The estimate leaves out small effects such
+as the history's turn at a change of direction. The bench's workload run
+measures the real figure, with this split and a finger at delay 63.
+
+Window deadline and late estimates
+----------------------------------
+
+Window ``wf`` starts when the writer reaches chip 128 wf + 384. The latest
+symbol that touches the window is an SF-128 symbol seen at delay 63, which
+ends at chip 128 wf + 317, so the rake has 66 chips to deliver its estimate.
+From the tick the window has 128 chips (3,840 cycles) before the writer
+reaches chip 128 wf + 512 and overwrites its first samples, so the buffer
+depth and the real-time limit agree.
+
+An estimate that has not arrived when a stage-1 term needs it is regenerated
+as zero, as given under Arithmetic. One that arrives later is still stored
+and used by later windows and by stage 2. A tick that comes while the previous
+window is still being processed is dropped, and that window is skipped. Its
+code rows are still generated, so the code RAM stays in step with the frame.
+The counters and the port effects of these cases are in the Voltri-PIC
+interface (sections Rake estimates and Where requests meet).
+
+Word lengths
+------------
+
+We set the word lengths with the roundoff analysis of the thesis Distributed
+Arithmetic for Low-Roundoff Butterworth Filters. Its first chapter models each
+rounding as white noise with a variance of the step squared over 12, and its
+second and sixth chapters add the rounding noises of a structure, each scaled
+by its gain to the output. We refer every rounding to the input, as a noise
+power per component and chip in input LSB squared, and compare it with the
+quantization of the 8-bit samples and with thermal noise.
+
+A floor (``>>>``) has the same variance as a rounding, but also a mean of
+half a step. Where the mean is multiplied by the code chips, it spreads like
+noise, and we count its power, so a floor costs four times a rounding
+(step squared over 3). Sums of sign selections are exact, so using distributed
+arithmetic for the regeneration sum adds no rounding. The thesis's larger
+factor for rounded distributed-arithmetic tables therefore does not arise.
+
+For thermal noise we take 16 LSB r.m.s. a component, about 18 dB below full
+scale, a typical level with the automatic gain control leaving room for
+strong users. The channel estimates are taken at 2,048 for the strongest
+finger, and at 1,024 as the lower end that the rake should keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 14 14
+
+   * - source
+     - power referred to the input
+     - LSB squared
+     - against thermal
+   * - thermal noise
+     - 16 squared
+     - 256
+     - 0 dB
+   * - 8-bit sample quantization
+     - 1/12
+     - 0.083
+     - -34.9 dB
+   * - term floor, step 1/4 LSB, 31 other fingers on the stream
+     - 31 x 2 x (1/4)^2 / 3
+     - 1.29
+     - -23.0 dB
+   * - despread input floor, step 1 LSB
+     - 1/3
+     - 0.33
+     - -28.8 dB
+   * - compensation rounding, SF 16, estimate 2,048
+     - 9/8 x 2^32 / (12 x 2,048^2 x 16 x 2)
+     - 3.0
+     - -19.3 dB
+   * - compensation rounding, SF 16, estimate 1,024
+     - as above
+     - 12.0
+     - -13.3 dB
+   * - compensation rounding, SF 128, estimate 2,048
+     - 2 x 2^32 / (12 x 2,048^2 x 128 x 2)
+     - 0.67
+     - -25.8 dB
+   * - residual output floor, step 1 LSB
+     - 1/3
+     - 0.33
+     - -28.8 dB
+
+The compensation is referred to the input through its gain. A component of
+``z`` collects ``2 SF`` times the input noise power, and ``p`` scales it by
+``|h|^2 / 2^32``. A symbol has about 9/8 segments a finger at SF 16 and up to
+2 at SF 128. Added up at SF 16 with a strong channel estimate, the roundings
+come to 4.6 LSB squared, 17 dB below thermal noise, which costs 0.08 dB. With
+the estimate at 1,024 they cost 0.2 dB.
+
+The compensation is the one place where the step matters. A floor there
+would give four times the noise (-13.3 dB at 2,048) and a mean of half a unit
+a segment, which adds up to about -4.5 over a symbol's nine segments against
+a thermal spread of 8, a visible offset in the soft symbols. So the
+compensation rounds to nearest. The other floors stay, because they lie more
+than 20 dB below thermal noise.
+
+The widths follow from the ranges. ``x`` has 12 bits, so a component of
+``z`` over an SF-128 symbol stays within 128 x 2 x 2,047 = 524,032, below
+2^19. ``p`` is then at most 2 x 2,048 x 524,032 / 2^16 = 32,752, and eight
+fingers' worth is 262,016, so the 20-bit carried sums cannot overflow. A term
+of 12 bits in q covers a finger amplitude of 512 LSB, four times the input's
+full scale. The 16-bit residual in q holds the samples and the largest
+regenerated sum, and saturates only when the estimates are far off.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 8 54
+
+   * - contents
+     - wrapper
+     - count
+     - organisation
+   * - antenna samples
+     - ``pic_sram_2p_512x16``
+     - 4
+     - one per antenna and phase, address chip mod 512, data {Q, I}. Port A
+       is written on ``fe_clk``, port B read on ``clk``.
+   * - stage residuals
+     - ``pic_sram_1p_512x32``
+     - 4
+     - one per antenna and chip parity, address {phase, chip[8:1]}, data
+       {Q, I} of 16 bits each
+   * - window code chips
+     - ``pic_sram_1p_256x16``
+     - 1
+     - a ring of 256 rows, address chip mod 256
+   * - finger table
+     - ``pic_sram_1p_64x64``
+     - 1
+     - one word per finger, address ``f``, as in the Voltri-PIC interface
+
+Every read data pin goes straight into a register beside the macro. Each
+wrapper ties the delay pins to 1, turns the BIST inputs off and the bit masks
+on. Each also carries an assertion that no port gets two accesses in one
+cycle.
+
+The residual banks hold 512 chips of each antenna. A combined pass only
+writes, a later regeneration pass reads chip ``k`` and writes chip ``k`` 7
+cycles later in the other bank, and a despread-only pass reads one bank a
+cycle. The residual output reads both antennas' banks of one parity for each
+word, one word a cycle, and only when no pass runs. It needs 256 cycles a
+window, and at 16 lanes more than 1,700 cycles a window are free of passes
+(about 770 at 12 lanes).
+
+Window ``w`` uses code rows 128w - 63 to 128w + 127, which is 191 of the 256.
+After its last pass, the generators write the 128 rows of the next window,
+which replace rows 128w - 128 to 128w - 1 that no pass needs any more. The
+next window loads its history from the ring at its start.
+
+The finger table has one port. The scan and the setups read it during a
+window, and the register port uses it only while the sequencer is idle, so
+they never meet.
+
+The rake estimates and the carried sums are kept by user and symbol, in
+flip-flops inside the symbol unit. Each user has 16 slots for each, indexed by
+``m mod 16``: the estimate ``e0`` (16 bits and a valid bit) and the stage sums
+``c1`` and ``c2`` (20 bits each). A window touches at most 12 symbols of a
+user (SF 16), and at most four of them are still open at its end, so 16 slots
+hold both the open symbols and the estimates that arrive ahead. One entry for
+each finger could not, because a finger can have sums for four open symbols at
+once (R2-2 in the Voltri-PIC design review). When ``m_low`` advances, the
+slots below it are sent and cleared. The stores come to 8 x 16 x 57 = 7,296
+flip-flops, the largest single block of the design.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - clock
+     - period
+     - loads
+   * - ``clk``
+     - 8.68 ns
+     - everything except the sample writer's capture side, and port B of the
+       antenna buffers
+   * - ``fe_clk``
+     - 32.55 ns
+     - sample capture, phase flag, chip counter, pointer and window index,
+       port A of the antenna buffers
+
+The clocks are asynchronous. Only these signals cross, each through its own
+path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - signal
+     - direction
+     - crossing
+   * - antenna samples
+     - ``fe_clk`` to ``clk``
+     - through the two-port SRAMs, read only after the pointer says the chip
+       is written
+   * - chip pointer (9 bits)
+     - ``fe_clk`` to ``clk``
+     - Gray code from a register, ``pic_sync``, then two more register stages
+   * - frame window index (9 bits)
+     - ``fe_clk`` to ``clk``
+     - sampled as a bus only while the synchronized pointer's bits [6:0] are
+       in 32 to 95, where the index cannot change
+   * - hold flag
+     - ``fe_rst_n`` to ``clk``
+     - a ``pic_reset_sync`` on ``clk`` (asynchronous assertion), then
+       ``pic_sync``
+   * - ``rst_n``, ``fe_rst_n``
+     - pin to own domain
+     - ``pic_reset_sync`` on each domain's clock
+
+The pointer counts chips whose two phases are both written, so a chip is read
+only after both of its samples are in the buffers. The pointer advances once a
+chip (30 ``clk`` cycles), far slower than its four ``clk`` stages. The window
+index changes when the pointer's bits [6:0] pass 0, so an index sampled while
+they are in 32 to 95 has been stable for at least 32 chips.
+
+Resets
+------
+
+The reset lengths and what each reset does at the ports are rules of the
+Voltri-PIC interface (section Clocks and resets). Inside, they work as
+follows.
+
+A front-end reset clears the writer and its pointer to zero at once. The same
+pin asserts the hold flag's ``pic_reset_sync`` asynchronously, and the flag
+reaches core logic after its two ``pic_sync`` stages, while the cleared
+pointer needs four stages. So the core is always held before it could read the
+jump from a late chip back to 0 as chips. While held, the core abandons the
+window in progress, starts no window and serves no estimate. The hold flag is
+released two ``clk`` cycles after the pin, and reaches the core two cycles
+later. By then the writer has not yet written a chip, since its first valid
+comes at least 8 ``fe_clk`` cycles after the release. The core then restarts
+if ``CTRL.run`` is 1.
+
+A core reset clears every core register, the carry and estimate stores, the
+pointer and index synchronizers and ``CTRL.run``. The writer keeps running,
+and the finger table keeps its contents. Software then writes the user
+registers and sets ``CTRL.run``, which starts a restart.
+
+Both resets assert asynchronously, so every flip-flop of the domain and the
+synchronizers on its side are cleared at the assertion itself. The length
+matters where one domain must see the other's reset. The hold flag reaches
+core logic two ``clk`` cycles after ``fe_rst_n`` falls, and the cleared
+pointer four cycles after it. The flag is released four ``clk`` cycles after
+the pin rises, so the pointer's zero is always seen under hold once
+``fe_rst_n`` stays low for two ``clk`` cycles. The minimum of four ``fe_clk``
+cycles is about 15 ``clk`` cycles. A core reset has no crossing to wait for,
+and four ``clk`` cycles cover its two-stage synchronizer with margin. Both
+need running clocks, because every release is synchronous.
+
+Restart
+~~~~~~~
+
+A restart waits for the next sample ``W`` of the frame window index, sets
+``wf0 = (W + 2) mod 300`` and clears the stores. The code generators are then
+reloaded at frame chip 0 and stepped forward four chips a cycle to frame chip
+(128 wf0 - 63) mod 38,400. That takes at most 9,584 cycles (320 chips). They
+write the 191 rows from chip 128 wf0 - 63 to 128 wf0 + 127 and load the
+history, after which windows run from ``wf0`` on. The index is sampled while
+the writer is within chips 32 to 95 of window ``W``, and the tick of ``wf0``
+comes at chip 128W + 640, so the restart has at least 545 chips for at most
+330 chips of work. A restart after a core reset at about frame chip 20,000
+takes the same path, which is how the frame position survives a core reset
+alone (R2-5 in the Voltri-PIC design review).
+
+Modes and scan
+--------------
+
+In ``func`` the scan inputs are held at 0 by case analysis. In ``shift``,
+``scan_en`` and ``test_mode`` are 1, both clocks run at 40 ns, the reset
+synchronizers pass their pins straight through and every clock gate is open
+through its test enable. Clock gates sit in front of each lane and of the code
+and symbol units.
+
+Every flip-flop is scanned. The scan flip-flops are swapped in after the
+floorplan, and the chains are stitched by location after global placement.
+There are 8 chains. Chains 0 to 6 hold the ``clk`` flip-flops, cut into seven
+parts of equal length by location, and chain 7 holds the ``fe_clk``
+flip-flops. No chain ends on the first stage of a synchronizer. Chain lengths
+are to be filled from the first synthesis run.
+
+Area and utilization
+--------------------
+
+Utilization is counted as the area of the cells that enter placement (scan
+flip-flops in, no tree or repair buffers) plus the macros, over the core area.
+The outline is a 3:2 rectangle at 53% starting utilization, fixed at RTL
+freeze.
+
+The ten macros take 0.751 mm2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 10 30
+
+   * - macro
+     - size (um)
+     - count
+     - area (mm2)
+   * - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 402.61 x 219.77
+     - 4
+     - 0.354
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 4
+     - 0.319
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.80 x 118.78
+     - 1
+     - 0.028
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 1
+     - 0.050
+
+The largest cell groups can be counted before synthesis. The stores take 7,296
+scan flip-flops (sg13g2_sdfrbp_1, 68.9 um2), 0.50 mm2. The taps take about
+1,022 two-input multiplexers a lane (18.1 um2), 0.30 mm2 at 16 lanes. The
+history is 1,024 flip-flops, 0.07 mm2, and the lanes' second contexts are
+about 100 flip-flops a lane, 0.11 mm2 at 16 lanes. With the rest, we expect
+1.2 to 1.4 mm2 of cells at 16 lanes, more than the 31,000-cell estimate
+suggests, because the stores are so large.
+
+The core area is ``(cells + 0.751) / 0.53`` mm2, and the core is
+``sqrt(area / 1.5)`` high and 1.5 times that wide. At 1.2 mm2 of cells that is
+3.68 mm2, 2,350 by 1,567 um. At 1.4 mm2 it is 4.06 mm2, 2,468 by 1,645 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - cell area entering placement at 16 lanes
+     - to be filled from the first synthesis run
+   * - cell count
+     - to be filled from the first synthesis run
+   * - core area at 53%
+     - to be filled from the first synthesis run
+   * - core width and height
+     - to be filled from the first synthesis run
+   * - ``LANES`` set from the count
+     - to be filled from the first synthesis run
+
+If the first count is far from the planned size, the planned size is
+corrected, never met by cutting function or adding logic.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. Samples enter on the
+west edge into the antenna buffers. The lanes fill the middle, the regeneration
+sum converges eastward on the residual SRAMs, and the residual and the soft
+symbols leave on the east edge. Estimates come from the north, over the
+finger table and the estimate intake.
+
+::
+
+   north: est_*
+   +--------------------------------------------------------------------+
+   |                 [ finger table ]   [ code RAM ]                    |
+   |  [ANT a0p0 R0]   estimate intake    code history        [RES a0e]|
+   |    writer         sequencer                              channel  |
+   |  [ANT a0p1 MX]                                            [RES a0o]|
+   |                        lanes 0 .. LANES-1       regen     [RES a1e]|
+   |  [ANT a1p0 R0]         symbol unit               sum       channel |
+   |    writer                                                 [RES a1o]|
+   |  [ANT a1p1 MX]                                                     |
+   |  registers, reset synchronizers                                    |
+   +--------------------------------------------------------------------+
+   south, west corner: clk, rst_n, reg_*        south: scan_*, test_mode
+   west: fe_clk, fe_rst_n, fe_valid, fe_data
+
+Every SRAM has its pins on its bottom edge, so each macro is placed R0 or MX,
+never turned by 90 degrees. In a facing pair the upper macro is R0 and the
+lower one MX, so both sets of pins face the channel between them. Channels
+between facing pins are 80 um wide and hold the registers at the pins, and
+macros keep a 40 um halo elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - group
+     - orientation
+     - place
+   * - antenna buffers a0p0, a0p1
+     - R0 over MX
+     - west edge, upper pair, with the antenna 0 writer in the channel
+   * - antenna buffers a1p0, a1p1
+     - R0 over MX
+     - west edge, lower pair, with the antenna 1 writer in the channel
+   * - residual banks a0 even, a0 odd
+     - R0 over MX
+     - east edge, upper pair, with the write and read registers in the
+       channel
+   * - residual banks a1 even, a1 odd
+     - R0 over MX
+     - east edge, lower pair
+   * - finger table
+     - R0
+     - north edge, pins facing down to the sequencer
+   * - code RAM
+     - R0
+     - north edge east of the finger table, over the code history
+
+The west stack is 879 um of macros plus one 80 um channel a pair and 40 um
+between the pairs, 1,079 um in all. The east stack is 765 um of macros and
+965 um in all, and the north row is 1,021 um long. All three fit any core in
+the range above. The layout scripts find the macros by their master names and
+place them from the core's measured size, so the plan holds when the outline
+changes at RTL freeze.
+
+The residual broadcast fans westward from the regeneration pipeline into the
+lanes through its two registered levels, and the code history lies as a
+compact group under the code RAM. Room is left beside both, about 10% more
+free area than elsewhere, for the buffers of stepping B.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 10 20
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - west
+     - ``fe_clk``, ``fe_rst_n``, ``fe_valid``, ``fe_data``
+     - 35
+     - Metal3
+   * - north
+     - ``est_valid``, ``est_data``, ``est_ready``
+     - 66
+     - Metal2, Metal4
+   * - east
+     - ``res_*``, ``sym_*``
+     - 76
+     - Metal3
+   * - south, at the west corner
+     - ``clk``, ``rst_n``, ``reg_*``
+     - 77
+     - Metal2, Metal4
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - Metal2, Metal4
+
+Pins sit on the routing layer whose direction crosses their edge. Even the
+largest group needs under 200 um of edge at a 2 um pitch.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails along the rows, Metal5 horizontal straps and
+TopMetal1 vertical straps, and the block's supply pins are on TopMetal1.
+Metal5 straps run across every SRAM and connect to its Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``). Nothing is drawn on TopMetal2, which
+belongs to the chip, whose straps feed our TopMetal1 straps where they cross.
+The static drop is held to 3% of each rail. The strap widths and pitches are
+set in the grid script and checked against that limit on the routed design.
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner, while most of its loads, the lanes and
+the residual SRAMs, lie to the east. A placed trunk of buffers, routed on
+Metal4 and Metal5 at double width and spacing, carries the clock from the pin
+to the centroid of the sinks. The tree builder balances the leaves from there.
+Insertion delay must stay within 3.0 ns and skew within 0.6 ns over all
+``clk`` sinks, SRAM clock pins included.
+
+An SRAM needs up to 0.91 ns of hold on its address and data inputs at the
+slow corner, which a register beside the macro cannot give. Its clock pin may
+be advanced by up to 0.2 ns, inside the skew limit, and delay cells on about
+400 inputs cover the rest (one or two sg13g2_dlygate4sd3_1 each, about 1% of
+the cell area). The bit masks are tied, so they need none. Hold buffers stay
+under 8% of the cell area in both steppings. The SRAM read takes 6.4 ns from
+the clock at the slow corner, which is why every read data pin goes straight
+into a register.
+
+The code history is a flip-flop chain that needs hold margin at the fast
+corner, so its flip-flops are placed as one group on a single branch of the
+tree. ``fe_clk`` has a small tree of its own in the west column.
+
+Stepping B
+----------
+
+Stepping B raises the hold uncertainty to 60 ps and cuts the maximum
+transition on data nets to 1.0 ns. It is reached by an ECO on the routed
+stepping-A database, with the tree, SRAMs, pins and flip-flops frozen and at
+most 3% of instances moved. The slew misses are expected on the broadcast nets
+and the hold misses on the shift chains and SRAM paths, which is where the
+floorplan leaves room.
+
+What was run
+------------
+
+The pass counts, the worst split and the schedule table come from
+``scripts/pass_schedule.py``, which estimates cycles from the rules above and
+is not a model of the RTL. The word-length figures are worked by hand from the
+formulas given. Nothing else in this document has been run yet. The area,
+utilization and chain figures wait for the first synthesis run.
