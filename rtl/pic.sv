@@ -142,7 +142,7 @@ module pic
   logic        candidate_first;
   logic        candidate_last;
   logic [6:0]  candidate_chip;
-  logic        issue;
+  logic        dispatch;
   logic [LANES-1:0] lane_stall;
   logic [LANES-1:0] lane_segment_busy0;
   logic [LANES-1:0] lane_segment_busy1;
@@ -151,8 +151,8 @@ module pic
   logic        pipe_first [PIPE_DEPTH];
   logic        pipe_last [PIPE_DEPTH];
   logic [6:0]  pipe_chip [PIPE_DEPTH];
-  logic [1:0]  issue_stream;
-  logic [1:0]  issue_mode;
+  logic [1:0]  dispatch_stream;
+  logic [1:0]  dispatch_mode;
   logic        flush;
   logic [1:0]  window_low;
   logic        passes_active;
@@ -160,6 +160,7 @@ module pic
   logic [1:0]  output_window;
   logic        output_cut;
   logic        output_drop;
+  logic        run_level;
 
   pic_sequencer u_sequencer (
     .clk(clk),
@@ -230,7 +231,7 @@ module pic
     .candidate_first(candidate_first),
     .candidate_last(candidate_last),
     .candidate_chip(candidate_chip),
-    .issue(issue),
+    .dispatch(dispatch),
     .lane_stall(lane_stall),
     .lane_segment_busy0(lane_segment_busy0),
     .lane_segment_busy1(lane_segment_busy1),
@@ -239,20 +240,33 @@ module pic
     .pipe_first(pipe_first),
     .pipe_last(pipe_last),
     .pipe_chip(pipe_chip),
-    .issue_stream(issue_stream),
-    .issue_mode(issue_mode),
+    .dispatch_stream(dispatch_stream),
+    .dispatch_mode(dispatch_mode),
     .flush(flush),
     .window_low(window_low),
     .passes_active(passes_active),
     .output_start(output_start),
     .output_window(output_window),
     .output_cut(output_cut),
-    .output_drop(output_drop)
+    .output_drop(output_drop),
+    .run_level(run_level)
   );
 
-  // code generators and history
-  pic_code_gen u_code_gen (
+  // code generators and history, clocked while they have work
+  logic code_enable;
+  logic code_clk;
+
+  assign code_enable = code_busy || code_restart || code_gen_start || hist_load || hist_req;
+
+  pic_clock_gate u_code_gate (
     .clk(clk),
+    .enable(code_enable),
+    .test_enable(scan_en),
+    .gated_clk(code_clk)
+  );
+
+  pic_code_gen u_code_gen (
+    .clk(code_clk),
     .core_rst_n(core_rst_n),
     .user_code(user_code),
     .user_sf(user_sf),
@@ -276,7 +290,11 @@ module pic
   logic [23:0] lane_h [LANES];
   logic        term_req [LANES];
   logic [4:0]  term_sym [LANES];
+  // A repeated stage-1 request of a despread-only pass, which the estimate counter
+  // must not count a second time.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        term_repeat [LANES];
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        term_gnt [LANES];
   logic        term_rsp_valid;
   logic [LANE_BITS-1:0] term_rsp_lane;
@@ -285,12 +303,23 @@ module pic
   logic [4:0]  seg_sym [LANES];
   logic [39:0] seg_z [LANES];
   logic        seg_gnt [LANES];
-  /* verilator lint_off UNUSEDSIGNAL */
   logic        scan_busy;
-  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The symbol unit sleeps only with the block stopped and its output sent.
+  logic symbol_enable;
+  logic symbol_clk;
+
+  assign symbol_enable = run_level || scan_busy || !symbol_idle || symbol_restart || window_start || window_end || clear_missing || clear_late || clear_stale || clear_symdrop;
+
+  pic_clock_gate u_symbol_gate (
+    .clk(clk),
+    .enable(symbol_enable),
+    .test_enable(scan_en),
+    .gated_clk(symbol_clk)
+  );
 
   pic_symbol_unit u_symbol_unit (
-    .clk(clk),
+    .clk(symbol_clk),
     .core_rst_n(core_rst_n),
     .user_enable(user_enable),
     .user_sf(user_sf),
@@ -347,10 +376,10 @@ module pic
     .clk(clk),
     .rst_n(core_rst_n),
     .flush(flush),
-    .issue_valid(pipe_valid[0]),
-    .issue_chip(pipe_chip[0]),
-    .issue_stream(issue_stream),
-    .issue_mode(issue_mode),
+    .dispatch_valid(pipe_valid[0]),
+    .dispatch_chip(pipe_chip[0]),
+    .dispatch_stream(dispatch_stream),
+    .dispatch_mode(dispatch_mode),
     .window_low(window_low),
     .sample_en(sample_en),
     .sample_stream(sample_stream),
@@ -415,7 +444,7 @@ module pic
       .candidate_first(candidate_first),
       .candidate_last(candidate_last),
       .candidate_chip(candidate_chip),
-      .issue(issue),
+      .dispatch(dispatch),
       .stall(lane_stall[l]),
       .tap_valid(pipe_valid[TAP_CYCLE]),
       .tap_slot(pipe_slot[TAP_CYCLE]),
@@ -423,7 +452,7 @@ module pic
       .tap_chip(pipe_chip[TAP_CYCLE]),
       .contrib_valid(pipe_valid[CONTRIB_CYCLE-1]),
       .contrib_slot(pipe_slot[CONTRIB_CYCLE-1]),
-      .contrib_chip(pipe_chip[CONTRIB_CYCLE-1]),
+      .contrib_chip_low(pipe_chip[CONTRIB_CYCLE-1][2:0]),
       .subtract_slot(pipe_slot[SUBTRACT_CYCLE]),
       .accumulate_valid(pipe_valid[ACCUMULATE_CYCLE]),
       .accumulate_slot(pipe_slot[ACCUMULATE_CYCLE]),

@@ -1,10 +1,10 @@
 // Correlator lane.
 // A lane holds the finger contexts of the running pass and of the next one, taps its
-// finger's code chip out of the history and regenerates the finger's term for each chip.
-// The same code bits, delayed by the lag of the regeneration pipeline, despread the
-// returning residual into one partial sum per symbol and pass, which leaves as a segment.
-// Terms come from the symbol unit in traversal order, two ahead, and the lane asks the
-// sequencer to hold the issue when a symbol boundary finds no term or a segment unsent.
+// finger's code chip out of the history and regenerates the finger's term at each chip.
+// The same code bits, delayed to meet the residual, despread it into one partial sum per
+// symbol and pass, which leaves for the symbol unit as a segment. The lane asks the
+// sequencer to hold the dispatch when a symbol boundary would find no term or no room for
+// its segment.
 module pic_lane
   import pic_pkg::*;
 (
@@ -33,13 +33,13 @@ module pic_lane
   input  logic          release_slot,
   input  logic          stage2,
 
-  // issue decision
+  // dispatch decision
   input  logic          candidate_valid,
   input  logic          candidate_slot,
   input  logic          candidate_first,
   input  logic          candidate_last,
   input  logic [6:0]    candidate_chip,
-  input  logic          issue,
+  input  logic          dispatch,
   output logic          stall,
 
   // chip pipeline taps
@@ -49,7 +49,7 @@ module pic_lane
   input  logic [6:0]    tap_chip,
   input  logic          contrib_valid,
   input  logic          contrib_slot,
-  input  logic [6:0]    contrib_chip,
+  input  logic [2:0]    contrib_chip_low,
   input  logic          subtract_slot,
   input  logic          accumulate_valid,
   input  logic          accumulate_slot,
@@ -103,18 +103,7 @@ module pic_lane
   logic [1:0]  context_above [2];
   logic [4:0]  context_first_symbol [2];
   logic [3:0]  context_symbols [2];
-  logic [6:0]  context_mask [2];
-  logic [6:0]  context_start_phase [2];
-  logic [6:0]  context_end_phase [2];
-
-  // symbol boundary phases of the loaded finger
-  logic [6:0] load_mask;
-  logic [6:0] load_phase_first;
-  logic [6:0] load_phase_last;
-
-  assign load_mask = 7'((16 << load_sf) - 1);
-  assign load_phase_first = {1'b0, load_delay} & load_mask;
-  assign load_phase_last = ({1'b0, load_delay} - 7'd1) & load_mask;
+  logic [1:0]  context_sf [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_context
     always_ff @(posedge clk or negedge rst_n) begin
@@ -132,9 +121,7 @@ module pic_lane
         context_above[s] <= '0;
         context_first_symbol[s] <= '0;
         context_symbols[s] <= '0;
-        context_mask[s] <= '0;
-        context_start_phase[s] <= '0;
-        context_end_phase[s] <= '0;
+        context_sf[s] <= '0;
       end else if (clear) begin
         context_active[s] <= 1'b0;
       end else if (load_enable && load_slot == s[0]) begin
@@ -151,14 +138,29 @@ module pic_lane
         context_above[s] <= load_above;
         context_first_symbol[s] <= load_first_symbol;
         context_symbols[s] <= load_symbols;
-        context_mask[s] <= load_mask;
-        context_start_phase[s] <= load_up ? load_phase_first : load_phase_last;
-        context_end_phase[s] <= load_up ? load_phase_last : load_phase_first;
+        context_sf[s] <= load_sf;
       end
     end
   end
 
-  // issue decision
+  // Chip k starts a symbol of the finger when (k - d) mod SF is 0 going up, or SF - 1
+  // going down, so each slot compares the chip's low bits with two phases of its delay.
+  logic [6:0] context_mask [2];
+  logic [6:0] context_start_phase [2];
+  logic [6:0] context_end_phase [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_phase
+    logic [6:0] phase_first;
+    logic [6:0] phase_last;
+
+    assign context_mask[s] = 7'((16 << context_sf[s]) - 1);
+    assign phase_first = {1'b0, context_delay[s]} & context_mask[s];
+    assign phase_last = ({1'b0, context_delay[s]} - 7'd1) & context_mask[s];
+    assign context_start_phase[s] = context_up[s] ? phase_first : phase_last;
+    assign context_end_phase[s] = context_up[s] ? phase_last : phase_first;
+  end
+
+  // dispatch decision
   logic candidate_use;
   logic candidate_start;
   logic candidate_end;
@@ -171,8 +173,8 @@ module pic_lane
   assign candidate_start = candidate_first || ((candidate_chip & context_mask[candidate_slot]) == context_start_phase[candidate_slot]);
   assign candidate_end = candidate_last || ((candidate_chip & context_mask[candidate_slot]) == context_end_phase[candidate_slot]);
   assign stall = candidate_use && ((candidate_start && credits == 2'd0) || (candidate_end && context_despread[candidate_slot] && segments_owed == 2'd2));
-  assign decided_start = issue && candidate_use && candidate_start;
-  assign decided_end = issue && candidate_use && candidate_end && context_despread[candidate_slot];
+  assign decided_start = dispatch && candidate_use && candidate_start;
+  assign decided_end = dispatch && candidate_use && candidate_end && context_despread[candidate_slot];
 
   // term queue
   logic        term_raised;
@@ -327,28 +329,29 @@ module pic_lane
     end
   end
 
-  // regenerated contribution
+  // Each contribution component is the sum or the difference of the term's components,
+  // negated or not, as the two code bits select.
   logic signed [13:0] term_i;
   logic signed [13:0] term_q;
-  logic signed [13:0] term_i_by_i;
-  logic signed [13:0] term_q_by_q;
-  logic signed [13:0] term_i_by_q;
-  logic signed [13:0] term_q_by_i;
+  logic signed [13:0] term_sum;
+  logic signed [13:0] term_difference;
+  logic signed [13:0] pick_i;
+  logic signed [13:0] pick_q;
 
   assign term_i = 14'(signed'(current[23:12]));
   assign term_q = 14'(signed'(current[11:0]));
-  assign term_i_by_i = code[0] ? -term_i : term_i;
-  assign term_q_by_q = code[1] ? -term_q : term_q;
-  assign term_i_by_q = code[1] ? -term_i : term_i;
-  assign term_q_by_i = code[0] ? -term_q : term_q;
+  assign term_sum = term_i + term_q;
+  assign term_difference = term_i - term_q;
+  assign pick_i = (code[0] ^ code[1]) ? term_sum : term_difference;
+  assign pick_q = (code[0] ^ code[1]) ? term_difference : term_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       contrib_i <= '0;
       contrib_q <= '0;
     end else if (contrib_valid && context_active[contrib_slot]) begin
-      contrib_i <= term_i_by_i - term_q_by_q;
-      contrib_q <= term_i_by_q + term_q_by_i;
+      contrib_i <= code[0] ? -pick_i : pick_i;
+      contrib_q <= code[1] ? -pick_q : pick_q;
     end else begin
       contrib_i <= '0;
       contrib_q <= '0;
@@ -404,20 +407,40 @@ module pic_lane
     end
   end
 
-  // despread product, sign selection ahead of the accumulator
+  // The despread product is likewise a sum or a difference of the input's components.
+  // Its negation is left to the accumulator as an inverted word and a carry in, so that
+  // the loop holds the adder alone.
   logic [1:0]         despread_code;
+  logic signed [13:0] residual_sum;
+  logic signed [13:0] residual_difference;
+  logic signed [13:0] product_pick_i;
+  logic signed [13:0] product_pick_q;
+  logic               negate_i;
+  logic               negate_q;
   logic signed [13:0] product_i;
   logic signed [13:0] product_q;
+  logic               carry_i;
+  logic               carry_q;
 
   assign despread_code = code_delayed[CODE_DELAY-1];
+  assign residual_sum = residual_i + residual_q;
+  assign residual_difference = residual_i - residual_q;
+  assign product_pick_i = (despread_code[0] == despread_code[1]) ? residual_sum : residual_difference;
+  assign product_pick_q = (despread_code[0] == despread_code[1]) ? residual_difference : residual_sum;
+  assign negate_i = despread_code[0];
+  assign negate_q = (despread_code[0] == despread_code[1]) ? !despread_code[0] : !despread_code[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_i <= '0;
       product_q <= '0;
+      carry_i <= 1'b0;
+      carry_q <= 1'b0;
     end else begin
-      product_i <= (despread_code[0] ? -residual_i : residual_i) + (despread_code[1] ? -residual_q : residual_q);
-      product_q <= (despread_code[0] ? -residual_q : residual_q) - (despread_code[1] ? -residual_i : residual_i);
+      product_i <= negate_i ? ~product_pick_i : product_pick_i;
+      product_q <= negate_q ? ~product_pick_q : product_pick_q;
+      carry_i <= negate_i;
+      carry_q <= negate_q;
     end
   end
 
@@ -436,8 +459,8 @@ module pic_lane
   assign accumulate_use = accumulate_valid && context_active[accumulate_slot] && context_despread[accumulate_slot];
   assign accumulate_start = accumulate_first || ((accumulate_chip & context_mask[accumulate_slot]) == context_start_phase[accumulate_slot]);
   assign accumulate_end = accumulate_last || ((accumulate_chip & context_mask[accumulate_slot]) == context_end_phase[accumulate_slot]);
-  assign next_i = (accumulate_start ? 20'sd0 : sum_i) + 20'(product_i);
-  assign next_q = (accumulate_start ? 20'sd0 : sum_q) + 20'(product_q);
+  assign next_i = (accumulate_start ? 20'sd0 : sum_i) + 20'(product_i) + 20'(carry_i);
+  assign next_q = (accumulate_start ? 20'sd0 : sum_q) + 20'(product_q) + 20'(carry_q);
   assign symbol_step = context_up[accumulate_slot] ? 5'd1 : 5'h1f;
 
   always_comb begin
@@ -521,21 +544,22 @@ module pic_lane
   /* verilator lint_off SYNCASYNCNET */
 
   // Each chip's despread must use the code bits that regenerated it (DR-2). A shadow of
-  // the regeneration side, delayed by chip count, is compared at the accumulator.
+  // the regeneration side, tagged with the slot and the chip's low bits, is compared at
+  // the accumulator, which catches any misalignment of up to seven cycles.
   localparam int SHADOW_DEPTH = ACCUMULATE_CYCLE - CONTRIB_CYCLE + 1;
 
-  logic [SHADOW_DEPTH-1:0][10:0] shadow;
-  logic [1:0]  despread_code_used;
+  logic [SHADOW_DEPTH-1:0][6:0] shadow;
+  logic [1:0]                   despread_code_used;
 
   always_ff @(posedge clk) begin
-    shadow[0] <= {contrib_valid && context_active[contrib_slot], contrib_slot, contrib_chip, code};
+    shadow[0] <= {contrib_valid && context_active[contrib_slot], contrib_slot, contrib_chip_low, code};
     for (int i = 1; i < SHADOW_DEPTH; i++) begin
       shadow[i] <= shadow[i-1];
     end
     despread_code_used <= despread_code;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !accumulate_use || shadow[SHADOW_DEPTH-1] == {1'b1, accumulate_slot, accumulate_chip, despread_code_used});
+  assert property (@(posedge clk) disable iff (!rst_n) !accumulate_use || shadow[SHADOW_DEPTH-1] == {1'b1, accumulate_slot, accumulate_chip[2:0], despread_code_used});
 
   // a boundary never pops an empty queue
   assert property (@(posedge clk) disable iff (!rst_n) !term_pop || queue_count != 2'd0);

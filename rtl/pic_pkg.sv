@@ -23,7 +23,7 @@ package pic_pkg;
   // antenna buffer read latency
   parameter int SAMPLE_LAT = 2;
 
-  // chip pipeline, in cycles after the issue register
+  // chip pipeline, in cycles after the dispatch register
   parameter int PREFIX_LEVELS = $clog2(LANES);
   parameter int PREFIX_STAGES = (PREFIX_LEVELS + 1) / 2;
   parameter int TAP_CYCLE = HIST_LAT + 1;

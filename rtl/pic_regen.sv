@@ -12,11 +12,11 @@ module pic_regen
   input  logic        rst_n,
   input  logic        flush,
 
-  // chip issue
-  input  logic        issue_valid,
-  input  logic [6:0]  issue_chip,
-  input  logic [1:0]  issue_stream,
-  input  logic [1:0]  issue_mode,
+  // chip dispatch
+  input  logic        dispatch_valid,
+  input  logic [6:0]  dispatch_chip,
+  input  logic [1:0]  dispatch_stream,
+  input  logic [1:0]  dispatch_mode,
   input  logic [1:0]  window_low,
 
   // antenna buffers
@@ -53,10 +53,10 @@ module pic_regen
   logic [1:0] pipe_stream [WRITE_CYCLE+1];
   logic [1:0] pipe_mode [WRITE_CYCLE+1];
 
-  assign pipe_valid[0] = issue_valid;
-  assign pipe_chip[0] = issue_chip;
-  assign pipe_stream[0] = issue_stream;
-  assign pipe_mode[0] = issue_mode;
+  assign pipe_valid[0] = dispatch_valid;
+  assign pipe_chip[0] = dispatch_chip;
+  assign pipe_stream[0] = dispatch_stream;
+  assign pipe_mode[0] = dispatch_mode;
 
   for (genvar n = 1; n <= WRITE_CYCLE; n++) begin : g_pipe
     always_ff @(posedge clk or negedge rst_n) begin
@@ -171,8 +171,10 @@ module pic_regen
   end
 
   // parallel-prefix sum, two levels a stage
+  /* verilator lint_off UNOPTFLAT */
   logic signed [17:0] level_i [PREFIX_LEVELS+1][LANES];
   logic signed [17:0] level_q [PREFIX_LEVELS+1][LANES];
+  /* verilator lint_on UNOPTFLAT */
   logic signed [17:0] stage_i [PREFIX_STAGES+1][LANES];
   logic signed [17:0] stage_q [PREFIX_STAGES+1][LANES];
 
@@ -419,18 +421,31 @@ module pic_regen
   assign fifo_word = {read_first[1], read_phase[1], 2'b00, scale(antenna1[31:16]), scale(antenna1[15:0]), scale(antenna0[31:16]), scale(antenna0[15:0])};
   assign fifo_push = read_pending[1] && !output_start && !output_cut;
 
-  // The head of the queue is the output register.
+  // The head of the queue is the output register. A word on offer stays until it is
+  // taken, and a cut drops only the rest of its window.
+  logic [2:0] fifo_next;
+
+  always_comb begin
+    if (output_start || output_cut) begin
+      fifo_next = 3'(fifo_count != 3'd0 && !res_ready);
+    end else begin
+      fifo_next = fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count <= '0;
+      res_valid <= 1'b0;
       for (int i = 0; i < FIFO_DEPTH; i++) begin
         fifo[i] <= '0;
       end
     end else if (output_start || output_cut) begin
-      // a word on offer stays until it is taken; the rest of its window is dropped
-      fifo_count <= 3'(fifo_count != 3'd0 && !res_ready);
+      fifo_count <= fifo_next;
+      res_valid <= (fifo_next != 3'd0);
     end else begin
-      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+      fifo_count <= fifo_next;
+      res_valid <= (fifo_next != 3'd0);
       if (fifo_pop) begin
         for (int i = 0; i < FIFO_DEPTH - 1; i++) begin
           fifo[i] <= fifo[i+1];
@@ -442,7 +457,6 @@ module pic_regen
     end
   end
 
-  assign res_valid = (fifo_count != 3'd0);
   assign res_data = fifo[0];
 
   /* verilator lint_off SYNCASYNCNET */

@@ -2,8 +2,8 @@
 // The sequencer follows the front end's chip pointer, restarts the code generators from
 // the frame window it samples and starts a window at each tick. A window reads the 64
 // finger words, groups each stream's fingers by next fit into passes, and runs them with
-// the passes' finger contexts loaded into the lanes one pass ahead. Chips are issued one a
-// cycle, and a stall from any lane holds the issue for an even number of cycles.
+// the passes' finger contexts loaded into the lanes one pass ahead. Chips are dispatched one a
+// cycle, and a stall from any lane holds the dispatch for an even number of cycles.
 module pic_sequencer
   import pic_pkg::*;
 (
@@ -11,7 +11,9 @@ module pic_sequencer
   input  logic        rst_n,
 
   // front-end crossing
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [8:0]  ptr_gray,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [8:0]  frame_window,
   input  logic        front_end_alive,
 
@@ -83,13 +85,13 @@ module pic_sequencer
   output logic        lane_clear,
   output logic [LANES-1:0] lane_enable,
 
-  // issue decision
+  // dispatch decision
   output logic        candidate_valid,
   output logic        candidate_slot,
   output logic        candidate_first,
   output logic        candidate_last,
   output logic [6:0]  candidate_chip,
-  output logic        issue,
+  output logic        dispatch,
   input  logic [LANES-1:0] lane_stall,
   input  logic [LANES-1:0] lane_segment_busy0,
   input  logic [LANES-1:0] lane_segment_busy1,
@@ -100,8 +102,8 @@ module pic_sequencer
   output logic        pipe_first [PIPE_DEPTH],
   output logic        pipe_last [PIPE_DEPTH],
   output logic [6:0]  pipe_chip [PIPE_DEPTH],
-  output logic [1:0]  issue_stream,
-  output logic [1:0]  issue_mode,
+  output logic [1:0]  dispatch_stream,
+  output logic [1:0]  dispatch_mode,
   output logic        flush,
 
   // regeneration and residual output
@@ -110,7 +112,8 @@ module pic_sequencer
   output logic        output_start,
   output logic [1:0]  output_window,
   output logic        output_cut,
-  input  logic        output_drop
+  input  logic        output_drop,
+  output logic        run_level
 );
 
   localparam logic [8:0]  LAST_WINDOW = 9'(FRAME_WINDOWS - 1);
@@ -144,12 +147,11 @@ module pic_sequencer
     return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
   endfunction
 
-  // chip pointer and hold crossing
-  logic [8:0] pointer_sync;
-  logic [8:0] pointer_gray;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0] pointer;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // The core needs the pointer only to 32 chips, and the top four bits of a Gray count
+  // are the Gray count of its top four bits, so only those cross.
+  logic [3:0] pointer_sync;
+  logic [3:0] pointer_gray;
+  logic [2:0] pointer;
   logic       pointer_top;
   logic       alive_sync;
   logic       hold;
@@ -158,11 +160,11 @@ module pic_sequencer
   logic       tick;
 
   pic_sync #(
-    .WIDTH(9)
+    .WIDTH(4)
   ) u_pointer_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(ptr_gray),
+    .d(ptr_gray[8:5]),
     .q(pointer_sync)
   );
 
@@ -183,17 +185,18 @@ module pic_sequencer
       hold_last <= 1'b1;
     end else begin
       pointer_gray <= pointer_sync;
-      for (int i = 0; i < 9; i++) begin
+      // binary bits 7 to 5
+      for (int i = 0; i < 3; i++) begin
         pointer[i] <= ^(pointer_gray >> i);
       end
-      pointer_top <= pointer[7];
+      pointer_top <= pointer[2];
       hold_last <= hold;
     end
   end
 
   assign hold = !alive_sync;
-  assign in_window_middle = (pointer[6:5] == 2'b01) || (pointer[6:5] == 2'b10);
-  assign tick = !hold && (pointer[7] != pointer_top);
+  assign in_window_middle = (pointer[1:0] == 2'b01) || (pointer[1:0] == 2'b10);
+  assign tick = !hold && (pointer[2] != pointer_top);
 
   // register file
   logic        run;
@@ -286,7 +289,7 @@ module pic_sequencer
             port_wdata <= reg_wdata;
           end
         end
-        // Two cycles pass before an access executes, so that a read issued at a
+        // Two cycles pass before an access executes, so that a read arriving with a
         // front-end reset sees the hold through its synchronizer.
         PORT_SETTLE: begin
           port_state <= PORT_SETTLE_LAST;
@@ -441,10 +444,27 @@ module pic_sequencer
     end
   end
 
+  // The front end's window index is stable while its pointer is 32 to 95 chips into the
+  // window, so it is captured there without a synchronizer.
+  logic [8:0] window_sample;
+  logic       sample_fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_sample <= '0;
+      sample_fresh <= 1'b0;
+    end else begin
+      sample_fresh <= in_window_middle && !hold;
+      if (in_window_middle && !hold) begin
+        window_sample <= frame_window;
+      end
+    end
+  end
+
   // restart
   assign restart_trigger = run && ((!run_last) || (hold_last && !hold));
-  assign restart_take = (restart_state == RESTART_SAMPLE) && in_window_middle && !hold;
-  assign restart_first = window_add(frame_window, 2);
+  assign restart_take = (restart_state == RESTART_SAMPLE) && sample_fresh && !hold;
+  assign restart_first = window_add(window_sample, 2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -520,7 +540,7 @@ module pic_sequencer
       pending_window <= '0;
     end else begin
       if (restart_take) begin
-        tick_window <= window_add(frame_window, -2);
+        tick_window <= window_add(window_sample, -2);
         first_reached <= 1'b0;
         tick_pending <= 1'b0;
       end else if (restart_decided && tick) begin
@@ -569,7 +589,7 @@ module pic_sequencer
         scan_done <= 1'b0;
       end else if (scan_read) begin
         scan_addr <= scan_addr + 6'd1;
-        scan_done <= (scan_addr == 6'd63);
+        scan_done <= (scan_addr == 6'(FINGERS - 1));
       end
       scan_valid[0] <= scan_read && !abandon;
       scan_valid[1] <= scan_valid[0] && !abandon;
@@ -641,7 +661,12 @@ module pic_sequencer
       if (scan_index == 2'd3) begin
         used_lanes <= widest;
         for (int p = 0; p < 2; p++) begin
-          stream_mask[pair_stream[p]][4*scan_user +: 4] <= pair_mask[p];
+          // A constant base per user, because some tools read a variable-base write wrongly.
+          for (int u = 0; u < USERS; u++) begin
+            if (scan_user == 3'(u)) begin
+              stream_mask[pair_stream[p]][4*u +: 4] <= pair_mask[p];
+            end
+          end
           if (pair_fingers[p] != 3'd0) begin
             group_fill[pair_stream[p]] <= pair_fill[p];
             if (pair_open[p]) begin
@@ -715,7 +740,7 @@ module pic_sequencer
     return next;
   endfunction
 
-  // loader, one pass ahead of the issue
+  // loader, one pass ahead of the dispatch
   localparam logic [2:0] LOAD_IDLE = 3'd0;
   localparam logic [2:0] LOAD_WAIT = 3'd1;
   localparam logic [2:0] LOAD_FINGERS = 3'd2;
@@ -925,30 +950,32 @@ module pic_sequencer
   assign load_first_symbol = load_direction_up ? -5'(symbols_before) : 5'(symbols_after);
   assign load_symbols = symbols_after + symbols_before + 4'd1;
 
-  // issue
-  localparam logic [1:0] ISSUE_IDLE = 2'd0;
-  localparam logic [1:0] ISSUE_WAIT = 2'd1;
-  localparam logic [1:0] ISSUE_RUN = 2'd2;
-  localparam logic [1:0] ISSUE_DONE = 2'd3;
+  // dispatch
+  localparam logic [1:0] DISPATCH_IDLE = 2'd0;
+  localparam logic [1:0] DISPATCH_WAIT = 2'd1;
+  localparam logic [1:0] DISPATCH_RUN = 2'd2;
+  localparam logic [1:0] DISPATCH_DONE = 2'd3;
 
-  logic [1:0]  issue_state;
-  logic        issue_parity;
+  logic [1:0]  dispatch_state;
+  logic        dispatch_parity;
   logic [7:0]  drain_count [2];
   logic        stall_any;
   logic        stall_second;
   logic        stall_now;
-  logic [3:0]  since_issue;
+  logic [3:0]  since_dispatch;
   logic [3:0]  gap_needed;
   logic [1:0]  previous_mode;
   logic        previous_antenna;
   logic [2:0]  turn_count;
   logic        pass_ready;
+  logic        next_ready;
   logic [15:0] window_chip_base;
 
   assign stall_any = |lane_stall;
-  assign stall_now = candidate_valid && since_issue >= gap_needed && (stall_any || stall_second);
-  assign issue = candidate_valid && since_issue >= gap_needed && !stall_any && !stall_second && !abandon;
-  assign pass_ready = slot_ready[issue_parity] && (!slot_stage2[issue_parity] || stage2);
+  assign stall_now = candidate_valid && since_dispatch >= gap_needed && (stall_any || stall_second);
+  assign dispatch = candidate_valid && since_dispatch >= gap_needed && !stall_any && !stall_second && !abandon;
+  assign pass_ready = slot_ready[dispatch_parity] && (!slot_stage2[dispatch_parity] || stage2);
+  assign next_ready = slot_ready[!dispatch_parity] && (!slot_stage2[!dispatch_parity] || stage2);
 
   // bank hazard between the last pass and the next one on the same antenna
   function automatic logic [3:0] gap_for(input logic [1:0] earlier, input logic [1:0] later);
@@ -966,14 +993,14 @@ module pic_sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_state <= ISSUE_IDLE;
-      issue_parity <= 1'b0;
+      dispatch_state <= DISPATCH_IDLE;
+      dispatch_parity <= 1'b0;
       candidate_valid <= 1'b0;
       candidate_first <= 1'b0;
       candidate_last <= 1'b0;
       candidate_chip <= '0;
       stall_second <= 1'b0;
-      since_issue <= 4'hf;
+      since_dispatch <= 4'hf;
       gap_needed <= '0;
       previous_mode <= MODE_SAMPLES;
       previous_antenna <= 1'b0;
@@ -984,8 +1011,8 @@ module pic_sequencer
         slot_draining[s] <= 1'b0;
       end
     end else if (flush || window_begin) begin
-      issue_state <= ISSUE_IDLE;
-      issue_parity <= 1'b0;
+      dispatch_state <= DISPATCH_IDLE;
+      dispatch_parity <= 1'b0;
       candidate_valid <= 1'b0;
       stall_second <= 1'b0;
       stage2 <= 1'b0;
@@ -994,12 +1021,12 @@ module pic_sequencer
       slot_draining[1] <= 1'b0;
     end else begin
       stall_second <= stall_now && !stall_second;
-      if (since_issue != 4'hf) begin
-        since_issue <= since_issue + 4'd1;
+      if (since_dispatch != 4'hf) begin
+        since_dispatch <= since_dispatch + 4'd1;
       end
 
       // stage turn waits until stage 1 has left the lanes and the symbol unit
-      if (slot_ready[issue_parity] && slot_stage2[issue_parity] && !stage2 && !slot_ready[!issue_parity] && !slot_draining[!issue_parity]) begin
+      if (slot_ready[dispatch_parity] && slot_stage2[dispatch_parity] && !stage2 && !slot_ready[!dispatch_parity] && !slot_draining[!dispatch_parity]) begin
         if (turn_count != 3'd4) begin
           turn_count <= turn_count + 3'd1;
         end else if (symbol_idle) begin
@@ -1009,44 +1036,54 @@ module pic_sequencer
         turn_count <= '0;
       end
 
-      case (issue_state)
-        ISSUE_IDLE: begin
+      case (dispatch_state)
+        DISPATCH_IDLE: begin
           if (load_state != LOAD_IDLE) begin
-            issue_state <= ISSUE_WAIT;
+            dispatch_state <= DISPATCH_WAIT;
           end
         end
-        ISSUE_WAIT: begin
-          if (load_state == LOAD_DONE && !slot_ready[issue_parity]) begin
-            issue_state <= ISSUE_DONE;
+        DISPATCH_WAIT: begin
+          if (load_state == LOAD_DONE && !slot_ready[dispatch_parity]) begin
+            dispatch_state <= DISPATCH_DONE;
           end else if (pass_ready) begin
-            issue_state <= ISSUE_RUN;
+            dispatch_state <= DISPATCH_RUN;
             candidate_valid <= 1'b1;
             candidate_first <= 1'b1;
             candidate_last <= 1'b0;
-            candidate_chip <= issue_parity ? 7'd127 : 7'd0;
-            if (slot_stream[issue_parity][1] == previous_antenna) begin
-              gap_needed <= gap_for(previous_mode, slot_mode[issue_parity]);
+            candidate_chip <= dispatch_parity ? 7'd127 : 7'd0;
+            if (slot_stream[dispatch_parity][1] == previous_antenna) begin
+              gap_needed <= gap_for(previous_mode, slot_mode[dispatch_parity]);
             end else begin
               gap_needed <= '0;
             end
           end
         end
-        ISSUE_RUN: begin
-          if (issue) begin
-            since_issue <= 4'd1;
+        DISPATCH_RUN: begin
+          if (dispatch) begin
+            since_dispatch <= 4'd1;
             gap_needed <= '0;
             candidate_first <= 1'b0;
             if (candidate_last) begin
-              candidate_valid <= 1'b0;
-              slot_draining[issue_parity] <= 1'b1;
-              drain_count[issue_parity] <= 8'(PIPE_DEPTH);
-              previous_mode <= slot_mode[issue_parity];
-              previous_antenna <= slot_stream[issue_parity][1];
-              issue_parity <= !issue_parity;
-              issue_state <= slot_last[issue_parity] ? ISSUE_DONE : ISSUE_WAIT;
+              slot_draining[dispatch_parity] <= 1'b1;
+              drain_count[dispatch_parity] <= 8'(PIPE_DEPTH);
+              previous_mode <= slot_mode[dispatch_parity];
+              previous_antenna <= slot_stream[dispatch_parity][1];
+              dispatch_parity <= !dispatch_parity;
+
+              // A loaded next pass of the same stage follows at once, on the same chip.
+              if (!slot_last[dispatch_parity] && next_ready) begin
+                candidate_first <= 1'b1;
+                candidate_last <= 1'b0;
+                if (slot_stream[!dispatch_parity][1] == slot_stream[dispatch_parity][1]) begin
+                  gap_needed <= gap_for(slot_mode[dispatch_parity], slot_mode[!dispatch_parity]);
+                end
+              end else begin
+                candidate_valid <= 1'b0;
+                dispatch_state <= slot_last[dispatch_parity] ? DISPATCH_DONE : DISPATCH_WAIT;
+              end
             end else begin
-              candidate_chip <= issue_parity ? candidate_chip - 7'd1 : candidate_chip + 7'd1;
-              candidate_last <= issue_parity ? (candidate_chip == 7'd1) : (candidate_chip == 7'd126);
+              candidate_chip <= dispatch_parity ? candidate_chip - 7'd1 : candidate_chip + 7'd1;
+              candidate_last <= dispatch_parity ? (candidate_chip == 7'd1) : (candidate_chip == 7'd126);
             end
           end
         end
@@ -1066,7 +1103,7 @@ module pic_sequencer
     end
   end
 
-  assign candidate_slot = issue_parity;
+  assign candidate_slot = dispatch_parity;
 
   logic release_ready [2];
 
@@ -1102,19 +1139,19 @@ module pic_sequencer
         pipe_last[n] <= 1'b0;
         pipe_chip[n] <= '0;
       end
-      issue_stream <= '0;
-      issue_mode <= '0;
+      dispatch_stream <= '0;
+      dispatch_mode <= '0;
       hist_req <= 1'b0;
       hist_up <= 1'b0;
       hist_chip <= '0;
     end else begin
-      pipe_valid[0] <= issue && !flush;
+      pipe_valid[0] <= dispatch && !flush;
       pipe_slot[0] <= candidate_slot;
       pipe_first[0] <= candidate_first;
       pipe_last[0] <= candidate_last;
       pipe_chip[0] <= candidate_chip;
-      issue_stream <= slot_stream[issue_parity];
-      issue_mode <= slot_mode[issue_parity];
+      dispatch_stream <= slot_stream[dispatch_parity];
+      dispatch_mode <= slot_mode[dispatch_parity];
       for (int n = 1; n < PIPE_DEPTH; n++) begin
         pipe_valid[n] <= pipe_valid[n-1] && !flush;
         pipe_slot[n] <= pipe_slot[n-1];
@@ -1122,9 +1159,9 @@ module pic_sequencer
         pipe_last[n] <= pipe_last[n-1];
         pipe_chip[n] <= pipe_chip[n-1];
       end
-      hist_req <= issue && !candidate_first && !flush;
-      hist_up <= !issue_parity;
-      hist_chip <= issue_parity ? chip_add(window_chip_base + 16'(candidate_chip), -LOOKBACK) : window_chip_base + 16'(candidate_chip);
+      hist_req <= dispatch && !candidate_first && !flush;
+      hist_up <= !dispatch_parity;
+      hist_chip <= dispatch_parity ? chip_add(window_chip_base + 16'(candidate_chip), -LOOKBACK) : window_chip_base + 16'(candidate_chip);
     end
   end
 
@@ -1188,7 +1225,7 @@ module pic_sequencer
             end
           end
           WINDOW_PASSES: begin
-            if (issue_state == ISSUE_DONE && !slot_ready[0] && !slot_ready[1] && !slot_draining[0] && !slot_draining[1] && turn_count == 3'd0) begin
+            if (dispatch_state == DISPATCH_DONE && !slot_ready[0] && !slot_ready[1] && !slot_draining[0] && !slot_draining[1] && turn_count == 3'd0) begin
               window_state <= WINDOW_END;
             end
           end
@@ -1222,6 +1259,7 @@ module pic_sequencer
     end
   end
 
+  assign run_level = run;
   assign code_gen_start = restart_rows || window_rows;
   assign code_gen_count = restart_rows ? 8'(WINDOW_CHIPS + LOOKBACK) : 8'(WINDOW_CHIPS);
   assign window_low = window_index[1:0];
