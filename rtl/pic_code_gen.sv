@@ -69,9 +69,11 @@ module pic_code_gen
 
     always_comb begin
       reversed = '0;
-      for (int i = 0; i < 7; i++) begin
-        if (i < 4 + int'(user_sf[u])) begin
-          reversed[i] = user_chan[u][3 + int'(user_sf[u]) - i];
+      for (int code = 0; code < 4; code++) begin
+        if (user_sf[u] == 2'(code)) begin
+          for (int i = 0; i < 4 + code; i++) begin
+            reversed[i] = user_chan[u][3 + code - i];
+          end
         end
       end
     end
