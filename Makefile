@@ -1,0 +1,167 @@
+# Build of the pic block. Every stage runs again only when the content of its inputs changes.
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := synth
+
+TOP = pic
+BUILD = build/$(TOP)
+STAMP = python3 tools/stamp.py
+SIGNOFF = signoff run signoff/$(TOP).toml
+
+# the RTL in the order that design.json gives
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FUNC = constraints/pic_func.sdc
+SDC_SHIFT = constraints/pic_shift.sdc
+SDC_HELPER = /opt/signoff/sdc.tcl
+
+# kit views
+export PDK_ROOT ?= /opt/pdk
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS = RM_IHPSG13_2P_512x16 RM_IHPSG13_1P_512x32 RM_IHPSG13_1P_256x16 RM_IHPSG13_1P_64x64
+SLOW_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_SLOW_LIBS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+MACRO_FAST_LIBS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_c2_bm_bist_fast_1p32V_m55C.lib)
+# The sign-off reads the flow platform's technology LEF and its copy of the finger table's
+# LEF, so the layout is made with the same views.
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+MACRO_LEFS = $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro)_c2_bm_bist.lef) $(KIT)/sg13g2_sram/lef/$(macro)_c2_bm_bist.lef))
+
+# stage folders and results
+SYNTH_DIR = $(BUILD)/synth
+RTL_COPY = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+NETLIST = $(SYNTH_DIR)/$(TOP).v
+STAGES = $(SYNTH_DIR)/stages
+FLOORPLAN_DIR = $(BUILD)/floorplan
+FLOORPLAN_DB = $(FLOORPLAN_DIR)/floorplan.odb
+PLACE_DIR = $(BUILD)/place
+PLACED_DEF = $(PLACE_DIR)/placed.def
+PLACED_NETLIST = $(PLACE_DIR)/$(TOP).v
+EQUIV_DIR = $(BUILD)/equiv
+
+# what the flow scripts read from the environment
+export DESIGN_NAME = $(TOP)
+export SYNTH_NETLIST = $(NETLIST)
+export SDC_FUNC SDC_SHIFT FLOORPLAN_DB PLACED_DEF PLACED_NETLIST
+export NUM_CORES = $(THREADS)
+export TECH_LEF = $(PLATFORM_LEF)/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_LEF)/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export SLOW_LIB_FILES = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(FAST_LIB) $(MACRO_FAST_LIBS)
+
+.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check picture mutants ci signoff
+
+# Synthesis reads a copy of the RTL, which the equivalence check then proves against, so
+# that an edit while the flow runs cannot set the two apart.
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	@$(STAMP) $(SYNTH_DIR)/stage.sha256 --name synth --word "$(SYNTH_VERSION)" \
+	  --input tools/synth.tcl --input tools/unit_report.py --input $(SDC_FUNC) --input $(SDC_HELPER) \
+	  $(addprefix --input ,$(RTL_FILES)) --output $(NETLIST) --output $(SYNTH_DIR)/units.rst \
+	  "rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL_FILES) $(SYNTH_DIR)/rtl/ && \
+	   $(SYNTH_RUN) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_COPY) 2>&1 | tee $(SYNTH_DIR)/synth.log && \
+	   $(SYNTH_HIERARCHY) $(RTL_COPY) >> $(SYNTH_DIR)/synth.log 2>&1 && \
+	   python3 tools/unit_report.py --netlist $(NETLIST) --hierarchy $(SYNTH_DIR)/hierarchy.v \
+	     $(addprefix --lib ,$(SLOW_LIB) $(MACRO_SLOW_LIBS)) --csv $(SYNTH_DIR)/units.csv --rst $(SYNTH_DIR)/units.rst"
+
+floorplan: synth
+	@mkdir -p $(FLOORPLAN_DIR)
+	@$(STAMP) $(FLOORPLAN_DIR)/stage.sha256 --name floorplan --word "$(PNR_VERSION)" \
+	  --input flow/floorplan.tcl --input flow --input $(NETLIST) --input $(SDC_FUNC) --input $(SDC_SHIFT) \
+	  $(addprefix --input ,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)) \
+	  --output $(FLOORPLAN_DB) \
+	  "RESULTS_DIR=$(FLOORPLAN_DIR) $(PNR_RUN) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl"
+
+place: floorplan
+	@mkdir -p $(PLACE_DIR)
+	@$(STAMP) $(PLACE_DIR)/stage.sha256 --name place --word "$(PNR_VERSION)" \
+	  --input flow/place.tcl --input flow --input $(FLOORPLAN_DB) --input $(SDC_FUNC) --input $(SDC_SHIFT) \
+	  --output $(PLACED_DEF) --output $(PLACED_NETLIST) \
+	  "RESULTS_DIR=$(PLACE_DIR) $(PNR_RUN) $(PLACE_DIR)/place.log flow/place.tcl"
+
+equiv: synth
+	@mkdir -p $(EQUIV_DIR)
+	@$(STAMP) $(EQUIV_DIR)/synth.sha256 --name equiv --word "$(SYNTH_VERSION) $(EQUIV_VERSION)" \
+	  --input $(EQUIV_SCRIPT) --input $(NETLIST) --input $(STAGES) --input $(SYNTH_DIR)/rtl \
+	  "$(EQUIV_RUN) --netlist $(NETLIST) --hints $(STAGES) --job $(EQUIV_DIR)/synth \
+	     --clock clk --clock fe_clk --wall 1800 $(RTL_COPY) 2>&1 | tee $(EQUIV_DIR)/synth.log"
+
+# The placed netlist is proved equal to the synthesized one, which equiv proves equal to the
+# RTL. It holds the scan chains, which the RTL lacks, so shift is held off and the scan
+# outputs are compared in neither design.
+equiv-place: place equiv
+	@mkdir -p $(EQUIV_DIR)
+	@$(STAMP) $(EQUIV_DIR)/place.sha256 --name equiv-place --word "$(EQUIV_VERSION)" \
+	  --input $(EQUIV_SCRIPT) --input $(PLACED_NETLIST) --input $(NETLIST) \
+	  "$(EQUIV_RUN) --golden $(NETLIST) --netlist $(PLACED_NETLIST) --job $(EQUIV_DIR)/place \
+	     --clock clk --clock fe_clk --const scan_en=0 --remove-port scan_out --wall 1800 \
+	     2>&1 | tee $(EQUIV_DIR)/place.log"
+
+early: place
+	$(SIGNOFF) --early $(PLACED_DEF)
+
+bench:
+	$(SIGNOFF) --only lock,design,bench
+
+# The bench in the four-state simulator, with the kit's models of the SRAMs and the clock gate:
+# no control output may be unknown after a reset.
+SIM_DIR = $(BUILD)/fourstate
+SIM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro)_c2_bm_bist.v) \
+  $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SIM_TESTS = workload fe_reset core_reset resets
+
+fourstate:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) tb/pic_tb.sv > $(SIM_DIR)/files.f
+	@for test in $(SIM_TESTS); do \
+	  $(SIM_RUN) $(SIM_DIR)/files.f +test=$$test +period_ns=8.68 > $(SIM_DIR)/$$test.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(SIM_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$test.log; then \
+	    echo "four-state $$test: pass"; else echo "four-state $$test: FAIL (see $(SIM_DIR)/$$test.log)"; exit 1; fi; \
+	done
+
+# the reference model's self-test, and the committed cases equal to what it generates
+model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+# the listed miss of the design review stays a failure until the design changes
+known-miss:
+	sh tb/run_known_miss.sh
+
+# the placed design against the floorplan and scan targets
+floorplan-check: place
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+# the layout picture of the README, drawn by OpenROAD
+picture: place
+	@mkdir -p doc/images
+	DEF=$(PLACED_DEF) PICTURE=doc/images/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+	pngquant --force --quality=40-70 --output doc/images/placed.png doc/images/placed.png
+
+mutants:
+	$(SIGNOFF) --only mutants --out $(BUILD)/mutants
+
+CI_STEPS = tools model bench mutants fourstate known-miss synth equiv floorplan place floorplan-check equiv-place early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff:
+	@echo "signoff: the flow does not reach GDS yet, so there is no layout to sign off" >&2
+	@exit 1
