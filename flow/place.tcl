@@ -1,0 +1,98 @@
+# FLOORPLAN_DB: floorplan database, with the floorplan's plan beside it
+# SDC_FUNC: functional constraints
+# RESULTS_DIR: placement folder, which gets the reports
+# PLACED_DEF: placed layout, RESULTS_DIR/placed.def if not given
+# PLACED_NETLIST: placed netlist, RESULTS_DIR/DESIGN_NAME.v if not given
+# NUM_CORES: threads, 4 if not given
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set out_dir $::env(RESULTS_DIR)
+file mkdir $out_dir/reports
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+set placed_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "$out_dir/placed.def"}]
+set placed_netlist [expr {[info exists ::env(PLACED_NETLIST)] ? $::env(PLACED_NETLIST) : "$out_dir/$DESIGN_NAME.v"}]
+source [file dirname $::env(FLOORPLAN_DB)]/floorplan_plan.tcl
+
+# design at the slow corner, ideal clocks
+foreach lib $SLOW_LIB_FILES {
+  read_liberty $lib
+}
+read_db $::env(FLOORPLAN_DB)
+set ::clock_tree_built 0
+read_sdc $::env(SDC_FUNC)
+source $PLATFORM_DIR/setRC.tcl
+set_timing_derate -early $TIMING_DERATE_EARLY
+set_timing_derate -late $TIMING_DERATE_LATE
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# first global placement
+set pad $CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
+global_placement -timing_driven -routability_driven -density $PLACE_DENSITY -pad_left $pad -pad_right $pad
+write_db $out_dir/global.odb
+write_def $out_dir/global.def
+
+# scan chains, then placement again around them
+source $flow_dir/scan_stitch.tcl
+global_placement -incremental -timing_driven -routability_driven -density $PLACE_DENSITY \
+  -pad_left $pad -pad_right $pad
+
+# The legalizer would clear the room for stepping B of every cell, so the partial blockages end with
+# global placement and the room stays as the placer left it.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# legal placement
+set_placement_padding -global -left $CELL_PAD_IN_SITES_DETAIL_PLACEMENT -right $CELL_PAD_IN_SITES_DETAIL_PLACEMENT
+detailed_placement
+optimize_mirroring
+improve_placement
+
+# Annealing stretches a few nets past the slew limit, so they are repaired once more.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# timing at the slow corner before the clock tree
+estimate_parasitics -placement
+set reports $out_dir/reports
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew capacitance fanout} -digits 3 > $reports/place_setup_paths.rpt
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $reports/place_setup_ends.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 > $reports/place_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_worst_slack -max > $reports/place_summary.rpt
+report_worst_slack -min >> $reports/place_summary.rpt
+report_tns >> $reports/place_summary.rpt
+report_design_area >> $reports/place_summary.rpt
+set summary [open $reports/place_summary.rpt]
+puts [read $summary]
+close $summary
+check_setup -verbose > $reports/place_check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
+  > $reports/place_constraint_gaps.rpt
+
+write_db [file rootname $placed_def].odb
+write_def $placed_def
+write_verilog $placed_netlist
+
+# congestion estimate from a global route, which is not kept
+foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+
+# The step fails, after writing its results, on an endpoint that no constraint times. Inputs without a
+# delay are left to the full check_setup report, because the resets are bounded by set_max_delay.
+if {[file size $reports/place_constraint_gaps.rpt] > 0} {
+  error "the constraints leave gaps, see $reports/place_constraint_gaps.rpt"
+}
