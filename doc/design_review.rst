@@ -5,21 +5,24 @@ The architecture was reviewed before any design work by readers who had only
 the requirements and the architecture. They worked concrete cases through it
 and kept only faults that they could show. The specification was then read the
 same way once more. Each finding below gives its failing case, the fix now in
-the design, and the bench run, sign-off check or script that covers it. The
-bench runs are named by their ``+test`` argument.
+the design, the bench run, assertion or sign-off check that covers it, and
+whether that has been run. The bench runs are named by their ``+test``
+argument, and the assertions are those in the RTL, which every bench run
+checks.
 
 Review of the architecture
 --------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 37 9 27 20
+   :widths: 7 31 9 23 20 10
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - run
    * - DR-1
      - A finger at delay 63 needs the code row 63 chips before the window at
        the first chip of every pass. A history that only shifts one way ends
@@ -31,6 +34,7 @@ Review of the architecture
        The 63 look-back rows are loaded once a window.
      - ``delay63`` (fingers at delays 0 and 63 over several windows, against
        the model), ``workload`` (window cycles)
+     - passes
    * - DR-2
      - The despread trails the regeneration by up to 15 chips, so a finger at
        delay 63 would need a code row 78 chips back from a history that is
@@ -39,8 +43,9 @@ Review of the architecture
      - The despread takes its residual from the regeneration pipeline, and
        each lane delays its own tapped code bits by the engines' lag, so one
        tap serves both.
-     - ``delay63``, and a bench assertion that each lane's despread code bit
-       equals its regeneration code bit of the same chip
+     - ``delay63``, and the assertion in ``pic_lane`` that each chip's despread
+       uses the code bits that regenerated it
+     - passes
    * - DR-3
      - With 17 fingers on one stream at 16 lanes, the second regeneration
        pass reads chip k and writes chip k - 8 in the same parity bank while
@@ -50,8 +55,11 @@ Review of the architecture
      - Combined passes feed the despread from the write data and only write.
        Later regeneration passes read chip k and write it 7 cycles later, in
        the other bank. Despread-only passes only read.
-     - ``split`` (17/15 and 31/1 splits), and the SRAM wrappers' assertion of
-       at most one access a cycle
+     - ``split`` (17/15 and 31/1 splits), the SRAM wrappers' assertions that a
+       port never reads and writes in one cycle and never gets a write select
+       without its enable, and the assertion in ``pic_regen`` that the residual
+       output never meets a pass
+     - passes
    * - DR-4
      - A 17/15 split on both antennas needs four passes an antenna and stage,
        sixteen a window, and the plan had no schedule or overhead budget for
@@ -60,7 +68,8 @@ Review of the architecture
      - The specification derives the pass schedule and the overhead per pass
        for the worst split at the configured lane count, and the workload
        contains that split.
-     - ``workload`` (``FIGURE window_cycles`` against the locked goals)
+     - ``workload`` (``FIGURE window_cycles`` 2,238 against the goal of 2,300)
+     - passes
    * - DR-5
      - When every finger of an antenna has an even half-chip delay, the odd
        stream gets no pass, and its residual banks send samples from four
@@ -69,6 +78,7 @@ Review of the architecture
      - Every stream gets a stage-2 pass, a copy of its samples when it has no
        finger.
      - ``streams`` (an empty stream, residual against the model)
+     - passes
    * - DR-6
      - Two fingers of one user on one stream, at delays 10 and 13. Adding
        back each finger's own term alone drops the cross term between them,
@@ -77,8 +87,9 @@ Review of the architecture
      - Each user's regenerated signal on the stream is summed beside the
        total and added to the residual before the despread. A user's fingers
        on one stream always share a pass.
-     - ``streams`` (two fingers of one user on one stream), the model's
-       add-back from the definition
+     - ``streams`` (two fingers of one user on one stream at delays 20 and 26),
+       the model's add-back from the definition
+     - passes
    * - DR-7
      - Code generators that write one row for each received chip overwrite
        the look-back rows of a window before that window, which starts 318
@@ -86,7 +97,8 @@ Review of the architecture
      - serious
      - The sequencer paces the generators, which write the next window's rows
        in bursts once the rows they replace are no longer needed.
-     - ``delay63`` with SF 128 users over several windows
+     - ``delay63`` (SF-128 and SF-16 users over several windows)
+     - passes
    * - DR-8
      - The front end cannot stall. A window that waits for a late or missing
        rake estimate is overwritten at chip 128w + 512, or the sequencer
@@ -95,8 +107,9 @@ Review of the architecture
      - Window w starts when the writer reaches chip 128w + 384. A missing
        estimate is regenerated as zero and counted, and a window that is
        still running at the next start makes that one late.
-     - ``estimates`` (early, late, stale and missing estimates, counters and
+     - ``estimates`` (late, missing, early and stale estimates, counters and
        outputs against the model)
+     - passes
    * - DR-9
      - A finger moves from delay 20 to 21 half chips while its SF-128 symbol
        crosses the window edge. It changes stream and lane, and the sums
@@ -105,6 +118,7 @@ Review of the architecture
      - The carry store is kept outside the lanes, and a delay or enable
        change takes effect at a window boundary (see R2-2 for the indexing).
      - ``finger_move``
+     - passes
    * - DR-10
      - A front-end reset clears the Gray pointer from chip 383 to 0 in one
        step, which the core can read as 511 and so as a finished window.
@@ -115,17 +129,21 @@ Review of the architecture
        blocks the pointer until after the release. The core abandons the
        window in flight and restarts. The first valid after the release
        carries phase 0, a rule of the interface.
-     - ``fe_reset``, ``resets`` (each reset alone, in mid-traffic, in each
-       cycle of a pointer transfer, at the minimum length)
+     - ``fe_reset``, ``resets`` (each reset alone and both, at the minimum
+       length, at every offset within a chip), and ``resets`` with seed 7 and a
+       drifting ``fe_clk``
+     - passes
    * - DR-11
      - The tap multiplexers, the carry store and the code history alone come
        to about 0.95 mm2 against 0.78 mm2 planned for all cells, so the
        planned die would start near 62% utilization.
      - serious
-     - The area is counted at the first synthesis, the lane count is set
-       from that count, and the outline is fixed at RTL freeze for 53%.
-     - the first synthesis run's report by unit, and the placed-design check
-       of utilization in CI
+     - The area is counted at synthesis and the outline is set from it for
+       53%. ``LANES`` stays 16 for the throughput goal, and the planned size
+       is corrected (the Voltri-PIC plan, section Area and utilization).
+     - the synthesis by unit (the first synthesis record in runs/) and the
+       utilization of the placed design (53.1%)
+     - run, the sign-off's size check fails
    * - DR-12
      - A register beside a residual SRAM that drives its data input needs the
        SRAM clock about 0.59 ns early for the 0.91 ns input hold (0.61 ns in
@@ -133,21 +151,23 @@ Review of the architecture
      - serious
      - SRAM clocks are advanced by at most 0.2 ns, and delay cells on about
        400 inputs cover the rest, counted against the 8% hold-buffer limit.
-     - sign-off hold at the slow and fast corners, and the skew and
-       hold-buffer scripts
+     - sign-off hold at the slow and fast corners, and the skew and hold-buffer
+       scripts
+     - not yet run
 
 Review of the specification
 ---------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 37 9 27 20
+   :widths: 7 31 9 23 20 10
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - run
    * - R2-1
      - Stage 2 regenerates every symbol that runs past the window end from
        the rake's estimate, in every window. At a large spreading factor and
@@ -158,7 +178,9 @@ Review of the specification
      - Open. Running stage 2 two windows behind stage 1, on the stored
        residuals, would fix it, but it changes the architecture and needs a
        review of its own.
-     - ``stage2_source`` shows the case and stays listed as a miss
+     - ``stage2_source`` shows the case, and the known-miss script in tb/ holds
+       it to its failure
+     - fails as expected, listed as a miss
    * - R2-2
      - A carry store with one entry for each finger and stage cannot hold
        the open symbols of a finger. At SF 16 with fingers at delays 0 and
@@ -168,20 +190,24 @@ Review of the specification
      - The carry store is kept by user and symbol, with 16 slots for each
        user and stage.
      - ``delay63``
+     - passes
    * - R2-3
      - The hold flag from the front-end reset reached ``clk`` logic straight
        from an asynchronous assertion.
      - serious
      - The flag passes through a synchronizer before use, and the pointer
        has two more stages than the flag, so the hold is always seen first.
-     - ``fe_reset``, ``resets``, and the crossing check
+     - ``fe_reset`` and both ``resets`` runs, and the sign-off's crossings
+       check
+     - bench runs pass, crossings check not yet run
    * - R2-4
      - The first sample after a front-end reset could be dropped and the two
        phases swapped.
      - serious
      - The interface requires ``fe_valid`` to stay low for 8 ``fe_clk``
-       cycles after the release.
+       cycles after the release, and the writer drops valids in that time.
      - ``fe_reset``
+     - passes
    * - R2-5
      - A core reset alone lost the frame position, since the core can no
        longer tell which frame chip the pointer stands for.
@@ -189,4 +215,6 @@ Review of the specification
      - The front end keeps the frame window index, which the core samples by
        a qualified crossing. It then restarts the generators at window
        W + 2 by fast-forward.
-     - ``core_reset`` (core reset near frame chip 20,000)
+     - ``core_reset`` (core resets in mid-traffic, the last after several
+       pointer wraps)
+     - passes

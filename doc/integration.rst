@@ -74,13 +74,18 @@ arrival at its port registers:
      - 4.7 ns
      - ``clk``
      - south, at the west corner
-   * - ``scan_*``, ``test_mode``
-     - held in functional mode
+   * - ``scan_in``, ``scan_out``
+     - 4.0 ns in scan shift
+     - ``clk``, ``fe_clk`` (chain 7)
+     - south
+   * - ``scan_en``, ``test_mode``
+     - held at 0 in functional mode, 1 in scan shift
      -
      - south
 
-Every output comes from a register and every input goes to a register, so no
-path runs through the block from port to port.
+Every input goes to a register, and every output comes from a register except
+``est_ready``, which is a few gates on flip-flops. No path runs through the
+block from port to port.
 
 Power
 -----
@@ -88,10 +93,10 @@ Power
 The block's supply pins are its TopMetal1 straps, which run vertically over
 the whole core. TopMetal2 belongs to the chip. The chip's horizontal TopMetal2
 straps connect to our TopMetal1 straps by vias wherever they cross, and the
-block draws nothing on TopMetal2. We assume a chip strap pitch of
-(to be filled) um for the drop analysis. The block holds its own static drop
-to 3% of each rail, and the chip's drop down to the TopMetal2 straps comes on
-top of that.
+block draws nothing on TopMetal2. The block holds its own static drop to 3% of
+each rail, and the chip's drop down to the TopMetal2 straps comes on top of
+that. The drop analysis has not been run yet, and it needs the pitch of the
+chip's TopMetal2 straps.
 
 Hand-off views
 --------------

@@ -31,8 +31,11 @@ Symbols are compared modulo ``Nsym(u)``.
 Window ``wf`` is processed when the front end has delivered frame chip
 128 wf + 383 (both phases). We call that moment the tick of window ``wf``. It
 follows the ``fe_valid`` of that chip's phase-1 sample by less than one chip
-(30 ``clk`` cycles). The block finishes a window's processing before the next
-tick, and then sends its residual and its completed soft symbols.
+(30 ``clk`` cycles). The window starts at its tick, or later if the code rows
+of the window before are still being written or a register access is in
+progress, and then waits for them. The block finishes a window's processing
+before the next tick, and then sends its residual and its completed soft
+symbols.
 
 Ports
 -----
@@ -172,31 +175,9 @@ Ports
      -
      - scan chain outputs
 
-Every output is driven from a register. The input and output delays that the
-block is built for are:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - interface
-     - budget
-     - reference
-   * - ``fe_valid``, ``fe_data``
-     - 14.6 ns
-     - ``fe_clk``
-   * - ``est_*``
-     - 3.5 ns
-     - ``clk``
-   * - ``res_*``
-     - 4.3 ns
-     - ``clk``
-   * - ``sym_*``
-     - 3.9 ns
-     - ``clk``
-   * - ``reg_*``
-     - 4.7 ns
-     - ``clk``
+The input and output delays that the block is built for, and how its outputs
+are driven, are given in the Voltri-PIC integration notes (section Port
+budgets).
 
 Clocks and resets
 -----------------
@@ -232,10 +213,11 @@ domain, two cycles after the pin rises. Each reset must stay low for at least
 A transfer in progress when ``rst_n`` asserts is lost. A residual word or a
 soft symbol that was offered and not taken is not offered again, and a
 register request that was not acknowledged is served after the reset if the
-master still holds it. The first acknowledge after a reset comes at the
-earliest in the third ``clk`` cycle after ``rst_n`` rises. A register request
-held high in the first cycle after the reset ends is served normally, and the
-same holds for an estimate offered then.
+master still holds it. The core reset ends at the second ``clk`` edge after
+``rst_n`` rises. A register request held in the first cycle after that is
+taken in that cycle and acknowledged with the latency given under Register
+port. An estimate offered then waits until the intake opens after the
+restart.
 
 A ``rst_n`` that asserts in the one cycle in which a ``FINGER_HI`` write stores
 its word can leave that finger word unknown. All other finger words are kept.
@@ -247,10 +229,14 @@ The block processes windows only after a restart. A restart begins when
 ``CTRL.run`` goes from 0 to 1, and when ``STATUS.hold`` clears while
 ``CTRL.run`` is 1. The block waits until the front end is within chips 32 to 95
 of a window, takes that window's index ``W``, and sets
-``wf0 = (W + 2) mod 300``. ``WINDOW[24:16]`` then shows ``wf0``. It prepares
-the code generators, clears every estimate and every soft-symbol sum, and sets
-``STATUS.done``. The first window it processes is ``wf0``, at its tick, and
-every window after it follows in order.
+``wf0 = (W + 2) mod 300``. ``WINDOW[24:16]`` then shows ``wf0``. When
+``W`` is taken, the block clears every estimate and every soft-symbol sum,
+cuts a residual output in progress (``RES_DROP`` counts it) and drops the
+soft symbols not yet sent (not counted). The status counters keep their
+values. From then on the estimate intake is open between windows. The block
+prepares the code generators and then sets ``STATUS.done``. The first window
+it processes is ``wf0``, at its tick, and every window after it follows in
+order.
 
 Once ``W`` is taken, the preparation needs at most 330 chips, and the tick of
 ``wf0`` comes 545 to 608 chips after ``W`` was taken. ``STATUS.done`` clears
@@ -314,14 +300,20 @@ The rake block sends one first estimate for each symbol of each user:
 
 A word is transferred in a cycle where ``est_valid`` and ``est_ready`` are both
 high. Once ``est_valid`` is high, ``est_valid`` and ``est_data`` must hold
-until the transfer. ``est_ready`` is a register, which the block sets from the
-word it saw in the cycle before, so a word is taken at most every second
-cycle and never in the first cycle that it is offered.
+until the transfer. The block takes each word into a one-word input buffer
+and decides on it in the following cycles. ``est_ready`` is 1 while the
+intake is open, the buffer is empty and no window event is waiting, so a word
+is taken at most every fifth cycle.
 
-The intake is open while the core is out of reset, ``CTRL.run`` is 1, the
-current restart has set ``wf0`` and no window is being processed. While it is
-open, the block compares ``m`` with ``m_low(u)``, which is ``m_low(u, w_next)``
-for the next window to be processed (``wf0`` after a restart, ``wf + 1`` once
+The intake is open while the core is out of reset, ``CTRL.run`` is 1,
+``STATUS.hold`` is 0, the current restart has taken ``W`` and no window is
+being processed. It is also open while the code rows are written after a
+window. It closes for one cycle at each window start, window end and restart.
+A window event that meets a word being decided waits for the decision, and
+then takes 8 cycles to move ``m_low(u)``, during which ``est_ready`` is 0.
+
+The block compares ``m`` with ``m_low(u)``, which is ``m_low(u, w_next)`` for
+the next window to be processed (``wf0`` after a restart, ``wf + 1`` once
 window ``wf`` has ended or been skipped). With ``dist = (m - m_low(u)) mod
 Nsym(u)``:
 
@@ -332,27 +324,32 @@ Nsym(u)``:
    * - case
      - outcome
    * - ``dist`` < 16
-     - Taken and stored for symbol ``m``, replacing an earlier estimate of the
-       same symbol. If a window that has already started touched the symbol
-       (``m`` at most ``m_high(u, w)`` of the last started window),
-       ``LATE_EST`` counts it. A late estimate is still used from the next
-       window on.
+     - Stored for symbol ``m``, replacing an earlier estimate of the same
+       symbol. If a window has started since the last restart and ``m`` is at
+       most ``m_high(u, w)`` of the last started window ``w``, ``LATE_EST``
+       counts it. A late estimate is still used by later term requests.
    * - ``dist`` >= ``Nsym(u)`` / 2
-     - Stale. Taken, dropped, and counted by ``STALE_EST``.
-   * - ``m`` >= ``Nsym(u)``
-     - Taken, dropped, and counted by ``STALE_EST``.
+     - Stale. Dropped and counted by ``STALE_EST``.
    * - otherwise
-     - Too early. ``est_ready`` stays low until ``m_low(u)`` has advanced far
-       enough, and every later word waits behind it.
+     - Too early. The word stays in the buffer and ``est_ready`` stays 0. The
+       block decides on it again each time ``m_low(u)`` moves, and every later
+       word waits behind it.
 
-The rule does not look at the user's enable. An estimate that the block has
-not received when stage 1 needs it is taken as zero. ``MISSING_EST`` counts
-each such case once for every active finger of the user, every symbol and
-every window in which the finger's signal for that symbol is regenerated.
+The rake must send ``m`` below ``Nsym(u)``. For a larger ``m`` the block
+takes ``dist = m - m_low(u)`` without the wrap and applies the same table, so
+such a word is stale unless it lies less than ``Nsym(u)`` / 2 above
+``m_low(u)``. The rule does not look at the user's enable.
+
 An estimate is in time when the block takes it before the tick of the first
 window that touches its symbol. For the latest such symbol (SF 128, seen at a
 delay of 63 chips) the tick comes 66 chips after the symbol's last chip has
-arrived.
+arrived. An estimate that the block does not hold when a stage-1 term needs it
+is taken as zero, and ``MISSING_EST`` counts the term request. A finger
+requests a term for every symbol that it touches in the window, once in its
+regeneration pass and once more in its despread-only pass if its group has
+one. Only the fingers of the groups before the last on a stream with more
+fingers than lanes have such a pass, and a missing estimate is counted twice
+for them. This double count is a known weakness of the counter.
 
 Cleaned residual
 ----------------
@@ -388,12 +385,14 @@ transferred in a cycle where ``res_valid`` and ``res_ready`` are both high,
 and ``res_valid`` stays high with the same word until then. The words of a
 window come at up to one a cycle, in the gaps between the block's passes.
 
-If ``res_ready`` stays low until the next window's stage 2 is complete, the
-rest of the earlier window is cut, ``RES_DROP`` counts one, and the new window
-starts at its first word. A window that is not processed (late or abandoned)
-sends no words, and a late one is also counted by ``RES_DROP``. The words of
-every window that is sent are therefore a prefix of that window, in window
-order.
+If the earlier window's words are not all sent when the next window ends, the
+rest of the earlier window is cut and the new window starts at its first
+word. A word already on offer stays on offer until it is taken. ``RES_DROP``
+counts the cut when words other than the one on offer were left. A restart
+cuts the output in the same way. A window that is not processed (late or
+abandoned) sends no words, and a late one is also counted by ``RES_DROP``. The
+words of every window that is sent are therefore a prefix of that window, in
+window order.
 
 Soft symbols
 ------------
@@ -413,15 +412,16 @@ block sends them, users in order 0 to 7 and symbols in increasing order:
    * - [28:17]
      - symbol ``m``
    * - [16]
-     - 1 if no rake estimate of the symbol was ever taken
+     - 1 if the block held no rake estimate of the symbol at the window end
    * - [15:0]
      - soft symbol, signed, saturated
 
 At SF 16 a window completes 8 symbols of a user, and at SF 128 one. The
 handshake is as for the residual. If the next window starts before the block
-has sent all of them, the rest are dropped and ``SYM_DROP`` counts each one.
-The symbols of a window that is skipped as late are not sent and are counted
-the same way. Symbols of an abandoned window are not sent and not counted.
+has sent all of them, the symbol on offer stays until it is taken, the rest
+are dropped and ``SYM_DROP`` counts each one. The symbols of a window that is
+skipped as late or abandoned are not sent and not counted, and neither are
+those dropped by a restart.
 
 Register port
 -------------
@@ -429,11 +429,16 @@ Register port
 One transfer completes in the cycle where ``reg_req`` and ``reg_ack`` are both
 1. The master holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata``
 until the acknowledge, and may present the next transfer in the following
-cycle. ``reg_ack`` is a one-cycle pulse, and ``reg_rdata`` is valid in that
-cycle (0 for a write). The block serves accesses only while no window is being
-processed and the core is out of reset, so an access can wait for up to one
-window's processing. Unmapped addresses read as 0 and ignore writes, and so
-do writes to read-only registers.
+cycle. The block takes a request in the first cycle in which it sees
+``reg_req`` while it is free. It is free when the core is out of reset, no
+window is being processed, no tick is waiting for its window to start and the
+acknowledge of the previous transfer is past. An access can therefore wait for
+up to one window's processing. An access executes in the third cycle after the
+one in which it is taken, and ``reg_ack`` comes in the fourth, or in the sixth
+for a read of a finger word. ``reg_ack`` is a one-cycle pulse, and
+``reg_rdata`` is valid in that cycle (0 for a write). A read returns the value
+in the cycle before the acknowledge. Unmapped addresses read as 0 and ignore
+writes, and so do writes to read-only registers.
 
 .. list-table::
    :header-rows: 1
@@ -510,12 +515,17 @@ do writes to read-only registers.
      - RW
      - finger word [63:32]
 
-Counters saturate at 0xFFFF, and a write of any value clears one. Every
-register resets to 0 except ``ID``. A window's span runs from the first read
-of its first pass to the last despread accumulate of its last pass, and
-``WINDOW_CYCLES_MAX`` keeps the largest span since it was last cleared. The
-bench reports it as ``FIGURE window_cycles``, and ``ID[7:0]`` as
-``FIGURE lanes``.
+Counters saturate at 0xFFFF, and a write of any value clears one. A count in
+the cycle of its clear is kept, except for ``RES_DROP``, where the clear wins
+(only a restart can meet that clear). Every register resets to 0 except
+``ID``.
+
+A window's span starts in the cycle in which the lanes begin to load the
+finger words of its first pass, and ends in the first cycle after its last
+pass has drained and every segment of that pass has been taken by the symbol
+unit. ``WINDOW_CYCLES_MAX`` keeps the largest span since it was last cleared,
+over the windows that were not abandoned. The bench reports it as
+``FIGURE window_cycles``, and ``ID[7:0]`` as ``FIGURE lanes``.
 
 ``USER_CFG[u]`` sets the spreading factor ``SF = 16 << sf_code`` (16 to 128),
 and only the low log2(SF) bits of ``k`` are used. The weights w1 and w2 are
@@ -572,11 +582,16 @@ Where requests meet
    * - case
      - outcome
    * - register access while a window is processed
-     - Waits until the window has ended, then is served.
+     - Waits until the window has ended, then is served, also while the
+       code rows are written.
+   * - tick while a register access is in progress
+     - The window starts once the access has been acknowledged.
+   * - tick while the code rows of the previous window are written
+     - The window waits and starts when the rows are written.
    * - write to an enable, a weight or a finger word used by the window in
        progress
      - Waits for the window's end and takes effect from the next window that
-       starts. A window always uses the values it found at its tick.
+       starts. A window always uses the values it found at its start.
    * - write acknowledged less than one chip before a tick
      - Takes effect from that window or the next. The order is free.
    * - write to ``USER_CODE``, sf_code or ``k`` while ``CTRL.run`` is 1
@@ -596,17 +611,18 @@ Where requests meet
    * - estimate too early, late or stale
      - As in the table under Rake estimates.
    * - ``res_ready`` low for a long time
-     - The window is cut when the next window's stage 2 ends, and
-       ``RES_DROP`` counts it.
+     - The window is cut when the next window ends, as under Cleaned
+       residual.
    * - ``sym_ready`` low for a long time
-     - The remaining symbols are dropped when the next window starts, and
-       ``SYM_DROP`` counts each one.
+     - The remaining symbols are dropped when the next window starts, as
+       under Soft symbols.
    * - residual and soft symbols of one window
      - Go out independently. Their order relative to each other is free.
    * - tick while the previous window is still being processed
      - The new window is skipped. ``LATE_WINDOW`` and ``RES_DROP`` count it,
-       ``SYM_DROP`` counts its symbols, and the next tick starts the window
-       after it.
+       its code rows are still written, and the next tick starts the window
+       after it. The same holds for a tick that comes while an earlier tick
+       still waits for its window to start.
    * - ``CTRL.run`` cleared
      - No window starts from the next tick on. Outputs already started go
        out in full.
@@ -616,8 +632,8 @@ Where requests meet
      - The window is abandoned and counted by ``ABANDONED``. Its residual and
        symbols are not sent.
    * - ``fe_rst_n`` while residual words or symbols are being sent
-     - They continue until the restart, which drops the rest (counted by
-       ``RES_DROP`` and ``SYM_DROP``).
+     - They continue until the restart takes ``W``, which drops the rest as
+       under Restart.
    * - ``rst_n`` during any transfer
      - As under Clocks and resets.
 

@@ -75,13 +75,13 @@ LSB, inside the regeneration path, so that terms keep two fractional bits.
      - 12 bits a component, q
    * - contribution at a chip
      - ``t * C = (tI cI - tQ cQ, tI cQ + tQ cI)``, sign selections
-     - 13 bits
+     - 14 bits, since +4,096 can occur
    * - pass sum
      - ``P``, exact sum over the pass's lanes
      - 18 bits at 24 lanes
    * - own-user sum
      - ``own``, exact sum over the lanes of the finger's user in the pass
-     - 15 bits
+     - 17 bits
    * - residual
      - ``R = sat16(Rin - P)``, with ``Rin = y4`` in the first regeneration
        pass of the stream in the stage and the stored residual in later ones.
@@ -118,13 +118,13 @@ explains.
 
 The estimate ``e`` behind a term is chosen as follows. In stage 1 it is the
 rake estimate ``e0[u][m]``, or zero when the block has none, which
-``MISSING_EST`` counts. In stage 2, a symbol that ends within the window at
-every delay up to 63 (``m < m_low(u, wf + 1)``) uses ``s1``. Any other symbol
-runs past the window end, its stage-1 sum is not complete yet, and it uses
-``e0[u][m]`` (zero when absent, not counted). This last rule is a known limit
-of the design. At SF 128 with a wide delay spread, part of a finger's signal
-is never regenerated from a stage-1 estimate (R2-1 in the Voltri-PIC design
-review).
+``MISSING_EST`` counts for each term request. In stage 2, a symbol that ends
+within the window at every delay up to 63 (``m < m_low(u, wf + 1)``) uses
+``s1``. Any other symbol runs past the window end, its stage-1 sum is not
+complete yet, and it uses ``e0[u][m]`` (zero when absent, not counted). This
+last rule is a known limit of the design. At SF 128 with a wide delay spread,
+part of a finger's signal is never regenerated from a stage-1 estimate (R2-1 in
+the Voltri-PIC design review).
 
 A finger's delay or enable change takes effect at a window boundary, because
 the window's scan reads the finger table once at its start. The carried sums
@@ -153,8 +153,8 @@ Units and pipeline
        code RAM writes, code history
    * - correlator lanes
      - ``pic_lane`` x ``LANES``
-     - two finger contexts, code tap, despread accumulator, terms for the
-       current and next symbol, segment register
+     - two finger contexts, code tap, despread accumulator, the current term
+       and three queued, two segment entries
    * - symbol unit
      - ``pic_symbol_unit``
      - term and segment ports, compensation, estimate and carry stores,
@@ -171,9 +171,8 @@ Units and pipeline
 The regeneration engine writes each residual 7 cycles after it reads the
 stored residual of the same chip. The despread engine takes the residual from
 the write data, so it trails by a fixed lag and never reads the residual banks
-in a combined pass. The chip pipeline is counted from the sequencer's chip
-register, and at 16 lanes it runs as follows (the sum takes one more stage
-above 16 lanes):
+in a combined pass. The chip pipeline is counted from the sequencer's dispatch
+register, and at 16 lanes it runs as follows:
 
 .. list-table::
    :header-rows: 1
@@ -181,44 +180,56 @@ above 16 lanes):
 
    * - cycle
      - step
+   * - -1
+     - chip ``k`` offered to every lane, the lanes' stall requests joined
+       into the dispatch decision
    * - 0
-     - chip ``k`` sent to the pipeline, history shift requested
+     - chip ``k`` dispatched, history shift requested
    * - 1
-     - residual read of chip ``k`` (later regeneration passes)
+     - stored-residual read of chip ``k`` (later regeneration passes)
    * - 3
-     - code tap registered in every lane
+     - history holds the chip's rows, tap multiplexer and its register,
+       next term taken from the queue at a symbol start
    * - 5
      - each lane's contribution registered, antenna-buffer read of chip
        ``k`` (first regeneration and copy passes), residual read
        (despread-only passes)
    * - 5 to 7
-     - pass sum and own-user sums by a parallel prefix, two adder levels a
-       stage
+     - pass sum by a parallel prefix, two adder levels a stage, and each
+       user's own sum as the difference of two prefix values
    * - 7
      - subtraction and saturation
    * - 8
-     - residual write of chip ``k``, despread input ``x`` registered beside
-       the write data
+     - residual write of chip ``k``, residual broadcast from a register
+       beside the write data, each lane forms ``x`` and its product with the
+       code
    * - 9
-     - accumulate, a one-cycle loop with the adder alone in it
+     - accumulate, with the adder and its carry-in alone in the loop
+   * - 10
+     - segment register
 
-The read-to-write distance of 7 cycles is odd, so a later regeneration pass,
-which reads chip ``k`` while it writes chip ``k - 7`` or ``k + 7``, always has
-its read and its write in different parity banks. Stalls hold the chip sequence
-for an even number of cycles and keep this relation. The antenna-buffer read
-reaches its residual write in 3 cycles, within the 8 that the requirements
-allow.
+Above 16 lanes the sum takes a third stage, and every step from the
+subtraction on moves one cycle later. The read-to-write distance of 7 cycles
+is odd, so a later regeneration pass, which reads chip ``k`` while it writes
+chip ``k - 7`` or ``k + 7``, always has its read and its write in different
+parity banks. Stalls hold the dispatch for an even number of cycles and keep
+this relation. The antenna-buffer read reaches its residual write in 3
+cycles, within the 8 that the requirements allow.
 
 Each lane taps its user's two code bits at its delay from the 64-row history,
 and delays them to meet the despread input, so one tap serves both engines.
 The tap is a 1,024-to-2 selection, pipelined over the history register and the
-tap register.
+tap register. The history shifts at the end of the second cycle after its
+request, so the new row is seen from the third.
 
 The symbol unit serves one term and one segment a cycle, each by round-robin
 over the lanes. A term reaches the lane 7 cycles after its grant. A segment is
-compensated and added to its carry a few cycles after its grant. A lane holds
-the terms of its current and next symbol, and one segment waiting for its
-grant.
+compensated in three stages, and its carry is written 5 cycles after its grant.
+The carry update is a read-modify-write over two stages, with forwarding, so
+segments of one slot may follow each other in every cycle. A lane holds its
+current term and three queued, and two segments waiting for their grant. It
+asks for a stall when a symbol start would find no term or a segment would find
+no room.
 
 Pass schedule
 -------------
@@ -257,24 +268,26 @@ Passes alternate in chip order through the whole window, counting copy passes,
 and the window's first pass runs upward. Each pass then starts with exactly
 the history rows it needs, so the history is loaded only once a window.
 
-A lane keeps two finger contexts. While a pass runs on one, the sequencer
-loads the other with the next pass's finger word and requests its first two
-terms, at a lower priority than the running pass's terms. When the pass ends,
-the lane switches contexts, and the old one stays with the draining despread
-until its last segment has been sent. So the setup of a pass is hidden behind
-the one before it, and only the first pass of a window sets up in the open.
+A lane keeps two finger contexts, used by passes of alternate parity. While a
+pass runs on one, the sequencer loads the other with the next pass's finger
+word, one lane a cycle, once the pass before has drained and all its segments
+have been granted. The lane then requests the next pass's terms itself, in
+order behind those of the running pass. When the pass ends, the next one is
+dispatched at once on the other context, so only the first pass of a window
+sets up in the open.
 
-A pass starts when its lanes hold their first terms and its read may begin.
-Its first read follows the previous pass's last read after 1 cycle, or after 8
-cycles when it reads residual banks of the antenna that the previous pass has
-just written, so that it reads the last chip after its write. Stage 2 starts
-only when every stage-1 segment has reached its carry, because the stage-2
-terms of complete symbols need ``s1``.
+Passes on one antenna keep a gap where a read must follow a write. The first
+chip of a later regeneration pass is dispatched 8 cycles after the last chip
+of the pass before, and that of a despread-only pass 4 cycles after the last
+chip of a regeneration pass, so that each reads the last chip after its
+write. Every other pass follows in the next cycle. Stage 2 starts only when
+stage 1 has left the lanes and the symbol unit, because the stage-2 terms of
+complete symbols need ``s1``.
 
 At the end of the window, ``m_low`` advances, the symbol unit sends the
 completed soft symbols, and the generators write the 128 code rows of the next
-window. The sequencer is then idle until the next tick, and only then serves
-register accesses and estimates.
+window. From the window end on, the sequencer serves register accesses and
+estimates, also while the rows are written.
 
 The worst split
 ~~~~~~~~~~~~~~~
@@ -288,7 +301,7 @@ groups, which is six passes an antenna and stage, and 24 a window. An
 exhaustive search over every split of 8 users of 4 fingers found nothing worse
 at any lane count from 12 to 24.
 
-At 16 lanes the stage has this sequence, repeated for both stages:
+At 16 lanes each stage has this sequence (dispatch distances in cycles):
 
 .. list-table::
    :header-rows: 1
@@ -298,12 +311,12 @@ At 16 lanes the stage has this sequence, repeated for both stages:
      - stream
      - kind
      - lanes
-     - gap before
+     - dispatch after the pass before
    * - 1
      - a0p0
      - first regeneration
      - 16
-     - turn
+     - setup or stage turn
    * - 2
      - a0p0
      - later regeneration, despread
@@ -313,7 +326,7 @@ At 16 lanes the stage has this sequence, repeated for both stages:
      - a0p0
      - despread-only
      - 16
-     - 8
+     - 4
    * - 4
      - a0p1
      - combined
@@ -333,7 +346,7 @@ At 16 lanes the stage has this sequence, repeated for both stages:
      - a1p0
      - despread-only
      - 16
-     - 8
+     - 4
    * - 8
      - a1p1
      - combined
@@ -344,105 +357,70 @@ Overhead per pass
 ~~~~~~~~~~~~~~~~~
 
 We write the window span as ``N (128 + P)``, with ``N`` passes and ``P`` the
-average overhead of a pass (setup, gap, stalls, drain and the turn between the
-stages, spread over the passes). The span runs from the window's first read to
-its last despread accumulate, which is what ``WINDOW_CYCLES_MAX`` records and
-the bench reports as ``window_cycles``. Two limits bind:
+average overhead of a pass (setup, gaps, stalls, drain and the turn between
+the stages, spread over the passes). The span is what ``WINDOW_CYCLES_MAX``
+records (the Voltri-PIC interface, section Register port), and the bench
+reports it as ``window_cycles``. Two limits bind:
 
 * The goal ``window_cycles * min(LANES, 16) / 16 <= 2,300``. With 16 passes
   this allows ``P = 2,300 / 16 - 128 = 15.8`` cycles.
-* The real-time limit, by which the scan (64 cycles), the first pass's setup,
-  the span and the last segments must end within 3,840 cycles of the tick and
-  leave idle time for the 256 residual words and the estimates.
+* The real-time limit, by which the scan (64 cycles), the span and the last
+  segments must end within 3,840 cycles of the tick and leave idle time for
+  the 256 residual words and the estimates.
 
 Below 16 lanes the goal cannot be met at all. At 12 lanes the worst split takes
 24 passes, so even with no overhead the span is 24 x 128 = 3,072 cycles, and
 3,072 x 12 / 16 = 2,304, which is over 2,300. At 13 to 15 lanes the scaled
 span with no overhead is 2,496 to 2,880.
 
-If each pass set up its lanes in the open, as one might first build it, the
-setup alone would be 16 finger-word reads, 32 terms at one a cycle and the
-term latency, about 55 cycles at 16 lanes. That gives ``P`` near 36 and a span
-of about 2,630 cycles, so no lane count would meet the goal. This is why the
-lanes keep a second context.
-
-The table gives the figures of a cycle estimate of the schedule, in which
-every user has SF 16, the fingers sit at delays 1 and 63 so that each lane has
-9 symbols in a window, and the term and segment ports serve one request a
-cycle. It is produced by ``scripts/pass_schedule.py`` (the default options
-give this table).
+The workload run measures the span with the 17/15 split on both antennas, a
+finger at delay 63 and users at SF 16 to 64:
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 9 8 11 11 10 12 9 10 12
+   :widths: 14 16 20 16 16 18
 
    * - lanes
-     - split
      - passes
-     - P for 2,300
-     - P for 3,840
-     - P, setup in the open
-     - P, setup hidden
-     - span
+     - ``window_cycles``
+     - ``P``
      - scaled span
-     - busy from tick
+     - goal
    * - 12
-     - 16/16
      - 24
-     - -0.2
-     - 26.7
-     - 29.2
-     - 8.1
-     - 3,266
-     - 2,450
-     - 3,394
+     - 3,264
+     - 8.0
+     - 2,448
+     - missed
    * - 16
-     - 17/15
      - 16
-     - 15.8
-     - 102.4
-     - 36.1
-     - 12.2
-     - 2,243
-     - 2,243
-     - 2,396
-   * - 20
-     - 21/11
-     - 16
-     - 15.8
-     - 101.8
-     - 41.7
-     - 19.1
-     - 2,353
-     - 2,353
-     - 2,516
+     - 2,238
+     - 11.9
+     - 2,238
+     - met
    * - 24
-     - 25/7
-     - 16
-     - 15.8
-     - 101.2
-     - 48.1
-     - 26.9
-     - 2,479
-     - 2,479
-     - 2,652
+     - 8
+     - 1,222
+     - 24.8
+     - 1,222
+     - met
 
-At 16 lanes the hidden setup gives ``P`` = 12.2, inside the 15.8 allowed, with
-57 cycles to spare, and the window is busy for 2,396 of its 3,840 cycles. With
-setup in the open, 16 lanes still meet the real-time limit but miss the goal.
-At 20 and 24 lanes and SF 16 the term port is the limit, since more than 16
-lanes need more than one term a cycle, and the goal is missed. With SF 32 and
-above the same lane counts reach ``P`` near 10 and meet it. At 12 lanes the
-hidden setup meets the real-time limit with about 450 cycles to spare, and
-setup in the open misses it. In short, only 16 lanes meet both limits for
-every spreading factor, and 12 to 24 lanes meet the real-time limit once the
-setup is hidden.
+At 16 lanes the 190 cycles of overhead are 27 cycles of first setup, a 56-cycle
+stage turn, a 29-cycle final drain, 48 cycles of gaps between passes on one
+antenna and about 30 stall cycles. At 24 lanes the workload's split fits each
+stream into one pass, so that row does not show the 25/7 split, which would
+take 16 passes. The 12-lane and 24-lane figures come from builds with
+``LANES`` set to those values.
 
-The turn between the stages is the largest single overhead, over 100 cycles
-at SF 16, because the last stage-1 passes fill the segment port and the first
-stage-2 terms must wait for them. The estimate leaves out small effects such
-as the history's turn at a change of direction. The bench's workload run
-measures the real figure, with this split and a finger at delay 63.
+Before the RTL we estimated the schedule with ``scripts/pass_schedule.py``,
+which follows the rules above with every user at SF 16, fingers at delays 1
+and 63, and one term and one segment a cycle. It is not a model of the RTL.
+Its default options give a span of 2,379 cycles at 16 lanes and 3,341 at 12.
+It puts the stage turn at over 100 cycles, where the RTL measures 56, so it
+does not decide whether a load of SF-16 users alone meets the goal. If each
+pass set up its lanes in the open, the estimate gives ``P`` near 56 at 16
+lanes, which no lane count could afford, and this is why the lanes keep a
+second context.
 
 Window deadline and late estimates
 ----------------------------------
@@ -456,11 +434,14 @@ depth and the real-time limit agree.
 
 An estimate that has not arrived when a stage-1 term needs it is regenerated
 as zero, as given under Arithmetic. One that arrives later is still stored
-and used by later windows and by stage 2. A tick that comes while the previous
-window is still being processed is dropped, and that window is skipped. Its
-code rows are still generated, so the code RAM stays in step with the frame.
-The counters and the port effects of these cases are in the Voltri-PIC
-interface (sections Rake estimates and Where requests meet).
+and used by later term requests. A window is processed in four steps (scan,
+history load, passes, window end), and then its code rows are generated. A
+tick that comes during those four steps is dropped, and its window is
+skipped. Its code rows are still generated, so the code RAM stays in step
+with the frame. A tick that comes while the rows are generated waits, and its
+window starts after them. The counters and the port effects of these cases
+are in the Voltri-PIC interface (sections Rake estimates and Where requests
+meet).
 
 Word lengths
 ------------
@@ -580,34 +561,41 @@ Memories
 
 Every read data pin goes straight into a register beside the macro. Each
 wrapper ties the delay pins to 1, turns the BIST inputs off and the bit masks
-on. Each also carries an assertion that no port gets two accesses in one
-cycle.
+on. Each also asserts that a port never reads and writes in one cycle and
+never gets a write select without its enable. ``pic_regen`` also asserts that
+the residual output never reads a bank in a cycle in which a pass uses the
+banks.
 
 The residual banks hold 512 chips of each antenna. A combined pass only
 writes, a later regeneration pass reads chip ``k`` and writes chip ``k`` 7
 cycles later in the other bank, and a despread-only pass reads one bank a
 cycle. The residual output reads both antennas' banks of one parity for each
-word, one word a cycle, and only when no pass runs. It needs 256 cycles a
-window, and at 16 lanes more than 1,700 cycles a window are free of passes
-(about 770 at 12 lanes).
+word, one word a cycle, and only when neither a history load nor a pass runs.
+It needs 256 cycles a window, and from the measured spans about 1,500 cycles a
+window are free at 16 lanes (about 500 at 12 lanes).
 
 Window ``w`` uses code rows 128w - 63 to 128w + 127, which is 191 of the 256.
 After its last pass, the generators write the 128 rows of the next window,
 which replace rows 128w - 128 to 128w - 1 that no pass needs any more. The
-next window loads its history from the ring at its start.
+next window loads its history from the ring at its start, in 64 reads and
+about 67 cycles. The code RAM port serves history shift reads first, then
+history load reads, and a generated row waits for a free cycle.
 
 The finger table has one port. The scan and the setups read it during a
 window, and the register port uses it only while the sequencer is idle, so
 they never meet.
 
 The rake estimates and the carried sums are kept by user and symbol, in
-flip-flops inside the symbol unit. Each user has 16 slots for each, indexed by
-``m mod 16``: the estimate ``e0`` (16 bits and a valid bit) and the stage sums
-``c1`` and ``c2`` (20 bits each). A window touches at most 12 symbols of a
-user (SF 16), and at most four of them are still open at its end, so 16 slots
-hold both the open symbols and the estimates that arrive ahead. One entry for
-each finger could not, because a finger can have sums for four open symbols at
-once (R2-2 in the Voltri-PIC design review). When ``m_low`` advances, the
+flip-flops inside the symbol unit. Each user has 16 slots for each: the
+estimate ``e0`` (16 bits and a valid bit) and the stage sums ``c1`` and ``c2``
+(20 bits each). Slots are counted on from the slot of the oldest live symbol,
+not taken as ``m mod 16``, because at SF 128 a frame has 300 symbols, and ``m
+mod 16`` would give two live symbols one slot across the frame boundary. This
+behaves as one slot for each live symbol. A window touches at most 12 symbols
+of a user (SF 16), and at most four of them are still open at its end, so 16
+slots hold both the open symbols and the estimates that arrive ahead. One entry
+for each finger could not, because a finger can have sums for four open symbols
+at once (R2-2 in the Voltri-PIC design review). When ``m_low`` advances, the
 slots below it are sent and cleared. The stores come to 8 x 16 x 57 = 7,296
 flip-flops, the largest single block of the design.
 
@@ -644,13 +632,14 @@ path:
      - ``fe_clk`` to ``clk``
      - through the two-port SRAMs, read only after the pointer says the chip
        is written
-   * - chip pointer (9 bits)
+   * - chip pointer, Gray bits [8:5]
      - ``fe_clk`` to ``clk``
      - Gray code from a register, ``pic_sync``, then two more register stages
    * - frame window index (9 bits)
      - ``fe_clk`` to ``clk``
-     - sampled as a bus only while the synchronized pointer's bits [6:0] are
-       in 32 to 95, where the index cannot change
+     - captured as a bus without a synchronizer, into one register that
+       loads only while the synchronized pointer is 32 to 95 chips into a
+       window, where the index cannot change
    * - hold flag
      - ``fe_rst_n`` to ``clk``
      - a ``pic_reset_sync`` on ``clk`` (asynchronous assertion), then
@@ -659,11 +648,13 @@ path:
      - pin to own domain
      - ``pic_reset_sync`` on each domain's clock
 
-The pointer counts chips whose two phases are both written, so a chip is read
-only after both of its samples are in the buffers. The pointer advances once a
-chip (30 ``clk`` cycles), far slower than its four ``clk`` stages. The window
-index changes when the pointer's bits [6:0] pass 0, so an index sampled while
-they are in 32 to 95 has been stable for at least 32 chips.
+The pointer counts chips whose two phases are both written, mod 512. The core
+needs it only to 32 chips, for the ticks and for the capture of the window
+index, and the top four bits of a Gray count are themselves a Gray count, so
+only Gray bits [8:5] cross. They change once every 32 chips (960 ``clk``
+cycles), far slower than their four ``clk`` stages. The window index changes
+when the pointer's bits [6:0] pass 0, so an index captured while they are in
+32 to 95 has been stable for at least 32 chips.
 
 Resets
 ------
@@ -674,14 +665,15 @@ follows.
 
 A front-end reset clears the writer and its pointer to zero at once. The same
 pin asserts the hold flag's ``pic_reset_sync`` asynchronously, and the flag
-reaches core logic after its two ``pic_sync`` stages, while the cleared
-pointer needs four stages. So the core is always held before it could read the
-jump from a late chip back to 0 as chips. While held, the core abandons the
-window in progress, starts no window and serves no estimate. The hold flag is
-released two ``clk`` cycles after the pin, and reaches the core two cycles
-later. By then the writer has not yet written a chip, since its first valid
-comes at least 8 ``fe_clk`` cycles after the release. The core then restarts
-if ``CTRL.run`` is 1.
+reaches core logic after its two ``pic_sync`` stages, while the cleared pointer
+needs four stages. So the core is always held before it could read the jump
+from a late chip back to 0 as chips. While held, the core abandons the window
+in progress, starts no window and serves no estimate. The hold flag is released
+two ``clk`` cycles after the pin, and reaches the core two cycles later. By
+then the writer has not yet written a chip. It ignores valids for 8 ``fe_clk``
+cycles after the pin rises (two cycles in its reset synchronizer and six in a
+guard counter), as the interface states. The core then restarts if ``CTRL.run``
+is 1.
 
 A core reset clears every core register, the carry and estimate stores, the
 pointer and index synchronizers and ``CTRL.run``. The writer keeps running,
@@ -702,17 +694,19 @@ need running clocks, because every release is synchronous.
 Restart
 ~~~~~~~
 
-A restart waits for the next sample ``W`` of the frame window index, sets
-``wf0 = (W + 2) mod 300`` and clears the stores. The code generators are then
-reloaded at frame chip 0 and stepped forward four chips a cycle to frame chip
-(128 wf0 - 63) mod 38,400. That takes at most 9,584 cycles (320 chips). They
-write the 191 rows from chip 128 wf0 - 63 to 128 wf0 + 127 and load the
-history, after which windows run from ``wf0`` on. The index is sampled while
-the writer is within chips 32 to 95 of window ``W``, and the tick of ``wf0``
-comes at chip 128W + 640, so the restart has at least 545 chips for at most
-330 chips of work. A restart after a core reset at about frame chip 20,000
-takes the same path, which is how the frame position survives a core reset
-alone (R2-5 in the Voltri-PIC design review).
+The window index is captured in one register whenever the synchronized pointer
+is 32 to 95 chips into a window. A restart takes the next such value ``W``,
+sets ``wf0 = (W + 2) mod 300`` and clears the stores, and the ticks are counted
+from that moment. The code generators are then reloaded at frame chip 0 and
+stepped forward four chips a cycle to frame chip (128 wf0 - 63) mod 38,400,
+which takes a quarter of that chip number in cycles, rounded up, at most 9,585
+(for ``wf0`` = 0). They write the 191 rows from chip 128 wf0 - 63 to 128 wf0 +
+127, and windows run from ``wf0`` on, each loading its history at its start.
+The tick of ``wf0`` comes when the writer reaches chip 128W + 640, so the
+restart has at least 545 chips for at most 330 chips of work. A restart after a
+core reset far into the frame takes the same path, which is how the frame
+position survives a core reset alone (R2-5 in the Voltri-PIC design review). A
+restart does not clear the status counters.
 
 Modes and scan
 --------------
@@ -720,15 +714,19 @@ Modes and scan
 In ``func`` the scan inputs are held at 0 by case analysis. In ``shift``,
 ``scan_en`` and ``test_mode`` are 1, both clocks run at 40 ns, the reset
 synchronizers pass their pins straight through and every clock gate is open
-through its test enable. Clock gates sit in front of each lane and of the code
-and symbol units.
+through its test enable. There is one clock gate for each lane, on during a
+clear and, for the lanes that the window uses, during its passes. One gate
+serves the code generators, on while they are busy or asked to start, and one
+the symbol unit, on while ``CTRL.run`` is 1, while it is busy and for each
+pulse to it.
 
 Every flip-flop is scanned. The scan flip-flops are swapped in after the
 floorplan, and the chains are stitched by location after global placement.
 There are 8 chains. Chains 0 to 6 hold the ``clk`` flip-flops, cut into seven
 parts of equal length by location, and chain 7 holds the ``fe_clk``
-flip-flops. No chain ends on the first stage of a synchronizer. Chain lengths
-are to be filled from the first synthesis run.
+flip-flops. No chain ends on the first stage of a synchronizer. In the latest
+placement run the ``clk`` chains hold 3,089 or 3,090 flip-flops each and the
+``fe_clk`` chain 59, which is 21,686 in all.
 
 Area and utilization
 --------------------
@@ -765,37 +763,80 @@ The ten macros take 0.751 mm2:
      - 1
      - 0.050
 
-The largest cell groups can be counted before synthesis. The stores take 7,296
-scan flip-flops (sg13g2_sdfrbp_1, 68.9 um2), 0.50 mm2. The taps take about
-1,022 two-input multiplexers a lane (18.1 um2), 0.30 mm2 at 16 lanes. The
-history is 1,024 flip-flops, 0.07 mm2, and the lanes' second contexts are
-about 100 flip-flops a lane, 0.11 mm2 at 16 lanes. With the rest, we expect
-1.2 to 1.4 mm2 of cells at 16 lanes, more than the 31,000-cell estimate
-suggests, because the stores are so large.
-
-The core area is ``(cells + 0.751) / 0.53`` mm2, and the core is
-``sqrt(area / 1.5)`` high and 1.5 times that wide. At 1.2 mm2 of cells that is
-3.68 mm2, 2,350 by 1,567 um. At 1.4 mm2 it is 4.06 mm2, 2,468 by 1,645 um.
+The latest synthesis at 16 lanes has 136,333 cells, 21,686 of them
+flip-flops, and 2.13 mm2 of cell area before scan. That is 4.4 times the
+planned 31,000 cells. The split by unit is taken from the first synthesis
+record in runs/, which had 137,745 cells in all:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 28 16 14 14 14 14
 
-   * - figure
-     - value
-   * - cell area entering placement at 16 lanes
-     - to be filled from the first synthesis run
-   * - cell count
-     - to be filled from the first synthesis run
-   * - core area at 53%
-     - to be filled from the first synthesis run
-   * - core width and height
-     - to be filled from the first synthesis run
-   * - ``LANES`` set from the count
-     - to be filled from the first synthesis run
+   * - unit
+     - planned cells
+     - cells
+     - flip-flops
+     - buffers
+     - area (um2)
+   * - sample writer
+     - 600
+     - 216
+     - 125
+     - 2
+     - 6,980
+   * - code generators
+     - 3,000
+     - 6,064
+     - 1,405
+     - 627
+     - 112,129
+   * - 16 lanes
+     - 22,400
+     - 59,457
+     - 8,184
+     - 5,202
+     - 893,028
+   * - symbol unit
+     - 5,000
+     - 46,415
+     - 8,657
+     - 4,357
+     - 763,261
+   * - regeneration sum
+     - 3,000
+     - 12,975
+     - 2,241
+     - 252
+     - 215,907
+   * - sequencer
+     - 3,500
+     - 6,234
+     - 1,377
+     - 398
+     - 109,643
+   * - between units and top
+     -
+     - 6,384
+     - 6
+     - 4,084
+     - 59,592
 
-If the first count is far from the planned size, the planned size is
-corrected, never met by cutting function or adding logic.
+Three parts account for most of the excess. The estimate and carry stores
+are 7,296 flip-flops with their write and read logic, which makes the symbol
+unit nine times its plan. Each of the 16 lanes has a tap multiplexer of about
+a thousand gates. The prefix sums of the regeneration carry a register stage
+every two adder levels. All of this serves the function, so the planned size
+is corrected and not met by cutting.
+
+We keep ``LANES`` at 16. No lane count from 12 to 24 comes near 31,000 cells
+(12 lanes would still give about 121,000), and only 16 lanes or more can meet
+the throughput goal, because below 16 the worst split needs 24 passes. The
+sign-off's size check, which allows 93,000 logic cells, fails and stays
+listed as a miss.
+
+The outline follows from the cell area with the scan flip-flops in. The
+latest placement run has a die of 3,039.36 by 2,026.08 um (3:2) and a
+starting utilization of 53.1%.
 
 Floorplan
 ---------
@@ -858,8 +899,8 @@ macros keep a 40 um halo elsewhere.
 
 The west stack is 879 um of macros plus one 80 um channel a pair and 40 um
 between the pairs, 1,079 um in all. The east stack is 765 um of macros and
-965 um in all, and the north row is 1,021 um long. All three fit any core in
-the range above. The layout scripts find the macros by their master names and
+965 um in all, and the north row is 1,021 um long. All three fit the placed
+die. The layout scripts find the macros by their master names and
 place them from the core's measured size, so the plan holds when the outline
 changes at RTL freeze.
 
@@ -950,8 +991,10 @@ floorplan leaves room.
 What was run
 ------------
 
-The pass counts, the worst split and the schedule table come from
-``scripts/pass_schedule.py``, which estimates cycles from the rules above and
-is not a model of the RTL. The word-length figures are worked by hand from the
-formulas given. Nothing else in this document has been run yet. The area,
-utilization and chain figures wait for the first synthesis run.
+The pass counts, the worst split and the schedule estimate come from
+``scripts/pass_schedule.py``. The word-length figures are worked by hand from
+the formulas given. The window spans are measured by the bench's workload run,
+at 12 and 24 lanes in builds made for the purpose. The bench's twelve runs
+pass on the RTL. The area figures come from synthesis, and the outline,
+utilization and chain lengths from placement. Clock tree, routing, the power
+grid's drop, hold with the delay cells and stepping B have not been run yet.

@@ -6,6 +6,7 @@ TERM_LATENCY = 7
 COMPENSATION_LATENCY = 5
 DESPREAD_LAG = 9
 REGEN_LAG = 7
+DESPREAD_ONLY_GAP = 4
 WINDOW_CHIPS = 128
 
 
@@ -90,7 +91,6 @@ def window(lanes, split, spreading, delays, depth, overlapped):
     last_read = None
     setup_from = 0
     first_setup = None
-    first_read = None
     last_accumulate = 0
     upward = True
     previous = None
@@ -103,7 +103,7 @@ def window(lanes, split, spreading, delays, depth, overlapped):
         if last_read is not None:
             gap = 1
             if item["reads_residual"] and previous["antenna"] == item["antenna"] and previous["regen"]:
-                gap = REGEN_LAG + 1
+                gap = REGEN_LAG + 1 if item["regen"] else DESPREAD_ONLY_GAP
             earliest = last_read + gap
         if previous and item["stage"] == 2 and previous["stage"] == 1:
             earliest = max(earliest, stage1_done)
@@ -121,8 +121,6 @@ def window(lanes, split, spreading, delays, depth, overlapped):
             term_port = max(term_port, words_ready) + prefetch
             ready = term_port + TERM_LATENCY
         start = max(earliest, ready)
-        if first_read is None:
-            first_read = start
 
         # term port during the chips
         delay = 0
@@ -154,14 +152,15 @@ def window(lanes, split, spreading, delays, depth, overlapped):
         last_read = end_read
         previous = item
         upward = not upward
+    # span as the sequencer counts it, from the first finger load to the last segment grant
     busy = max(segments_done, last_accumulate + 1) - first_setup
-    span = last_accumulate - first_read + 1
+    span = max(segment_port, last_accumulate + 1) - first_setup
     return len(passes), span, busy
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--depth", type=int, default=2, help="terms held by a lane")
+    parser.add_argument("--depth", type=int, default=4, help="terms held by a lane")
     parser.add_argument("--spreading", type=int, default=16, help="spreading factor of every user")
     arguments = parser.parse_args()
     scan = 64
