@@ -710,6 +710,10 @@ def case_registers(lanes):
     case.read(tick(7) - READ_AHEAD + 1, pm.MISSING_EST)
     for address in range(pm.USER_CODE, pm.USER_CFG + pm.USERS):
         case.read(tick(7) - READ_AHEAD + 2, address)
+    # finger words read back, both halves, including the two rewritten ones
+    for finger in (0, 1, 9, 16, 25, 31):
+        case.read(tick(7) - READ_AHEAD + 3, pm.FINGER_LO + 2 * finger)
+        case.read(tick(7) - READ_AHEAD + 3, pm.FINGER_LO + 2 * finger + 1)
     case.read(tick(7) - READ_AHEAD + 2, 0x0C)
     case.read(tick(7) - READ_AHEAD + 2, 0x7F)
     finish(case, 7, reads=[(address, 0 if address == pm.WINDOW_CYCLES_MAX else None)
