@@ -145,7 +145,7 @@ picture: place
 	pngquant --force --quality=40-70 --output doc/images/placed.png doc/images/placed.png
 
 mutants:
-	$(SIGNOFF) --only mutants --out $(BUILD)/mutants
+	$(SIGNOFF) --only mutants -j 8 --out $(BUILD)/mutants
 
 CI_STEPS = tools model bench mutants fourstate known-miss synth equiv floorplan place floorplan-check equiv-place early
 

@@ -65,3 +65,26 @@ output_ns = [0.0, 4.7]
 name = "scan_*"
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fe_rst_n"]
+modes = ["func"]
+reason = "outside pins, each released through a two-flop reset synchronizer of the clock it resets; fe_rst_n also asserts the core's hold flag at once"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_writer.ptr_gray"]
+reason = "chip pointer in Gray code, of which only the top four bits cross, one bit changing at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_writer.frame_chip"]
+reason = "frame window index, sampled only while the synchronized pointer is 32 to 95 chips into a window, where it has been still for 32 chips"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "fe_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizers pass the pins straight through"
