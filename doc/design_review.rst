@@ -199,7 +199,7 @@ Review of the specification
        has two more stages than the flag, so the hold is always seen first.
      - ``fe_reset`` and both ``resets`` runs, and the sign-off's crossings
        check
-     - bench runs pass, crossings check not yet run
+     - bench runs pass, and the crossings check passed on the placed layout
    * - R2-4
      - The first sample after a front-end reset could be dropped and the two
        phases swapped.

@@ -1,0 +1,5 @@
+stage,WNS,TNS,hold,overflow,DRC count,area,commit,record
+synthesis,-1.267,-302.04,,,,2160538,working copy before b56b182,runs/synthesis_first.rst
+synthesis,-1.050,-212.08,,,,2136822,3b8ad35,runs/placement_first.rst
+placement,0.71,0.00,-0.66,0,,3292368,3b8ad35,runs/placement_first.rst
+placement,0.71,0.00,-0.66,0,,3292368,42c0047 (CI on a clean clone),runs/placement_first.rst
