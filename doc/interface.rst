@@ -345,11 +345,10 @@ window that touches its symbol. For the latest such symbol (SF 128, seen at a
 delay of 63 chips) the tick comes 66 chips after the symbol's last chip has
 arrived. An estimate that the block does not hold when a stage-1 term needs it
 is taken as zero, and ``MISSING_EST`` counts the term request. A finger
-requests a term for every symbol that it touches in the window, once in its
-regeneration pass and once more in its despread-only pass if its group has
-one. Only the fingers of the groups before the last on a stream with more
-fingers than lanes have such a pass, and a missing estimate is counted twice
-for them. This double count is a known weakness of the counter.
+requests a term for every symbol that it touches in the window, in its
+regeneration pass and again in its despread-only pass if its group has one.
+Only the first request counts, so a missing estimate counts once for each
+finger, symbol and window.
 
 Cleaned residual
 ----------------

@@ -450,7 +450,10 @@ def case_split(lanes):
             for j in range(4):
                 fingers[8 * number + 4 * antenna + j] = (int(delays[j]), case.gain(4.5 if sfs[number] > 16 else 7))
     start(case, fingers)
-    finish(case, 6)
+    # a missing estimate of user 0, whose fingers are in the first group of a stream that
+    # also takes a despread-only pass: each term request counts once
+    case.dropped.add((0, 0, pm.symbol_high(32, 4)))
+    finish(case, 6, reads=[(pm.MISSING_EST, None)])
     case.note += f" ({targets[0]}/{32 - targets[0]} and {targets[1]}/{32 - targets[1]})"
     return case
 

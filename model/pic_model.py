@@ -470,7 +470,6 @@ class Pic:
                 own = {}
                 for position, group in enumerate(groups):
                     total = np.zeros((WINDOW_CHIPS, 2), dtype=np.int64)
-                    requests = 2 if position < len(groups) - 1 else 1
                     for number, members in group:
                         user = users[number]
                         weight = user["w1"] if stage == 1 else user["w2"]
@@ -482,7 +481,7 @@ class Pic:
                             for slot, symbol in enumerate(unique):
                                 estimate, missing = self.stage_estimate(stage, number, int(symbol), low_next, user["nsym"])
                                 if missing:
-                                    self.count(MISSING_EST, requests)
+                                    self.count(MISSING_EST, 1)
                                 terms[slot] = self.term(estimate, weight, finger["amp"])
                             term_i = terms[inverse, 0]
                             term_q = terms[inverse, 1]

@@ -194,7 +194,7 @@ def reference_window(users, table, stores, window, samples, lanes, codes):
                     total_i = sum(own[number][k][0] for number, _ in group)
                     total_q = sum(own[number][k][1] for number, _ in group)
                     value[k] = (clip(value[k][0] - total_i, 16), clip(value[k][1] - total_q, 16))
-                outputs["missing"] += len(requested) * (2 if position < len(groups) - 1 else 1)
+                outputs["missing"] += len(requested)
             residual[stream] = value
             for finger in members:
                 number = finger["user"]

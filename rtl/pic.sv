@@ -344,6 +344,7 @@ module pic
     .lane_h(lane_h),
     .term_req(term_req),
     .term_sym(term_sym),
+    .term_repeat(term_repeat),
     .term_gnt(term_gnt),
     .term_rsp_valid(term_rsp_valid),
     .term_rsp_lane(term_rsp_lane),

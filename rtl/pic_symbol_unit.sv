@@ -34,6 +34,7 @@ module pic_symbol_unit
   input  logic [23:0]          lane_h [LANES],
   input  logic                 term_req [LANES],
   input  logic [4:0]           term_sym [LANES],
+  input  logic                 term_repeat [LANES],
   output logic                 term_gnt [LANES],
   output logic                 term_rsp_valid,
   output logic [LANE_BITS-1:0] term_rsp_lane,
@@ -143,8 +144,10 @@ module pic_symbol_unit
   logic [2:0]           term_grant_user;
   logic [4:0]           term_grant_symbol;
   logic [23:0]          term_grant_amp;
+  logic                 term_grant_repeat;
 
   always_comb begin
+    term_grant_repeat = 1'b0;
     term_grant_lane = '0;
     term_grant_user = '0;
     term_grant_symbol = '0;
@@ -155,6 +158,7 @@ module pic_symbol_unit
         term_grant_user = term_grant_user | lane_user[l];
         term_grant_symbol = term_grant_symbol | term_sym[l];
         term_grant_amp = term_grant_amp | lane_amp[l];
+        term_grant_repeat = term_grant_repeat | term_repeat[l];
       end
     end
   end
@@ -166,6 +170,7 @@ module pic_symbol_unit
   logic signed [4:0]    ta_symbol;
   logic [23:0]          ta_amp;
   logic                 ta_stage2;
+  logic                 ta_repeat;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -181,6 +186,7 @@ module pic_symbol_unit
     ta_symbol <= term_grant_symbol;
     ta_amp <= term_grant_amp;
     ta_stage2 <= stage2_held;
+    ta_repeat <= term_grant_repeat;
   end
 
   // slot of the requested symbol
@@ -192,6 +198,7 @@ module pic_symbol_unit
   logic [3:0]        tb_slot;
   logic              tb_ended;
   logic              tb_stage2;
+  logic              tb_repeat;
   logic [7:0]        tb_weight;
   logic [23:0]       tb_amp;
 
@@ -214,6 +221,7 @@ module pic_symbol_unit
     tb_slot <= slot_low[ta_user] + ta_distance[3:0];
     tb_ended <= (ta_distance < window_symbols(ta_sf));
     tb_stage2 <= ta_stage2;
+    tb_repeat <= ta_repeat;
     tb_weight <= ta_stage2 ? user_w2[ta_user] : user_w1[ta_user];
     tb_amp <= ta_amp;
   end
@@ -232,7 +240,8 @@ module pic_symbol_unit
   // A carry slot is cleared through its valid bit, so that its value flops see one
   // source and one enable.
   assign carry1_read = carry1_valid[carry1_user][carry1_slot] ? carry1[carry1_user][carry1_slot] : 20'sd0;
-  assign tb_missing = tb_valid && !tb_stage2 && !tb_present;
+  // A despread-only pass asks for its group's terms again; those are not counted twice.
+  assign tb_missing = tb_valid && !tb_stage2 && !tb_present && !tb_repeat;
 
   always_comb begin
     if (tb_stage2 && tb_ended) begin
