@@ -93,3 +93,14 @@ Not checked
 Hold is not timed at synthesis. Seven nets exceed the slew limit, among them the core
 reset and other nets of very high fan-out that layout buffers. Scan, placement and
 everything after it have not been run.
+
+Lane count
+----------
+
+The same RTL at commit 47a60c7 was synthesized again with ``LANES`` set to 12 in a scratch
+copy of the package, with the same script and constraints. It gave 115,221 cells, 19,364
+flip-flops and 2.59 mm2 with the SRAMs, against 136,503 cells at 16 lanes. Twelve lanes
+come nearer the planned 31,000 cells, but still 3.7 times over, and at 12 lanes the worst
+finger split takes 24 passes, so the workload spans 3,264 cycles where the scaled goal
+allows 3,066. We keep 16 lanes, and the planned size is corrected instead (the plan,
+section Area and utilization).
