@@ -97,7 +97,7 @@ everything after it have not been run.
 Lane count
 ----------
 
-The same RTL at commit 47a60c7 was synthesized again with ``LANES`` set to 12 in a scratch
+The RTL of commit 7b08b7b was synthesized again with ``LANES`` set to 12 in a scratch
 copy of the package, with the same script and constraints. It gave 115,221 cells, 19,364
 flip-flops and 2.59 mm2 with the SRAMs, against 136,503 cells at 16 lanes. Twelve lanes
 come nearer the planned 31,000 cells, but still 3.7 times over, and at 12 lanes the worst
