@@ -52,7 +52,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export SLOW_LIB_FILES = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check picture mutants ci signoff
+.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts clock-check picture mutants ci signoff
 
 # Synthesis reads a copy of the RTL, which the equivalence check then proves against, so
 # that an edit while the flow runs cannot set the two apart.
@@ -136,6 +136,20 @@ known-miss:
 # the placed design against the floorplan and scan targets
 floorplan-check: place
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+# clock trees, setup and hold repair at both corners, and a global route
+CTS_DIR = $(BUILD)/cts
+
+cts: place
+	@mkdir -p $(CTS_DIR)
+	@$(STAMP) $(CTS_DIR)/stage.sha256 --name cts --word "$(PNR_VERSION)" \
+	  --input flow/cts.tcl --input flow/settings.tcl --input $(PLACED_DEF) --input $(SDC_FUNC) \
+	  --output $(CTS_DIR)/grt.def \
+	  "RESULTS_DIR=$(CTS_DIR) $(PNR_RUN) $(CTS_DIR)/cts.log flow/cts.tcl"
+
+# insertion delay and skew of clk at both corners, on the global route's parasitics
+clock-check: cts
+	python3 scripts/clock_check.py $(CTS_DIR)/grt.def --spef $(CTS_DIR)/grt_slow.spef $(CTS_DIR)/grt_fast.spef
 
 # the layout picture of the README, drawn by OpenROAD
 picture: place
