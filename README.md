@@ -32,11 +32,11 @@ The runs on 42c0047 are those of a CI run (`make ci`) on a clean clone, which pa
 | utilization at start | 53% | 53.0% | `make floorplan-check`, 42c0047 | met |
 | outline | 3:2 rectangle | 3039.36 x 2026.08 um (6.16 mm2) | `make floorplan-check`, 42c0047 | met, not frozen |
 | placed setup WNS, slow corner, ideal clocks | no worse than -0.43 ns | +0.71 ns (TNS 0) | `make place`, 42c0047 | met |
-| hold, fast and slow corner | no violation | -0.66 ns at SRAM inputs, before the clock tree | `make place`, 42c0047 | open |
-| clock insertion and skew | 3.0 ns, 0.6 ns | no clock tree yet | | open |
+| hold, fast and slow corner | no violation | +0.13 / +0.05 ns at global route after repair | `make cts`, 8fa8077 | met before routing |
+| clock insertion and skew, slow corner | 3.0 ns, 0.6 ns | 2.59 ns, 0.67 ns (two SRAM clocks 0.26 ns early) | `make clock-check`, 8fa8077 | open |
 | max transition | 1.5 ns | no violation after placement repair | `make place`, 42c0047 | met before routing |
 | static IR drop | 3% per rail | not run | | open |
-| hold buffers | under 8% of cell area | no hold repair yet | | open |
+| hold buffers | under 8% of cell area | 0.44% | `make cts`, 8fa8077 | met before routing |
 | routing, DRC, LVS | clean | not run | | open |
 | equivalence, synthesized and placed netlists | equal to the RTL | equivalent | `make equiv`, `make equiv-place` in CI, 42c0047 | met |
 | sign-off early check on the placed DEF | sdc, constrained, exceptions | pass | `make early` in CI, 42c0047 | met |
@@ -60,8 +60,9 @@ Open:
   rake's estimate, so at SF 128 with a wide delay spread part of a finger's signal never uses
   a stage-1 estimate. `tb/run_known_miss.sh` holds the case `stage2_source` to its failure
   (doc/design_review.rst, R2-1).
-- Clock trees, routing, GDS and the whole sign-off in both modes are the next work. Until a
-  whole sign-off run gives SIGNOFF PASS, the design is not signed off.
+- The clock tree misses its skew limit at the slow corner on the latest placement
+  (runs/cts_first.rst). Detailed routing, GDS and the whole sign-off in both modes are the
+  next work. Until a whole sign-off run gives SIGNOFF PASS, the design is not signed off.
 
 ## Building and testing
 
@@ -74,7 +75,8 @@ equal the generator's output, the bench, mutants and the listed miss through the
 command and the four-state simulator, then synthesis, equivalence with the RTL,
 floorplan, placement, the floorplan and scan check, equivalence of the placed netlist, and
 the sign-off's early check on the placed DEF. Each stage reruns only when its inputs'
-content changes. `make signoff` is not available until the flow reaches GDS.
+content changes. `make cts` and `make clock-check` go on past placement, outside CI. `make signoff` is not
+available until the flow reaches GDS.
 
 Required tools: the sign-off command `signoff`, OpenROAD, Verilator, Yosys, Python 3 and the
 IHP SG13G2 kit in `$PDK_ROOT`, plus the flow's synthesis, layout, simulation and
