@@ -51,3 +51,16 @@ run on this layout.
 Synthesis of this commit timed -1.05 ns worst and -212 ns total by ideal clocks and fan-out
 wires before repair, where the first synthesis had -1.27 ns and -302 ns. Those figures are
 the synthesis row of the run table; placement repairs them.
+
+Placement of f0272fa
+--------------------
+
+The CI run on a clean clone of f0272fa, whose RTL counts missing estimates once, placed
+136,124 cells at 53.0% start utilization on the same die. Its worst setup slack is
++0.29 ns, on an antenna buffer's read data into the register at its pin, then the
+regeneration's residual registers::
+
+  u_sample_writer.g_buffer[0].u_buffer.u_macro -> u_sample_writer.buffer_data[0][9]   slack 0.291
+  u_regen.pipe_mode[7][1]                       -> u_regen.residual[5]                  slack 0.334
+
+Hold before the tree is -0.69 ns at the SRAM inputs.

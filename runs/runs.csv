@@ -4,3 +4,5 @@ synthesis,-1.050,-212.08,,,,2136822,3b8ad35,runs/placement_first.rst
 placement,0.71,0.00,-0.66,0,,3292368,3b8ad35,runs/placement_first.rst
 placement,0.71,0.00,-0.66,0,,3292368,42c0047 (CI on a clean clone),runs/placement_first.rst
 cts,0.41,0.00,0.05,0,,2606974,8fa8077 (global route; skew 0.67 ns fails),runs/cts_first.rst
+synthesis,,,,,,2135450,f0272fa (CI on a clean clone),runs/placement_first.rst
+placement,0.29,0.00,-0.69,0,,,f0272fa (CI on a clean clone),runs/placement_first.rst

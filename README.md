@@ -18,28 +18,28 @@ north), drawn by `make picture` from the placement of commit 3b8ad35.
 ## Targets and results
 
 Stepping A. Figures come from the runs named, on the commit given; runs/ has their records.
-The runs on 42c0047 are those of a CI run (`make ci`) on a clean clone, which passed 13 of
+The runs on f0272fa are those of a CI run (`make ci`) on a clean clone, which passed 13 of
 13 steps in about 16 minutes.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| window cycles at 16 lanes | at most 2,300 | 2,238 | bench `+test=workload`, 42c0047 | met |
-| window cycles | at most 3,840 | 2,238 | bench `+test=workload`, 42c0047 | met |
-| bench, twelve runs | all pass | 12 of 12 | `make bench` in CI, 42c0047 | met |
+| window cycles at 16 lanes | at most 2,300 | 2,238 | bench `+test=workload`, f0272fa | met |
+| window cycles | at most 3,840 | 2,238 | bench `+test=workload`, f0272fa | met |
+| bench, twelve runs | all pass | 12 of 12 | `make bench` in CI, f0272fa | met |
 | line and branch coverage | 90% | passed | `signoff run --only coverage`, working copy after 10d93f6 | met, not yet held in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), control passed | `make mutants` in CI, 42c0047 | open (signoff/pending) |
-| cells | about 31,000 planned (limit file: 62,000, size check 93,000 without buffers) | 136,503 (121,597 without buffers) | `make synth`, 42c0047 | open (signoff/pending) |
-| utilization at start | 53% | 53.0% | `make floorplan-check`, 42c0047 | met |
-| outline | 3:2 rectangle | 3039.36 x 2026.08 um (6.16 mm2) | `make floorplan-check`, 42c0047 | met, not frozen |
-| placed setup WNS, slow corner, ideal clocks | no worse than -0.43 ns | +0.71 ns (TNS 0) | `make place`, 42c0047 | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), control passed | `make mutants` in CI, f0272fa | open (signoff/pending) |
+| cells | about 31,000 planned (limit file: 62,000, size check 93,000 without buffers) | 136,124 (121,331 without buffers) | `make synth` in CI, f0272fa | open (signoff/pending) |
+| utilization at start | 53% | 53.0% | `make floorplan-check` in CI, f0272fa | met |
+| outline | 3:2 rectangle | 3039.36 x 2026.08 um (6.16 mm2) | `make floorplan-check` in CI, f0272fa | met, not frozen |
+| placed setup WNS, slow corner, ideal clocks | no worse than -0.43 ns | +0.29 ns (TNS 0) | `make place` in CI, f0272fa | met |
 | hold, fast and slow corner | no violation | +0.13 / +0.05 ns at global route after repair | `make cts`, 8fa8077 | met before routing |
 | clock insertion and skew, slow corner | 3.0 ns, 0.6 ns | 2.59 ns, 0.67 ns (two SRAM clocks 0.26 ns early) | `make clock-check`, 8fa8077 | open |
-| max transition | 1.5 ns | no violation after placement repair | `make place`, 42c0047 | met before routing |
+| max transition | 1.5 ns | no violation after placement repair | `make place` in CI, f0272fa | met before routing |
 | static IR drop | 3% per rail | not run | | open |
 | hold buffers | under 8% of cell area | 0.44% | `make cts`, 8fa8077 | met before routing |
 | routing, DRC, LVS | clean | not run | | open |
-| equivalence, synthesized and placed netlists | equal to the RTL | equivalent | `make equiv`, `make equiv-place` in CI, 42c0047 | met |
-| sign-off early check on the placed DEF | sdc, constrained, exceptions | pass | `make early` in CI, 42c0047 | met |
+| equivalence, synthesized and placed netlists | equal to the RTL | equivalent | `make equiv`, `make equiv-place` in CI, f0272fa | met |
+| sign-off early check on the placed DEF | sdc, constrained, exceptions | pass | `make early` in CI, f0272fa | met |
 | crossings | every crossing has its scheme | pass on the placed layout | `signoff run --only crossings`, 3b8ad35 | met before routing |
 | whole sign-off | SIGNOFF PASS | not run | | open |
 
