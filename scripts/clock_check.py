@@ -12,9 +12,9 @@ import tempfile
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 
-# Each corner is timed in a session of its own, as the sign-off does, so that no latency of one
+# Each corner is timed in a timer run of its own, as the sign-off does, so that no latency of one
 # corner mixes into the other. Arrivals are taken at rising edges, derates included.
-SESSION = """
+TIMER_SCRIPT = """
 foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
@@ -82,7 +82,7 @@ def measure(args, corner, spef):
                        CHECK_SDC=str(args.sdc), CHECK_SPEF=spef or "", CHECK_CLOCK=args.clock)
     with tempfile.TemporaryDirectory() as folder:
         script = pathlib.Path(folder) / "clock_check.tcl"
-        script.write_text(SESSION)
+        script.write_text(TIMER_SCRIPT)
         result = subprocess.run([timer, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
                                  str(script)], env=environment, capture_output=True, text=True,
                                 timeout=args.timeout)
