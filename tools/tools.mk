@@ -5,7 +5,8 @@ PNR = laypnr
 SIM = poppy
 EQUIV = eqcheck
 
-THREADS = 4
+# The layout repeats exactly only at a fixed thread count.
+THREADS = 8
 
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
@@ -35,3 +36,6 @@ tools:
 
 # four-state simulation of the bench: $(SIM_RUN) FILE_LIST PLUSARGS..
 SIM_RUN = $(SIM) sim --top pic_tb -f
+
+# four-state simulation of a gate-level bench on a netlist, from an unknown start: $(GATE_SIM_RUN) FILE_LIST
+GATE_SIM_RUN = $(SIM) sim -nospecify --threads 4 --top pic_gate_tb -f
