@@ -29,6 +29,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 MACRO_LEFS = $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro)_c2_bm_bist.lef) $(KIT)/sg13g2_sram/lef/$(macro)_c2_bm_bist.lef))
 
+# each stage's own scripts
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/floorplan.py flow/settings.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/settings.tcl flow/scan_stitch.tcl
+
 # stage folders and results
 SYNTH_DIR = $(BUILD)/synth
 RTL_COPY = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
@@ -52,7 +56,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export SLOW_LIB_FILES = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts clock-check picture mutants ci signoff
+.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check scan-shift gate-reset gatesim-self-test picture mutants ci signoff
 
 # Synthesis reads a copy of the RTL, which the equivalence check then proves against, so
 # that an edit while the flow runs cannot set the two apart.
@@ -70,7 +74,7 @@ synth:
 floorplan: synth
 	@mkdir -p $(FLOORPLAN_DIR)
 	@$(STAMP) $(FLOORPLAN_DIR)/stage.sha256 --name floorplan --word "$(PNR_VERSION)" \
-	  --input flow/floorplan.tcl --input flow --input $(NETLIST) --input $(SDC_FUNC) --input $(SDC_SHIFT) \
+	  $(addprefix --input ,$(FLOORPLAN_SCRIPTS)) --input $(NETLIST) --input $(SDC_FUNC) --input $(SDC_SHIFT) \
 	  $(addprefix --input ,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)) \
 	  --output $(FLOORPLAN_DB) \
 	  "RESULTS_DIR=$(FLOORPLAN_DIR) $(PNR_RUN) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl"
@@ -78,7 +82,7 @@ floorplan: synth
 place: floorplan
 	@mkdir -p $(PLACE_DIR)
 	@$(STAMP) $(PLACE_DIR)/stage.sha256 --name place --word "$(PNR_VERSION)" \
-	  --input flow/place.tcl --input flow --input $(FLOORPLAN_DB) --input $(SDC_FUNC) --input $(SDC_SHIFT) \
+	  $(addprefix --input ,$(PLACE_SCRIPTS)) --input $(FLOORPLAN_DB) --input $(SDC_FUNC) --input $(SDC_SHIFT) \
 	  --output $(PLACED_DEF) --output $(PLACED_NETLIST) \
 	  "RESULTS_DIR=$(PLACE_DIR) $(PNR_RUN) $(PLACE_DIR)/place.log flow/place.tcl"
 
@@ -124,6 +128,23 @@ fourstate:
 	    echo "four-state $$test: pass"; else echo "four-state $$test: FAIL (see $(SIM_DIR)/$$test.log)"; exit 1; fi; \
 	done
 
+# Gate-level simulations of a layout's netlist, the placed one unless GATE_NETLIST is given: a scan
+# flush through every chain in shift mode, and a four-state run in which no control output is unknown
+# after each reset. Each is also run on broken copies of the netlist, where it must fail.
+GATE_NETLIST ?= $(PLACED_NETLIST)
+GATESIM_DIR = $(BUILD)/gatesim
+GATESIM_ARGS = --simulator "$(GATE_SIM_RUN)" --models $(SIM_MODELS)
+
+scan-shift:
+	python3 scripts/scan_shift.py $(GATE_NETLIST) $(GATESIM_ARGS) --work $(GATESIM_DIR)/scan
+
+gate-reset:
+	python3 scripts/gate_reset_check.py $(GATE_NETLIST) $(GATESIM_ARGS) --work $(GATESIM_DIR)/reset
+
+gatesim-self-test:
+	python3 scripts/scan_shift.py $(GATE_NETLIST) $(GATESIM_ARGS) --work $(GATESIM_DIR)/scan_self_test --self-test
+	python3 scripts/gate_reset_check.py $(GATE_NETLIST) $(GATESIM_ARGS) --work $(GATESIM_DIR)/reset_self_test --self-test
+
 # the reference model's self-test, and the committed cases equal to what it generates
 model:
 	python3 model/test_model.py
@@ -147,9 +168,42 @@ cts: place
 	  --output $(CTS_DIR)/grt.def \
 	  "RESULTS_DIR=$(CTS_DIR) $(PNR_RUN) $(CTS_DIR)/cts.log flow/cts.tcl"
 
-# insertion delay and skew of clk at both corners, on the global route's parasitics
-clock-check: cts
-	python3 scripts/clock_check.py $(CTS_DIR)/grt.def --spef $(CTS_DIR)/grt_slow.spef $(CTS_DIR)/grt_fast.spef
+# detailed routing on Metal1 to Metal5, antenna repair, repair on extracted wires, and fill cells
+ROUTE_DIR = $(BUILD)/route
+ROUTED_DEF = $(ROUTE_DIR)/routed.def
+ROUTED_NETLIST = $(ROUTE_DIR)/$(TOP).v
+ROUTED_SPEF = $(ROUTE_DIR)/routed.spef
+
+route: cts
+	@mkdir -p $(ROUTE_DIR)
+	@$(STAMP) $(ROUTE_DIR)/stage.sha256 --name route --word "$(PNR_VERSION)" \
+	  --input flow/route.tcl --input flow/settings.tcl --input $(CTS_DIR)/grt.odb --input $(SDC_FUNC) \
+	  --output $(ROUTED_DEF) --output $(ROUTED_NETLIST) --output $(ROUTED_SPEF) \
+	  "CTS_DB=$(CTS_DIR)/grt.odb RESULTS_DIR=$(ROUTE_DIR) $(PNR_RUN) $(ROUTE_DIR)/route.log flow/route.tcl"
+
+# The GDS: the routed DEF streamed by KLayout with the layouts of the kit's cells and SRAMs.
+GDS = $(ROUTE_DIR)/$(TOP).gds
+KLAYOUT_TECH = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+GDS_LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+# The kit's SRAM layouts hold some array edge and tap cells empty.
+GDS_ALLOW_EMPTY = RM_IHPSG13_[12]P_BITKIT_16x2_.*
+CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro)_c2_bm_bist.gds)
+
+gds: route
+	@$(STAMP) $(ROUTE_DIR)/gds.sha256 --name gds --word "$(shell klayout -v)" \
+	  --input $(ROUTED_DEF) $(addprefix --input ,$(CELL_GDS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)) \
+	  --output $(GDS) \
+	  "python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(ROUTE_DIR)/$(TOP).lyt \
+	     --lef-files $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --reference-dir $(ROUTE_DIR) --map-files $(GDS_LAYER_MAP) && \
+	   GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(ROUTED_DEF) -rd in_files='$(CELL_GDS)' -rd seal_file= \
+	     -rd out_file=$(GDS) -rd tech_file=$(ROUTE_DIR)/$(TOP).lyt -rd layer_map=$(GDS_LAYER_MAP) \
+	     -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ROUTE_DIR)/gds.log"
+
+# insertion delay and skew of clk, and the slew of every clock pin, at both corners on the routed
+# wires' parasitics; the slews in both modes
+clock-check: route
+	python3 scripts/clock_check.py $(ROUTED_DEF) --spef $(ROUTED_SPEF) $(ROUTED_SPEF) \
+	  --sinks $(ROUTE_DIR)/clock_sinks | tee $(ROUTE_DIR)/clock_check.txt
 
 # the layout picture of the README, drawn by OpenROAD
 picture: place

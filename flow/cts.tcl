@@ -31,13 +31,80 @@ set CTS_ROOT_BUFFER sg13g2_buf_16
 set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60
-set CTS_MAX_SKEW 0.25
+set CTS_MAX_SKEW 0.15
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters take at most 8 sinks. The skew
-# bound keeps the SRAM clock pins in line with the registers and leaves room for routing. No buffer
+# bound keeps the SRAM clock pins in line with the registers and leaves room for routing: at 0.25 ns
+# the arrivals spread over 0.42 ns at global route, and 0.67 ns with the derates. No buffer
 # distance is given, because with one (150 or 500 um) the tree came out deeper and later.
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
   -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
   -max_skew $CTS_MAX_SKEW -apply_ndr root_only
+
+# SRAM clock advance
+# The antenna buffers sit in the west column near the clock pin, and their clocks came 0.26 ns ahead
+# of the registers' mean. A clk pin of an SRAM that is further ahead than the aim gets a buffer in front of it,
+# at most three, until it is within the aim. The advance helps the SRAM input hold, so a little stays.
+set SRAM_CLOCK_ADVANCE_AIM 0.10
+set SRAM_CLOCK_DELAY_CELL sg13g2_buf_1
+# all_registers -clock gives every clock pin of a cell that clk reaches, so each pin's own clocks are read
+proc clk_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] eq "clk"} {
+        lappend pins $pin
+        break
+      }
+    }
+  }
+  return $pins
+}
+proc register_clock_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [clk_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+proc sram_clock_pins {} {
+  set pins {}
+  foreach pin [clk_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+set register_mean [register_clock_mean]
+set delay_count 0
+foreach pin [sram_clock_pins] {
+  set name [get_full_name $pin]
+  for {set step 0} {$step < 3} {incr step} {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    set advance [expr {$register_mean - $arrival}]
+    puts "sram clock $name arrival [format %.3f $arrival] advance [format %.3f $advance]"
+    if {$advance <= $SRAM_CLOCK_ADVANCE_AIM} {
+      break
+    }
+    insert_buffer -buffer_cell $SRAM_CLOCK_DELAY_CELL -load_pins [get_pins $name] \
+      -buffer_name sram_clock_delay_$delay_count -net_name sram_clock_delay_$delay_count
+    incr delay_count
+    estimate_parasitics -placement
+  }
+}
+puts "sram clock delay buffers $delay_count"
+detailed_placement
 
 # timing on the built tree
 set ::clock_tree_built 1

@@ -132,8 +132,10 @@ def read_def(path):
             if not match:
                 continue
             name, rest = match.groups()
+            # the connections come before the first property, and a routed net's points after it
+            connections = re.split(r"\s\+\s", rest, maxsplit=1)[0]
             design["nets"][unescape(name)] = [(unescape(inst), pin) for inst, pin in
-                                              re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", rest)]
+                                              re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", connections)]
     return design
 
 

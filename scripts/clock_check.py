@@ -51,6 +51,46 @@ foreach pin [all_registers -clock $clock -clock_pins] {
   incr sinks
 }
 puts "SINKS $sinks"
+# Slew at every pin of the clock networks, walked from the clock ports through buffers, inverters
+# and clock gates down to the register and SRAM clock pins.
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+set seen [dict create]
+set queue {}
+foreach name $::env(CHECK_CLOCK_PORTS) {
+  puts "SLEW $name [get_property [get_ports $name] slew_max]"
+  lappend queue [get_nets $name]
+}
+set pins 0
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set name [get_full_name $net]
+  if {[dict exists $seen $name]} {
+    continue
+  }
+  dict set seen $name 1
+  foreach pin [get_pins -quiet -of_objects $net] {
+    puts "SLEW [get_full_name $pin] [get_property $pin slew_max]"
+    incr pins
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $register_clock_pins [get_full_name $pin]] && ![get_property $cell is_clock_gate]} {
+      continue
+    }
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+      set next [get_nets -quiet -of_objects $output]
+      if {$next ne ""} {
+        lappend queue $next
+      }
+    }
+  }
+}
+puts "SLEW_PINS $pins"
 if {$::env(CHECK_SPEF) ne ""} {
   puts "UNANNOTATED BEGIN"
   report_parasitic_annotation -report_unannotated
@@ -70,7 +110,7 @@ def corner_files(corner):
     return libs
 
 
-def measure(args, corner, spef):
+def measure(args, corner, spef, sdc):
     for name in ("TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "FLOW_HOME"):
         if not os.environ.get(name):
             raise RuntimeError(f"{name} is not set")
@@ -79,7 +119,8 @@ def measure(args, corner, spef):
         raise RuntimeError(f"{args.timer} is not installed")
     environment = dict(os.environ)
     environment.update(CHECK_LIBS=" ".join(corner_files(corner)), CHECK_DEF=str(args.layout),
-                       CHECK_SDC=str(args.sdc), CHECK_SPEF=spef or "", CHECK_CLOCK=args.clock)
+                       CHECK_SDC=str(sdc), CHECK_SPEF=spef or "", CHECK_CLOCK=args.clock,
+                       CHECK_CLOCK_PORTS=" ".join(args.clock_ports))
     with tempfile.TemporaryDirectory() as folder:
         script = pathlib.Path(folder) / "clock_check.tcl"
         script.write_text(TIMER_SCRIPT)
@@ -89,6 +130,8 @@ def measure(args, corner, spef):
     if result.returncode != 0:
         raise RuntimeError(f"the timer stopped with {result.returncode}:\n{result.stderr[-2000:]}")
     sinks = []
+    slews = []
+    slew_count = None
     count = None
     unannotated = set()
     leaf_drivers = set()
@@ -97,6 +140,10 @@ def measure(args, corner, spef):
         fields = line.split()
         if fields[:1] == ["SINK"] and len(fields) == 5:
             sinks.append((fields[1], fields[2], float(fields[3]), float(fields[4])))
+        elif fields[:1] == ["SLEW"] and len(fields) == 3:
+            slews.append((fields[1].replace("\\", ""), float(fields[2])))
+        elif fields[:1] == ["SLEW_PINS"]:
+            slew_count = int(fields[1])
         elif fields[:1] == ["SINKS"]:
             count = int(fields[1])
         elif line == "UNANNOTATED BEGIN":
@@ -107,13 +154,15 @@ def measure(args, corner, spef):
             unannotated.add(fields[0].replace("\\", ""))
         elif fields[:1] == ["LEAF_DRIVER"]:
             leaf_drivers.add(fields[1].replace("\\", ""))
+    if slew_count is None or len(slews) != slew_count + len(args.clock_ports) or slew_count < len(sinks):
+        raise RuntimeError(f"the clock network's slews were not all read ({len(slews)} lines)")
     if count is None or count != len(sinks) or not sinks:
         raise RuntimeError(f"no sinks of {args.clock} were read:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
     # A clock net that the parasitics file misses would be timed without its wire.
     missing = sorted(unannotated & leaf_drivers)
     if missing:
         raise RuntimeError(f"{len(missing)} clock nets have no parasitics, such as {missing[0]}")
-    return sinks
+    return sinks, slews
 
 
 def summarize(corner, sinks, args):
@@ -152,6 +201,10 @@ def main():
     parser.add_argument("--spef", nargs="*", default=[], help="one parasitics file per corner, in corner order")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--sdc", type=pathlib.Path, default=REPOSITORY / "constraints" / "pic_func.sdc")
+    parser.add_argument("--other-sdc", type=pathlib.Path, nargs="*", default=[REPOSITORY / "constraints" / "pic_shift.sdc"],
+                        help="constraints of the other modes, whose clock slews are read too")
+    parser.add_argument("--clock-ports", nargs="+", default=["clk", "fe_clk"])
+    parser.add_argument("--max-slew", type=float, default=1.5, help="the constraints' set_max_transition")
     parser.add_argument("--max-insertion", type=float, default=3.0)
     parser.add_argument("--max-skew", type=float, default=0.6)
     parser.add_argument("--max-sram-advance", type=float, default=0.2)
@@ -159,6 +212,7 @@ def main():
     parser.add_argument("--timer", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--sinks", type=pathlib.Path, help="folder for a table of every sink's arrivals per corner")
     args = parser.parse_args()
 
     if args.spef and len(args.spef) != len(args.corner):
@@ -168,17 +222,35 @@ def main():
         try:
             if not args.layout.is_file():
                 raise RuntimeError(f"{args.layout} does not exist")
-            sinks = measure(args, corner, args.spef[index] if args.spef else None)
+            spef = args.spef[index] if args.spef else None
+            sinks, slews = measure(args, corner, spef, args.sdc)
+            mode_slews = {"func": slews}
+            for mode_sdc in args.other_sdc:
+                mode_slews[mode_sdc.stem] = measure(args, corner, spef, mode_sdc)[1]
         except (RuntimeError, subprocess.TimeoutExpired, OSError) as error:
             print(f"{corner}: cannot measure: {error}", file=sys.stderr)
             return 2
+        for mode, mode_slew in mode_slews.items():
+            worst = max(mode_slew, key=lambda item: item[1])
+            over = [item for item in mode_slew if item[1] > args.max_slew]
+            print(f"{corner} {mode}: {len(mode_slew)} clock network pins, worst slew {worst[1]:.3f} ns at {worst[0]}")
+            for name, slew in over[:20]:
+                failures.append(f"{corner} {mode} slew {slew:.3f} ns at {name}, over {args.max_slew} ns")
+            if len(over) > 20:
+                failures.append(f"{corner} {mode} and {len(over) - 20} more clock pins over the slew limit")
+        if args.sinks:
+            args.sinks.mkdir(parents=True, exist_ok=True)
+            with open(args.sinks / f"{corner}.tsv", "w") as table:
+                table.write("pin\tcell\tlate_ns\tearly_ns\n")
+                for name, cell, late, early in sinks:
+                    table.write(f"{name}\t{cell}\t{late:.4f}\t{early:.4f}\n")
         failures += summarize(corner, sinks, args)
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         return 1
     print(f"PASS insertion within {args.max_insertion} ns, skew within {args.max_skew} ns, "
-          f"SRAM clocks at most {args.max_sram_advance} ns ahead")
+          f"SRAM clocks at most {args.max_sram_advance} ns ahead, clock slews within {args.max_slew} ns")
     return 0
 
 
