@@ -56,7 +56,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export SLOW_LIB_FILES = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check scan-shift gate-reset gatesim-self-test picture mutants ci signoff
+.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants ci signoff
 
 # Synthesis reads a copy of the RTL, which the equivalence check then proves against, so
 # that an edit while the flow runs cannot set the two apart.
@@ -215,7 +215,7 @@ picture: place
 mutants:
 	$(SIGNOFF) --only mutants -j 8 --out $(BUILD)/mutants
 
-CI_STEPS = tools model bench mutants fourstate known-miss synth equiv floorplan place floorplan-check equiv-place early
+CI_STEPS = tools model bench mutants fourstate known-miss synth equiv floorplan place floorplan-check scan-shift gate-reset gatesim-self-test equiv-place early
 
 ci:
 	@passed=0; failed=0; \
@@ -230,6 +230,24 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff:
-	@echo "signoff: the flow does not reach GDS yet, so there is no layout to sign off" >&2
-	@exit 1
+# The project's own checks on the routed layout, then the whole sign-off. Each own check runs even
+# where an earlier one failed, and any failure fails the target.
+SIGNOFF_CHECKS = clock-check hold-share layout-check scan-shift gate-reset gatesim-self-test
+
+hold-share: route
+	python3 scripts/hold_share.py $(ROUTED_DEF) --lef $(SC_LEF) $(MACRO_LEFS)
+
+layout-check: route
+	python3 scripts/check_floorplan.py $(ROUTED_DEF) --floorplan-def $(FLOORPLAN_DIR)/floorplan.def
+
+signoff: gds
+	@failed=0; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step GATE_NETLIST=$(ROUTED_NETLIST); then \
+	    echo "PASS $$step"; else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "=== sign-off"; \
+	$(SIGNOFF) || failed=$$((failed + 1)); \
+	echo "$$failed failed"; \
+	test $$failed -eq 0

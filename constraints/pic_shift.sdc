@@ -83,16 +83,17 @@ set_output_delay {*}$core_outside -max 4.7 $register_outputs
 set_output_delay {*}$core_outside -min 0.0 $register_outputs
 
 # resets from the pins
-# Each reset also takes a delay on its own clock. Through the bypass a reset pin reaches data
-# pins too (the core's hold flag), and the timer counts an endpoint reached from an unclocked
+# Each reset also takes a zero delay on its own clock's edge. Through the bypass a reset pin reaches
+# data pins too (the core's hold flag), and the timer counts an endpoint reached from an unclocked
 # input as unconstrained once the clocks are propagated.
-set_input_delay {*}$core_outside -max 4.0 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
-set_input_delay {*}$front_end_outside -max 4.0 [get_ports fe_rst_n]
-set_input_delay {*}$front_end_outside -min 0.0 [get_ports fe_rst_n]
+set_input_delay -clock clk -max 0.0 [get_ports rst_n]
+set_input_delay -clock clk -min 0.0 [get_ports rst_n]
+set_input_delay -clock fe_clk -max 0.0 [get_ports fe_rst_n]
+set_input_delay -clock fe_clk -min 0.0 [get_ports fe_rst_n]
 set reset_inputs [get_ports {rst_n fe_rst_n}]
 # The tester holds both resets still during shift. They reach every flip-flop of their domain
-# through the synchronizer bypass, and the bound keeps that tree within one functional core cycle.
+# through the synchronizer bypass, and the bound keeps that tree, counted from the pin, within one
+# functional core cycle.
 set_max_delay 8.68 -ignore_clock_latency -from $reset_inputs
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from $reset_inputs

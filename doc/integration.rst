@@ -95,8 +95,16 @@ the whole core. TopMetal2 belongs to the chip. The chip's horizontal TopMetal2
 straps connect to our TopMetal1 straps by vias wherever they cross, and the
 block draws nothing on TopMetal2. The block holds its own static drop to 3% of
 each rail, and the chip's drop down to the TopMetal2 straps comes on top of
-that. The drop analysis has not been run yet, and it needs the pitch of the
-chip's TopMetal2 straps.
+that.
+
+The drop analysis assumes the chip's TopMetal2 straps run east to west over
+the block at a pitch of 180 um, one VDD and one VSS strap in each pitch. The
+first VDD strap lies 30 um above the block's south edge, and each VSS strap
+lies 90 um above its VDD strap. The block is fed at every point where such a
+strap crosses one of its own TopMetal1 straps of the same net. The block's
+TopMetal1 straps come in VDD and VSS pairs every 72 um, so each rail has 42
+straps and 504 (VDD) or 462 (VSS) feed points. A chip grid with a wider pitch
+gives the block fewer feed points and more drop.
 
 Hand-off views
 --------------

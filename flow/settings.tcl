@@ -26,8 +26,8 @@ set SOUTHWEST_PIN_SPAN 320
 set IO_PLACER_H Metal3
 set IO_PLACER_V Metal2
 
-# Set DIE_AREA to the frozen outline {0 0 width height} once the RTL is frozen.
-set DIE_AREA {}
+# the outline of the frozen RTL, which 53% start utilization gave: {0 0 width height} in um
+set DIE_AREA {0 0 3039.36 2026.08}
 
 # scan flops of the kit
 set SCAN_FLOP_MAP {
