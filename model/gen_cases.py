@@ -2,6 +2,7 @@
 """Generate the testbench vectors in tests/cases from the reference model."""
 
 import argparse
+import copy
 import filecmp
 import itertools
 import re
@@ -22,6 +23,7 @@ ESTIMATE_AHEAD = 30
 READ_AHEAD = 12
 FINAL_READ = 118
 FINAL_END = 150
+ROUNDING_REACH = 96
 
 
 def read_lanes(path=ROOT / "rtl" / "pic_pkg.sv"):
@@ -91,6 +93,8 @@ class Case:
         self.mode = "design"
         self.finger_state = {}
         self.estimate_ahead = ESTIMATE_AHEAD
+        self.estimate_gain = {}
+        self.rounding_finger = None
 
     # configuration
 
@@ -236,6 +240,7 @@ class Case:
     def estimate_value(self, segment, number, symbol, window):
         epoch = self.epoch_at(segment, pm.WINDOW_CHIPS * window)
         scale = epoch["scale"].get(number, 0.0) if epoch else 0.0
+        scale *= self.estimate_gain.get(window, 1.0)
         value = scale * (self.bits[segment][number][symbol] + self.estimate_noise * self.estimate_draws[segment][number][symbol])
         return pm.saturate(int(round(value)), 16)
 
@@ -269,6 +274,8 @@ class Case:
     # run
 
     def build(self):
+        if self.rounding_finger is not None:
+            self.tune_rounding()
         lanes = self.lanes
         total = self.end + MARGIN_CHIPS
         words = self.synthesize(total)
@@ -290,7 +297,59 @@ class Case:
         self.timeline = timeline
         self.pic = pic
         self.final_events = events
+        if self.rounding_finger is not None and not self.rounding_segments(self.rounding_channel):
+            raise SystemExit(f"{self.name}: no segment of finger {self.rounding_finger} sits at the rounding boundary")
         return self
+
+    # The compensation adds 2^15 and drops 16 bits, so an error of a few units in a
+    # partial product shows only where the rounded sum lands just above a multiple of
+    # 2^16. A finger's stage-2 sums do not depend on its own user's channel estimates,
+    # so we take them from a first build and move the finger's estimate to the nearest
+    # value that puts one of them there.
+    def rounding_segments(self, channel):
+        h_i, h_q = channel
+        found = []
+        for window, stage, finger, symbol, sum_i, sum_q in self.pic.segment_log:
+            if stage != 2 or finger != self.rounding_finger:
+                continue
+            total = h_i * sum_i + h_q * sum_q + (1 << 15)
+            if total % (1 << 16) < 4 and (sum_i * (h_i & 63)) >> 2 & 1:
+                found.append((window, symbol))
+        return found
+
+    def tune_rounding(self):
+        probe = copy.deepcopy(self)
+        probe.rounding_finger = None
+        probe.build()
+        number = self.rounding_finger >> 3
+        sf = 16 << self.users[number]["sf_code"]
+        last = max(window for window, *_ in probe.pic.segment_log)
+        segments = [(sum_i, sum_q) for window, stage, finger, symbol, sum_i, sum_q in probe.pic.segment_log
+                    if stage == 2 and finger == self.rounding_finger and window < last
+                    and pm.is_before(symbol, pm.symbol_low(sf, window + 1), pm.FRAME_CHIPS // sf)]
+        word = self.finger_state[self.rounding_finger]
+        base = pm.unpack_finger(word)
+        steps = np.arange(-ROUNDING_REACH, ROUNDING_REACH + 1)
+        h_i = (base["h"][0] + steps)[:, None]
+        h_q = (base["h"][1] + steps)[None, :]
+        best = None
+        for sum_i, sum_q in segments:
+            total = h_i * sum_i + h_q * sum_q + (1 << 15)
+            hit = (total % (1 << 16) < 4) & ((sum_i * (h_i & 63)) >> 2 & 1 == 1)
+            for row, column in zip(*np.nonzero(hit)):
+                key = (abs(int(steps[row])) + abs(int(steps[column])), int(steps[row]), int(steps[column]))
+                if best is None or key < best:
+                    best = key
+        if best is None:
+            raise SystemExit(f"{self.name}: no channel estimate of finger {self.rounding_finger} meets the rounding boundary")
+        self.rounding_channel = (base["h"][0] + best[1], base["h"][1] + best[2])
+        tuned = pm.finger_word(base["enable"], base["delay"], self.rounding_channel, base["amp"])
+        for event in self.events:
+            if event["kind"] == "W" and event["address"] == pm.FINGER_LO + 2 * self.rounding_finger:
+                event["data"] = tuned & 0xFFFFFFFF
+            elif event["kind"] == "W" and event["address"] == pm.FINGER_LO + 2 * self.rounding_finger + 1:
+                event["data"] = tuned >> 32
+        self.finger_state[self.rounding_finger] = tuned
 
     def ordered(self):
         return sorted(self.events, key=lambda e: (e["chip"], e["order"]))
@@ -449,17 +508,27 @@ def case_split(lanes):
             delays = random_delays(case.rng, count0, 0) + random_delays(case.rng, 4 - count0, 1)
             for j in range(4):
                 fingers[8 * number + 4 * antenna + j] = (int(delays[j]), case.gain(4.5 if sfs[number] > 16 else 7))
+    # Five fingers of the first group on a0p0, lane 8 among them, end a symbol one chip
+    # before an upward pass ends. Lane 8 then still waits for a grant when the pass-end
+    # segment arrives, so two of its segments queue across the switch to the next pass.
+    for finger, delay in ((8, 30), (9, 62), (10, 94), (11, 126), (16, 126)):
+        fingers[finger] = (delay, fingers[finger][1])
     start(case, fingers)
     # a missing estimate of user 0, whose fingers are in the first group of a stream that
     # also takes a despread-only pass: each term request counts once
     case.dropped.add((0, 0, pm.symbol_high(32, 4)))
+
+    # estimates far too large in window 5, so that terms, residuals and despread inputs saturate
+    case.estimate_gain[5] = 500.0
     finish(case, 6, reads=[(pm.MISSING_EST, None)])
-    case.note += f" ({targets[0]}/{32 - targets[0]} and {targets[1]}/{32 - targets[1]})"
+    case.note += (f" ({targets[0]}/{32 - targets[0]} and {targets[1]}/{32 - targets[1]}), segments queued at a pass end,"
+                  " saturating estimates in window 5")
     return case
 
 
 def case_streams(lanes):
-    case = Case("streams", lanes, 104, "an empty stream and two fingers of one user on one stream at delays 20 and 26")
+    case = Case("streams", lanes, 104, "an empty stream and two fingers of one user on one stream at delays 20 and 26, "
+                "and a segment at the compensation's rounding boundary")
     case.set_user(0, 32, 7)
     case.set_user(1, 16, 9)
     case.set_user(2, 64, 30)
@@ -476,6 +545,7 @@ def case_streams(lanes):
     for j, delay in enumerate((2, 80)):
         fingers[20 + j] = (delay, case.gain(6))
     start(case, fingers)
+    case.rounding_finger = 8
     finish(case, 6)
     return case
 
@@ -503,6 +573,8 @@ def case_estimates(lanes):
     # a symbol of user 1 that window 4 needs never arrives
     missing = pm.symbol_high(32, 3) + 2
     case.dropped.add((0, 1, missing))
+    # another, four slots after one that is stored, so a write that strays there shows
+    case.dropped.add((0, 1, missing + 2))
     # the last symbol of user 2 in window 5 arrives only before window 6
     late = pm.symbol_high(64, 5)
     case.delivery[(0, 2, late)] = tick(6) - ESTIMATE_AHEAD
@@ -562,6 +634,8 @@ def case_fe_reset(lanes):
     case.read(first, pm.STATUS, mask=0x5)
     case.read(first + 200, pm.STATUS)
     case.read(first + 200, pm.WINDOW)
+    case.write(first + 200, pm.ABANDONED, 0)
+    case.read(first + 200, pm.ABANDONED)
     case.set_fingers(first + 1, fingers, segment=1)
     # reset in idle after window 4 of the new frame
     second = tick(4, first) + 110
@@ -709,8 +783,9 @@ def case_registers(lanes):
     # every status register
     for address in range(pm.ID, pm.SYM_DROP + 1):
         case.read(tick(7) - READ_AHEAD, address, mask=0 if address == pm.WINDOW_CYCLES_MAX else None)
-    case.write(tick(7) - READ_AHEAD + 1, pm.MISSING_EST, 0)
-    case.read(tick(7) - READ_AHEAD + 1, pm.MISSING_EST)
+    for address in pm.COUNTERS:
+        case.write(tick(7) - READ_AHEAD + 1, address, 0)
+        case.read(tick(7) - READ_AHEAD + 1, address)
     for address in range(pm.USER_CODE, pm.USER_CFG + pm.USERS):
         case.read(tick(7) - READ_AHEAD + 2, address)
     # finger words read back, both halves, including the two rewritten ones

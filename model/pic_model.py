@@ -232,6 +232,7 @@ class Pic:
         self.res_words = []
         self.sym_words = []
         self.window_log = []
+        self.segment_log = []
         self.epoch = 0
         # the hold flag lasts less than a chip here, so a read never sees it set
         self.hold = False
@@ -384,15 +385,17 @@ class Pic:
 
     def snapshot(self):
         saved = {key: copy.deepcopy(value) for key, value in self.__dict__.items()
-                 if key not in ("res_words", "sym_words", "window_log", "stage1_full", "stage1_log")}
-        return saved, len(self.res_words), len(self.sym_words), len(self.window_log), dict(self.stage1_log)
+                 if key not in ("res_words", "sym_words", "window_log", "segment_log", "stage1_full", "stage1_log")}
+        return (saved, len(self.res_words), len(self.sym_words), len(self.window_log), len(self.segment_log),
+                dict(self.stage1_log))
 
     def restore(self, saved):
-        state, res_count, sym_count, log_count, stage1_log = saved
+        state, res_count, sym_count, log_count, segment_count, stage1_log = saved
         self.__dict__.update(state)
         del self.res_words[res_count:]
         del self.sym_words[sym_count:]
         del self.window_log[log_count:]
+        del self.segment_log[segment_count:]
         self.stage1_log = stage1_log
 
     def can_start(self):
@@ -505,6 +508,7 @@ class Pic:
                         sum_q = int(product_q[chosen].sum())
                         compensated = (finger["h"][0] * sum_i + finger["h"][1] * sum_q + (1 << 15)) >> 16
                         symbol = int(symbol)
+                        self.segment_log.append((window, stage, finger["finger"], symbol, sum_i, sum_q))
                         carry[symbol] = wrap(carry.get(symbol, 0) + compensated, 20)
                         if stage == 1:
                             key = (self.epoch, number, symbol)

@@ -527,6 +527,15 @@ module pic_tb;
     finish_bench();
   end
 
+  // Test mode is raised early in the first reset, where both reset synchronizers pass their
+  // pins straight through, so every output must stay low as in functional mode.
+  initial begin : scan_test_mode
+    wait (configured);
+    test_mode = 1'b1;
+    repeat (2) @(negedge clk);
+    test_mode = 1'b0;
+  end
+
   // front end: samples, chip time and events
   // Accesses and estimates listed after a reset of the same chip wait until that reset ends,
   // while the resets themselves keep their offsets from the chip boundary.
