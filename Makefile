@@ -56,7 +56,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export SLOW_LIB_FILES = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants ci signoff
+.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants coverage ci signoff
 
 # Synthesis reads a copy of the RTL, which the equivalence check then proves against, so
 # that an edit while the flow runs cannot set the two apart.
@@ -215,7 +215,11 @@ picture: place
 mutants:
 	$(SIGNOFF) --only mutants -j 8 --out $(BUILD)/mutants
 
-CI_STEPS = tools model bench mutants fourstate known-miss synth equiv floorplan place floorplan-check scan-shift gate-reset gatesim-self-test equiv-place early
+# line and branch coverage of the RTL by the bench, in CI from the RTL freeze on
+coverage:
+	$(SIGNOFF) --only coverage --out $(BUILD)/coverage
+
+CI_STEPS = tools model bench coverage mutants fourstate known-miss synth equiv floorplan place floorplan-check scan-shift gate-reset gatesim-self-test equiv-place early
 
 ci:
 	@passed=0; failed=0; \
