@@ -205,12 +205,12 @@ clock-check: route
 	python3 scripts/clock_check.py $(ROUTED_DEF) --spef $(ROUTED_SPEF) $(ROUTED_SPEF) \
 	  --sinks $(ROUTE_DIR)/clock_sinks | tee $(ROUTE_DIR)/clock_check.txt
 
-# the layout picture of the README, drawn by OpenROAD
-picture: place
+# the layout picture of the README, the routed block drawn by OpenROAD
+picture: route
 	@mkdir -p doc/images
-	DEF=$(PLACED_DEF) PICTURE=doc/images/placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
-	pngquant --force --quality=40-70 --output doc/images/placed.png doc/images/placed.png
+	DEF=$(ROUTED_DEF) PICTURE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
+	pngquant --force --quality=40-70 --output doc/images/routed.png doc/images/routed.png
 
 mutants:
 	$(SIGNOFF) --only mutants -j 8 --out $(BUILD)/mutants
