@@ -979,6 +979,26 @@ The code history is a flip-flop chain that needs hold margin at the fast
 corner, so its flip-flops are placed as one group on a single branch of the
 tree. ``fe_clk`` has a small tree of its own in the west column.
 
+As built, the tree builder makes the trunk as well as the leaves, bounded to
+0.15 ns of skew. A designed trunk from the pin to the sinks' centroid was tried
+and gave no less insertion or skew, so it is not used. An SRAM clock pin that
+lies more than 0.1 ns ahead of the registers' mean gets a delay buffer; on the
+frozen layout none does. The code history is not placed as a group. On the
+routed layout the clock check measures 2.62 ns of insertion and 0.54 ns of
+skew at the slow corner, with the 5% derates and no pessimism removal, and
+every SRAM clock lies behind the registers' mean.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0a49b72 (the same RTL as f0272fa), with 16 lanes.
+The first routed layout and the whole sign-off run on it called for no RTL
+change. From here on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit and in the run records. The outline is
+fixed at 3039.36 x 2026.08 um (6.158 mm2), the die that 53% starting
+utilization gave on this RTL, and the layout scripts take it as set. Coverage
+runs in CI.
+
 Stepping B
 ----------
 
@@ -997,5 +1017,6 @@ The pass counts, the worst split and the schedule estimate come from
 the formulas given. The window spans are measured by the bench's workload run,
 at 12 and 24 lanes in builds made for the purpose. The bench's twelve runs
 pass on the RTL. The area figures come from synthesis, and the outline,
-utilization and chain lengths from placement. Clock tree, routing, the power
-grid's drop, hold with the delay cells and stepping B have not been run yet.
+utilization and chain lengths from placement. The clock tree, routing, hold
+with the delay cells, the GDS and a whole sign-off run have been run on the
+frozen RTL (the run records list them). Stepping B has not been run.
