@@ -153,7 +153,9 @@ Review of the architecture
        400 inputs cover the rest, counted against the 8% hold-buffer limit.
      - sign-off hold at the slow and fast corners, and the skew and hold-buffer
        scripts
-     - not yet run
+     - run on the first routed layout: hold met at every corner (+0.055 ns
+       worst), no SRAM clock ahead of the registers' mean, hold cells 1.13%
+       of the cell area (the first routed layout record in runs/)
 
 Review of the specification
 ---------------------------

@@ -37,3 +37,27 @@ lane context walked by the other slot's skip   needs a next context loaded while
 That leaves 24 of 30 (80%) against 85%. The item stands in signoff/pending with these
 figures. The four that we believe unobservable were not proved so by the tool, which gave
 up on this design's size.
+
+Second draw, after the stimulus was extended
+--------------------------------------------
+
+Five cases were extended (counters cleared and read back, ABANDONED cleared while not zero, one
+more dropped estimate, a stage-2 segment on the compensation's rounding boundary, lane 8
+queueing two segments and a saturating window). The same draw, run in sign-off runs 1 and 2 of
+the first routed layout, then caught 27 of 30 (90%) and 17 of 20 in control logic (85%); the
+check passes and its pending row is gone. Newly caught: the rounding bit (by streams), the
+spare segment load (by split) and the estimate-slot compare (by estimates), so the two of these
+that were believed unobservable were not. Survivors, each still without a test that catches it (the sign-off's notes name their lines):
+
+=================================================== ==========================================
+Mutant                                              Why no run catches it
+=================================================== ==========================================
+14, SYM_DROP counter top bit stuck at 0             needs 32,768 dropped symbols
+17, hold synchronizer output never reset            differs only for about two cycles of
+                                                    STATUS[1], which the model does not predict
+20, lane 15's context-walk compare stuck at 1       believed unreachable from the walker's
+                                                    order, not proved
+101 (control), sequencer symbol_idle stuck at 1     not analysed
+103 (control), front-end reset first stage at 1     not analysed
+109 (control), sequencer candidate_first at 0       not analysed
+=================================================== ==========================================

@@ -6,3 +6,6 @@ placement,0.71,0.00,-0.66,0,,3292368,42c0047 (CI on a clean clone),runs/placemen
 cts,0.41,0.00,0.05,0,,2606974,8fa8077 (global route; skew 0.67 ns fails),runs/cts_first.rst
 synthesis,,,,,,2135450,f0272fa (CI on a clean clone),runs/placement_first.rst
 placement,0.29,0.00,-0.69,0,,,f0272fa (CI on a clean clone),runs/placement_first.rst
+cts,0.26,0.00,0.09,0,,,0a49b72 (global route; clk skew bounded to 0.15 ns),runs/route_first.rst
+route,0.066,0.00,0.049,0,0,2634033,0a49b72 (router's extraction; clock check passes),runs/route_first.rst
+signoff,0.119,0.00,0.055,0,0,2634033,0a49b72 (sign-off run 1: FAIL on rtl structure power ir record),runs/signoff_first.rst

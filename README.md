@@ -10,59 +10,68 @@ the second-stage soft symbols to the decoder. The block has 16 correlator lanes 
 SRAMs, for up to eight users with four fingers per antenna each at spreading factors 16 to
 128.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The placed layout (antenna buffers west, residual banks east, finger table and code RAM
-north), drawn by `make picture` from the placement of commit 3b8ad35.
+The routed layout (antenna buffers west, residual banks east, finger table and code RAM
+north), drawn by `make picture` from the layout of commit
+0a49b72, built by `make signoff` in a clean checkout.
 
 ## Targets and results
 
-Stepping A. Figures come from the runs named, on the commit given; runs/ has their records.
-The runs on f0272fa are those of a CI run (`make ci`) on a clean clone, which passed 13 of
-13 steps in about 16 minutes.
+Stepping A, on the frozen RTL. Figures come from the runs named; runs/ has their records.
+"Sign-off run 1" is the whole run of `make signoff` on a clean checkout of 0a49b72, and
+"sign-off run 2" the same on 098a0ef (configuration changes only, same layout). "CI" is `bash .ci/run` on a clean clone of b3f835d,
+which passed 17 of 17 steps in 14 minutes.
 
-| target | specification | measured | run, commit | state |
+| target | specification | measured | run | state |
 |---|---|---|---|---|
-| window cycles at 16 lanes | at most 2,300 | 2,238 | bench `+test=workload`, f0272fa | met |
-| window cycles | at most 3,840 | 2,238 | bench `+test=workload`, f0272fa | met |
-| bench, twelve runs | all pass | 12 of 12 | `make bench` in CI, f0272fa | met |
-| line and branch coverage | 90% | passed | `signoff run --only coverage`, working copy after 10d93f6 | met, not yet held in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), control passed | `make mutants` in CI, f0272fa | open (signoff/pending) |
-| cells | about 31,000 planned (limit file: 62,000, size check 93,000 without buffers) | 136,124 (121,331 without buffers) | `make synth` in CI, f0272fa | open (signoff/pending) |
-| utilization at start | 53% | 53.0% | `make floorplan-check` in CI, f0272fa | met |
-| outline | 3:2 rectangle | 3039.36 x 2026.08 um (6.16 mm2) | `make floorplan-check` in CI, f0272fa | met, not frozen |
-| placed setup WNS, slow corner, ideal clocks | no worse than -0.43 ns | +0.29 ns (TNS 0) | `make place` in CI, f0272fa | met |
-| hold, fast and slow corner | no violation | +0.13 / +0.05 ns at global route after repair | `make cts`, 8fa8077 | met before routing |
-| clock insertion and skew, slow corner | 3.0 ns, 0.6 ns | 2.59 ns, 0.67 ns (two SRAM clocks 0.26 ns early) | `make clock-check`, 8fa8077 | open |
-| max transition | 1.5 ns | no violation after placement repair | `make place` in CI, f0272fa | met before routing |
-| static IR drop | 3% per rail | not run | | open |
-| hold buffers | under 8% of cell area | 0.44% | `make cts`, 8fa8077 | met before routing |
-| routing, DRC, LVS | clean | not run | | open |
-| equivalence, synthesized and placed netlists | equal to the RTL | equivalent | `make equiv`, `make equiv-place` in CI, f0272fa | met |
-| sign-off early check on the placed DEF | sdc, constrained, exceptions | pass | `make early` in CI, f0272fa | met |
-| crossings | every crossing has its scheme | pass on the placed layout | `signoff run --only crossings`, 3b8ad35 | met before routing |
-| whole sign-off | SIGNOFF PASS | not run | | open |
+| window cycles at 16 lanes | at most 2,300 | 2,238 | sign-off run 1 (bench, workload) | met |
+| window cycles | at most 3,840 | 2,238 | sign-off run 1 | met |
+| bench, twelve runs | all pass | 12 of 12, and on the synthesized and final netlists from four starts each | sign-off run 1 (bench, gatesim) | met |
+| line and branch coverage | 90% | 99.4% lines, 97.7% branches (four listed exclusions) | sign-off run 1; CI | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 85% (17 of 20) | sign-off run 1; CI | met |
+| cells | about 31,000 planned (size check 93,000 without buffers) | 136,114 (121,319 without buffers and ties) | sign-off run 1 (size) | open (signoff/pending) |
+| utilization at start | 53% | 53.0% | `make layout-check` in sign-off run 1 | met |
+| outline | 3:2 rectangle, fixed at freeze | 3039.36 x 2026.08 um, 6.158 mm2 (1.5001) | sign-off run 1 (placement) | met, frozen |
+| setup and hold, func and shift, slow, typical and fast | no violation | setup +0.119 ns (func, slow), hold +0.055 ns (fast) | sign-off run 1 (slack) | met |
+| clock insertion and skew, slow corner | 3.0 ns, 0.6 ns | 2.62 ns, 0.54 ns (derates in, no pessimism removal); fast 1.18 / 0.24 ns | `make clock-check` in sign-off run 1 | met |
+| SRAM clock advance | at most 0.2 ns | every SRAM clock behind the registers' mean | `make clock-check` in sign-off run 1 | met |
+| clock-tree slew, both modes | 1.5 ns | 0.215 ns worst (slow) | `make clock-check` in sign-off run 1 | met |
+| max transition, capacitance, fanout | Liberty and 1.5 ns | no violation | sign-off run 1 (electrical) | met |
+| hold buffers | under 8% of cell area | 1.13% (3,073 cells) | `make hold-share` in sign-off run 1 | met |
+| routing on Metal1 to Metal5, antennas | clean | 0 router violations, 0 antenna violations, no open or short | sign-off run 1 (routing, antenna) | met |
+| DRC, LVS | clean | pass (without the kit's extra rules and density rules) | sign-off run 1 (drc, lvs) | met, with the noted omissions |
+| equivalence, final netlist | equal to the synthesized netlist and the RTL | equiv pass; rtl pass, with 119 of 67,236 points on random cycles and listed unpaired registers | sign-off run 2 | met |
+| crossings | every crossing has its scheme | pass | sign-off run 1 | met |
+| power, static IR drop | 3% per rail | 121.7 mW on the workload; drop 0.08% VDD, 0.09% VSS at the crossings of an assumed 180 um chip grid | sign-off run 2 (power, ir) | met, on the assumed grid |
+| scan chains | 8 chains, flushed in shift mode | 8 chains (7 x 3,094 or 3,095 on clk, 59 on fe_clk) flushed | `make scan-shift` in sign-off run 1; CI on the placed netlist | met |
+| control outputs after reset | never unknown | known after both resets, rst_n alone, fe_rst_n alone | `make gate-reset` in sign-off run 1; CI on the placed netlist | met |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, size open | sign-off run 2 | open |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the reference model, the RTL of
-every unit at full size, the testbench with twelve passing runs, both modes' constraints,
-synthesis, equivalence of the synthesized and placed netlists with the RTL, the floorplan,
-power grid, scan insertion and placement, and the sign-off's early check on the placed
-layout.
+Closed: the specification (the Voltri-PIC plan and interface), the reference model, the RTL,
+frozen at 0a49b72 (see the plan, section RTL freeze), the testbench, both modes'
+constraints, synthesis, scan, floorplan, placement, clock trees, routing, fill, the GDS with
+the SRAMs' layouts, and two whole sign-off runs in both modes with every check run.
 
 Open:
-- The design is about 4.4 times the planned 31,000 cells and fails the sign-off's size check.
-  No lane count from 12 to 24 comes near the plan, and only 16 or more lanes can meet the
-  throughput limit, so LANES stays 16 and the planned size is corrected (doc/plan.rst, Area
-  and utilization).
+- The design is about 4.4 times the planned 31,000 cells and fails the sign-off's size check
+  (signoff/pending). No lane count from 12 to 24 comes near the plan, and only 16 or more
+  lanes can meet the throughput limit, so LANES stays 16 and the planned size is corrected
+  (the plan, section Area and utilization).
 - One listed miss: in stage 2 a symbol that runs past the window end is regenerated from the
   rake's estimate, so at SF 128 with a wide delay spread part of a finger's signal never uses
   a stage-1 estimate. `tb/run_known_miss.sh` holds the case `stage2_source` to its failure
-  (doc/design_review.rst, R2-1).
-- The clock tree misses its skew limit at the slow corner on the latest placement
-  (runs/cts_first.rst). Detailed routing, GDS and the whole sign-off in both modes are the
-  next work. Until a whole sign-off run gives SIGNOFF PASS, the design is not signed off.
+  (the design review, R2-1).
+- The clock trunk is the tree builder's own, not the designed trunk of the plan, and the code
+  history is not placed as a group; the clock limits are met without them (the plan, section
+  Clock tree).
+- DRC ran without the kit's extra rules and its density rules, and the flow adds no metal
+  fill. The drop figures rest on an assumed chip grid (the integration notes, section Power).
+- The scan enable is buffered by the placer's electrical repair, up to 28 buffers deep, not by
+  a balanced tree. Shift mode holds it still, so no check times it.
+- Until a whole sign-off run gives SIGNOFF PASS, the design is not signed off.
 
 ## Building and testing
 
@@ -71,16 +80,26 @@ The test command is
     make ci
 
 which `.ci/run` calls. It runs the model's self-test and the check that the committed cases
-equal the generator's output, the bench, mutants and the listed miss through the sign-off
-command and the four-state simulator, then synthesis, equivalence with the RTL,
-floorplan, placement, the floorplan and scan check, equivalence of the placed netlist, and
-the sign-off's early check on the placed DEF. Each stage reruns only when its inputs'
-content changes. `make cts` and `make clock-check` go on past placement, outside CI. `make signoff` is not
-available until the flow reaches GDS.
+equal the generator's output, the bench, coverage, mutants and the listed miss through the
+sign-off command and the four-state simulator, then synthesis, equivalence with the RTL,
+floorplan, placement, the floorplan and scan check, the scan flush and reset check on the
+placed netlist (with their self-tests on broken copies), equivalence of the placed netlist,
+and the sign-off's early check on the placed DEF. Each stage reruns only when its inputs'
+content changes.
 
-Required tools: the sign-off command `signoff`, OpenROAD, Verilator, Yosys, Python 3 and the
-IHP SG13G2 kit in `$PDK_ROOT`, plus the flow's synthesis, layout, simulation and
-equivalence tools, which tools/README.rst names with their versions and steps.
+    make signoff
+
+builds everything from synthesis to the GDS (about five minutes), runs the project's own
+checks on the routed layout (clock insertion, skew and slew, hold-buffer share, the
+floorplan, pin and scan check, the scan flush and the reset check with their self-tests),
+and then the whole sign-off, `signoff run signoff/pic.toml` (about 45 minutes on 15 cores,
+up to 35 GB). It fails if any of them fails. The sign-off's own verdict is the last line;
+only SIGNOFF PASS signs the block off.
+
+Required tools: the sign-off command `signoff`, OpenROAD, KLayout, Verilator, Yosys,
+Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`, with the flow scripts in `$FLOW_HOME`, plus
+the flow's synthesis, layout, simulation and equivalence tools, which tools/
+names with their versions and steps. `make picture` also needs pngquant.
 
 ## Layout of the repository
 
@@ -91,9 +110,9 @@ equivalence tools, which tools/README.rst names with their versions and steps.
 | model/ | the reference model and the generator of tests/cases/ |
 | tests/cases/ | generated bench cases (samples, stimulus, expected outputs) |
 | constraints/ | one SDC per mode |
-| flow/ | floorplan, power grid, scan and placement scripts |
+| flow/ | floorplan, power grid, scan, placement, clock-tree and routing scripts |
 | tools/ | the tool layer: make include, synthesis script, wrappers |
-| scripts/ | the floorplan check and the plan's schedule table |
+| scripts/ | the own checks (floorplan, clock tree, hold share, scan flush, reset), the feed points, the plan's schedule table |
 | signoff/ | the sign-off configuration and the locked limits |
 | doc/ | plan, interface, design review, integration notes |
 | runs/ | the run table and the records of runs that decided something |
