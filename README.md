@@ -20,8 +20,8 @@ north), drawn by `make picture` from the layout of commit
 
 Stepping A, on the frozen RTL. Figures come from the runs named; runs/ has their records.
 "Sign-off run 1" is the whole run of `make signoff` on a clean checkout of 0a49b72, and
-"sign-off run 2" the same on 098a0ef (configuration changes only, same layout). "CI" is `bash .ci/run` on a clean clone of b3f835d,
-which passed 17 of 17 steps in 14 minutes.
+"sign-off run 2" the same on 098a0ef (configuration changes only, same layout). "CI" is `bash .ci/run` (with an empty HOME) on a clean clone of d4fa28f,
+which passed 17 of 17 steps in 13 minutes.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
