@@ -647,6 +647,8 @@ def case_fe_reset(lanes):
     case.set_fingers(second + 1, fingers, segment=2)
     case.read(second + 200, pm.STATUS)
     case.read(second + 200, pm.WINDOW, mask=0x1FF0000)
+    # stray valids during each reset and its 8 idle cycles, which the block drops
+    case.flags = ["valids in reset"]
     finish(case, 3, base=second, reads=[(pm.WINDOW, None), (pm.MISSING_EST, None), (pm.ABANDONED, None)])
     return case
 
@@ -724,6 +726,7 @@ def case_resets(lanes):
     case.read(chip, pm.CTRL)
     case.configure_users(chip + 1)
     case.set_fingers(chip + 1, fingers, segment=segment)
+    case.flags = ["valids in reset"]
     finish(case, 2, base=chip, reads=[(pm.WINDOW, None), (pm.STATUS, None)])
     return case
 

@@ -41,6 +41,7 @@ module pic_tb;
   localparam int SETTLE_CYCLES = 4000;
   localparam int DRAIN_TIMEOUT = 60000;
   localparam int REPORT_LIMIT = 30;
+  localparam logic [31:0] STRAY_SAMPLE = 32'h7f81_807f;
 
   typedef struct {
     int kind;
@@ -144,6 +145,7 @@ module pic_tb;
   bit print_figures = 1'b0;
   bit drops_res = 1'b0;
   bit drops_sym = 1'b0;
+  bit valids_in_reset = 1'b0;
   bit configured = 1'b0;
 
   // case data
@@ -405,6 +407,8 @@ module pic_tb;
         drops_sym = 1'b1;
       if (words.size() >= 1 && words[0] == "figures")
         print_figures = 1'b1;
+      if (words.size() >= 3 && words[0] == "valids" && words[1] == "in" && words[2] == "reset")
+        valids_in_reset = 1'b1;
     end
     $fclose(file);
   endfunction
@@ -480,6 +484,8 @@ module pic_tb;
       flags = {flags, " drops res"};
     if (drops_sym)
       flags = {flags, " drops sym"};
+    if (valids_in_reset)
+      flags = {flags, " valids in reset"};
     $display("BENCH case %0d samples %0d events %0d residual words %0d windows %0d symbols%s",
              samples.size(), stimulus.size(), expected_res.size(), expected_window_start.size(),
              expected_sym.size(), flags);
@@ -596,8 +602,14 @@ module pic_tb;
     end
   endtask
 
+  // With "valids in reset" the front end offers a stray valid in every cycle of the reset
+  // and of the 8 cycles after it, which the block must drop. The last one meets the edge
+  // just before the first sample is taken, where the reset synchronizer and the guard
+  // counter together decide.
   task automatic pulse_fe_reset(int cycles);
     fe_rst_n = 1'b0;
+    fe_valid = valids_in_reset;
+    fe_data = STRAY_SAMPLE;
     repeat (cycles) @(negedge fe_clk);
     fe_rst_n = 1'b1;
     fe_release_seen = 1'b1;
@@ -608,6 +620,8 @@ module pic_tb;
     while (deferred_estimates.size() > 0)
       estimate_queue.push_back(deferred_estimates.pop_front());
     repeat (FE_IDLE_AFTER_RESET) @(negedge fe_clk);
+    fe_valid = 1'b0;
+    fe_data = '0;
   endtask
 
   initial begin : front_end

@@ -53,7 +53,7 @@ which passed 17 of 17 steps in 13 minutes.
 Closed: the specification (the Voltri-PIC plan and interface), the reference model, the RTL,
 frozen at 0a49b72 (see the plan, section RTL freeze), the testbench, both modes'
 constraints, synthesis, scan, floorplan, placement, clock trees, routing, fill, the GDS with
-the SRAMs' layouts, and two whole sign-off runs in both modes with every check run.
+the SRAMs' layouts, and a whole sign-off run in both modes with every check run (the second of two).
 
 Open:
 - The design is about 4.4 times the planned 31,000 cells and fails the sign-off's size check
