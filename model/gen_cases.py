@@ -769,6 +769,13 @@ def case_registers(lanes):
     start(case, fingers)
     # writes while window 4 is being processed take effect from window 5
     during = tick(4) + 5
+    # User 3 gets new weights from window 5, is disabled from window 6 and comes back with
+    # other weights in window 7. Each write is the first to wait through its window, so it
+    # lands while the window end still sends that window's symbols of user 3.
+    user = case.users[3]
+    for window, enable, w1, w2 in ((4, 1, 70, 100), (5, 0, 40, 50), (6, 1, 128, 90)):
+        config = pm.user_config_word(enable, user["sf_code"], user["index"], w1, w2)
+        case.write(tick(window) + 5, pm.USER_CFG + 3, config)
     user = case.users[1]
     case.write(during, pm.USER_CFG + 1, pm.user_config_word(1, user["sf_code"], user["index"], 60, 80))
     word = case.finger_state[16]
@@ -797,6 +804,11 @@ def case_registers(lanes):
         case.read(tick(7) - READ_AHEAD + 3, pm.FINGER_LO + 2 * finger + 1)
     case.read(tick(7) - READ_AHEAD + 2, 0x0C)
     case.read(tick(7) - READ_AHEAD + 2, 0x7F)
+    # During window 7 the block is stopped and user 3 moved to SF 16. Both writes wait through
+    # the window, whose symbols still go out at user 3's old spreading factor.
+    case.write(tick(7) + 5, pm.CTRL, 0)
+    case.write(tick(7) + 5, pm.USER_CFG + 3, pm.user_config_word(1, 0, case.users[3]["index"], 128, 90))
+    case.read(tick(7) + 70, pm.USER_CFG + 3)
     finish(case, 7, reads=[(address, 0 if address == pm.WINDOW_CYCLES_MAX else None)
                            for address in range(pm.ID, pm.SYM_DROP + 1)])
     return case

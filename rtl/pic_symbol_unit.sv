@@ -514,6 +514,9 @@ module pic_symbol_unit
   logic [8:0]  advance_delta;
   logic        advance_output;
   logic [2:0]  advance_user;
+  logic        advance_enable [USERS];
+  logic [1:0]  advance_sf [USERS];
+  logic [1:0]  scan_sf [USERS];
   logic [4:0]  advance_count;
   logic [15:0] advance_mask;
   logic        advance_scanned;
@@ -529,8 +532,8 @@ module pic_symbol_unit
   assign move_delta_raw = move_target - next_window;
   assign move_delta = (move_target < next_window) ? move_delta_raw + 9'(FRAME_WINDOWS) : move_delta_raw;
 
-  assign advance_count = advance_symbols(advance_delta, user_sf[advance_user]);
-  assign advance_scanned = advance_output && user_enable[advance_user] && (advance_count != 5'd0);
+  assign advance_count = advance_symbols(advance_delta, advance_sf[advance_user]);
+  assign advance_scanned = advance_output && advance_enable[advance_user] && (advance_count != 5'd0);
   assign advance_last = (control == CONTROL_ADVANCE) && (advance_user == 3'd7);
 
   // slots from the oldest live one on, rotated into place
@@ -554,6 +557,9 @@ module pic_symbol_unit
       advance_delta <= '0;
       advance_output <= 1'b0;
       advance_user <= '0;
+      advance_enable <= '{default: 1'b0};
+      advance_sf <= '{default: 2'd0};
+      scan_sf <= '{default: 2'd0};
       scan_window <= '0;
       scan_delta <= '0;
       scan_users <= '0;
@@ -570,12 +576,16 @@ module pic_symbol_unit
         next_window <= advance_target;
         scan_window <= next_window;
         scan_delta <= advance_delta;
+        scan_sf <= advance_sf;
       end
     end else if (do_end || do_start) begin
       advance_target <= move_target;
       advance_delta <= move_delta;
       advance_output <= do_end;
       advance_user <= '0;
+      // the window's own enables and spreading factors, ahead of any write that waited through it
+      advance_enable <= user_enable;
+      advance_sf <= user_sf;
       if (do_end || move_delta != 9'd0) begin
         control <= CONTROL_ADVANCE;
       end
@@ -704,8 +714,8 @@ module pic_symbol_unit
   logic [11:0] scan_symbols;
   logic        scan_user_last;
 
-  assign scan_user_count = advance_symbols(scan_delta, user_sf[scan_user]);
-  assign scan_symbols = frame_symbols(user_sf[scan_user]);
+  assign scan_user_count = advance_symbols(scan_delta, scan_sf[scan_user]);
+  assign scan_symbols = frame_symbols(scan_sf[scan_user]);
   assign scan_sent = (scan_state == SCAN_WAIT) && sym_ready;
   assign scan_user_last = (scan_user == 3'd7);
 
@@ -742,7 +752,7 @@ module pic_symbol_unit
             scan_count <= '0;
             scan_total <= scan_user_count;
             scan_slot <= slot_low[scan_user] - scan_user_count[3:0];
-            scan_symbol <= chip_symbol(window_low_chip(scan_window), user_sf[scan_user]);
+            scan_symbol <= chip_symbol(window_low_chip(scan_window), scan_sf[scan_user]);
           end else if (scan_user_last) begin
             scan_state <= SCAN_IDLE;
           end else begin
