@@ -984,17 +984,20 @@ As built, the tree builder makes the trunk as well as the leaves, bounded to
 and gave no less insertion or skew, so it is not used. An SRAM clock pin that
 lies more than 0.1 ns ahead of the registers' mean gets a delay buffer; on the
 frozen layout none does. The code history is not placed as a group. On the
-routed layout the clock check measures 2.62 ns of insertion and 0.54 ns of
-skew at the slow corner, with the 5% derates and no pessimism removal, and
+routed layout of 66af7dd the clock check measures 2.50 ns of insertion and
+0.46 ns of skew at the slow corner, with the 5% derates and no pessimism removal, and
 every SRAM clock lies behind the registers' mean.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 0a49b72 (the same RTL as f0272fa), with 16 lanes.
-The first routed layout and the whole sign-off run on it called for no RTL
+The first routed layout and the whole sign-off runs on it called for no RTL
 change. From here on an RTL change needs a reason from a report, a review or a
-failing test, written in its commit and in the run records. The outline is
+failing test, written in its commit and in the run records. One change has been
+made since, in 66af7dd, for two failing tests: the symbol unit keeps each
+user's enable and spreading factor at the window end for that window's output
+(the run records, RTL changes after the freeze). The outline is
 fixed at 3039.36 x 2026.08 um (6.158 mm2), the die that 53% starting
 utilization gave on this RTL, and the layout scripts take it as set. Coverage
 runs in CI.

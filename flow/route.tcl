@@ -31,6 +31,17 @@ set DETAILED_ROUTE_TIME_LIMIT 5400
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set dbu [$block getDbUnitsPerMicron]
 
+# slew on the test controls
+# The constraints hold scan_en and test_mode at 0, so repair passes by their nets, while the sign-off
+# still limits their slew (a first routed layout had 2.06 ns at the lanes' clock gates). They are
+# repaired here with the case analysis lifted, and with a margin for the sign-off's extraction.
+set TEST_CONTROLS [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+unset_case_analysis $TEST_CONTROLS
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $TEST_CONTROLS
+detailed_placement
+
 # antenna diodes at the SRAMs
 # The SRAMs' views carry no antenna figures, so the router cannot see a long wire that ends on an
 # SRAM input, nor one that an SRAM output drives into a gate. Each such pin gets a diode beside it.
@@ -98,9 +109,13 @@ if {$left > 0} {
 set EXTRACT_ARGS [list -ext_model_file $PLATFORM_DIR/rcx_patterns.rules]
 set ROUTED_HOLD_SLACK_MARGIN 0.03
 set ROUTED_SETUP_SLACK_MARGIN 0.05
+# The test controls' case analysis is lifted here too, so that their nets are repaired on the
+# extracted wires (the first repair above saw only the placement's estimate).
+unset_case_analysis $TEST_CONTROLS
 repair_routed_timing -rounds 3 -setup_margin $ROUTED_SETUP_SLACK_MARGIN -hold_margin $ROUTED_HOLD_SLACK_MARGIN \
-  -extract_args $EXTRACT_ARGS \
+  -extract_args $EXTRACT_ARGS -design_args [list -slew_margin 15 -cap_margin 15] \
   -route_args [list -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER]
+set_case_analysis 0 $TEST_CONTROLS
 
 # fill cells, without decap, which breaks the kit's rule M1.b
 filler_placement $FILL_CELLS

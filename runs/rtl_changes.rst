@@ -7,7 +7,7 @@ Window values at the window end
 -------------------------------
 
 Cause: two failing tests. A USER_CFG write that waits through a window (the interface, section
-Register port: a window always uses the values it found at its start) was executed three cycles
+Where requests meet: a window always uses the values it found at its start) was executed three cycles
 after the window end, while the symbol unit was still walking the users at the window end and
 reading their live enables and spreading factors. A user disabled by such a write lost that
 window's last soft symbols, and after CTRL.run was cleared a new spreading factor written in the
