@@ -68,3 +68,24 @@ The hold-share script counts the cells that hold repair names ``hold``, which al
 the scan paths' hold cells; the clock-tree stage's own count of cells added by hold repair
 was lower (0.79% after the tree). The layout check's reading of a routed DEF's nets was
 mended in this step: it had taken wire points for connections.
+
+Strict antenna deck
+-------------------
+
+The kit's antenna deck passes most faults at an SRAM's pins, since it counts a driver that only a
+higher metal joins. A stricter copy of it, made at run time as the sign-off's notes on IHP show
+(outside the repository), was run with KLayout on the GDS of this first routed layout: 31 rule
+categories, no marker, in 51 minutes. It was not run again on the later layouts.
+
+Layout of the changed RTL
+-------------------------
+
+The RTL change of 66af7dd (the RTL changes record) adds 24 flip-flops to the symbol unit. On its
+layout the clock check measured 2.504 ns of insertion and 0.461 ns of skew at the slow corner
+(1.132 / 0.215 ns fast), and the router's extraction gave setup +0.469 ns and hold +0.036 ns.
+``signoff run --only slack,electrical,clocks,structure`` then passed slack but failed electrical:
+18 pins over the 1.5 ns slew limit, the worst 2.06 ns at the clock gates' scan enables of lanes 0
+to 5, behind one sg13g2_buf_1. The first layout had passed the same check by chance: the
+constraints hold scan_en and test_mode at 0, so the flow's repair never looked at their nets.
+Commit 6695229 repairs those nets with the case analysis lifted, once on the placement's estimate
+(198 buffers for 196 fanout violations) and once on the extracted wires (15 buffers on 8 nets).

@@ -9,3 +9,5 @@ placement,0.29,0.00,-0.69,0,,,f0272fa (CI on a clean clone),runs/placement_first
 cts,0.26,0.00,0.09,0,,,0a49b72 (global route; clk skew bounded to 0.15 ns),runs/route_first.rst
 route,0.066,0.00,0.049,0,0,2634033,0a49b72 (router's extraction; clock check passes),runs/route_first.rst
 signoff,0.119,0.00,0.055,0,0,2634033,0a49b72 (sign-off run 1: FAIL on rtl structure power ir record),runs/signoff_first.rst
+signoff,0.119,0.00,0.055,0,0,2634033,098a0ef (sign-off run 2: OPEN on size),runs/signoff_first.rst
+signoff,0.156,0.00,0.053,0,0,2616022,6695229 (sign-off run 3: FAIL on rtl electrical; both pending),runs/signoff_first.rst

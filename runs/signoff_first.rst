@@ -137,3 +137,72 @@ rtl                              proved but for 119 of 67,236 compare points (se
 The drop is small because the feed points lie at every crossing of the block's TopMetal1
 straps with an assumed chip TopMetal2 grid of 180 um pitch; the integration notes, section
 Power, state that grid. A chip grid with fewer crossings would give more drop.
+
+Run 3, commit 6695229
+---------------------
+
+The layout of the RTL change after the freeze (66af7dd), with the test controls' nets repaired
+(6695229). 68 minutes on 15 cores, with a CI run beside it. The verdict lines, failures cut to
+one line::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  bench        16 of 16 items passed, 26 s
+  OPEN  size         1 of 2 items passed, 40 s
+          fail cells: 1.2171e+05 cells (at most 93000), buffers and ties aside; 62000 planned [open: 136,114 cells (121,319 without buffers and ties) against a check at 93,000: the estimate and carry...
+  PASS  placement    3 of 3 items passed, 86 s
+  PASS  coverage     7 of 7 items passed, 95 s
+  PASS  structure    7 of 7 items passed, 149 s
+  PASS  grid         7 of 7 items passed, 220 s
+  PASS  antenna      1 of 1 items passed, 228 s
+  PASS  crossings    6 of 6 items passed, 414 s
+  PASS  equiv        6 of 6 items passed, 472 s
+  PASS  macros       19 of 19 items passed, 519 s
+  PASS  mutants      2 of 2 items passed, 697 s
+  PASS  parasitics   3 of 3 items passed, 708 s
+  FAIL  electrical   17 of 19 items passed, 709 s
+          fail slew/func/slow_1p08V_125C: 7 pins over; worst u_sample_writer.stream_delayed[0]$_DFF_P_/RESET_B 1.585 ns (at most 1.5), u_sample_writer.stream_selected[1]$_DFF_P_/RESET_B 1.585 ns (at ...
+          fail slew/shift/slow_1p08V_125C: 7 pins over; worst u_sample_writer.stream_delayed[0]$_DFF_P_/RESET_B 1.585 ns (at most 1.5), u_sample_writer.stream_selected[1]$_DFF_P_/RESET_B 1.585 ns (at...
+  PASS  slack        39 of 39 items passed, 718 s
+  PASS  corners      12 of 12 items passed, 719 s
+  PASS  gatesim      24 of 24 items passed, 721 s
+  PASS  power        4 of 4 items passed, 1079 s
+  PASS  exceptions   3 of 3 items passed, 1205 s
+  PASS  constrained  19 of 19 items passed, 1210 s
+  PASS  clocks       16 of 16 items passed, 1211 s
+  PASS  sdc          23 of 23 items passed, 1221 s
+  PASS  ir           2 of 2 items passed, 1723 s
+  PASS  routing      6 of 6 items passed, 1836 s
+  PASS  lvs          13 of 13 items passed, 2111 s
+  PASS  drc          3 of 3 items passed, 2225 s
+  FAIL  rtl          5 of 6 items passed, 3162 s
+          fail registers: 69 of 21539 registers' next states differ from the RTL: g_lane[5].u_lane.context_stage2[0], g_lane[5].u_lane.context_stage2[1], g_lane[5].u_lane.term_raised, g_lane[5].u_lan...
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL pic (not signed off): 26 passed; failed: rtl, electrical; open: size; not applicable: frozen, rebuilt, levels, faults, record
+
+Both failures are listed in signoff/pending with their figures. ``electrical``: seven reset pins
+of the sample writer at 1.585 ns against 1.5 ns at the slow corner, which the routing stage's own
+extraction and report saw within the limit. ``rtl``: 69 registers that the comparison cannot
+pair, among them the symbol unit's new ``advance_enable`` array; the equivalence checker proves
+the synthesized netlist equal to the RTL and ``equiv`` proves the final netlist equal to the
+synthesized one. Whether these are the same naming effect as the registers under
+``[[retimed]]`` was not checked. Figures of the run:
+
+================================ ==========================================================
+Figure                           Value
+================================ ==========================================================
+cells                            136,563 synthesized (121,711 without buffers and ties),
+                                 21,760 flip-flops; 158,313 placed, 2.616 mm2, 55.7% of the core
+wire                             10.54 m, 1,234,629 vias
+setup slack, worst               +0.156 ns (func, slow); shift +1.58 ns
+hold slack, worst                +0.053 ns (fast)
+power, workload run              120.4 mW (internal 92.8, switching 27.6, clock 35.2)
+static drop                      0.08% (0.97 mV)
+coverage                         99.4% lines, 97.7% branches
+mutants                          27 of 30, 18 of 20 in control logic
+================================ ==========================================================

@@ -13,47 +13,49 @@ SRAMs, for up to eight users with four fingers per antenna each at spreading fac
 ![Routed layout](doc/images/routed.png)
 
 The routed layout (antenna buffers west, residual banks east, finger table and code RAM
-north), drawn by `make picture` from the layout of commit
-0a49b72, built by `make signoff` in a clean checkout.
+north), drawn by `make picture` from the layout of commit 0a49b72, built by `make signoff`
+in a clean checkout. The final layout (6695229) differs from it only in detail.
 
 ## Targets and results
 
-Stepping A, on the frozen RTL. Figures come from the runs named; runs/ has their records.
-"Sign-off run 1" is the whole run of `make signoff` on a clean checkout of 0a49b72, and
-"sign-off run 2" the same on 098a0ef (configuration changes only, same layout). "CI" is `bash .ci/run` (with an empty HOME) on a clean clone of d4fa28f,
-which passed 17 of 17 steps in 13 minutes.
+Stepping A. Figures come from the runs named; runs/ has their records. "Sign-off run 3" is
+`make signoff` on a clean checkout of 6695229, the final layout: the RTL after its one change
+since the freeze, routed. Runs 1 and 2 were on the layout of the frozen RTL (0a49b72).
+"CI" is `bash .ci/run` (with an empty HOME) on a clean clone of CI_COMMIT, which passed 17
+of 17 steps in CI_MINUTES minutes.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| window cycles at 16 lanes | at most 2,300 | 2,238 | sign-off run 1 (bench, workload) | met |
-| window cycles | at most 3,840 | 2,238 | sign-off run 1 | met |
-| bench, twelve runs | all pass | 12 of 12, and on the synthesized and final netlists from four starts each | sign-off run 1 (bench, gatesim) | met |
-| line and branch coverage | 90% | 99.4% lines, 97.7% branches (four listed exclusions) | sign-off run 1; CI | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 85% (17 of 20) | sign-off run 1; CI | met |
-| cells | about 31,000 planned (size check 93,000 without buffers) | 136,114 (121,319 without buffers and ties) | sign-off run 1 (size) | open (signoff/pending) |
-| utilization at start | 53% | 53.0% | `make layout-check` in sign-off run 1 | met |
-| outline | 3:2 rectangle, fixed at freeze | 3039.36 x 2026.08 um, 6.158 mm2 (1.5001) | sign-off run 1 (placement) | met, frozen |
-| setup and hold, func and shift, slow, typical and fast | no violation | setup +0.119 ns (func, slow), hold +0.055 ns (fast) | sign-off run 1 (slack) | met |
-| clock insertion and skew, slow corner | 3.0 ns, 0.6 ns | 2.62 ns, 0.54 ns (derates in, no pessimism removal); fast 1.18 / 0.24 ns | `make clock-check` in sign-off run 1 | met |
-| SRAM clock advance | at most 0.2 ns | every SRAM clock behind the registers' mean | `make clock-check` in sign-off run 1 | met |
-| clock-tree slew, both modes | 1.5 ns | 0.215 ns worst (slow) | `make clock-check` in sign-off run 1 | met |
-| max transition, capacitance, fanout | Liberty and 1.5 ns | no violation | sign-off run 1 (electrical) | met |
-| hold buffers | under 8% of cell area | 1.13% (3,073 cells) | `make hold-share` in sign-off run 1 | met |
-| routing on Metal1 to Metal5, antennas | clean | 0 router violations, 0 antenna violations, no open or short | sign-off run 1 (routing, antenna) | met |
-| DRC, LVS | clean | pass (without the kit's extra rules and density rules) | sign-off run 1 (drc, lvs) | met, with the noted omissions |
-| equivalence, final netlist | equal to the synthesized netlist and the RTL | equiv pass; rtl pass, with 119 of 67,236 points on random cycles and listed unpaired registers | sign-off run 2 | met |
-| crossings | every crossing has its scheme | pass | sign-off run 1 | met |
-| power, static IR drop | 3% per rail | 121.7 mW on the workload; drop 0.08% VDD, 0.09% VSS at the crossings of an assumed 180 um chip grid | sign-off run 2 (power, ir) | met, on the assumed grid |
-| scan chains | 8 chains, flushed in shift mode | 8 chains (7 x 3,094 or 3,095 on clk, 59 on fe_clk) flushed | `make scan-shift` in sign-off run 1; CI on the placed netlist | met |
-| control outputs after reset | never unknown | known after both resets, rst_n alone, fe_rst_n alone | `make gate-reset` in sign-off run 1; CI on the placed netlist | met |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, size open | sign-off run 2 | open |
+| window cycles at 16 lanes | at most 2,300 | 2,238 | sign-off run 3 (bench, workload) | met |
+| window cycles | at most 3,840 | 2,238 | sign-off run 3 | met |
+| bench, twelve runs | all pass | 12 of 12, and on the synthesized and final netlists from four starts each | sign-off run 3 (bench, gatesim) | met |
+| line and branch coverage | 90% | 99.4% lines, 97.7% branches (four listed exclusions) | sign-off run 3; CI | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% (18 of 20) | sign-off run 3; CI | met |
+| cells | about 31,000 planned (size check 93,000 without buffers) | 136,563 (121,711 without buffers and ties) | sign-off run 3 (size) | open (signoff/pending) |
+| utilization at start | 53% | 53.0% | `make layout-check` in sign-off run 3 | met |
+| outline | 3:2 rectangle, fixed at freeze | 3039.36 x 2026.08 um, 6.158 mm2 (1.5001) | sign-off run 3 (placement) | met, frozen |
+| setup and hold, func and shift, slow, typical and fast | no violation | setup +0.156 ns (func, slow), hold +0.053 ns (fast) | sign-off run 3 (slack) | met |
+| clock insertion and skew, slow corner | 3.0 ns, 0.6 ns | 2.49 ns, 0.44 ns (derates in, no pessimism removal); fast 1.13 / 0.21 ns | `make clock-check` in sign-off run 3 | met |
+| SRAM clock advance | at most 0.2 ns | no SRAM clock more than 0.2 ns ahead of the registers' mean | `make clock-check` in sign-off run 3 | met |
+| clock-tree slew, both modes | 1.5 ns | 0.157 ns worst (slow) | `make clock-check` in sign-off run 3 | met |
+| max transition, capacitance, fanout | Liberty and 1.5 ns | 7 reset pins of the sample writer at up to 1.585 ns (slow) | sign-off run 3 (electrical) | open (signoff/pending) |
+| hold buffers | under 8% of cell area | 0.48% | `make hold-share` in sign-off run 3 | met |
+| routing on Metal1 to Metal5, antennas | clean | 0 router violations, 0 antenna violations, no open or short | sign-off run 3 (routing, antenna) | met |
+| DRC, LVS | clean | pass (without the kit's extra rules and density rules) | sign-off run 3 (drc, lvs) | met, with the noted omissions |
+| equivalence, final netlist | equal to the synthesized netlist and the RTL | equiv pass; rtl: 69 registers not paired (synthesized netlist proved equal to the RTL by the equivalence checker) | sign-off run 3; `make equiv` in CI | open (signoff/pending) |
+| crossings | every crossing has its scheme | pass | sign-off run 3 | met |
+| power, static IR drop | 3% per rail | 120.4 mW on the workload; drop 0.08% at the crossings of an assumed 180 um chip grid | sign-off run 3 (power, ir) | met, on the assumed grid |
+| scan chains | 8 chains, flushed in shift mode | 8 chains (7 x 3,100 or 3,101 on clk, 59 on fe_clk) flushed | `make scan-shift` in sign-off run 3; CI on the placed netlist | met |
+| control outputs after reset | never unknown | known after both resets, rst_n alone, fe_rst_n alone | `make gate-reset` in sign-off run 3; CI on the placed netlist | met |
+| whole sign-off | SIGNOFF PASS | run 3: FAIL on rtl and electrical (both now pending), size open; run 2, on the frozen RTL's layout: OPEN, size only | sign-off runs 2 and 3 | open |
 
 ## What is closed and what is open
 
 Closed: the specification (the Voltri-PIC plan and interface), the reference model, the RTL,
-frozen at 0a49b72 (see the plan, section RTL freeze), the testbench, both modes'
+frozen at 0a49b72 and changed once since for two failing tests (see the plan, section RTL
+freeze), the testbench, both modes'
 constraints, synthesis, scan, floorplan, placement, clock trees, routing, fill, the GDS with
-the SRAMs' layouts, and a whole sign-off run in both modes with every check run (the second of two).
+the SRAMs' layouts, and three whole sign-off runs in both modes, the last two with every check run.
 
 Open:
 - The design is about 4.4 times the planned 31,000 cells and fails the sign-off's size check
@@ -71,6 +73,8 @@ Open:
   fill. The drop figures rest on an assumed chip grid (the integration notes, section Power).
 - The scan enable is buffered by the placer's electrical repair, up to 28 buffers deep, not by
   a balanced tree. Shift mode holds it still, so no check times it.
+- The final layout's slew on seven reset pins (1.585 ns against 1.5 ns) and the RTL
+  comparison's 69 unpaired registers are listed in signoff/pending (sign-off run 3).
 - Until a whole sign-off run gives SIGNOFF PASS, the design is not signed off.
 
 ## Building and testing
