@@ -75,7 +75,8 @@ Strict antenna deck
 The kit's antenna deck passes most faults at an SRAM's pins, since it counts a driver that only a
 higher metal joins. A stricter copy of it, made at run time as the sign-off's notes on IHP show
 (outside the repository), was run with KLayout on the GDS of this first routed layout: 31 rule
-categories, no marker, in 51 minutes. It was not run again on the later layouts.
+categories, no marker, in 51 minutes. On the GDS of the final layout (6695229) it also found no
+marker, in 56 minutes.
 
 Layout of the changed RTL
 -------------------------

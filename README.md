@@ -21,8 +21,8 @@ in a clean checkout. The final layout (6695229) differs from it only in detail.
 Stepping A. Figures come from the runs named; runs/ has their records. "Sign-off run 3" is
 `make signoff` on a clean checkout of 6695229, the final layout: the RTL after its one change
 since the freeze, routed. Runs 1 and 2 were on the layout of the frozen RTL (0a49b72).
-"CI" is `bash .ci/run` (with an empty HOME) on a clean clone of CI_COMMIT, which passed 17
-of 17 steps in CI_MINUTES minutes.
+"CI" is `bash .ci/run` (with an empty HOME) on a clean clone of fd98f92, which passed 17
+of 17 steps in 14 minutes.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
