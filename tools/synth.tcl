@@ -18,7 +18,9 @@ foreach macro $macros {
 set_thread_count 4
 
 # design
-read_rtl -top pic $sources
+# Bits of unpacked arrays are named as Yosys names them (carry2_valid[37] for user 2, slot 5), as the
+# sign-off's register comparison reads the RTL, so that every register pairs by name.
+read_rtl -top pic -arrays bits $sources
 
 # Registers keep their names and stay even where constant or equal, so that the
 # equivalence check and the sign-off's register comparison pair them one to one.

@@ -22,6 +22,9 @@ SYNTH_HIERARCHY = $(SYNTH) elab --top pic --keep-hier -o $(SYNTH_DIR)/hierarchy.
 # floorplan and placement: $(PNR_RUN) LOG SCRIPT, with the step's files in the environment
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log
 
+# the router's own commands that the flow scripts call
+export ROUTER_HOOKS = tools/route_hooks.tcl
+
 # equivalence with the RTL: $(EQUIV_RUN) --netlist N --job DIR --clock C.. SOURCES..
 EQUIV_SCRIPT = tools/eqcheck.py
 EQUIV_RUN = python3 $(EQUIV_SCRIPT) --synthesis $(SYNTH) --checker $(EQUIV) --threads $(THREADS)

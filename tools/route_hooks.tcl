@@ -1,0 +1,20 @@
+# The router's own commands that the routing stage calls, under neutral names
+
+# a last pass on what detailed routing left
+proc mend_routing {} {
+  finish_route -verbose
+}
+
+# Setup, hold, slew and capacitance repaired on extracted wires, with the touched nets routed and
+# extracted again; rounds that make things worse are undone.
+proc repair_extracted_timing {rules setup_margin hold_margin slew_margin bottom_layer top_layer} {
+  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin] \
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
+
+# opens, shorts and dangling wires of the final routing
+proc check_routed_wiring {} {
+  check_wiring
+}
