@@ -31,7 +31,8 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(
 
 # each stage's own scripts
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/floorplan.py flow/settings.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/place.tcl flow/settings.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/settings.tcl flow/scan_stitch.tcl flow/control_trees.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/settings.tcl flow/corners.tcl $(ROUTER_HOOKS)
 
 # stage folders and results
 SYNTH_DIR = $(BUILD)/synth
@@ -56,7 +57,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export SLOW_LIB_FILES = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants coverage ci signoff
+.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check control-trees scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants coverage ci signoff
 
 # Synthesis reads a copy of the RTL, which the equivalence check then proves against, so
 # that an edit while the flow runs cannot set the two apart.
@@ -173,12 +174,14 @@ ROUTE_DIR = $(BUILD)/route
 ROUTED_DEF = $(ROUTE_DIR)/routed.def
 ROUTED_NETLIST = $(ROUTE_DIR)/$(TOP).v
 ROUTED_SPEF = $(ROUTE_DIR)/routed.spef
+# the extraction with the sign-off's capacitance at the slow and fast corners
+CORNER_SPEFS = $(ROUTE_DIR)/routed_slow.spef $(ROUTE_DIR)/routed_fast.spef
 
 route: cts
 	@mkdir -p $(ROUTE_DIR)
 	@$(STAMP) $(ROUTE_DIR)/stage.sha256 --name route --word "$(PNR_VERSION)" \
-	  --input flow/route.tcl --input flow/settings.tcl --input $(CTS_DIR)/grt.odb --input $(SDC_FUNC) \
-	  --output $(ROUTED_DEF) --output $(ROUTED_NETLIST) --output $(ROUTED_SPEF) \
+	  $(addprefix --input ,$(ROUTE_SCRIPTS)) --input $(CTS_DIR)/grt.odb --input $(SDC_FUNC) \
+	  --output $(ROUTED_DEF) --output $(ROUTED_NETLIST) --output $(ROUTED_SPEF) $(addprefix --output ,$(CORNER_SPEFS)) \
 	  "CTS_DB=$(CTS_DIR)/grt.odb RESULTS_DIR=$(ROUTE_DIR) $(PNR_RUN) $(ROUTE_DIR)/route.log flow/route.tcl"
 
 # The GDS: the routed DEF streamed by KLayout with the layouts of the kit's cells and SRAMs.
@@ -200,10 +203,14 @@ gds: route
 	     -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ROUTE_DIR)/gds.log"
 
 # insertion delay and skew of clk, and the slew of every clock pin, at both corners on the routed
-# wires' parasitics; the slews in both modes
+# wires' parasitics of each corner; the slews in both modes
 clock-check: route
-	python3 scripts/clock_check.py $(ROUTED_DEF) --spef $(ROUTED_SPEF) $(ROUTED_SPEF) \
+	python3 scripts/clock_check.py $(ROUTED_DEF) --spef $(CORNER_SPEFS) \
 	  --sinks $(ROUTE_DIR)/clock_sinks | tee $(ROUTE_DIR)/clock_check.txt
+
+# insertion delay, skew and slew of the scan_en, test_mode and reset trees, at both corners in both modes
+control-trees: route
+	python3 scripts/control_trees.py $(ROUTED_DEF) --spef $(CORNER_SPEFS) | tee $(ROUTE_DIR)/control_trees.txt
 
 # the layout picture of the README, the routed block drawn by OpenROAD
 picture: route
@@ -236,7 +243,7 @@ ci:
 
 # The project's own checks on the routed layout, then the whole sign-off. Each own check runs even
 # where an earlier one failed, and any failure fails the target.
-SIGNOFF_CHECKS = clock-check hold-share layout-check scan-shift gate-reset gatesim-self-test
+SIGNOFF_CHECKS = clock-check control-trees hold-share layout-check scan-shift gate-reset gatesim-self-test
 
 hold-share: route
 	python3 scripts/hold_share.py $(ROUTED_DEF) --lef $(SC_LEF) $(MACRO_LEFS)
@@ -255,3 +262,6 @@ signoff: gds
 	$(SIGNOFF) || failed=$$((failed + 1)); \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
+
+# stepping B and the hand-off views
+include mk/eco.mk mk/signoff_b.mk mk/views.mk

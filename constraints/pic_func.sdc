@@ -4,7 +4,11 @@
 create_clock -name clk -period 8.68 [get_ports clk]
 create_clock -name fe_clk -period 32.55 [get_ports fe_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
-set_clock_uncertainty -hold 0.04 [all_clocks]
+# Stepping B sets its own hold uncertainty and slew limit before reading this file.
+if {![info exists hold_uncertainty]} {
+  set hold_uncertainty 0.04
+}
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # The flow reads this file again once the clock tree is built, and the port budgets then
 # follow the tree's mean arrival.
@@ -27,7 +31,10 @@ set_case_analysis 0 [get_ports test_mode]
 # drivers and loads
 set_load 0.020 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_max_transition 1.5 [current_design]
+if {![info exists max_transition]} {
+  set max_transition 1.5
+}
+set_max_transition $max_transition [current_design]
 
 # budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -26,14 +26,24 @@ set_timing_derate -late $TIMING_DERATE_LATE
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
+# The test controls and the reset synchronizers' outputs get designed trees once their loads are
+# placed, so the placer's own buffering leaves their nets alone.
+source $flow_dir/control_trees.tcl
+foreach {name net} [control_nets] {
+  $net setDoNotTouch 1
+}
+
 # first global placement
 set pad $CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY -pad_left $pad -pad_right $pad
 write_db $out_dir/global.odb
 write_def $out_dir/global.def
 
-# scan chains, then placement again around them
+# scan chains and control trees, then placement again around them
 source $flow_dir/scan_stitch.tcl
+foreach {name net} [control_nets] {
+  build_tree $net $name
+}
 global_placement -incremental -timing_driven -routability_driven -density $PLACE_DENSITY \
   -pad_left $pad -pad_right $pad
 

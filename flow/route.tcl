@@ -2,6 +2,7 @@
 # SDC_FUNC: functional constraints
 # FAST_LIB_FILES: fast corner libraries
 # RESULTS_DIR: routing folder, which gets the reports
+# ROUTER_HOOKS: the router's own commands under neutral names
 # NUM_CORES: threads, 4 if not given
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -11,13 +12,9 @@ file mkdir $reports
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 
 # design at both corners
-define_corners slow fast
-foreach lib $SLOW_LIB_FILES {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
+source $flow_dir/corners.tcl
+source $::env(ROUTER_HOOKS)
+read_corner_libraries
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -30,17 +27,6 @@ set ANTENNA_RATIO_MARGIN 10
 set DETAILED_ROUTE_TIME_LIMIT 5400
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set dbu [$block getDbUnitsPerMicron]
-
-# slew on the test controls
-# The constraints hold scan_en and test_mode at 0, so repair passes by their nets, while the sign-off
-# still limits their slew (a first routed layout had 2.06 ns at the lanes' clock gates). They are
-# repaired here with the case analysis lifted, and with a margin for the sign-off's extraction.
-set TEST_CONTROLS [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
-unset_case_analysis $TEST_CONTROLS
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 $TEST_CONTROLS
-detailed_placement
 
 # antenna diodes at the SRAMs
 # The SRAMs' views carry no antenna figures, so the router cannot see a long wire that ends on an
@@ -101,21 +87,20 @@ detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_
 set left [detailed_route -check_only -output_drc $reports/drt_check.rpt]
 if {$left > 0} {
   puts "detailed route left $left violations, mending"
-  finish_route -verbose
+  mend_routing
 }
 
 # timing on the extracted wires
-# Setup and hold are repaired once more on extracted parasitics, and the touched nets routed again.
-set EXTRACT_ARGS [list -ext_model_file $PLATFORM_DIR/rcx_patterns.rules]
-set ROUTED_HOLD_SLACK_MARGIN 0.03
+# Setup and hold are repaired once more on extracted wires, and the touched nets routed again. The
+# extraction inside the repair takes the slow corner's capacitance for both corners, so the fast
+# corner's hold gets the difference (about 20 ps on the first routed layouts) as extra margin.
+set slow_rules $out_dir/rcx_slow.rules
+write_corner_rules $EXTRACTION_RULES slow $slow_rules
+set ROUTED_HOLD_SLACK_MARGIN 0.05
 set ROUTED_SETUP_SLACK_MARGIN 0.05
-# The test controls' case analysis is lifted here too, so that their nets are repaired on the
-# extracted wires (the first repair above saw only the placement's estimate).
-unset_case_analysis $TEST_CONTROLS
-repair_routed_timing -rounds 3 -setup_margin $ROUTED_SETUP_SLACK_MARGIN -hold_margin $ROUTED_HOLD_SLACK_MARGIN \
-  -extract_args $EXTRACT_ARGS -design_args [list -slew_margin 15 -cap_margin 15] \
-  -route_args [list -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER]
-set_case_analysis 0 $TEST_CONTROLS
+set ROUTED_SLEW_MARGIN 15
+repair_extracted_timing $slow_rules $ROUTED_SETUP_SLACK_MARGIN $ROUTED_HOLD_SLACK_MARGIN $ROUTED_SLEW_MARGIN \
+  $MIN_ROUTING_LAYER $MAX_ROUTING_LAYER
 
 # fill cells, without decap, which breaks the kit's rule M1.b
 filler_placement $FILL_CELLS
@@ -124,7 +109,7 @@ check_placement -verbose
 set left [detailed_route -check_only -output_drc $reports/drt_final.rpt]
 puts "router violations after fill $left"
 check_antennas -report_file $reports/antenna.rpt
-check_wiring
+check_routed_wiring
 
 # reports
 proc timing_summary {file} {
@@ -143,8 +128,10 @@ proc timing_summary {file} {
 write_db $out_dir/route.odb
 write_def $out_dir/routed.def
 write_verilog $out_dir/$::env(DESIGN_NAME).v
-extract_parasitics {*}$EXTRACT_ARGS
+extract_parasitics -ext_model_file $EXTRACTION_RULES
 write_spef $out_dir/routed.spef
+write_corner_spefs $out_dir/routed.spef $out_dir/routed
+read_corner_spefs $out_dir/routed
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew capacitance fanout} -digits 3 > $reports/route_setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 3 \

@@ -1,4 +1,4 @@
-# Scan chains stitched by location after the first global placement, with a placed buffer tree on scan_en
+# Scan chains stitched by location after the first global placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_cells [dict values [dict create {*}$SCAN_FLOP_MAP]]
@@ -289,61 +289,3 @@ foreach {port inst} $pin_targets {
   place_pin -pin_name [$port getName] -layer $IO_PLACER_V -location [list [expr {$x / double($dbu)}] 0] \
     -force_to_die_boundary
 }
-
-# scan_en tree, clusters of at most eight by bisection, level by level up to the port
-set fanout 8
-proc bisect {points} {
-  upvar fanout fanout
-  if {[llength $points] <= $fanout} {
-    return [list $points]
-  }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
-                  >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-  set points [lsort -integer -index $axis $points]
-  set half [expr {[llength $points] / 2}]
-  return [concat [bisect [lrange $points 0 $half-1]] [bisect [lrange $points $half end]]]
-}
-
-set enable_net [[$block findBTerm scan_en] getNet]
-set points {}
-foreach iterm [$enable_net getITerms] {
-  lassign [[$iterm getInst] getLocation] x y
-  lappend points [list $x $y $iterm]
-}
-set buffer_master [$db findMaster $SCAN_BUFFER_CELL]
-set level 0
-set buffers 0
-while {[llength $points] > $fanout} {
-  set next {}
-  set group_index 0
-  foreach group [bisect $points] {
-    set name "scan_en_tree_${level}_$group_index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
-    set sx 0
-    set sy 0
-    foreach point $group {
-      lassign $point x y iterm
-      $iterm disconnect
-      $iterm connect $net
-      incr sx $x
-      incr sy $y
-    }
-    set x [expr {$sx / [llength $group]}]
-    set y [expr {$sy / [llength $group]}]
-    [$buffer findITerm X] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend next [list $x $y [$buffer findITerm A]]
-    incr group_index
-    incr buffers
-  }
-  set points $next
-  incr level
-}
-foreach point $points {
-  [lindex $point 2] connect $enable_net
-}
-puts "scan_en tree: $buffers buffers in $level levels"

@@ -321,12 +321,44 @@ def main():
 
     check_chains(report, placed, cells, scan_cells)
 
+    # room for stepping B, as the floorplan planned it
+    plan = os.path.join(os.path.dirname(floorplan_def), "floorplan_plan.tcl")
+    regions = []
+    if os.path.exists(plan):
+        match = re.search(r"set room_regions \{(.*?)\n\}", open(plan).read(), re.S)
+        if match:
+            regions = [tuple(float(value) for value in box.split()) for box in re.findall(r"\{([^{}]*)\}", match.group(1))]
+    report.check("room_regions", len(regions) == 2, "%d room regions in %s" % (len(regions), plan))
+    for index, region in enumerate(regions):
+        taken = 0.0
+        for part in placed["components"].values():
+            if part["master"] in macro_names or part["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+                continue
+            box = box_of(part, cells)
+            width = min(box[2], region[2]) - max(box[0], region[0])
+            height = min(box[3], region[3]) - max(box[1], region[1])
+            if width > 0 and height > 0:
+                taken += width * height
+        area = (region[2] - region[0]) * (region[3] - region[1])
+        share = 100.0 * taken / area
+        report.check("room_region_%d" % index, share <= ROOM_MAX_UTILIZATION,
+                     "%.1f%% of %.0f um2 taken by cells (at most %.0f%%), %.0f um2 open"
+                     % (share, area, ROOM_MAX_UTILIZATION, area - taken))
+
     # routing layers of the flow
     layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
     report.check("routing_layers", layers == ROUTING_LAYERS, "signals on %s to %s" % layers)
 
     print("%s: %d checks failed" % ("FAIL" if report.failed else "PASS", report.failed))
     return 1 if report.failed else 0
+
+
+# most cell area in a room region for stepping B, in per cent: the placer holds them at 40%
+ROOM_MAX_UTILIZATION = 55
+
+# most levels of a designed control tree between its root and a load: five levels of eight for the
+# 21,778 scan_en loads, the root, and a repeater every 500 um over the 5 mm half-perimeter of the die
+TREE_DEPTH = 16
 
 
 def check_chains(report, design, cells, scan_cells):
@@ -461,27 +493,62 @@ def check_chains(report, design, cells, scan_cells):
                 problem = "ends on %s, the first stage in front of %s" % (last, functional[0][0])
         report.check("scan_chain_%d" % index, problem is None and length > 0,
                      "%d flops on %s%s" % (length, clock, (", " + problem) if problem else ""))
-    # scan enable on a buffer tree of fanout 8 at most
+    # Designed trees: scan_en and test_mode from their ports, each reset synchronizer from its bypass
+    # multiplexer. Every buffer between the root and the loads must belong to the tree (named after
+    # it), drive at most eight loads, and lie within TREE_DEPTH levels.
+    def tree(name, root_net, prefix):
+        loads = set()
+        widest = 0
+        depth = 0
+        strangers = set()
+        queue = [(root_net, 0)] if root_net else []
+        seen = set()
+        while queue:
+            net, level = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            depth = max(depth, level)
+            ends = [(i, p) for i, p in design["nets"].get(net, []) if i != "PIN" and direction(i, p) == "INPUT"]
+            widest = max(widest, len(ends))
+            for inst, pin in ends:
+                stage = single_stage(inst)
+                if stage and stage[0] == pin and (inst, stage[1]) in pin_net:
+                    if not inst.startswith(prefix):
+                        strangers.add(inst)
+                    queue.append((pin_net[(inst, stage[1])], level + 1))
+                else:
+                    loads.add((inst, pin))
+        return loads, widest, depth, strangers
+
+    def reset_root(synchronizer):
+        for inst in components:
+            if inst.startswith(synchronizer + ".second") and (inst, "Q") in pin_net:
+                for load, pin in design["nets"][pin_net[(inst, "Q")]]:
+                    if load != "PIN" and components[load]["master"].startswith("sg13g2_mux2"):
+                        return pin_net.get((load, "X"))
+        return None
+
     enable = design["pins"].get("scan_en")
-    reached = set()
-    widest = 0
-    queue = [enable["net"]] if enable else []
-    seen = set()
-    while queue:
-        net = queue.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        loads = [(i, p) for i, p in design["nets"].get(net, []) if i != "PIN" and direction(i, p) == "INPUT"]
-        widest = max(widest, len(loads))
-        for inst, pin in loads:
-            stage = single_stage(inst)
-            if pin == "SCE":
-                reached.add(inst)
-            elif stage and stage[0] == pin and (inst, stage[1]) in pin_net:
-                queue.append(pin_net[(inst, stage[1])])
-    report.check("scan_enable_tree", enable is not None and flops <= reached and widest <= 8,
-                 "scan_en reaches %d of %d scan flops, at most %d loads a net" % (len(reached & flops), len(flops), widest))
+    test = design["pins"].get("test_mode")
+    roots = [("scan_en", enable["net"] if enable else None, "scan_en_tree"),
+             ("test_mode", test["net"] if test else None, "test_mode_tree"),
+             ("core reset", reset_root("u_core_reset"), "core_reset_tree"),
+             ("front-end reset", reset_root("u_front_end_reset"), "front_end_reset_tree"),
+             ("hold reset", reset_root("u_hold_reset"), "hold_reset_tree")]
+    for name, root_net, prefix in roots:
+        loads, widest, depth, strangers = tree(name, root_net, prefix)
+        passed = root_net is not None and loads and widest <= 8 and depth <= TREE_DEPTH and not strangers
+        detail = "%d loads, at most %d a net, %d levels" % (len(loads), widest, depth)
+        if strangers:
+            detail += ", %d buffers not of the tree (%s)" % (len(strangers), sorted(strangers)[0])
+        if root_net is None:
+            detail = "no root net found"
+        if name == "scan_en":
+            reached = set(inst for inst, pin in loads if pin == "SCE")
+            passed = passed and flops <= reached
+            detail = "reaches %d of %d scan flops, %s" % (len(reached & flops), len(flops), detail)
+        report.check("tree_" + prefix.replace("_tree", ""), bool(passed), detail)
 
     unchained = sorted(name for name in flops if name not in visited)
     report.check("scan_coverage", not unchained, "%d of %d flip-flops outside the chains%s" % (

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 31,000 cells; this is a ceiling of twice that
-cells = 62000
+# planned size: about 122,000 cells at 16 lanes, corrected from the first
+# estimate of 31,000 after synthesis; this is a ceiling of twice that
+cells = 244000
 
 [limits]
 ir_drop_pct = 3
@@ -80,3 +81,8 @@ max = 3840
 figure = "window_cycles_at_16_lanes"
 value = "bench_window_cycles * min(bench_lanes, 16) / 16"
 max = 2300
+
+# outline, fixed at RTL freeze: a 3:2 rectangle at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6158000

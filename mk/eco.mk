@@ -1,0 +1,1 @@
+# Stepping B: the ECO on the routed stepping-A database

@@ -1,0 +1,1 @@
+# Stepping B: sign-off configuration and own checks
