@@ -338,7 +338,10 @@ Nsym(u)``:
 The rake must send ``m`` below ``Nsym(u)``. For a larger ``m`` the block
 takes ``dist = m - m_low(u)`` without the wrap and applies the same table, so
 such a word is stale unless it lies less than ``Nsym(u)`` / 2 above
-``m_low(u)``. The rule does not look at the user's enable.
+``m_low(u)``. A stored word then stands for the symbol ``dist`` after
+``m_low(u)``, which near the frame end is symbol ``m - Nsym(u)`` of the next
+frame (2409 at SF 16 is used as symbol 9). The rule does not look at the
+user's enable.
 
 An estimate is in time when the block takes it before the tick of the first
 window that touches its symbol. For the latest such symbol (SF 128, seen at a

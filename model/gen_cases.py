@@ -94,6 +94,7 @@ class Case:
         self.finger_state = {}
         self.estimate_ahead = ESTIMATE_AHEAD
         self.estimate_gain = {}
+        self.renumbered = []
         self.rounding_finger = None
 
     # configuration
@@ -189,6 +190,17 @@ class Case:
     def core_reset(self, chip, length=4, offset=None):
         self.add(chip, "CORERESET", length=length, offset=offset)
 
+    def skip(self, chip, length):
+        """Zero samples that the bench sends fast while the block is stopped."""
+        self.add(chip, "SKIP", length=length)
+
+    def skipped_chips(self):
+        chips = np.zeros(self.end + MARGIN_CHIPS, dtype=bool)
+        for event in self.events:
+            if event["kind"] == "SKIP":
+                chips[event["chip"]:event["chip"] + event["length"]] = True
+        return chips
+
     # signal
 
     def synthesize(self, total):
@@ -244,6 +256,10 @@ class Case:
         value = scale * (self.bits[segment][number][symbol] + self.estimate_noise * self.estimate_draws[segment][number][symbol])
         return pm.saturate(int(round(value)), 16)
 
+    def offer_number(self, chip, number, field, count=None, value=0):
+        """An estimate with the symbol field given, carrying the value of symbol count of the segment."""
+        self.renumbered.append((chip, number, field, count, value))
+
     def schedule_estimates(self, plan):
         """Estimates for every ticked window, delivered ESTIMATE_AHEAD chips before its tick."""
         restarts = sorted(plan.restarts, key=lambda r: r["chip"])
@@ -258,18 +274,23 @@ class Case:
                     continue
                 sf = 16 << user["sf_code"]
                 nsym = pm.FRAME_CHIPS // sf
-                high = pm.symbol_high(sf, frame_window)
-                low = pm.symbol_low(sf, frame_window) if first else (pm.symbol_high(sf, frame_window - 1) + 1) % nsym
-                symbol = low
-                while True:
-                    key = (segment, number, symbol)
+                # symbols counted on from the segment's first frame, so a key names one frame's symbol
+                high = (pm.WINDOW_CHIPS * window + pm.WINDOW_CHIPS - 1) // sf
+                low = (pm.WINDOW_CHIPS * window - pm.LOOKBACK) // sf if first else (pm.WINDOW_CHIPS * window - 1) // sf + 1
+                for count in range(low, high + 1):
+                    key = (segment, number, count)
                     if key not in self.dropped:
+                        symbol = count % nsym
                         chip = self.delivery.get(key, entry["chip"] - self.estimate_ahead)
                         word = pm.estimate_word(number, symbol, self.estimate_value(segment, number, symbol, frame_window))
                         self.add(chip, "E", word=word)
-                    if symbol == high:
-                        break
-                    symbol = (symbol + 1) % nsym
+        for chip, number, field, count, value in self.renumbered:
+            if count is not None:
+                sf = 16 << self.users[number]["sf_code"]
+                segment = max(i for i, start in enumerate(self.segments) if start <= chip)
+                window = (count * sf // pm.WINDOW_CHIPS) % pm.FRAME_WINDOWS
+                value = self.estimate_value(segment, number, count % (pm.FRAME_CHIPS // sf), window)
+            self.add(chip, "E", word=pm.estimate_word(number, field, value))
 
     # run
 
@@ -279,6 +300,7 @@ class Case:
         lanes = self.lanes
         total = self.end + MARGIN_CHIPS
         words = self.synthesize(total)
+        words[np.repeat(self.skipped_chips(), 2)] = 0
         plan = pm.Timeline(pm.Pic(lanes), words, process=False).run(self.ordered(), self.end)
         if plan.faults:
             raise SystemExit(f"{self.name}: " + "; ".join(plan.faults))
@@ -380,18 +402,21 @@ class Case:
             elif kind in ("CORERESET", "FERESET"):
                 extra = f" {event['offset']}" if event["offset"] is not None else ""
                 lines.append(f"{kind} {chip} {event['length']}{extra}")
+            elif kind == "SKIP":
+                lines.append(f"SKIP {chip} {event['length']}")
         lines.append(f"END {self.end}")
         return lines
 
     def write_files(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
-        samples = [f"// {HEADER}"] + [f"{int(w) & 0xFFFFFFFF:08x}" for w in self.words]
+        sent = self.words[~np.repeat(self.skipped_chips(), 2)]
+        samples = [f"// {HEADER}"] + [f"{int(w) & 0xFFFFFFFF:08x}" for w in sent]
         residual = [f"// {HEADER}"] + [f"{w:010x}" for w in self.pic.res_words]
         symbols = [f"// {HEADER}"] + [f"{w:08x}" for w in self.pic.sym_words]
         windows = [t for t in self.timeline.ticks if not t["abandoned"]]
         info = [f"# {HEADER}", f"# {self.note}",
                 f"# {len(windows)} windows, {len(self.pic.res_words)} residual words, {len(self.pic.sym_words)} soft symbols, "
-                f"{len(self.words)} samples, {self.lanes} lanes"] + self.flags
+                f"{len(sent)} samples, {self.lanes} lanes"] + self.flags
         for name, lines in (("samples.hex", samples), ("expect_res.hex", residual),
                             ("expect_sym.hex", symbols), ("stimulus.txt", self.stimulus_lines()),
                             ("case.txt", info)):
@@ -567,7 +592,8 @@ def light_users(case):
 
 
 def case_estimates(lanes):
-    case = Case("estimates", lanes, 105, "late, missing, early and stale estimates with their counters")
+    case = Case("estimates", lanes, 105, "late, missing, early and stale estimates with their counters, "
+                "in mid-frame and across the frame end")
     fingers = light_users(case)
     start(case, fingers)
     # a symbol of user 1 that window 4 needs never arrives
@@ -590,8 +616,74 @@ def case_estimates(lanes):
             case.read(tick(window) - READ_AHEAD, address)
     case.write(tick(7) - READ_AHEAD + 1, pm.LATE_EST, 0)
     case.read(tick(7) - READ_AHEAD + 2, pm.LATE_EST)
-    finish(case, 8, reads=[(pm.MISSING_EST, None), (pm.LATE_EST, None), (pm.STALE_EST, None)])
+    for address in (pm.MISSING_EST, pm.LATE_EST, pm.STALE_EST):
+        case.read(tick(8) + FINAL_READ, address)
+    frame_end_estimates(case, tick(8) + FINAL_READ + 1)
     return case
+
+
+def frame_end_estimates(case, stop):
+    """Stop, skip to the frame end, restart, and offer estimates early and late across it."""
+    # run set in window 296, so windows 298, 299, 0 and 1 run
+    case.write(stop, pm.CTRL, 0)
+    run = pm.WINDOW_CHIPS * 296 + 8
+    case.skip(stop + 2, run - 16 - (stop + 2))
+    for address in (pm.MISSING_EST, pm.LATE_EST, pm.STALE_EST):
+        case.write(run, address, 0)
+    case.write(run, pm.CTRL, 1)
+    first = sampled_window(run) + 2
+    user16 = 0
+    user128 = 3
+    assert first == 298 and case.users[user16]["sf_code"] == 0 and case.users[user128]["sf_code"] == 3
+    symbols16 = pm.FRAME_CHIPS // 16
+    symbols128 = pm.FRAME_CHIPS // 128
+
+    # Window 298's estimates all come before frame chip 0, so nothing waits behind the
+    # early words that follow them.
+    before_wrap = pm.FRAME_CHIPS - 50
+    case.read(before_wrap - 10, pm.STATUS)
+    case.read(before_wrap - 10, pm.WINDOW)
+    for number, user in enumerate(case.users):
+        if user["enable"]:
+            sf = 16 << user["sf_code"]
+            low = (pm.WINDOW_CHIPS * first - pm.LOOKBACK) // sf
+            for count in range(low, (pm.WINDOW_CHIPS * first + pm.WINDOW_CHIPS - 1) // sf + 1):
+                case.delivery[(0, number, count)] = before_wrap
+
+    # next frame's first symbols before frame chip 0: SF 128 stored at once, SF 16 held over it
+    case.delivery[(0, user128, symbols128)] = before_wrap + 2
+    case.offer_number(before_wrap + 4, user128, symbols128 + 1, count=symbols128 + 1)
+    case.dropped.add((0, user128, symbols128 + 1))
+    case.delivery[(0, user16, symbols16)] = before_wrap + 40
+
+    # SF 16 symbols 1 to 3 stored before window 299, 4 to 7 held until it ends, 9 sent as 2409
+    for count in range(symbols16 + 1, symbols16 + 4):
+        case.delivery[(0, user16, count)] = tick(first + 1) - 26
+    for count in range(symbols16 + 4, symbols16 + 8):
+        case.delivery[(0, user16, count)] = tick(first + 1) - 24
+    case.offer_number(tick(first + 1) - 22, user16, symbols16 + 9, count=symbols16 + 9)
+    case.dropped.add((0, user16, symbols16 + 9))
+
+    # the frame's last symbols late, after window 299 has started
+    for count in (symbols16 - 2, symbols16 - 1):
+        case.delivery[(0, user16, count)] = tick(first + 1) + 110
+    case.delivery[(0, user128, symbols128 - 1)] = tick(first + 1) + 110
+
+    # stale once window 0 has moved m_low into the next frame
+    case.delivery[(0, user16, symbols16 - 3)] = tick(first + 2) + 110
+    case.delivery[(0, user128, symbols128 - 2)] = tick(first + 2) + 110
+
+    # numbers at or above Nsym that a wrap would bring near m_low
+    case.offer_number(tick(first + 2) + 112, user16, symbols16 + 20, value=555)
+    case.offer_number(tick(first + 2) + 112, user16, 0xFFF, value=-555)
+    case.offer_number(tick(first + 2) + 112, user128, 2 * symbols128, value=777)
+    case.offer_number(tick(first + 2) + 112, user128, 0xFFF, value=-777)
+
+    for window in (first + 2, first + 3):
+        for address in (pm.MISSING_EST, pm.LATE_EST, pm.STALE_EST):
+            case.read(tick(window) - READ_AHEAD, address)
+    case.read(tick(first + 3) - READ_AHEAD, pm.WINDOW)
+    finish(case, first + 3, reads=[(pm.MISSING_EST, None), (pm.LATE_EST, None), (pm.STALE_EST, None)])
 
 
 def case_finger_move(lanes):
@@ -763,10 +855,20 @@ def case_backpressure(lanes):
 
 
 def case_registers(lanes):
-    case = Case("registers", lanes, 111, "register writes during processing, every status register, an estimate during a pass")
+    case = Case("registers", lanes, 111, "register writes during processing, code numbers written while running, "
+                "every status register, an estimate during a pass")
     case.estimate_ahead = 22
     fingers = light_users(case)
-    start(case, fingers)
+    # Run is set at chip 0 and the restart takes W at chip 32, when it loads the code
+    # generators. Code numbers written in between are ignored, so they never reach a window.
+    case.configure_users(0)
+    code, _ = case.user_words(1)
+    case.write(0, pm.USER_CODE + 1, code ^ 0x3C3C3)
+    user = case.users[3]
+    case.write(0, pm.USER_CFG + 3, pm.user_config_word(1, 1, user["index"] ^ 0x11, user["w1"], user["w2"]))
+    case.read(0, pm.USER_CODE + 1)
+    case.read(0, pm.USER_CFG + 3)
+    case.set_fingers(1, fingers, all_words=True)
     # writes while window 4 is being processed take effect from window 5
     during = tick(4) + 5
     # User 3 gets new weights from window 5, is disabled from window 6 and comes back with
@@ -783,6 +885,13 @@ def case_registers(lanes):
     amp = tuple(int(a * 3 // 4) for a in unpacked["amp"])
     case.write_finger(during, 16, pm.finger_word(1, unpacked["delay"], unpacked["h"], amp))
     case.write_finger(during, 25, 0)
+    # again between windows, where the weights beside them are taken
+    code, _ = case.user_words(0)
+    case.write(tick(5) - 40, pm.USER_CODE + 0, code ^ 0x5A5A5)
+    user = case.users[2]
+    case.write(tick(5) - 40, pm.USER_CFG + 2, pm.user_config_word(1, 0, user["index"] ^ 0x25, 90, 110))
+    case.read(tick(5) - 20, pm.USER_CODE + 0)
+    case.read(tick(5) - 20, pm.USER_CFG + 2)
     # a read while window 5 is being processed answers after it
     case.read(tick(5) + 5, pm.WINDOW)
     case.read(tick(5) + 5, pm.USER_CFG + 1)

@@ -317,14 +317,14 @@ class Pic:
         elif address in COUNTERS:
             self.counters[address] = 0
         elif USER_CODE <= address < USER_CODE + USERS:
-            if self.run:
-                raise ValueError("scrambling code changed while running")
-            self.user_code[address - USER_CODE] = data & 0xFFFFFF
+            # code numbers are acknowledged and ignored while running
+            if not self.run:
+                self.user_code[address - USER_CODE] = data & 0xFFFFFF
         elif USER_CFG <= address < USER_CFG + USERS:
             number = address - USER_CFG
             fixed = 0x3FE
-            if self.run and (self.user_cfg[number] ^ data) & fixed:
-                raise ValueError("spreading or channel changed while running")
+            if self.run:
+                data = (data & ~fixed) | (self.user_cfg[number] & fixed)
             self.user_cfg[number] = data & 0xFFFF03FF
         elif FINGER_LO <= address < FINGER_LO + 2 * FINGERS:
             finger = (address - FINGER_LO) >> 1
@@ -368,8 +368,14 @@ class Pic:
         user = self.user(number)
         nsym = user["nsym"]
         low = symbol_low(user["sf"], self.next_window % FRAME_WINDOWS)
-        distance = (symbol - low) % nsym
+        # A number past the frame's last symbol is compared without the wrap. If it is
+        # still stored, it lands on the symbol that far from m_low in the next frame.
+        if symbol < nsym:
+            distance = (symbol - low) % nsym
+        else:
+            distance = symbol - low
         if distance < SLOTS:
+            symbol = (low + distance) % nsym
             self.estimates[number][symbol] = value
             if self.last_started is not None:
                 high = symbol_high(user["sf"], self.last_started)
@@ -585,6 +591,7 @@ class Timeline:
             by_chip.setdefault(event["chip"], []).append(event)
         queue = deque()
         current = None
+        skip_end = 0
         for chip in range(end + 1):
             frame_chip = chip - self.base
             # a window that cannot finish before the end is left out
@@ -604,6 +611,8 @@ class Timeline:
                 current = None
             for event in by_chip.get(chip, []):
                 kind = event["kind"]
+                if chip < skip_end:
+                    self.faults.append(f"chip {chip}: {kind} inside a skip")
                 if kind in ("W", "R", "M", "CORERESET", "FERESET") and queue and queue[0]["chip"] < chip:
                     self.faults.append(f"chip {chip}: {kind} sent behind a stalled estimate")
                 if kind in ("CORERESET", "FERESET"):
@@ -630,6 +639,11 @@ class Timeline:
                     event["value"] = pic.read(event["address"])
                 elif kind == "E":
                     queue.append(event)
+                elif kind == "SKIP":
+                    # the bench sends these chips faster than real time, so nothing may run
+                    if pic.run or queue:
+                        self.faults.append(f"chip {chip}: front end skipped while the block runs")
+                    skip_end = chip + event["length"]
             if pic.restart_pending:
                 sampled = pic.sample_pointer(frame_chip)
                 if sampled is not None:

@@ -428,6 +428,86 @@ def test_intake():
     return failures
 
 
+def test_frame_end_intake():
+    """Estimates of an SF-16 and an SF-128 user across the frame end, worked by hand."""
+    failures = []
+    pic = pm.Pic(16)
+    pic.write(pm.USER_CFG, pm.user_config_word(1, 0, 0, 128, 128))
+    pic.write(pm.USER_CFG + 1, pm.user_config_word(1, 3, 0, 128, 128))
+    pic.write(pm.CTRL, 1)
+    if pic.sample_pointer(296 * 128 + 40) != 296 or pic.read(pm.WINDOW) >> 16 != 298:
+        failures.append("first window is not 298")
+
+    def offer(user, symbol, expected, what):
+        if pic.offer_estimate(pm.estimate_word(user, symbol, symbol)) != expected:
+            failures.append(what)
+
+    def counts(late, stale, what):
+        if (pic.counters[pm.LATE_EST], pic.counters[pm.STALE_EST]) != (late, stale):
+            failures.append(what)
+
+    def window(number):
+        pic.process_window(number, lambda chips: np.zeros((4, len(chips), 2), dtype=np.int64))
+
+    # window 298 starts at symbol 2380 (SF 16) and 297 (SF 128)
+    offer(1, 0, True, "SF 128 symbol 0 refused three symbols ahead")
+    offer(1, 301, True, "SF 128 number 301 refused four symbols ahead")
+    offer(0, 0, False, "SF 16 symbol 0 taken twenty symbols ahead")
+    offer(0, 2400, False, "SF 16 number 2400 taken twenty symbols ahead")
+    offer(0, 3579, False, "SF 16 number 3579 taken just under half a frame ahead")
+    offer(0, 3580, True, "SF 16 number 3580 not dropped half a frame ahead")
+    offer(1, 300 + 150, True, "SF 128 number 450 not dropped")
+    counts(0, 2, "counts before window 298")
+    if sorted(pic.estimates[1]) != [0, 1]:
+        failures.append("SF 128 numbers 0 and 301 not stored as symbols 0 and 1")
+    window(298)
+    window(299)
+    # window 0 starts at symbol 2396 and 299, window 299 ended at 2399 and 299
+    offer(0, 2399, True, "SF 16 symbol 2399 refused after window 299")
+    offer(1, 299, True, "SF 128 symbol 299 refused after window 299")
+    counts(2, 2, "late count of the last symbols")
+    offer(0, 2400 + 11, True, "SF 16 number 2411 refused 15 ahead")
+    offer(0, 11, True, "SF 16 symbol 11 refused 15 ahead")
+    offer(0, 2400 + 12, False, "SF 16 number 2412 taken 16 ahead")
+    if sorted(s for s in pic.estimates[0] if s < 100) != [11]:
+        failures.append("SF 16 number 2411 not stored as symbol 11")
+    window(300)
+    # window 1 starts at symbol 4 and 0
+    offer(0, 2397, True, "SF 16 symbol 2397 not dropped after window 0")
+    offer(1, 298, True, "SF 128 symbol 298 not dropped after window 0")
+    offer(0, 2400 + 20, True, "SF 16 number 2420 not dropped")
+    offer(1, 600, True, "SF 128 number 600 not dropped")
+    offer(0, 0xFFF, True, "SF 16 number 4095 not dropped")
+    counts(2, 7, "stale count after window 0")
+    # window 0 sent SF 16 symbols 2396 to 3 and SF 128 symbol 299
+    sent = [((w >> 29) & 7, (w >> 17) & 0xFFF, (w >> 16) & 1) for w in pic.sym_words[-9:]]
+    expected = [(0, m, 1) for m in (2396, 2397, 2398)] + [(0, 2399, 0)] + [(0, m, 1) for m in range(4)] + [(1, 299, 0)]
+    if sent != expected:
+        failures.append("soft symbols of window 0")
+    return failures
+
+
+def test_code_writes_while_running():
+    """Code numbers written while running are acknowledged and ignored."""
+    failures = []
+    pic = pm.Pic(16)
+    pic.write(pm.USER_CODE + 2, 0x123456)
+    pic.write(pm.USER_CFG + 2, pm.user_config_word(1, 2, 40, 102, 122))
+    pic.write(pm.CTRL, 1)
+    pic.write(pm.USER_CODE + 2, 0x654321)
+    pic.write(pm.USER_CFG + 2, pm.user_config_word(0, 0, 13, 90, 110))
+    if pic.read(pm.USER_CODE + 2) != 0x123456:
+        failures.append("code number taken while running")
+    if pic.read(pm.USER_CFG + 2) != pm.user_config_word(0, 2, 40, 90, 110):
+        failures.append("spreading factor or channel taken, or enable and weights lost, while running")
+    pic.write(pm.CTRL, 0)
+    pic.write(pm.USER_CODE + 2, 0x654321)
+    pic.write(pm.USER_CFG + 2, pm.user_config_word(1, 0, 13, 90, 110))
+    if pic.read(pm.USER_CODE + 2) != 0x654321 or pic.read(pm.USER_CFG + 2) != pm.user_config_word(1, 0, 13, 90, 110):
+        failures.append("code number or configuration not taken while stopped")
+    return failures
+
+
 def break_masked_taps():
     """Use y(i+5) for y(i+6) in the masked c_long,2, to show that the comparison fails."""
     original = pm.scrambling_bits
@@ -457,6 +537,8 @@ def main():
         ("window processing", lambda: test_window(args.lanes)),
         ("residual saturation", lambda: test_saturation(args.lanes)),
         ("estimate intake and restart", test_intake),
+        ("estimate intake across the frame end", test_frame_end_intake),
+        ("code numbers written while running", test_code_writes_while_running),
     ]
     passed = 0
     failed = 0

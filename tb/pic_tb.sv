@@ -15,6 +15,7 @@ module pic_tb;
   localparam int EVENT_CORE_RESET = 6;
   localparam int EVENT_FE_RESET = 7;
   localparam int EVENT_END = 8;
+  localparam int EVENT_SKIP = 9;
 
   // register addresses
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -34,6 +35,7 @@ module pic_tb;
   localparam real FE_PERIOD_NS = 32.55;
   localparam int FE_IDLE_AFTER_RESET = 8;
   localparam int FE_CYCLES_PER_SAMPLE = 4;
+  localparam real FE_SKIP_HALF_NS = 0.5;
   localparam int INITIAL_FE_RESET_CYCLES = 6;
   localparam int RELEASE_CYCLES = 2;
   localparam int REGISTER_TIMEOUT = 20000;
@@ -156,10 +158,12 @@ module pic_tb;
   int expected_window_start[$];
   int expected_window_length[$];
   int end_chip = -1;
+  int skipped_chips = 0;
 
   // state between threads
   int error_count = 0;
   int chip_time = 0;
+  int skip_left = 0;
   int clk_cycle = 0;
   bit front_end_done = 1'b0;
   bit bench_done = 1'b0;
@@ -371,6 +375,8 @@ module pic_tb;
           entry.kind = EVENT_CORE_RESET;
         else if (keyword == "FERESET")
           entry.kind = EVENT_FE_RESET;
+        else if (keyword == "SKIP" && operands == 1)
+          entry.kind = EVENT_SKIP;
       end
       if (!valid || entry.kind < 0) begin
         fail($sformatf("%s line %0d not understood: %s", path, line_number, line));
@@ -381,6 +387,10 @@ module pic_tb;
       last_chip = entry.chip;
       if ((entry.kind == EVENT_CORE_RESET || entry.kind == EVENT_FE_RESET) && entry.count < 4)
         fail($sformatf("%s line %0d asks for a reset shorter than 4 cycles", path, line_number));
+      if (entry.kind == EVENT_SKIP && entry.count < 1)
+        fail($sformatf("%s line %0d skips no chip", path, line_number));
+      if (entry.kind == EVENT_SKIP)
+        skipped_chips += entry.count;
       if (entry.kind == EVENT_END && end_chip < 0)
         end_chip = entry.chip;
       stimulus.push_back(entry);
@@ -473,9 +483,9 @@ module pic_tb;
     read_stimulus({case_path, "/stimulus.txt"});
     read_flags({case_path, "/case.txt"});
     split_expected_windows();
-    if (end_chip >= 0 && samples.size() < 2 * end_chip)
+    if (end_chip >= 0 && samples.size() < 2 * (end_chip - skipped_chips))
       fail($sformatf("samples.hex has %0d samples, END at chip %0d needs %0d", samples.size(),
-                     end_chip, 2 * end_chip));
+                     end_chip, 2 * (end_chip - skipped_chips)));
 
     $display("BENCH test %s seed %0d clk %0.3f ns fe_clk %0.3f ns phases %0.3f %0.3f ns",
              test_name, seed, clk_period_ns, fe_high_ns + fe_low_ns, clk_start_ns, fe_start_ns);
@@ -558,6 +568,8 @@ module pic_tb;
     after_core_reset = 0;
     while (stimulus.size() > 0 && stimulus[0].chip <= chip_time && !stop) begin
       entry = stimulus.pop_front();
+      if (skip_left > 0)
+        fail($sformatf("stimulus line %0d falls inside a skip", entry.line));
       access.write = 1'b0;
       access.address = entry.address;
       access.data = entry.data[31:0];
@@ -596,6 +608,14 @@ module pic_tb;
           fe_reset_offset = entry.offset + fe_reset_delay;
           after_fe_reset = 1'b1;
         end
+        // A skip sends zero samples on a front-end clock of 1 ns, so that a case reaches the
+        // end of the frame in a short run. The block is stopped meanwhile, because it cannot
+        // keep up with that rate.
+        EVENT_SKIP: begin
+          skip_left = entry.count;
+          fe_high_ns = FE_SKIP_HALF_NS;
+          fe_low_ns = FE_SKIP_HALF_NS;
+        end
         EVENT_END: stop = 1'b1;
         default: fail("unknown event");
       endcase
@@ -629,11 +649,13 @@ module pic_tb;
     int fe_reset_offset;
     bit stop;
     int sample_index;
+    bit phase;
     wait (configured);
     fe_rst_n = 1'b0;
     @(negedge fe_clk);
     pulse_fe_reset(INITIAL_FE_RESET_CYCLES);
     sample_index = 0;
+    phase = 1'b0;
     chip_time = 0;
     dispatch_events(fe_reset_cycles, fe_reset_offset, stop);
     if (fe_reset_cycles > 0) begin
@@ -641,17 +663,29 @@ module pic_tb;
       pulse_fe_reset(fe_reset_cycles);
     end
     while (!stop) begin
-      if (sample_index >= samples.size()) begin
+      if (skip_left == 0 && sample_index >= samples.size()) begin
         fail("samples.hex ran out");
         break;
       end
       fe_valid = 1'b1;
-      fe_data = samples[sample_index];
-      sample_index++;
+      if (skip_left > 0) begin
+        fe_data = '0;
+      end else begin
+        fe_data = samples[sample_index];
+        sample_index++;
+      end
+      phase = !phase;
       @(negedge fe_clk);
       fe_valid = 1'b0;
-      if (sample_index % 2 == 0) begin
+      if (!phase) begin
         chip_time++;
+        if (skip_left > 0) begin
+          skip_left--;
+          if (skip_left == 0) begin
+            fe_high_ns = FE_PERIOD_NS / 2.0;
+            fe_low_ns = FE_PERIOD_NS / 2.0 + fe_drift_ps / 1000.0;
+          end
+        end
         dispatch_events(fe_reset_cycles, fe_reset_offset, stop);
         if (fe_reset_cycles > 0) begin
           // samples pause from the chip boundary, so the offset moves only the reset
