@@ -39,7 +39,9 @@ def write_reference(arguments, inputs):
         sys.exit('eqcheck: no RTL sources to compare with')
     reference = os.path.join(inputs, 'ref.v')
     findings = os.path.join(inputs, 'ref.findings')
-    command = [arguments.synthesis, 'ref', '--top', arguments.top, '-o', reference, '--findings', findings]
+    # array bits named as synthesis names them (read_rtl -arrays bits), so that registers pair
+    command = [arguments.synthesis, 'ref', '--top', arguments.top, '-o', reference, '--findings', findings,
+               '--names', 'slang']
     for library in LIBRARIES:
         command += ['--lib', library]
     for port in arguments.remove_port:
