@@ -57,7 +57,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export SLOW_LIB_FILES = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check control-trees scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants coverage ci signoff
+.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check control-trees correlate scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants coverage ci signoff
 
 # Synthesis reads a copy of the RTL, which the equivalence check then proves against, so
 # that an edit while the flow runs cannot set the two apart.
@@ -211,6 +211,29 @@ clock-check: route
 # insertion delay, skew and slew of the scan_en, test_mode and reset trees, at both corners in both modes
 control-trees: route
 	python3 scripts/control_trees.py $(ROUTED_DEF) --spef $(CORNER_SPEFS) | tee $(ROUTE_DIR)/control_trees.txt
+
+# The flow's and the sign-off's readings of the routed layout side by side: the router's timer on one
+# extraction and on the extraction per corner, and OpenSTA on the flow's and, after a sign-off run,
+# on the sign-off's parasitics of each corner.
+CORRELATION_DIR = $(ROUTE_DIR)/correlation
+SIGNOFF_PARASITICS = build/signoff/$(TOP)/parasitics
+
+correlate: route
+	@mkdir -p $(CORRELATION_DIR)
+	RESULTS_DIR=$(CORRELATION_DIR) ROUTE_DB=$(ROUTE_DIR)/route.odb SDC=$(SDC_FUNC) SPEF=$(ROUTED_SPEF) \
+	  $(if $(wildcard $(SIGNOFF_PARASITICS)/slow_*.spef),SIGNOFF_SPEF_SLOW=$(wildcard $(SIGNOFF_PARASITICS)/slow_*.spef) SIGNOFF_SPEF_FAST=$(wildcard $(SIGNOFF_PARASITICS)/fast_*.spef)) \
+	  $(PNR_RUN) $(CORRELATION_DIR)/router.log flow/correlate.tcl > /dev/null
+	@for corner in slow fast; do \
+	  libs="$(SLOW_LIB_FILES)"; if [ $$corner = fast ]; then libs="$(FAST_LIB_FILES)"; fi; \
+	  for source in flow signoff; do \
+	    spef=$(ROUTE_DIR)/routed_$$corner.spef; \
+	    if [ $$source = signoff ]; then spef=$$(ls $(SIGNOFF_PARASITICS)/$${corner}_*.spef 2>/dev/null | head -1); fi; \
+	    if [ -z "$$spef" ]; then continue; fi; \
+	    ROUTED_DEF=$(ROUTED_DEF) SDC=$(SDC_FUNC) CORNER_LIBS="$$libs" CORNER_SPEF=$$spef LABEL="OpenSTA, $$source parasitics, $$corner" \
+	      openroad -no_init -no_splash -threads 4 -exit flow/correlate_sta.tcl > $(CORRELATION_DIR)/sta_$${source}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	@cat $(CORRELATION_DIR)/correlation.txt; grep -h '^ROW' $(CORRELATION_DIR)/sta_*.log | sed 's/^ROW //'
 
 # the layout picture of the README, the routed block drawn by OpenROAD
 picture: route

@@ -61,7 +61,7 @@ proc tree_instance {prefix cell x y} {
   set name ${prefix}_$tree_count
   incr tree_count
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   [$inst findITerm X] connect $net
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED

@@ -98,7 +98,7 @@ foreach pin [sram_clock_pins] {
       break
     }
     insert_buffer -buffer_cell $SRAM_CLOCK_DELAY_CELL -load_pins [get_pins $name] \
-      -buffer_name sram_clock_delay_$delay_count -net_name sram_clock_delay_$delay_count
+      -buffer_name sram_clock_delay_$delay_count -net_name sram_clock_delay_${delay_count}_out
     incr delay_count
     estimate_parasitics -placement
   }
