@@ -57,7 +57,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export SLOW_LIB_FILES = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check control-trees correlate scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants coverage ci signoff
+.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check control-trees correlate unit-picture unit-paths scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants coverage ci signoff
 
 # Synthesis reads a copy of the RTL, which the equivalence check then proves against, so
 # that an edit while the flow runs cannot set the two apart.
@@ -241,6 +241,22 @@ picture: route
 	DEF=$(ROUTED_DEF) PICTURE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
 	pngquant --force --quality=40-70 --output doc/images/routed.png doc/images/routed.png
+
+# the placed block coloured by unit, drawn by OpenROAD's viewer without a display
+unit-picture: place
+	@mkdir -p doc/images
+	DEF=$(PLACED_DEF) PLAN=$(FLOORPLAN_DIR)/floorplan_plan.tcl PICTURE=$(PLACE_DIR)/placement_units.png \
+	  UNIT_TABLE=$(PLACE_DIR)/units.txt QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -exit flow/unit_picture.tcl > $(PLACE_DIR)/unit_picture.log 2>&1
+	pngquant --force --output doc/images/placement_units.png 16 $(PLACE_DIR)/placement_units.png
+
+# the residual broadcast and the code history on the routed wires of each corner, under stepping B's
+# functional constraints
+unit-paths: route
+	python3 scripts/unit_paths.py --def $(ROUTED_DEF) --spef $(ROUTE_DIR)/routed_slow.spef \
+	  --sdc constraints/pic_func_b.sdc $(addprefix --lib ,$(SLOW_LIB_FILES)) --out $(BUILD)/unit_paths/slow
+	python3 scripts/unit_paths.py --def $(ROUTED_DEF) --spef $(ROUTE_DIR)/routed_fast.spef \
+	  --sdc constraints/pic_func_b.sdc $(addprefix --lib ,$(FAST_LIB_FILES)) --out $(BUILD)/unit_paths/fast
 
 mutants:
 	$(SIGNOFF) --only mutants -j 8 --out $(BUILD)/mutants

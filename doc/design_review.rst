@@ -177,9 +177,21 @@ Review of the specification
        finger's signal is therefore never regenerated from a stage-1
        estimate.
      - serious
-     - Open. Running stage 2 two windows behind stage 1, on the stored
-       residuals, would fix it, but it changes the architecture and needs a
-       review of its own.
+     - None, it stays a stated limit. Every spreading factor divides 128, so
+       a symbol that touches window w ends by chip 128w + 190 (at delay 63),
+       and its stage-1 estimate is complete after stage 1 of window w + 1.
+       A stage 2 that waits for it trails by one window and starts when the
+       writer reaches chip 128w + 512 and overwrites the window's samples,
+       so it must work on the stored residual. The two windows in flight then
+       need code rows 128w - 63 to 128w + 255, which is 191 + 128 = 319 rows
+       against the 256 of the code RAM. The 63 rows that share addresses
+       must be written before stage 2 and again after it, and the history
+       loaded a second time (about 67 cycles). That adds 63 + 67 = 130
+       cycles between the stages, or 74 if the 56-cycle stage turn hides
+       part of it, where the workload leaves 2,300 - 2,238 = 62. The symbol
+       stores would also need at least 20 slots a user at SF 16 instead of
+       16 (8 x 4 x 57 = 1,824 more flip-flops). A larger code RAM is outside
+       the ten SRAMs of the requirements.
      - ``stage2_source`` shows the case, and the known-miss script in tb/ holds
        it to its failure
      - fails as expected, listed as a miss
