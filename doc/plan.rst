@@ -905,10 +905,60 @@ die. The layout scripts find the macros by their master names and
 place them from the core's measured size, so the plan holds when the outline
 changes at RTL freeze.
 
-The residual broadcast fans westward from the regeneration pipeline into the
-lanes through its two registered levels, and the code history lies as a
-compact group under the code RAM. Room is left beside both, about 10% more
-free area than elsewhere, for the buffers of stepping B.
+The picture below shows the placed block by unit (``make unit-picture``).
+Registers, clock gates and SRAMs are given to their unit by name, and every
+other cell to the unit whose registers it feeds. A cell that feeds several
+units is drawn as between units. The antenna buffers with the sample writer,
+the finger table with the sequencer and the residual SRAMs with the
+regeneration lie as sketched. The lanes do not form 16 blocks. The placer cuts
+each lane by function and puts the same part of all lanes together: the tap
+multiplexers inside the code history, the term queues in the north-east
+corner, the contributions beside the regeneration, and the despread products
+and accumulators in a band along the south edge. So every lane spreads over
+the east two thirds of the die. The symbol unit fills the south-west quarter.
+We tried no region for the lanes, because a region per lane would split the
+tap multiplexers and the products into 16 places, and every history and
+broadcast bit would then have to reach 16 spots instead of one band.
+
+.. figure:: images/placement_units.png
+
+   The placed block by unit (placed layout of 6695229), with even and
+   odd lanes in two shades of green and the room regions for stepping B outlined.
+
+Room is left beside the residual SRAMs and under the code RAM, placed at 40%
+density, for the buffers of stepping B. On the routed layout the floorplan
+check reads how much of each room the cells take.
+
+Residual broadcast
+~~~~~~~~~~~~~~~~~~
+
+The despread input leaves the regeneration from one register level,
+``residual`` (32 bits), beside the write data of the residual banks. Repair
+fans each bit out to the 16 lanes through about eight buffers, no net driving
+more than eight pins. The registers sit at the south end of the regeneration,
+next to the band of despread products they feed, and a bit takes 1,336 um of
+wire on average. On the routed layout of 6695229 the worst slew is 0.714 ns at
+the slow corner, 0.286 ns inside stepping B's limit, the worst setup slack
++0.427 ns and the worst hold slack at the fast corner +0.532 ns with 60 ps of
+uncertainty (the run records, units and broadcast). A second registered level
+was planned but is not built. It would save the 0.71 ns that the buffers take
+on the lanes' product paths, which are not critical, and it would cost four
+copies of the register (128 flip-flops), one more cycle of lag between the
+engines and matching delays on the own-user sums and code bits.
+
+Code history
+~~~~~~~~~~~~
+
+The history is the two-way chain of 64 rows of 16 bits in the code generators.
+Each bit feeds its two neighbours and the tap multiplexer of every lane (19
+pins). The placer lays the chain as a ring of about 1,140 by 680 um with the
+tap multiplexers inside it. Neighbouring rows lie 30 um apart (median), and the
+chain keeps +0.181 ns of hold at the fast corner with stepping B's 60 ps, so it
+is not placed as a group: a compact block would lengthen the tap nets. The tap
+fan-out takes 631 um of wire a bit on average and up to 988 um on one net. On
+the layout of 6695229 nine of these trees exceed 1.0 ns at the slow corner
+(1.189 ns worst), where a single-drive inverter was left on 0.15 to 0.18 pF.
+Stepping B's ECO mends them by resizing in place.
 
 Pins
 ~~~~
@@ -976,8 +1026,7 @@ the clock at the slow corner, which is why every read data pin goes straight
 into a register.
 
 The code history is a flip-flop chain that needs hold margin at the fast
-corner, so its flip-flops are placed as one group on a single branch of the
-tree. ``fe_clk`` has a small tree of its own in the west column.
+corner. ``fe_clk`` has a small tree of its own in the west column.
 
 As built, the tree builder makes the trunk as well as the leaves, bounded to
 0.15 ns of skew. A designed trunk from the pin to the sinks' centroid was tried

@@ -26,6 +26,14 @@ set_timing_derate -late $TIMING_DERATE_LATE
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
+# tie cells
+# Every tied pin gets a tie cell of its own beside it. The registers without a reset share one tie
+# net from synthesis, which repair would otherwise stretch over the die on buffers that the
+# router's timer ignores, since the net never switches, and the sign-off does not. This comes before
+# the first global placement, whose timing-driven buffering would already split the tie nets.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
 # The test controls and the reset synchronizers' outputs get designed trees once their loads are
 # placed, so the placer's own buffering leaves their nets alone.
 source $flow_dir/control_trees.tcl
