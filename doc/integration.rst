@@ -2,16 +2,86 @@ Voltri-PIC integration notes
 ============================
 
 Voltri-PIC is one hard block, placed three times in the ASIC, once per
-sector. Each placement takes the same views. These notes give what the chip
-needs to place, clock, power and time it. The ports and their rules are in the
-Voltri-PIC interface, and the floorplan and clocking in the Voltri-PIC plan.
+sector. Each placement takes the same views. It comes in two steppings, and
+each stepping has a set of views of its own, made from its own routed layout.
+These notes give what the chip needs to place, clock, power and time the
+block. The ports and their rules are in the Voltri-PIC interface, and the
+floorplan and clocking in the Voltri-PIC plan.
+
+Stepping B is stepping A's routed layout after an ECO that raises the hold
+uncertainty to 60 ps and cuts the transition limit to 1.0 ns. The outline,
+pins, clock tree, SRAMs and flip-flops are the same in both. Figures below
+are stepping A's unless a column says otherwise. Where a stepping-B figure is
+still to be measured on the ECO layout, the table says so.
+
+Outline and pins
+----------------
+
+The outline is 3039.36 by 2026.08 um. Every signal pin lies on the block's
+edge, as a shape 0.2 um wide and 0.72 um deep, on Metal2 on the north and
+south edges and on Metal3 on the east and west edges. The positions below are
+measured along the edge from the southwest corner, in the abstract of
+stepping A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 42 10 12 24
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - position (um)
+   * - west
+     - ``fe_clk``, ``fe_rst_n``, ``fe_valid``, ``fe_data``
+     - 35
+     - Metal3
+     - 1146 to 1722
+   * - north
+     - ``est_valid``, ``est_ready``, ``est_data``
+     - 66
+     - Metal2
+     - 425 to 3028
+   * - east
+     - ``res_valid``, ``res_ready``, ``res_data``
+     - 42
+     - Metal3
+     - 375 to 498
+   * - east
+     - ``sym_valid``, ``sym_ready``, ``sym_data``
+     - 34
+     - Metal3
+     - 746 to 1528
+   * - south
+     - ``clk``
+     - 1
+     - Metal2
+     - 118
+   * - south
+     - ``rst_n``, ``reg_*``
+     - 76
+     - Metal2
+     - 259 to 331
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - Metal2
+     - 341 to 2699
+
+The supply pins are the block's TopMetal1 straps (section Power).
 
 Clocks
 ------
 
+``clk`` enters on the south edge near the west corner, while most of its
+loads lie to the east, so the block's tree has a long trunk. The chip
+balances the block's ``clk`` pin against the rake bank on the same spine. It
+should take the insertion delay from the timing models, which hold it as
+the clock tree path of each pin at each corner.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 22 44
+   :widths: 14 16 20 50
 
    * - clock
      - frequency
@@ -20,25 +90,55 @@ Clocks
    * - ``clk``
      - 115.2 MHz
      - south edge, at the west corner
-     - insertion delay within 3.0 ns, so that the chip can balance it
-       against the rake bank on the same spine
+     - insertion delay within 3.0 ns and skew within 0.6 ns over all its
+       sinks, SRAM clock pins included
    * - ``fe_clk``
      - 30.72 MHz
      - west edge
      - asynchronous to ``clk``, small tree in the west column
 
-In scan shift both clocks run at 40 ns. The block's Liberty views give the
-insertion delay of each instance as built.
+In scan shift both clocks run at 40 ns.
 
-Resets
-------
+The insertion delay and skew of ``clk`` were measured by the clock check
+(``scripts/clock_check.py``) over all 21,711 sinks, with the 5% derates and
+no pessimism removal, on the parasitics of the hand-off views. The timing
+models give the clock tree path of each clock pin.
 
-``rst_n`` and ``fe_rst_n`` are active low and may be asserted at any time
-without regard to the clocks. The block releases them inside on the clock of
-their own domain, so the chip needs no reset synchronizer for them. They may
-be driven apart or together. The minimum lengths, and the rule that
-``fe_valid`` stays low for 8 ``fe_clk`` cycles after the front-end reset, are
-in the Voltri-PIC interface (section Clocks and resets).
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - slow corner
+     - fast corner
+     - source
+   * - ``clk`` insertion, latest sink
+     - 2.67 ns
+     - 1.20 ns
+     - clock check on the layout of 6695229
+   * - ``clk`` skew
+     - 0.48 ns
+     - 0.25 ns
+     - clock check on the layout of 6695229
+   * - ``clk`` clock tree path in the model, shortest to longest
+     - 2.175 to 2.487 ns
+     - 0.964 to 1.134 ns
+     - timing models of 6695229
+   * - ``fe_clk`` clock tree path in the model
+     - 0.546 to 0.601 ns
+     - 0.256 to 0.286 ns
+     - timing models of 6695229
+   * - stepping B, all of the above
+     - to be measured on the ECO layout
+     - to be measured on the ECO layout
+     -
+
+At the typical corner the models give 1.413 to 1.631 ns on ``clk`` and 0.361
+to 0.400 ns on ``fe_clk``. No SRAM clock pin is more than 0.06 ns ahead of
+the registers' mean arrival. On the router's own extraction, as in sign-off
+run 3, the same check read 2.49 ns of insertion and 0.44 ns of skew at the
+slow corner, because the views' parasitics carry the sign-off's 1.12 times
+the nominal capacitance there.
 
 Port budgets
 ------------
@@ -85,49 +185,199 @@ arrival at its port registers:
 
 Every input goes to a register, and every output comes from a register except
 ``est_ready``, which is a few gates on flip-flops. No path runs through the
-block from port to port.
+block from port to port. The block was signed off with an sg13g2_buf_4
+driving every input and 20 fF on every output. The timing models leave the
+input drive out, since the chip's own drivers take its place, and give the
+setup and hold at each input pin and the delay to each output pin against
+the block's ``clk`` or ``fe_clk`` pin. Because the tree inside is long, the
+inputs on ``clk`` need hold time after the edge at the pin, up to 1.64 ns at
+the slow corner and 0.77 ns at the fast one (``est_data[0]``), which the chip
+meets by balancing the pin as above.
+
+Resets
+------
+
+``rst_n`` and ``fe_rst_n`` are active low and may be asserted at any time
+without regard to the clocks. The block releases each on the clock of its own
+domain, two cycles after the pin rises, so the chip needs no reset
+synchronizer for them. They may be driven apart or together, and both need
+running clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 28 40
+
+   * - reset
+     - domain
+     - minimum length
+     - note
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles (34.7 ns)
+     - clears the core and its registers, the front end keeps running
+   * - ``fe_rst_n``
+     - ``fe_clk``
+     - 4 ``fe_clk`` cycles (130.2 ns)
+     - also holds the core at once, ``fe_valid`` must then stay low for 8
+       ``fe_clk`` cycles after the release
+
+What each reset does at the ports is given in the Voltri-PIC interface
+(section Clocks and resets). In scan shift the reset synchronizers pass both
+pins straight through, and the block's constraints bound each reset tree to
+8.68 ns from its pin.
+
+Scan and modes
+--------------
+
+Every flip-flop is scanned. There are 8 chains, from ``scan_in[i]`` to
+``scan_out[i]``, stitched by location.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - chains
+     - clock
+     - flip-flops (stepping A)
+     - stepping B
+   * - 0 to 6
+     - ``clk``
+     - 3,100 or 3,101 each
+     - to be confirmed by the scan flush on the ECO layout
+   * - 7
+     - ``fe_clk``
+     - 59
+     - to be confirmed by the scan flush on the ECO layout
+
+The chain lengths come from the scan flush (``make scan-shift``) in sign-off
+run 3 (6695229). The ECO keeps every flip-flop, so the chains stay the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 8.68 ns, ``fe_clk`` 32.55 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns, clock gates open through their test enable
+
+The chip holds ``scan_en`` and ``test_mode`` at 0 in functional mode. Each
+mode has its own timing models and constraints.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, which run vertically over
-the whole core. TopMetal2 belongs to the chip. The chip's horizontal TopMetal2
-straps connect to our TopMetal1 straps by vias wherever they cross, and the
-block draws nothing on TopMetal2. The block holds its own static drop to 3% of
-each rail, and the chip's drop down to the TopMetal2 straps comes on top of
-that.
+The block's supply pins are its TopMetal1 straps, 2.2 um wide, which run
+vertically over the whole core. VDD and VSS come in pairs every 72 um, so each
+rail has 42 straps. TopMetal2 belongs to the chip. The chip's horizontal
+TopMetal2 straps connect to our TopMetal1 straps by vias wherever they cross,
+and the block draws nothing on TopMetal2.
+
+The requirements allow 3% static drop on each rail, and the block's drop and
+the chip's drop down to our straps add up within it. In sign-off run 3
+(6695229) the block dropped 0.08% (0.97 mV) on the worse rail at 120.4 mW of
+workload power, which is under 3% of the limit. The chip's grid down to the
+TopMetal2 straps may therefore take the remaining 2.92%. The stepping-B
+figure is still to be measured on the ECO layout.
 
 The drop analysis assumes the chip's TopMetal2 straps run east to west over
 the block at a pitch of 180 um, one VDD and one VSS strap in each pitch. The
 first VDD strap lies 30 um above the block's south edge, and each VSS strap
 lies 90 um above its VDD strap. The block is fed at every point where such a
-strap crosses one of its own TopMetal1 straps of the same net. The block's
-TopMetal1 straps come in VDD and VSS pairs every 72 um, so each rail has 42
-straps and 504 (VDD) or 462 (VSS) feed points. A chip grid with a wider pitch
-gives the block fewer feed points and more drop.
+strap crosses one of its own TopMetal1 straps of the same net, which gives 504
+(VDD) or 462 (VSS) feed points. A chip grid with a wider pitch gives the block
+fewer feed points and more drop.
+
+Blockages
+---------
+
+The abstract blocks Metal1 to TopMetal1 over the whole outline, and the pins
+and supply straps lie within those blockages. The chip may route over the
+block only on TopMetal2, where it must draw its supply straps as above.
+Signal pins are reached from outside the outline, on their own layer.
 
 Hand-off views
 --------------
 
-Each stepping is delivered as a set of its own.
+Each stepping's views lie in a folder of their own. ``make views`` builds both
+sets, and ``make views-a`` or ``make views-b`` one of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the routed block, SRAMs merged
-   * - LEF
-     - abstract with pins, obstructions on Metal1 to Metal5 and TopMetal1,
-       supply pins on TopMetal1
-   * - Liberty
-     - timing model at the slow, typical and fast corners, each written
-       alone
-   * - netlist
-     - routed Verilog netlist, with and without supply connections
-   * - SPEF
+   * - ``pic.gds``
+     - the routed block, SRAMs merged, a copy of the stepping's GDS
+   * - ``pic.lef``
+     - abstract with the signal pins on Metal2 and Metal3, the supply pins
+       on TopMetal1 and obstructions on Metal1 to TopMetal1
+   * - ``pic_func_CORNER.lib``, ``pic_shift_CORNER.lib``
+     - timing model of each mode at the slow (``slow_1p08V_125C``), typical
+       (``typ_1p20V_25C``) and fast (``fast_1p32V_m40C``) corner, each
+       written in a session with that corner alone
+   * - ``pic.v``, ``pic_power.v``
+     - routed Verilog netlist without fill cells, without and with supply
+       connections
+   * - ``pic_CORNER.spef``
      - extracted parasitics at each corner
-   * - SDC
-     - constraints for ``func`` and ``shift``
+   * - ``pic_func.sdc``, ``pic_shift.sdc``
+     - the constraints of each mode as the models were made from them, with
+       the reference pins of the port budgets resolved on the layout
+
+The library inside each Liberty file is named after the stepping, the mode
+and the corner (``pic_a_func_slow_1p08V_125C``), and its comment names them
+too. The cell is ``pic`` in every view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 20 16
+
+   * - stepping
+     - folder
+     - made from
+     - constraints
+     - state
+   * - A
+     - ``build/pic/views``
+     - the routed layout of 6695229 (``build/pic/route``)
+     - ``pic_func.sdc``, ``pic_shift.sdc``
+     - made and checked
+   * - B
+     - ``build/pic_b/views``
+     - the ECO layout (``build/pic_b/eco``)
+     - ``pic_func_b.sdc``, ``pic_shift_b.sdc``
+     - to be made once the ECO is signed off
+
+The parasitics are extracted as the sign-off extracts them, once with the
+kit's nominal rules, and the capacitance is then scaled through the unit line
+of each corner's file (1.12 at the slow corner, 0.88 at the fast one). The
+timing models are written from a copy of the mode's constraints without its
+``set_driving_cell`` lines, because a model counts the driving cell into every
+arc from an input. They include the block's 5% derates, so the chip should
+not derate the block's arcs again. The models, like the flow, use the kit's
+cell libraries. The sign-off times the block with the flow scripts' copy of
+the standard-cell Liberty, an older revision with slightly lower pin
+capacitances. On the kit's files the worst setup slack of stepping A at the
+slow corner reads +0.003 ns, against +0.156 ns at sign-off.
+
+``make views`` then reads the abstract, every Liberty file and both netlists
+back in OpenROAD, and holds their ports, directions and bus widths to the
+RTL's top module (``scripts/check_views.py``). It also checks that the supply
+pins lie on TopMetal1 alone and nothing lies on TopMetal2, that each model
+was made at its own corner and that the corners' delays differ as they
+should, that each parasitics file has its corner's scale, that the
+constraints carry the stepping's hold uncertainty and transition limit, and
+that the GDS equals the stepping's. Its self-test damages copies of the views
+(a pin removed, a direction flipped, a bus narrowed, a supply taken for a
+signal, a model of mixed corners, a wrong scale and the other stepping's
+constraints) and expects each to fail.

@@ -978,7 +978,7 @@ Pins
    * - north
      - ``est_valid``, ``est_data``, ``est_ready``
      - 66
-     - Metal2, Metal4
+     - Metal2
    * - east
      - ``res_*``, ``sym_*``
      - 76
@@ -986,13 +986,14 @@ Pins
    * - south, at the west corner
      - ``clk``, ``rst_n``, ``reg_*``
      - 77
-     - Metal2, Metal4
+     - Metal2
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 18
-     - Metal2, Metal4
+     - Metal2
 
-Pins sit on the routing layer whose direction crosses their edge. Even the
+Pins sit on the routing layer whose direction crosses their edge, Metal2 on the
+north and south edges and Metal3 on the east and west edges. Even the
 largest group needs under 200 um of edge at a 2 um pitch.
 
 Power grid

@@ -1,1 +1,100 @@
 # Hand-off views of each stepping
+
+# OpenROAD itself runs the views, because they take the sign-off's extraction (OpenRCX) and read the
+# layout as DEF.
+VIEWS_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
+VIEWS_VERSION := $(shell openroad -version 2>/dev/null)
+VIEWS_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEWS_STEPPINGS = a b
+VIEWS_MODES = func shift
+VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# Liberty files of each corner
+TYP_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_TYP_LIBS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
+VIEWS_LIBS_slow_1p08V_125C = $(SLOW_LIB_FILES)
+VIEWS_LIBS_typ_1p20V_25C = $(TYP_LIB) $(MACRO_TYP_LIBS)
+VIEWS_LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
+
+# stepping A: the routed layout
+VIEWS_DEF_a ?= $(ROUTED_DEF)
+VIEWS_GDS_a ?= $(GDS)
+VIEWS_AFTER_a ?= gds
+VIEWS_SDC_func_a = $(SDC_FUNC)
+VIEWS_SDC_shift_a = $(SDC_SHIFT)
+VIEWS_DIR_a = $(BUILD)/views
+
+# Stepping B: the ECO's layout. To try its views before the ECO has run, give VIEWS_AFTER_b empty
+# and VIEWS_SOURCE_b a folder with a routed.def and a pic.gds.
+VIEWS_SOURCE_b ?= build/$(TOP)_b/eco
+VIEWS_DEF_b ?= $(VIEWS_SOURCE_b)/routed.def
+VIEWS_GDS_b ?= $(VIEWS_SOURCE_b)/$(TOP).gds
+VIEWS_AFTER_b ?= gds-b
+VIEWS_SDC_func_b = constraints/pic_func_b.sdc
+VIEWS_SDC_shift_b = constraints/pic_shift_b.sdc
+VIEWS_DIR_b = build/$(TOP)_b/views
+
+.PHONY: views views-check $(foreach stepping,$(VIEWS_STEPPINGS),views-$(stepping) views-check-$(stepping))
+
+views: $(foreach stepping,$(VIEWS_STEPPINGS),views-$(stepping))
+
+views-check: $(foreach stepping,$(VIEWS_STEPPINGS),views-check-$(stepping))
+
+# The rules of one stepping: $(call VIEWS_STEPPING_RULES,STEPPING)
+define VIEWS_STEPPING_RULES
+.PHONY: views-$(1)-layout views-$(1)-constraints views-$(1)-gds
+
+# abstract, netlists and the parasitics of every corner
+views-$(1)-layout: $(VIEWS_AFTER_$(1))
+	@mkdir -p $(VIEWS_DIR_$(1))/work
+	@$$(STAMP) $(VIEWS_DIR_$(1))/work/layout.sha256 --name views-$(1)-layout --word "$$(VIEWS_VERSION)" \
+	  $$(addprefix --input ,flow/views.tcl flow/settings.tcl $(VIEWS_DEF_$(1)) $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS) $$(VIEWS_RULES)) \
+	  --output $(VIEWS_DIR_$(1))/$$(TOP).lef --output $(VIEWS_DIR_$(1))/$$(TOP).v --output $(VIEWS_DIR_$(1))/$$(TOP)_power.v \
+	  $$(foreach corner,$$(VIEWS_CORNERS),--output $(VIEWS_DIR_$(1))/$$(TOP)_$$(corner).spef) \
+	  "VIEWS_DEF=$(VIEWS_DEF_$(1)) VIEWS_DIR=$(VIEWS_DIR_$(1)) VIEWS_WORK=$(VIEWS_DIR_$(1))/work \
+	     $$(VIEWS_RUN) flow/views.tcl > $(VIEWS_DIR_$(1))/work/layout.log 2>&1 || { tail -20 $(VIEWS_DIR_$(1))/work/layout.log; exit 1; }"
+
+# Every constraint file, without its set_driving_cell lines, side by side so that a stepping-B file
+# still finds the stepping-A file that it sources.
+views-$(1)-constraints:
+	@mkdir -p $(VIEWS_DIR_$(1))/work/constraints
+	@for sdc in constraints/*.sdc; do \
+	  sed '/^[[:space:]]*set_driving_cell/d' $$$$sdc > $(VIEWS_DIR_$(1))/work/constraints/$$$$(basename $$$$sdc); \
+	done
+
+views-$(1)-gds: $(VIEWS_AFTER_$(1))
+	@mkdir -p $(VIEWS_DIR_$(1))/work
+	@$$(STAMP) $(VIEWS_DIR_$(1))/work/gds.sha256 --name views-$(1)-gds --input $(VIEWS_GDS_$(1)) \
+	  --output $(VIEWS_DIR_$(1))/$$(TOP).gds "cp $(VIEWS_GDS_$(1)) $(VIEWS_DIR_$(1))/$$(TOP).gds"
+
+views-$(1): views-$(1)-gds $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),views-$(1)-$(mode)-$(corner)))
+	@$(foreach mode,$(VIEWS_MODES),cp $(VIEWS_DIR_$(1))/work/$$(TOP)_$(mode)_slow_1p08V_125C.sdc $(VIEWS_DIR_$(1))/$$(TOP)_$(mode).sdc &&) true
+	@$$(MAKE) --no-print-directory views-check-$(1)
+
+# the views read back, held to the RTL's ports, and the check seen to fail on damaged copies
+views-check-$(1):
+	python3 scripts/check_views.py $(VIEWS_DIR_$(1)) --stepping $(1) --gds-source $(VIEWS_GDS_$(1)) \
+	  $$(addprefix --lef ,$$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) --work $(VIEWS_DIR_$(1))/work/check
+	python3 scripts/check_views.py $(VIEWS_DIR_$(1)) --stepping $(1) --gds-source $(VIEWS_GDS_$(1)) \
+	  $$(addprefix --lef ,$$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) --work $(VIEWS_DIR_$(1))/work/self_test --self-test
+endef
+
+# The timing model of one mode at one corner: $(call VIEWS_MODEL_RULE,STEPPING,MODE,CORNER)
+define VIEWS_MODEL_RULE
+.PHONY: views-$(1)-$(2)-$(3)
+
+views-$(1)-$(2)-$(3): views-$(1)-layout views-$(1)-constraints
+	@$$(STAMP) $(VIEWS_DIR_$(1))/work/$(2)_$(3).sha256 --name views-$(1)-$(2)-$(3) --word "$$(VIEWS_VERSION)" \
+	  $$(addprefix --input ,flow/views_model.tcl flow/settings.tcl $(VIEWS_DEF_$(1)) $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) \
+	  $$(addprefix --input ,$$(VIEWS_LIBS_$(3)) $(VIEWS_DIR_$(1))/$$(TOP)_$(3).spef $$(wildcard constraints/*.sdc) $$(SDC_HELPER)) \
+	  --output $(VIEWS_DIR_$(1))/$$(TOP)_$(2)_$(3).lib --output $(VIEWS_DIR_$(1))/work/$$(TOP)_$(2)_$(3).sdc \
+	  "VIEWS_DEF=$(VIEWS_DEF_$(1)) VIEWS_DIR=$(VIEWS_DIR_$(1)) VIEWS_WORK=$(VIEWS_DIR_$(1))/work VIEWS_STEPPING=$(1) \
+	   VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBS='$$(VIEWS_LIBS_$(3))' \
+	   VIEWS_SDC=$(VIEWS_DIR_$(1))/work/constraints/$$(notdir $(VIEWS_SDC_$(2)_$(1))) \
+	     $$(VIEWS_RUN) flow/views_model.tcl > $(VIEWS_DIR_$(1))/work/$(2)_$(3).log 2>&1 \
+	     || { tail -20 $(VIEWS_DIR_$(1))/work/$(2)_$(3).log; exit 1; }"
+endef
+
+$(foreach stepping,$(VIEWS_STEPPINGS),$(eval $(call VIEWS_STEPPING_RULES,$(stepping))))
+$(foreach stepping,$(VIEWS_STEPPINGS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(eval $(call VIEWS_MODEL_RULE,$(stepping),$(mode),$(corner))))))

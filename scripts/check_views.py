@@ -1,0 +1,699 @@
+#!/usr/bin/env python3
+"""Reads a stepping's hand-off views back in OpenROAD and holds them to the RTL's top module."""
+
+import argparse
+import hashlib
+import json
+import os
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
+KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+
+MODES = ["func", "shift"]
+# corner: supply in volts, temperature in C, capacitance scale of the parasitics
+CORNERS = {
+    "slow_1p08V_125C": (1.08, 125.0, 1.12),
+    "typ_1p20V_25C": (1.20, 25.0, 1.0),
+    "fast_1p32V_m40C": (1.32, -40.0, 0.88),
+}
+# stepping: hold uncertainty and transition limit of its constraints, in ns
+STEPPINGS = {"a": (0.04, 1.5), "b": (0.06, 1.0)}
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_LAYER = "TopMetal1"
+CHIP_LAYER = "TopMetal2"
+TIMEOUT = 1800
+
+# Pins and obstructions of the abstract, and the ports of every Liberty file, as OpenROAD reads them.
+VIEW_SCRIPT = """
+read_lef [lindex $::env(CHECK_LEFS) 0]
+read_lef $::env(CHECK_ABSTRACT)
+set master [[ord::get_db] findMaster $::env(CHECK_TOP)]
+if {$master eq "NULL"} {
+  error "the abstract has no macro $::env(CHECK_TOP)"
+}
+puts "LEFSIZE [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]"
+foreach term [$master getMTerms] {
+  foreach pin [$term getMPins] {
+    foreach box [$pin getGeometry] {
+      puts "LEFPIN [$term getName] [$term getIoType] [$term getSigType] [[$box getTechLayer] getName]\
+ [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]\
+ [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+    }
+  }
+}
+foreach box [$master getObstructions] {
+  puts "LEFOBS [[$box getTechLayer] getName]"
+}
+foreach path $::env(CHECK_LIBS) {
+  set before [lmap library [get_libs -quiet *] {get_name $library}]
+  read_liberty $path
+  foreach library [get_libs *] {
+    if {[get_name $library] in $before} {
+      continue
+    }
+    set cell [$library find_liberty_cell $::env(CHECK_TOP)]
+    if {$cell eq "NULL"} {
+      error "$path has no cell $::env(CHECK_TOP)"
+    }
+    puts "LIBRARY $path [get_name $library]"
+    set ports [$cell liberty_port_iterator]
+    while {[$ports has_next]} {
+      set port [$ports next]
+      set direction [sta::liberty_port_direction $port]
+      if {[$port is_bus]} {
+        set members [$port member_iterator]
+        while {[$members has_next]} {
+          set member [$members next]
+          puts "LIBBIT $path [get_name $port] [get_name $member] [sta::liberty_port_direction $member]"
+        }
+        $members finish
+        puts "LIBBUS $path [get_name $port] $direction"
+      } else {
+        puts "LIBPORT $path [get_name $port] $direction [$port is_pwr_gnd]"
+      }
+    }
+    $ports finish
+  }
+}
+"""
+
+# The ports of a netlist, linked against the kit's cells and SRAMs.
+NETLIST_SCRIPT = """
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(CHECK_NETLIST)
+link_design $::env(CHECK_TOP)
+foreach term [[ord::get_db_block] getBTerms] {
+  puts "NETPORT [$term getName] [$term getIoType] [$term getSigType]"
+}
+"""
+
+DIRECTIONS = {
+    "input": "input", "output": "output", "inout": "inout",
+    "INPUT": "input", "OUTPUT": "output", "INOUT": "inout",
+    "bidirect": "inout", "tristate": "output",
+}
+
+
+class ToolError(Exception):
+    pass
+
+
+def run_tool(command, environment, label, work):
+    work.mkdir(parents=True, exist_ok=True)
+    try:
+        result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=TIMEOUT)
+    except FileNotFoundError as error:
+        raise ToolError(f"{label}: {error}")
+    except subprocess.TimeoutExpired:
+        raise ToolError(f"{label}: no result after {TIMEOUT} s")
+    (work / f"{label}.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0 or "SCRIPT DONE" not in result.stdout:
+        raise ToolError(f"{label} failed (see {work / (label + '.log')}): "
+                        + " ".join((result.stdout + result.stderr).strip().splitlines()[-3:]))
+    return result.stdout
+
+
+def openroad(script, variables, label, work, threads):
+    work.mkdir(parents=True, exist_ok=True)
+    path = work / f"{label}.tcl"
+    path.write_text(script + '\nputs "SCRIPT DONE"\n')
+    environment = dict(os.environ)
+    environment.update(variables)
+    return run_tool(["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(path)],
+                    environment, label, work)
+
+
+def file_key(*paths):
+    return tuple((str(pathlib.Path(path).resolve()), os.stat(path).st_size, os.stat(path).st_mtime_ns) for path in paths)
+
+
+def rtl_ports(design, work):
+    """{port: (direction, width, lowest index, scalar)} of the top module, elaborated by Yosys."""
+    top = design["top"]
+    files = [str(REPOSITORY / name) for name in design["files"]]
+    libraries = [KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"]
+    libraries += [KIT / "sg13g2_sram" / "lib" / f"{macro}_typ_1p20V_25C.lib" for macro in design["macros"]]
+    output = work / "rtl_ports.json"
+    script = "".join(f"read_liberty -lib {library}; " for library in libraries)
+    script += f"read_slang {' '.join(files)} --top {top}; select -module {top}; write_json -selected {output}"
+    environment = dict(os.environ, TMPDIR="/tmp")
+    work.mkdir(parents=True, exist_ok=True)
+    try:
+        result = subprocess.run(["yosys", "-q", "-p", script], env=environment, capture_output=True, text=True,
+                                timeout=TIMEOUT)
+    except (FileNotFoundError, subprocess.TimeoutExpired) as error:
+        raise ToolError(f"RTL: {error}")
+    if result.returncode != 0 or not output.is_file():
+        raise ToolError("RTL: Yosys failed: " + " ".join((result.stdout + result.stderr).strip().splitlines()[-3:]))
+    module = json.loads(output.read_text())["modules"][top]
+    ports = {}
+    for name, port in module["ports"].items():
+        net = module["netnames"].get(name, {})
+        width = len(port["bits"])
+        ports[name] = (port["direction"], width, net.get("offset", 0), width == 1 and "offset" not in net)
+    return ports
+
+
+def rtl_bits(ports):
+    bits = {}
+    for name, (direction, width, lowest, scalar) in ports.items():
+        if scalar:
+            bits[name] = direction
+        else:
+            for index in range(lowest, lowest + width):
+                bits[f"{name}[{index}]"] = direction
+    return bits
+
+
+def compare_bits(view, found, expected):
+    """Differences between a view's port bits and the RTL's, one line each."""
+    problems = []
+    for name in sorted(set(expected) - set(found)):
+        problems.append(f"{view}: port {name} of the RTL is missing")
+    for name in sorted(set(found) - set(expected)):
+        problems.append(f"{view}: port {name} is not in the RTL")
+    for name in sorted(set(found) & set(expected)):
+        if found[name] != expected[name]:
+            problems.append(f"{view}: port {name} is {found[name]}, the RTL's is {expected[name]}")
+    return problems
+
+
+def parse_liberty(text):
+    """Liberty groups as nested dicts: {'kind', 'name', 'attributes', 'groups'}."""
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = text.replace("\\\n", " ")
+    tokens = re.findall(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+', text)
+    position = 0
+
+    def group(kind, name):
+        nonlocal position
+        node = {"kind": kind, "name": name, "attributes": {}, "groups": []}
+        while position < len(tokens):
+            token = tokens[position]
+            if token == "}":
+                position += 1
+                return node
+            key = token
+            position += 1
+            if tokens[position] == ":":
+                value = tokens[position + 1].strip('"')
+                position += 2
+                if position < len(tokens) and tokens[position] == ";":
+                    position += 1
+                node["attributes"][key] = value
+            elif tokens[position] == "(":
+                close = tokens.index(")", position)
+                arguments = [token.strip('"') for token in tokens[position + 1:close] if token != ","]
+                position = close + 1
+                if position < len(tokens) and tokens[position] == "{":
+                    position += 1
+                    node["groups"].append(group(key, arguments[0] if arguments else ""))
+                else:
+                    if position < len(tokens) and tokens[position] == ";":
+                        position += 1
+                    node["attributes"].setdefault(key, []).append(arguments)
+            else:
+                raise ValueError(f"unexpected '{tokens[position]}' after '{key}'")
+        return node
+
+    position = 0
+    if tokens[:2] != ["library", "("]:
+        raise ValueError("no library group")
+    close = tokens.index(")")
+    position = close + 2
+    return group("library", tokens[2].strip('"'))
+
+
+def walk(node, kind):
+    for child in node["groups"]:
+        if child["kind"] == kind:
+            yield child
+        yield from walk(child, kind)
+
+
+def table_values(arc, names):
+    values = []
+    for table in arc["groups"]:
+        if table["kind"] in names:
+            for row in table["attributes"].get("values", []):
+                for entry in row:
+                    values += [float(number) for number in entry.split(",") if number.strip()]
+    return values
+
+
+def liberty_figures(path):
+    """Operating point, supplies and the delays that tell the corners apart."""
+    library = parse_liberty(pathlib.Path(path).read_text())
+    figures = {
+        "library": library["name"],
+        "voltage": float(library["attributes"].get("nom_voltage", "nan")),
+        "temperature": float(library["attributes"].get("nom_temperature", "nan")),
+        "voltage_map": {arguments[0]: float(arguments[1]) for arguments in library["attributes"].get("voltage_map", [])},
+        "pg_pins": {},
+        "clock_to_output": 0.0,
+        "clock_tree": {},
+        "pins": set(),
+    }
+    for cell in walk(library, "cell"):
+        for pg_pin in walk(cell, "pg_pin"):
+            figures["pg_pins"][pg_pin["name"]] = pg_pin["attributes"].get("pg_type", "")
+        for pin in walk(cell, "pin"):
+            figures["pins"].add(pin["name"])
+            for arc in walk(pin, "timing"):
+                kind = arc["attributes"].get("timing_type", "")
+                if kind == "rising_edge":
+                    delays = table_values(arc, {"cell_rise", "cell_fall"})
+                    figures["clock_to_output"] = max([figures["clock_to_output"]] + delays)
+                elif kind in ("max_clock_tree_path", "min_clock_tree_path"):
+                    delays = table_values(arc, {"cell_rise", "cell_fall"})
+                    side = max if kind.startswith("max") else min
+                    figures["clock_tree"].setdefault(pin["name"], {})[kind[:3]] = side(delays)
+    return figures
+
+
+def gds_top(path):
+    import klayout.db
+    layout = klayout.db.Layout()
+    layout.read(str(path))
+    tops = [cell for cell in layout.top_cells()]
+    if len(tops) != 1:
+        return None, None
+    box = tops[0].dbbox()
+    return tops[0].name, (box.left, box.bottom, box.right, box.top)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+class Checker:
+    def __init__(self, args, design, rtl):
+        self.args = args
+        self.top = design["top"]
+        self.rtl = rtl
+        self.expected = rtl_bits(rtl)
+        self.cache = {}
+
+    def names(self):
+        top = self.top
+        return {
+            "gds": f"{top}.gds",
+            "lef": f"{top}.lef",
+            "netlist": f"{top}.v",
+            "power_netlist": f"{top}_power.v",
+            "libs": {(mode, corner): f"{top}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS},
+            "spefs": {corner: f"{top}_{corner}.spef" for corner in CORNERS},
+            "sdcs": {mode: f"{top}_{mode}.sdc" for mode in MODES},
+        }
+
+    def digest(self, path):
+        key = ("sha256",) + file_key(path)
+        if key not in self.cache:
+            self.cache[key] = sha256(path)
+        return self.cache[key]
+
+    def read_views(self, folder, work):
+        names = self.names()
+        libs = [folder / name for name in names["libs"].values()]
+        key = ("views",) + file_key(folder / names["lef"], *libs)
+        if key not in self.cache:
+            self.cache[key] = openroad(VIEW_SCRIPT, {
+                "CHECK_LEFS": " ".join(self.args.lef), "CHECK_ABSTRACT": str(folder / names["lef"]),
+                "CHECK_LIBS": " ".join(str(path) for path in libs), "CHECK_TOP": self.top,
+            }, "views", work, self.args.threads)
+        return self.cache[key]
+
+    def read_netlist(self, path, work, label):
+        key = ("netlist",) + file_key(path)
+        if key not in self.cache:
+            self.cache[key] = openroad(NETLIST_SCRIPT, {
+                "CHECK_LEFS": " ".join(self.args.lef), "CHECK_NETLIST": str(path), "CHECK_TOP": self.top,
+            }, label, work, self.args.threads)
+        return self.cache[key]
+
+    def check(self, folder, work, quiet=False):
+        """Problems found in the views of one folder; an empty list passes."""
+        names = self.names()
+        stepping = self.args.stepping
+        problems = []
+        report = []
+
+        every = [names["gds"], names["lef"], names["netlist"], names["power_netlist"]]
+        every += list(names["libs"].values()) + list(names["spefs"].values()) + list(names["sdcs"].values())
+        missing = [name for name in every if not (folder / name).is_file() or (folder / name).stat().st_size == 0]
+        if missing:
+            return [f"missing or empty: {name}" for name in missing], report
+
+        # abstract and Liberty
+        output = self.read_views(folder, work)
+        lef_bits = {}
+        supplies = {}
+        layers = {}
+        obstructions = set()
+        die = None
+        boxes = {}
+        for line in output.splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "LEFSIZE":
+                die = (float(words[1]), float(words[2]))
+            elif words[0] == "LEFPIN":
+                name, direction, use, layer = words[1:5]
+                layers.setdefault(name, set()).add(layer)
+                boxes.setdefault(name, []).append([float(value) for value in words[5:9]])
+                if use in ("POWER", "GROUND"):
+                    supplies[name] = use
+                else:
+                    lef_bits[name] = DIRECTIONS.get(direction, direction)
+            elif words[0] == "LEFOBS":
+                obstructions.add(words[1])
+        problems += compare_bits("abstract", lef_bits, self.expected)
+        if sorted(supplies.values()) != ["GROUND", "POWER"]:
+            problems.append(f"abstract: supplies {supplies or 'none'}, not one power and one ground pin")
+        for name in sorted(supplies):
+            if layers[name] != {SUPPLY_LAYER}:
+                problems.append(f"abstract: supply {name} on {sorted(layers[name])}, not on {SUPPLY_LAYER} alone")
+        for name in sorted(lef_bits):
+            if not layers[name] <= set(SIGNAL_LAYERS):
+                problems.append(f"abstract: pin {name} on {sorted(layers[name])}, outside {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
+        if CHIP_LAYER in obstructions or any(CHIP_LAYER in layer for layer in layers.values()):
+            problems.append(f"abstract: shapes on {CHIP_LAYER}, which belongs to the chip")
+
+        libraries = {}
+        lib_ports = {}
+        for line in output.splitlines():
+            words = line.split()
+            if not words or words[0] not in ("LIBRARY", "LIBPORT", "LIBBIT", "LIBBUS"):
+                continue
+            path = words[1]
+            ports = lib_ports.setdefault(path, {"bits": {}, "buses": {}, "supplies": set()})
+            if words[0] == "LIBRARY":
+                libraries[path] = words[2]
+            elif words[0] == "LIBPORT":
+                name, direction, is_supply = words[2], words[3], words[4] == "1"
+                if is_supply:
+                    ports["supplies"].add(name)
+                else:
+                    ports["bits"][name] = DIRECTIONS.get(direction, direction)
+            elif words[0] == "LIBBIT":
+                bus, member, direction = words[2:5]
+                ports["bits"][member] = DIRECTIONS.get(direction, direction)
+                ports["buses"].setdefault(bus, []).append(member)
+        timing = {}
+        for (mode, corner), name in names["libs"].items():
+            path = str(folder / name)
+            view = f"Liberty {name}"
+            if path not in lib_ports:
+                problems.append(f"{view}: OpenROAD read no cell {self.top}")
+                continue
+            ports = lib_ports[path]
+            problems += compare_bits(view, ports["bits"], self.expected)
+            for port, (direction, width, lowest, scalar) in self.rtl.items():
+                if scalar:
+                    continue
+                members = ports["buses"].get(port)
+                if members is None:
+                    problems.append(f"{view}: {port} is no bus")
+                elif len(members) != width:
+                    problems.append(f"{view}: bus {port} has {len(members)} bits, the RTL's {width}")
+            if ports["supplies"] != set(supplies):
+                problems.append(f"{view}: supply pins {sorted(ports['supplies'])}, the abstract's {sorted(supplies)}")
+            expected_library = f"{self.top}_{stepping}_{mode}_{corner}"
+            if libraries.get(path) != expected_library:
+                problems.append(f"{view}: library {libraries.get(path)}, not {expected_library}")
+            figures = liberty_figures(path)
+            voltage, temperature, _ = CORNERS[corner]
+            if abs(figures["voltage"] - voltage) > 1e-6 or abs(figures["temperature"] - temperature) > 1e-6:
+                problems.append(f"{view}: made at {figures['voltage']} V, {figures['temperature']} C, "
+                                f"not at {voltage} V, {temperature} C")
+            for name_, use in supplies.items():
+                level = voltage if use == "POWER" else 0.0
+                if abs(figures["voltage_map"].get(name_, float("nan")) - level) > 1e-6:
+                    problems.append(f"{view}: supply {name_} not mapped to {level} V")
+            # OpenROAD takes a bus's bits from its type, so a bit without a pin group shows only here.
+            for bit in sorted(set(self.expected) - figures["pins"]):
+                problems.append(f"{view}: no pin group for {bit}")
+            timing[mode, corner] = figures
+
+        # The corners must differ as the libraries do. A view written with several corners loaded
+        # carries the slow corner's clock-to-output delays into the others.
+        order = list(CORNERS)
+        for mode in MODES:
+            for slower, faster in zip(order, order[1:]):
+                if (mode, slower) in timing and (mode, faster) in timing:
+                    late = timing[mode, slower]["clock_to_output"]
+                    early = timing[mode, faster]["clock_to_output"]
+                    if not early < late:
+                        problems.append(f"Liberty {mode}: clock to output {early:.3f} ns at {faster}, "
+                                        f"not below {late:.3f} ns at {slower}")
+            for corner in order:
+                if (mode, corner) in timing:
+                    figures = timing[mode, corner]
+                    tree = " ".join(f"{pin} {values.get('min', 0):.3f} to {values.get('max', 0):.3f} ns"
+                                    for pin, values in sorted(figures["clock_tree"].items()))
+                    report.append(f"Liberty {mode} {corner}: clock tree {tree or 'none'}, "
+                                  f"clock to output up to {figures['clock_to_output']:.3f} ns")
+
+        # netlists
+        for key, label in (("netlist", "netlist"), ("power_netlist", "power_netlist")):
+            output = self.read_netlist(folder / names[key], work, label)
+            bits = {}
+            netlist_supplies = set()
+            for line in output.splitlines():
+                words = line.split()
+                if words and words[0] == "NETPORT":
+                    if words[3] in ("POWER", "GROUND") or (key == "power_netlist" and words[1] in supplies):
+                        netlist_supplies.add(words[1])
+                    else:
+                        bits[words[1]] = DIRECTIONS.get(words[2], words[2])
+            problems += compare_bits(f"netlist {names[key]}", bits, self.expected)
+            wanted = set(supplies) if key == "power_netlist" else set()
+            if netlist_supplies != wanted:
+                problems.append(f"netlist {names[key]}: supply ports {sorted(netlist_supplies)}, not {sorted(wanted)}")
+
+        # parasitics
+        for corner, name in names["spefs"].items():
+            header = {}
+            with open(folder / name) as handle:
+                for line in handle:
+                    if line.startswith("*NAME_MAP") or line.startswith("*PORTS"):
+                        break
+                    words = line.split()
+                    if words and words[0].startswith("*"):
+                        header[words[0]] = words[1:]
+            design = header.get("*DESIGN", [""])[0].strip('"')
+            unit = header.get("*C_UNIT", [])
+            scale = CORNERS[corner][2]
+            if design != self.top:
+                problems.append(f"parasitics {name}: design {design or 'none'}, not {self.top}")
+            if len(unit) != 2 or unit[1] != "PF" or abs(float(unit[0]) - scale) > 1e-9:
+                problems.append(f"parasitics {name}: *C_UNIT {' '.join(unit) or 'none'}, not {scale} PF")
+
+        # constraints
+        hold, transition = STEPPINGS[stepping]
+        for mode, name in names["sdcs"].items():
+            text = (folder / name).read_text()
+            for clock in ("clk", "fe_clk"):
+                if not re.search(rf"^create_clock -name {clock} -period [0-9.]+", text, re.M):
+                    problems.append(f"constraints {name}: no clock {clock}")
+                match = re.search(rf"^set_clock_uncertainty -hold ([0-9.]+) {clock}$", text, re.M)
+                if not match or abs(float(match.group(1)) - hold) > 1e-6:
+                    problems.append(f"constraints {name}: hold uncertainty of {clock} is not stepping "
+                                    f"{stepping.upper()}'s {hold} ns")
+            match = re.search(r"^set_max_transition ([0-9.]+) \[current_design\]", text, re.M)
+            if not match or abs(float(match.group(1)) - transition) > 1e-6:
+                problems.append(f"constraints {name}: max transition is not stepping {stepping.upper()}'s {transition} ns")
+            if "set_driving_cell" in text:
+                problems.append(f"constraints {name}: has set_driving_cell, which the models were made without")
+
+        # layout
+        gds = folder / names["gds"]
+        if self.args.gds_source and self.digest(gds) != self.digest(self.args.gds_source):
+            problems.append(f"GDS {names['gds']}: differs from {self.args.gds_source}")
+        key = ("gds",) + file_key(gds)
+        if key not in self.cache:
+            self.cache[key] = gds_top(gds)
+        name, box = self.cache[key]
+        if name != self.top:
+            problems.append(f"GDS {names['gds']}: top cell {name}, not {self.top}")
+        elif die and not (box[0] >= -1e-3 and box[1] >= -1e-3 and box[2] <= die[0] + 1e-3 and box[3] <= die[1] + 1e-3):
+            problems.append(f"GDS {names['gds']}: extends to {box}, beyond the abstract's {die[0]} x {die[1]} um")
+
+        if die:
+            report.append(f"abstract: {die[0]} x {die[1]} um, supplies "
+                          + ", ".join(f"{name} ({use.lower()})" for name, use in sorted(supplies.items()))
+                          + f" on {SUPPLY_LAYER}, obstructions on {', '.join(sorted(obstructions))}")
+            report += pin_table(lef_bits, layers, boxes, die)
+        return problems, report
+
+
+def pin_table(bits, layers, boxes, die):
+    """Signal pins by edge and port, with their layers and their span along the edge."""
+    groups = {}
+    for name in bits:
+        xs = [value for box in boxes[name] for value in (box[0], box[2])]
+        ys = [value for box in boxes[name] for value in (box[1], box[3])]
+        distances = {"west": min(xs), "east": die[0] - max(xs), "south": min(ys), "north": die[1] - max(ys)}
+        edge = min(distances, key=distances.get)
+        along = (min(xs) + max(xs)) / 2 if edge in ("south", "north") else (min(ys) + max(ys)) / 2
+        entry = groups.setdefault((edge, name.split("[")[0]), [0, set(), along, along])
+        entry[0] += 1
+        entry[1] |= layers[name]
+        entry[2] = min(entry[2], along)
+        entry[3] = max(entry[3], along)
+    lines = []
+    for (edge, port), (count, used, low, high) in sorted(groups.items(), key=lambda item: (item[0][0], item[1][2])):
+        lines.append(f"pins {edge:5s} {port:10s} {count:3d} on {'/'.join(sorted(used))}, {low:.1f} to {high:.1f} um")
+    return lines
+
+
+def damage(folder, case, names, work):
+    """A copy of the views with one view damaged: the rest are links to the good ones."""
+    target = work / "cases" / case.replace(" ", "_")
+    if target.exists():
+        shutil.rmtree(target)
+    target.mkdir(parents=True)
+    for path in folder.iterdir():
+        if path.is_file():
+            (target / path.name).symlink_to(path.resolve())
+
+    def edit(name, change):
+        path = target / name
+        text = (folder / name).read_text()
+        changed = change(text)
+        if changed == text:
+            raise RuntimeError(f"self-test: the damage {case} changed nothing in {name}")
+        path.unlink()
+        path.write_text(changed)
+
+    fast = names["libs"]["func", "fast_1p32V_m40C"]
+    slow = names["libs"]["func", "slow_1p08V_125C"]
+    typical = names["libs"]["shift", "typ_1p20V_25C"]
+    if case == "abstract without est_ready":
+        edit(names["lef"], lambda text: re.sub(r"  PIN est_ready\n.*?  END est_ready\n", "", text, flags=re.S))
+    elif case == "abstract with reg_ack flipped":
+        edit(names["lef"], lambda text: re.sub(r"(  PIN reg_ack\n\s*DIRECTION )OUTPUT", r"\1INPUT", text))
+    elif case == "abstract on TopMetal2":
+        edit(names["lef"], lambda text: text.replace("  OBS\n", "  OBS\n    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;\n", 1))
+    elif case == "Liberty without sym_valid":
+        edit(typical, lambda text: re.sub(r'\n( *)pin\("sym_valid"\) \{\n.*?\n\1\}\n', "\n", text, count=1, flags=re.S))
+    elif case == "Liberty with res_data narrowed":
+        edit(fast, lambda text: re.sub(r'(type \("res_data"\) \{\s*base_type : array;\s*data_type : bit;\s*)bit_width : 40;\s*bit_from : 39;',
+                                       r"\1bit_width : 39;\n    bit_from : 38;", text, count=1))
+    elif case == "Liberty without a res_data bit":
+        edit(fast, lambda text: re.sub(r'\n( *)pin\("res_data\[0\]"\) \{\n.*?\n\1\}\n', "\n", text, count=1, flags=re.S))
+    elif case == "Liberty with VDD as a signal":
+        edit(slow, lambda text: re.sub(r'pg_pin\("VDD"\) \{.*?\}', 'pin("VDD") {\n      direction : input;\n    }',
+                                       text, count=1, flags=re.S))
+    elif case == "Liberty of mixed corners":
+        # the fast model with the slow model's arcs, as a session with both corners loaded writes it
+        source = (folder / slow).read_text()
+        fast_text = (folder / fast).read_text()
+        head = fast_text[:fast_text.index("  lu_table_template")]
+        edit(fast, lambda text: head + source[source.index("  lu_table_template"):])
+    elif case == "netlist with reg_ack flipped":
+        edit(names["netlist"], lambda text: re.sub(r"\boutput reg_ack;", "input reg_ack;", text, count=1))
+    elif case == "parasitics at the wrong scale":
+        spef = names["spefs"]["fast_1p32V_m40C"]
+        (target / spef).unlink()
+        with open(folder / spef) as source, open(target / spef, "w") as output:
+            for line in source:
+                output.write(re.sub(r"^\*C_UNIT \S+ PF", "*C_UNIT 1 PF", line))
+    elif case == "constraints of the other stepping":
+        other = "0.0600" if names["stepping"] == "a" else "0.0400"
+        edit(names["sdcs"]["func"], lambda text: re.sub(r"(set_clock_uncertainty -hold )[0-9.]+", rf"\g<1>{other}", text))
+    return target
+
+
+# each damage, and a word that the failure must name
+DAMAGES = [
+    ("abstract without est_ready", "est_ready"),
+    ("abstract with reg_ack flipped", "reg_ack"),
+    ("abstract on TopMetal2", "TopMetal2"),
+    ("Liberty without sym_valid", "sym_valid"),
+    ("Liberty with res_data narrowed", "res_data"),
+    ("Liberty without a res_data bit", "res_data[0]"),
+    ("Liberty with VDD as a signal", "VDD"),
+    ("Liberty of mixed corners", "clock to output"),
+    ("netlist with reg_ack flipped", "reg_ack"),
+    ("parasitics at the wrong scale", "C_UNIT"),
+    ("constraints of the other stepping", "hold uncertainty"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("views", type=pathlib.Path, help="folder of one stepping's views")
+    parser.add_argument("--stepping", choices=sorted(STEPPINGS), required=True)
+    parser.add_argument("--design", type=pathlib.Path, default=REPOSITORY / "design.json")
+    parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then the cells' and SRAMs'")
+    parser.add_argument("--gds-source", type=pathlib.Path, help="the stepping's GDS, which the view must equal")
+    parser.add_argument("--work", type=pathlib.Path, required=True, help="folder for the tool runs")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--self-test", action="store_true", help="damage copies of the views and expect each to fail")
+    args = parser.parse_args()
+    if not args.lef:
+        parser.error("give the technology LEF and the LEFs of the cells and SRAMs with --lef")
+
+    try:
+        design = json.loads(args.design.read_text())
+        args.work.mkdir(parents=True, exist_ok=True)
+        checker = Checker(args, design, rtl_ports(design, args.work))
+        problems, report = checker.check(args.views, args.work / "views")
+    except (ToolError, OSError, ValueError, KeyError, ImportError) as error:
+        print(f"FAIL the views could not be checked: {error}")
+        return 2
+
+    if not args.self_test:
+        for line in report:
+            print(line)
+        for problem in problems:
+            print(f"FAIL {problem}")
+        if problems:
+            return 1
+        print(f"PASS stepping {args.stepping.upper()}: abstract, {len(CORNERS) * len(MODES)} Liberty models and both "
+              f"netlists have the {len(checker.expected)} port bits of the RTL's {checker.top}, with their directions "
+              f"and bus widths; parasitics, constraints and GDS belong to the stepping")
+        return 0
+
+    # self-test: the good views pass, and each damaged copy fails for its damage
+    failures = []
+    if problems:
+        failures.append(f"the undamaged views fail: {problems[0]}")
+    names = checker.names()
+    names["stepping"] = args.stepping
+    for case, word in DAMAGES:
+        try:
+            folder = damage(args.views, case, names, args.work)
+            found, _ = checker.check(folder, folder.with_name(folder.name + "_runs"))
+        except (ToolError, OSError, ValueError, RuntimeError) as error:
+            failures.append(f"{case}: the check could not run: {error}")
+            continue
+        caught = [problem for problem in found if word in problem]
+        if caught:
+            print(f"self-test {case}: fails as it should: {caught[0]}")
+        else:
+            failures.append(f"{case}: not caught" + (f" (found only: {found[0]})" if found else ""))
+    for failure in failures:
+        print(f"FAIL self-test {failure}")
+    if failures:
+        return 1
+    print(f"PASS self-test: the views pass, and all {len(DAMAGES)} damaged copies fail")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
