@@ -2,6 +2,7 @@
 """Insertion delay, skew and slew of the test-control and reset trees, one corner and mode at a time."""
 
 import argparse
+import math
 import os
 import pathlib
 import shutil
@@ -24,6 +25,13 @@ read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 read_spef $::env(CHECK_SPEF)
+# The test controls are constants in both modes. In shift they are timed as if they switched with
+# the clock, so that the tree's delay to every scan enable shows.
+if {$::env(CHECK_LIFT) ne ""} {
+  set controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $controls
+  set_input_delay 0 -clock [get_clocks clk] $controls
+}
 proc reset_root {synchronizer} {
   foreach flop [get_cells -quiet "${synchronizer}.second*"] {
     foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $flop -filter "direction==output"]]] {
@@ -86,7 +94,7 @@ def measure(args, corner, spef, sdc):
         raise RuntimeError(f"{args.timer} is not installed")
     environment = dict(os.environ)
     environment.update(CHECK_LIBS=os.environ[f"{corner.upper()}_LIB_FILES"], CHECK_DEF=str(args.layout),
-                       CHECK_SDC=str(sdc), CHECK_SPEF=str(spef))
+                       CHECK_SDC=str(sdc), CHECK_SPEF=str(spef), CHECK_LIFT="1" if "shift" in sdc.stem else "")
     with tempfile.TemporaryDirectory() as folder:
         script = pathlib.Path(folder) / "control_trees.tcl"
         script.write_text(TIMER_SCRIPT)
@@ -107,6 +115,8 @@ def measure(args, corner, spef, sdc):
                     values.append(float(text))
                 except ValueError:
                     raise RuntimeError(f"unreadable figure in: {line}")
+            if not math.isfinite(values[2]):
+                raise RuntimeError(f"no slew in: {line}")
             trees.setdefault(tree, []).append((kind, pin, *values))
         elif fields[:1] == ["PINS"]:
             counts[fields[1]] = int(fields[2])
@@ -149,18 +159,24 @@ def main():
             for tree, pins in sorted(trees.items()):
                 loads = [pin for pin in pins if pin[0].endswith("load")]
                 buffers = [pin for pin in pins if pin[0].endswith("buffer")]
-                start = min(pin[2] for pin in pins if pin[0].startswith("root"))
                 worst = max(pins, key=lambda pin: pin[4])
-                late = max(loads, key=lambda pin: pin[2])
-                early = min(loads, key=lambda pin: pin[3])
-                line = (f"{corner} {mode} {tree}: {len(loads)} loads, {len(buffers)} buffer inputs, "
-                        f"insertion {late[2] - start:.3f} ns, skew {late[2] - early[3]:.3f} ns, "
-                        f"worst slew {worst[4]:.3f} ns at {worst[1]}")
+                line = f"{corner} {mode} {tree}: {len(loads)} loads, {len(buffers)} buffer inputs"
+                # insertion and skew: the test controls in shift, the resets in func
+                if (tree in ("scan_en", "test_mode")) == (mode == "shift"):
+                    if not all(math.isfinite(value) for pin in pins for value in pin[2:4]):
+                        print(f"{corner} {mode} {tree}: cannot measure: an arrival is not timed", file=sys.stderr)
+                        return 2
+                    start = min(pin[2] for pin in pins if pin[0].startswith("root"))
+                    late = max(loads, key=lambda pin: pin[2])
+                    early = min(loads, key=lambda pin: pin[3])
+                    insertion = late[2] - start
+                    line += f", insertion {insertion:.3f} ns, skew {late[2] - early[3]:.3f} ns"
+                    if tree == "scan_en" and corner == "slow" and insertion > args.max_insertion:
+                        failures.append(f"scan_en insertion {insertion:.3f} ns in shift, over {args.max_insertion} ns")
+                line += f", worst slew {worst[4]:.3f} ns at {worst[1]}"
                 print(line)
                 if worst[4] > args.max_slew:
                     failures.append(f"{corner} {mode} {tree} slew {worst[4]:.3f} ns at {worst[1]}, over {args.max_slew} ns")
-                if tree == "scan_en" and mode == "shift" and corner == "slow" and late[2] - start > args.max_insertion:
-                    failures.append(f"scan_en insertion {late[2] - start:.3f} ns in shift, over {args.max_insertion} ns")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
