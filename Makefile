@@ -217,6 +217,12 @@ control-trees: route
 # on the sign-off's parasitics of each corner.
 CORRELATION_DIR = $(ROUTE_DIR)/correlation
 SIGNOFF_PARASITICS = build/signoff/$(TOP)/parasitics
+# The flow platform's copies of the Liberty files (an older revision of the cells' views), which
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# the sign-off reads, and the kit's for the SRAM that the platform lacks
+PLATFORM_MACRO_LIB = $(firstword $(wildcard $(PLATFORM_LIB)/$(1)_c2_bm_bist_$(2).lib) $(KIT)/sg13g2_sram/lib/$(1)_c2_bm_bist_$(2).lib)
+PLATFORM_LIBS_slow = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(call PLATFORM_MACRO_LIB,$(macro),slow_1p08V_125C))
+PLATFORM_LIBS_fast = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACROS),$(call PLATFORM_MACRO_LIB,$(macro),fast_1p32V_m55C))
 
 correlate: route
 	@mkdir -p $(CORRELATION_DIR)
@@ -224,23 +230,18 @@ correlate: route
 	  $(if $(wildcard $(SIGNOFF_PARASITICS)/slow_*.spef),SIGNOFF_SPEF_SLOW=$(wildcard $(SIGNOFF_PARASITICS)/slow_*.spef) SIGNOFF_SPEF_FAST=$(wildcard $(SIGNOFF_PARASITICS)/fast_*.spef)) \
 	  $(PNR_RUN) $(CORRELATION_DIR)/router.log flow/correlate.tcl > /dev/null
 	@for corner in slow fast; do \
-	  libs="$(SLOW_LIB_FILES)"; if [ $$corner = fast ]; then libs="$(FAST_LIB_FILES)"; fi; \
-	  for source in flow signoff; do \
+	  for source in flow signoff platform; do \
+	    libs="$(SLOW_LIB_FILES)"; if [ $$corner = fast ]; then libs="$(FAST_LIB_FILES)"; fi; \
+	    if [ $$source = platform ]; then libs="$(PLATFORM_LIBS_slow)"; if [ $$corner = fast ]; then libs="$(PLATFORM_LIBS_fast)"; fi; fi; \
 	    spef=$(ROUTE_DIR)/routed_$$corner.spef; \
-	    if [ $$source = signoff ]; then spef=$$(ls $(SIGNOFF_PARASITICS)/$${corner}_*.spef 2>/dev/null | head -1); fi; \
+	    if [ $$source != flow ]; then spef=$$(ls $(SIGNOFF_PARASITICS)/$${corner}_*.spef 2>/dev/null | head -1); fi; \
 	    if [ -z "$$spef" ]; then continue; fi; \
-	    ROUTED_DEF=$(ROUTED_DEF) SDC=$(SDC_FUNC) CORNER_LIBS="$$libs" CORNER_SPEF=$$spef LABEL="OpenSTA, $$source parasitics, $$corner" \
+	    ROUTED_DEF=$(ROUTED_DEF) SDC=$(SDC_FUNC) CORNER_LIBS="$$libs" CORNER_SPEF=$$spef \
+	      LABEL="OpenSTA, $$source, $$corner" \
 	      openroad -no_init -no_splash -threads 4 -exit flow/correlate_sta.tcl > $(CORRELATION_DIR)/sta_$${source}_$$corner.log 2>&1 || exit 1; \
 	  done; \
 	done
 	@cat $(CORRELATION_DIR)/correlation.txt; grep -h '^ROW' $(CORRELATION_DIR)/sta_*.log | sed 's/^ROW //'
-
-# the layout picture of the README, the routed block drawn by OpenROAD
-picture: route
-	@mkdir -p doc/images
-	DEF=$(ROUTED_DEF) PICTURE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
-	pngquant --force --quality=40-70 --output doc/images/routed.png doc/images/routed.png
 
 # the placed block coloured by unit, drawn by OpenROAD's viewer without a display
 unit-picture: place
