@@ -2,6 +2,10 @@
 
 include tools/tools.mk
 
+# A recipe that pipes into tee fails with the command before it.
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 .DEFAULT_GOAL := synth
 
 TOP = pic
