@@ -295,15 +295,25 @@ hold-share: route
 layout-check: route
 	python3 scripts/check_floorplan.py $(ROUTED_DEF) --floorplan-def $(FLOORPLAN_DIR)/floorplan.def
 
+# Both steppings: stepping A's own checks and sign-off, then stepping B's (mk/signoff_b.mk), one
+# whole sign-off at a time. SIGNOFF_STEPPINGS=a or b runs one of them.
+SIGNOFF_STEPPINGS = a b
+
 signoff: gds
 	@failed=0; \
-	for step in $(SIGNOFF_CHECKS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step GATE_NETLIST=$(ROUTED_NETLIST); then \
-	    echo "PASS $$step"; else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
-	done; \
-	echo "=== sign-off"; \
-	$(SIGNOFF) || failed=$$((failed + 1)); \
+	if echo "$(SIGNOFF_STEPPINGS)" | grep -qw a; then \
+	  for step in $(SIGNOFF_CHECKS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step GATE_NETLIST=$(ROUTED_NETLIST); then \
+	      echo "PASS $$step"; else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	  done; \
+	  echo "=== sign-off, stepping A"; \
+	  $(SIGNOFF) || failed=$$((failed + 1)); \
+	fi; \
+	if echo "$(SIGNOFF_STEPPINGS)" | grep -qw b; then \
+	  echo "=== stepping B"; \
+	  $(MAKE) --no-print-directory signoff-b || failed=$$((failed + 1)); \
+	fi; \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
 
