@@ -1074,11 +1074,24 @@ Stepping B
 ----------
 
 Stepping B raises the hold uncertainty to 60 ps and cuts the maximum
-transition on data nets to 1.0 ns. It is reached by an ECO on the routed
-stepping-A database, with the tree, SRAMs, pins and flip-flops frozen and at
-most 3% of instances moved. The slew misses are expected on the broadcast nets
-and the hold misses on the shift chains and SRAM paths, which is where the
-floorplan leaves room.
+transition on data nets to 1.0 ns. These are the two bars of its own limits
+file, which follows stepping A's with those bars changed. It is reached by an
+ECO on the routed stepping-A database (``make eco``), with the clock tree,
+SRAMs, pins and flip-flops frozen and at most 3% of instances moved. The
+constraints of each mode set the two figures and then read stepping A's file.
+
+The slew misses were expected on the broadcast nets and the hold misses on the
+shift chains and SRAM paths, which is where the floorplan leaves room. On the
+layout of d142c1c it came out otherwise. The residual broadcast and the code
+history already meet 1.0 ns, since the ties and the control trees were
+rebuilt, and 67 pins over 1.0 ns lie on 19 other nets, worst 1.315 ns. No
+shift chain misses hold at 60 ps; nine SRAM inputs keep less than the ECO's
+30 ps margin (worst 8 ps). The ECO adds 88 buffers and resizes 38 cells, and
+0.10% of the instances move or change size. Setup in ``func`` at the slow
+corner goes from +0.095 to +0.565 ns by the router's timer, and in ``shift``
+from +3.796 to +3.250 ns, because the resized scan-enable buffers load their
+drivers more. Only 12 of the new cells sit in the rooms, which stay mostly
+open (the run records, first stepping-B ECO).
 
 What was run
 ------------
@@ -1089,5 +1102,7 @@ the formulas given. The window spans are measured by the bench's workload run,
 at 12 and 24 lanes in builds made for the purpose. The bench's twelve runs
 pass on the RTL. The area figures come from synthesis, and the outline,
 utilization and chain lengths from placement. The clock tree, routing, hold
-with the delay cells, the GDS and a whole sign-off run have been run on the
-frozen RTL (the run records list them). Stepping B has not been run.
+with the delay cells, the GDS and whole sign-off runs have been run (the run
+records list them). Stepping B's ECO has been run and checked by its own
+checks and by the sign-off's slack and electrical checks; its whole sign-off is
+recorded in the run table where it was run.

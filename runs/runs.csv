@@ -11,3 +11,7 @@ route,0.066,0.00,0.049,0,0,2634033,0a49b72 (router's extraction; clock check pas
 signoff,0.119,0.00,0.055,0,0,2634033,0a49b72 (sign-off run 1: FAIL on rtl structure power ir record),runs/signoff_first.rst
 signoff,0.119,0.00,0.055,0,0,2634033,098a0ef (sign-off run 2: OPEN on size),runs/signoff_first.rst
 signoff,0.156,0.00,0.053,0,0,2616022,6695229 (sign-off run 3: FAIL on rtl electrical; both pending),runs/signoff_first.rst
+route,0.145,0.00,0.031,0,0,2634300,d142c1c (router's timer on the extraction per corner; designed control trees and tie cells),runs/closure_a.rst
+signoff,,,,,,,87ebf6e (sign-off run 4: stopped; netlist unreadable for rtl structure crossings equiv; 8 pins at 1.514 ns),runs/closure_a.rst
+signoff,0.278,0.00,0.049,0,0,2634300,d142c1c (sign-off run 5: FAIL on record only),runs/closure_a.rst
+eco,0.565,0.00,0.035,0,0,,d142c1c (stepping B ECO; router's timer; 0 pins over 1.0 ns; 0.10% moved or resized),runs/eco_first.rst
