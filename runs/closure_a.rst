@@ -22,7 +22,7 @@ run     commit    outcome                                                       
 4       87ebf6e   stopped after the timing checks: register, structure, crossing and     about 20 min
                   equiv checks could not read the netlist; slew 1.514 ns on 8 pins
 5       d142c1c   FAIL on record only: every other check passed (29 of 30)              43 min
-6       baf7882   the same layout, with ``--record``, which writes runs/signoff.csv       see the run table
+6       baf7882   SIGNOFF PASS, with ``--record``, which writes runs/signoff.csv          29 min
 ======= ========= ===================================================================== ===========
 
 Run 5's verdict::
@@ -32,6 +32,10 @@ Run 5's verdict::
     fail wire_length_um: 1.0082e+07, recorded as 1.0542e+07 (within 2.11e+05)
 
 The record file still held run 3's figures of the older layout. Run 6 records the new ones.
+Run 6's verdict::
+
+  SIGNOFF PASS pic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 Two attempts at run 6 were killed by the machine's memory limit while other runs went on beside
 them (each time the sign-off's own process held about 18 GB); the third ran alone.
 

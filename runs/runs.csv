@@ -15,3 +15,4 @@ route,0.145,0.00,0.031,0,0,2634300,d142c1c (router's timer on the extraction per
 signoff,,,,,,,87ebf6e (sign-off run 4: stopped; netlist unreadable for rtl structure crossings equiv; 8 pins at 1.514 ns),runs/closure_a.rst
 signoff,0.278,0.00,0.049,0,0,2634300,d142c1c (sign-off run 5: FAIL on record only),runs/closure_a.rst
 eco,0.565,0.00,0.035,0,0,,d142c1c (stepping B ECO; router's timer; 0 pins over 1.0 ns; 0.10% moved or resized),runs/eco_first.rst
+signoff,0.278,0.00,0.049,0,0,2634300,baf7882 (sign-off run 6 with --record: SIGNOFF PASS),runs/closure_a.rst

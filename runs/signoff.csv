@@ -1,17 +1,17 @@
 name,figure,value
 pic,bench_lanes,16
 pic,bench_window_cycles,2238
-pic,cell_area_um2,2.61602e+06
+pic,cell_area_um2,2.63432e+06
 pic,core_area_um2,6.0429e+06
 pic,die_area_um2,6.15799e+06
 pic,excepted_endpoints,26956
 pic,exceptions,13
-pic,hold_slack_ns,0.052854
+pic,hold_slack_ns,0.049007
 pic,max_delays_ns,8.68
 pic,period_ns,8.68
-pic,power_mw,120.417
-pic,setup_slack_ns,0.156263
-pic,synth_cells,136563
+pic,power_mw,117.615
+pic,setup_slack_ns,0.27782
+pic,synth_cells,137133
 pic,timed_endpoints,115035
 pic,window_cycles_at_16_lanes,2238
-pic,wire_length_um,1.05416e+07
+pic,wire_length_um,1.00818e+07

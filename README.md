@@ -23,7 +23,9 @@ Figures come from the runs named; runs/ has their records and runs/runs.csv the 
 "Run 5" is `make signoff` on a clean checkout of d142c1c: the layout rebuilt from synthesis,
 the project's own checks, and the whole sign-off, which passed every check but the record
 of figures (runs/signoff.csv still held the older layout's). Later commits up to baf7882
-rebuild the same layout bit for bit. "ECO" is `make eco` on that layout. The tools each step
+rebuild the same layout bit for bit. "Run 6" is the whole sign-off with `--record` on that
+layout at baf7882, which wrote runs/signoff.csv. "ECO" is `make eco` on that layout. CI
+(`bash .ci/run`, empty HOME) on a clean clone of baf7882 passed 17 of 17 steps in 14 minutes. The tools each step
 uses are listed in tools/.
 
 ### Stepping A
@@ -49,7 +51,7 @@ uses are listed in tools/.
 | power, static IR drop | 3% per rail | 117.6 mW on the workload; drop 0.057% (VDD), 0.059% (VSS) on an assumed 180 um chip grid | run 5 (power, ir) | met, on the assumed grid |
 | scan chains | 8 chains, flushed in shift mode | 7 x 3,100 or 3,101 on clk, 59 on fe_clk, flushed | `make scan-shift` in run 5 | met |
 | control outputs after reset | never unknown | known after both resets, rst_n alone, fe_rst_n alone | `make gate-reset` in run 5 | met |
-| whole sign-off | SIGNOFF PASS | run 5: FAIL on the record of figures only; run 6 (the same layout with `--record`) is in runs/signoff_first.rst and the run table | runs 5 and 6 | see the run table |
+| whole sign-off | SIGNOFF PASS | run 6 (`signoff run signoff/pic.toml --record` on the layout of baf7882, the same as d142c1c's): SIGNOFF PASS, 29 passed; run 5 had failed only on the record of figures | runs 5 and 6 | met, signed off |
 
 ### Stepping B
 
@@ -69,8 +71,7 @@ Closed: the specification (the Voltri-PIC plan and interface), the reference mod
 (frozen at 0a49b72 and changed once since for two failing tests, see the plan, section RTL
 freeze), the testbench, both modes' constraints for both steppings, synthesis, scan,
 floorplan, placement, clock trees, control and reset trees, routing, fill and the GDS of
-stepping A, whose sign-off passes every check (run 5) but the record of figures, which run 6
-rewrites. Stepping B's ECO, its configuration and its own checks are built and pass.
+stepping A, which is signed off: run 6 on the layout of baf7882 gave SIGNOFF PASS. Stepping B's ECO, its configuration and its own checks are built and pass.
 
 Open:
 - Stepping B's whole sign-off (`make signoff SIGNOFF_STEPPINGS=b`) has not been run on the
