@@ -148,3 +148,18 @@ The whole sign-off of stepping B was not run, nor its frozen, equiv, DRC and LVS
 GDS comparison or the gate-level simulations. The sign-off figures above come from round 1;
 round 2 was timed by the router alone. One small Metal1 ring that the router counts as no
 violation appeared in a trial on the later layout and was not seen in the final rounds.
+
+Sign-off of stepping B
+----------------------
+
+``signoff run signoff/pic_b.toml --record`` on the ECO's layout of baf7882 (the stepping-A
+layout of d142c1c), 26 minutes, after ``make eco-check`` passed all five own checks (0.079% of
+instances moved, no frozen cell changed, hold cells 0.28%, setup met at both corners in both
+modes, clock tree within stepping A's limits)::
+
+  SIGNOFF PASS pic_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+It read setup +0.681 ns (func, slow) and hold +0.036 ns (fast) at 60 ps of hold uncertainty,
+a worst slew of 0.928 ns against 1.0 ns, no change in logic, pins, pin order, outline or clock
+tree against the stepping-A layout, and every register of the netlist equal to stepping A's
+synthesized netlist.

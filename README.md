@@ -55,15 +55,20 @@ uses are listed in tools/.
 
 ### Stepping B
 
+"Run B1" is `signoff run signoff/pic_b.toml --record` on the ECO's layout of baf7882 (`make
+gds-b` on the stepping-A layout above, in the same work tree), after `make eco-check`.
+
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| max transition | 1.0 ns | 67 pins over before the ECO (worst 1.315 ns), none after (worst 0.898 ns by the router's timer) | ECO on d142c1c | met by the flow's reading |
-| hold at 60 ps uncertainty | no violation | +0.035 ns (fast) after the ECO, by the router's timer with the kit's Liberty | ECO on d142c1c | met by the flow's reading |
-| setup kept at both corners | no loss below zero | func slow +0.095 to +0.565 ns; shift slow +3.796 to +3.250 ns; fast unchanged or above +2.7 ns | ECO on d142c1c | met |
-| instances moved | at most 3% | 0.08% moved, 0.10% moved or resized (88 added, 38 resized) | ECO on d142c1c, `make eco-check` | met |
-| frozen clock tree, SRAMs, pins, flip-flops | unchanged | unchanged (own check); clock wires identical to stepping A's | `make eco-check` | met |
-| equivalence | with the frozen RTL and stepping A's netlist | the ECO netlist proved equal to stepping A's routed netlist by the equivalence checker | ECO record | met; the sign-off's rtl and equiv not yet run on B |
-| whole sign-off, pic_b | SIGNOFF PASS | not run on this layout; on the ECO of the older layout 6695229 the sign-off's slack and electrical checks passed (setup +0.572 ns, hold +0.056 ns) | runs/eco_first.rst | open |
+| max transition | 1.0 ns | 67 pins over before the ECO (worst 1.315 ns); after it none, worst 0.928 ns (slow) | ECO; run B1 (electrical) | met |
+| setup and hold at 60 ps hold uncertainty | no violation | setup +0.681 ns (func, slow), hold +0.036 ns (fast) | run B1 (slack) | met |
+| setup kept at both corners | not below zero | func slow +0.145 to +0.557 ns, shift slow +3.870 to +3.295 ns, fast +2.711 / +6.544 ns | `make eco-check` | met |
+| instances moved | at most 3% | 0.079% (126 of 159,223); 88 added, 38 resized | `make eco-check`, ECO record | met |
+| frozen logic, pins, outline, clock tree | unchanged | 0 changes; no flip-flop, clock gate or SRAM moved or resized | run B1 (frozen), `make eco-check` | met |
+| hold cells | under 8% of cell area | 0.28% | `make eco-check` | met |
+| clock insertion and skew | as stepping A | 2.54 / 0.49 ns slow, 1.11 / 0.22 ns fast, clock slew within 1.0 ns | `make eco-check` | met |
+| equivalence | with the frozen RTL and stepping A's synthesized netlist | rtl: 21,748 of 21,869 proved, the rest by random runs; equiv: all 21,761 registers proved | run B1 | met |
+| whole sign-off, pic_b | SIGNOFF PASS | SIGNOFF PASS pic_b: 30 passed | run B1 | met, signed off |
 
 ## What is closed and what is open
 
@@ -73,9 +78,12 @@ freeze), the testbench, both modes' constraints for both steppings, synthesis, s
 floorplan, placement, clock trees, control and reset trees, routing, fill and the GDS of
 stepping A, which is signed off: run 6 on the layout of baf7882 gave SIGNOFF PASS. Stepping B's ECO, its configuration and its own checks are built and pass.
 
+Stepping B is signed off too: run B1 gave SIGNOFF PASS pic_b on the ECO's layout.
+
 Open:
-- Stepping B's whole sign-off (`make signoff SIGNOFF_STEPPINGS=b`) has not been run on the
-  final layout, so stepping B is not signed off.
+- Both steppings passed in runs of their own (stepping A's sign-off, then stepping B's), not in
+  one `make signoff` from a clean checkout; stepping B's own simulations on its netlist
+  (scan flush, reset check) were not run in that form, only `make eco-check`.
 - Release 1.0 is not named: `signoff run --release` has not been run on either configuration.
 - The hand-off views (`make views`) are built and checked for stepping A on the layout of
   6695229, and for stepping B only with stepping A's layout standing in. They have not been
