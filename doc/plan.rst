@@ -1091,7 +1091,9 @@ shift chain misses hold at 60 ps; nine SRAM inputs keep less than the ECO's
 corner goes from +0.095 to +0.565 ns by the router's timer, and in ``shift``
 from +3.796 to +3.250 ns, because the resized scan-enable buffers load their
 drivers more. Only 12 of the new cells sit in the rooms, which stay mostly
-open (the run records, first stepping-B ECO).
+open (the run records, first stepping-B ECO). The sign-off of stepping B
+passes on this layout: setup +0.681 ns, hold +0.036 ns at 60 ps, worst slew
+0.928 ns, and nothing frozen changed.
 
 What was run
 ------------
