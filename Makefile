@@ -11,6 +11,8 @@ SHELL := /bin/bash
 TOP = pic
 BUILD = build/$(TOP)
 STAMP = python3 tools/stamp.py
+# SIGNOFF_FLAGS=--release gives the release bars to both steppings' whole sign-offs (make release)
+SIGNOFF_FLAGS ?=
 SIGNOFF = signoff run signoff/$(TOP).toml
 
 # the RTL in the order that design.json gives
@@ -308,7 +310,7 @@ signoff: gds
 	      echo "PASS $$step"; else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
 	  done; \
 	  echo "=== sign-off, stepping A"; \
-	  $(SIGNOFF) || failed=$$((failed + 1)); \
+	  $(SIGNOFF) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	fi; \
 	if echo "$(SIGNOFF_STEPPINGS)" | grep -qw b; then \
 	  echo "=== stepping B"; \
@@ -316,6 +318,12 @@ signoff: gds
 	fi; \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
+
+# The release: both steppings' own checks and whole sign-offs with the release bars, where nothing
+# may be open.
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # stepping B and the hand-off views
 include mk/eco.mk mk/signoff_b.mk mk/views.mk

@@ -122,6 +122,6 @@ signoff-b: gds-b
 	    echo "PASS $$step"; else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
 	done; \
 	echo "=== sign-off"; \
-	$(SIGNOFF_B) || failed=$$((failed + 1)); \
+	$(SIGNOFF_B) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
