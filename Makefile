@@ -249,6 +249,13 @@ correlate: route
 	done
 	@cat $(CORRELATION_DIR)/correlation.txt; grep -h '^ROW' $(CORRELATION_DIR)/sta_*.log | sed 's/^ROW //'
 
+# the layout picture of the README, the routed block drawn by OpenROAD
+picture: route
+	@mkdir -p doc/images
+	DEF=$(ROUTED_DEF) PICTURE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
+	pngquant --force --quality=40-70 --output doc/images/routed.png doc/images/routed.png
+
 # the placed block coloured by unit, drawn by OpenROAD's viewer without a display
 unit-picture: place
 	@mkdir -p doc/images
