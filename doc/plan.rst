@@ -426,8 +426,14 @@ Window deadline and late estimates
 ----------------------------------
 
 Window ``wf`` starts when the writer reaches chip 128 wf + 384. The latest
-symbol that touches the window is an SF-128 symbol seen at delay 63, which
-ends at chip 128 wf + 317, so the rake has 66 chips to deliver its estimate.
+symbol that touches the window is an SF-128 symbol seen at delay 63. Symbol
+boundaries fall on multiples of SF in the user's chips (Voltri-PIC interface,
+section Receiver time), so that symbol is ``m_high`` = wf, and its last chip reaches
+the receiver at chip 128 wf + 190. The rake then has 193 chips to deliver its
+estimate. The Voltri-PIC architecture (section Data flow and pipeline) gives
+an end at chip 128 wf + 317 and 66 chips. That figure counts a symbol that
+starts on the window's last chip, which the aligned boundaries rule out. The
+start at chip 128 wf + 384 meets both.
 From the tick the window has 128 chips (3,840 cycles) before the writer
 reaches chip 128 wf + 512 and overwrites its first samples, so the buffer
 depth and the real-time limit agree.
@@ -926,19 +932,22 @@ Registers, clock gates and SRAMs are given to their unit by name, and every
 other cell to the unit whose registers it feeds. A cell that feeds several
 units is drawn as between units. The antenna buffers with the sample writer,
 the finger table with the sequencer and the residual SRAMs with the
-regeneration lie as sketched. The lanes do not form 16 blocks. The placer cuts
-each lane by function and puts the same part of all lanes together: the tap
-multiplexers inside the code history, the term queues in the north-east
-corner, the contributions beside the regeneration, and the despread products
-and accumulators in a band along the south edge. So every lane spreads over
-the east two thirds of the die. The symbol unit fills the south-west quarter.
+regeneration lie as sketched. The lanes do not form 16 blocks. On the placed
+layout of 6695229 the placer cut each lane by function and put the same part
+of all lanes together: the tap multiplexers inside the code history, the term
+queues in the north-east corner, the contributions beside the regeneration,
+and the despread products and accumulators in a band along the south edge.
+On the signed-off placement (d142c1c), drawn below, every lane again spreads
+over the east half of the die, between the code generators in the north-east
+and the regeneration in the south, and the symbol unit fills the west half
+below the antenna buffers.
 We tried no region for the lanes, because a region per lane would split the
 tap multiplexers and the products into 16 places, and every history and
 broadcast bit would then have to reach 16 spots instead of one band.
 
 .. figure:: images/placement_units.png
 
-   The placed block by unit (placed layout of 6695229), with even and
+   The placed block by unit (placed layout of d142c1c), with even and
    odd lanes in two shades of green and the room regions for stepping B outlined.
 
 Room is left beside the residual SRAMs and under the code RAM, placed at 40%
