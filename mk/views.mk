@@ -34,11 +34,17 @@ VIEWS_SDC_func_b = constraints/pic_func_b.sdc
 VIEWS_SDC_shift_b = constraints/pic_shift_b.sdc
 VIEWS_DIR_b = build/$(TOP)_b/views
 
-.PHONY: views views-check $(foreach stepping,$(VIEWS_STEPPINGS),views-$(stepping) views-check-$(stepping))
+.PHONY: views views-check views-clock $(foreach stepping,$(VIEWS_STEPPINGS),views-$(stepping) views-check-$(stepping) views-clock-$(stepping))
 
 views: $(foreach stepping,$(VIEWS_STEPPINGS),views-$(stepping))
 
 views-check: $(foreach stepping,$(VIEWS_STEPPINGS),views-check-$(stepping))
+
+# the clock figures of the integration notes: the clock check on each stepping's views' parasitics
+views-clock: $(foreach stepping,$(VIEWS_STEPPINGS),views-clock-$(stepping))
+
+VIEWS_MAX_SLEW_a = 1.5
+VIEWS_MAX_SLEW_b = 1.0
 
 # The rules of one stepping: $(call VIEWS_STEPPING_RULES,STEPPING)
 define VIEWS_STEPPING_RULES
@@ -70,6 +76,14 @@ views-$(1)-gds: $(VIEWS_AFTER_$(1))
 views-$(1): views-$(1)-gds $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),views-$(1)-$(mode)-$(corner)))
 	@$(foreach mode,$(VIEWS_MODES),cp $(VIEWS_DIR_$(1))/work/$$(TOP)_$(mode)_slow_1p08V_125C.sdc $(VIEWS_DIR_$(1))/$$(TOP)_$(mode).sdc &&) true
 	@$$(MAKE) --no-print-directory views-check-$(1)
+
+# insertion delay, skew and clock slew of each corner on the views' parasitics and the stepping's
+# constraints
+views-clock-$(1): views-$(1)-layout
+	python3 scripts/clock_check.py $(VIEWS_DEF_$(1)) \
+	  --spef $(VIEWS_DIR_$(1))/$$(TOP)_slow_1p08V_125C.spef $(VIEWS_DIR_$(1))/$$(TOP)_fast_1p32V_m40C.spef \
+	  --sdc $(VIEWS_SDC_func_$(1)) --other-sdc $(VIEWS_SDC_shift_$(1)) --max-slew $(VIEWS_MAX_SLEW_$(1)) \
+	  --sinks $(VIEWS_DIR_$(1))/work/clock_sinks | tee $(VIEWS_DIR_$(1))/work/clock_check.txt
 
 # the views read back, held to the RTL's ports, and the check seen to fail on damaged copies
 views-check-$(1):
