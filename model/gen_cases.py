@@ -23,6 +23,12 @@ ESTIMATE_AHEAD = 30
 READ_AHEAD = 12
 FINAL_READ = 118
 FINAL_END = 150
+# The third reset of fe_reset is listed 6 chips into window 4 and held back by this many
+# front-end cycles while the samples pause, so that the hold arrives in the few cycles
+# between the window's last pass and its end. Moving finger 0 by one chip in that segment
+# puts it 3 cycles into that wait at the bench's first seed.
+END_RESET_OFFSET = 272
+MOVED_DELAY = 6
 ROUNDING_REACH = 96
 
 
@@ -716,7 +722,7 @@ def case_finger_move(lanes):
 
 
 def case_fe_reset(lanes):
-    case = Case("fe_reset", lanes, 107, "front-end reset alone in mid-traffic at minimum length")
+    case = Case("fe_reset", lanes, 107, "front-end reset alone at minimum length, in mid-traffic, in idle and at a window's end")
     fingers = light_users(case)
     start(case, fingers)
     # reset during window 5, then an access at once
@@ -736,12 +742,19 @@ def case_fe_reset(lanes):
     case.front_end_reset(second, 4)
     case.read(second, pm.STATUS, mask=0x5)
     case.read(second, pm.ABANDONED)
-    case.set_fingers(second + 1, fingers, segment=2)
+    moved = dict(fingers)
+    moved[0] = (MOVED_DELAY, fingers[0][1])
+    case.set_fingers(second + 1, moved, segment=2)
     case.read(second + 200, pm.STATUS)
     case.read(second + 200, pm.WINDOW, mask=0x1FF0000)
+    # reset while window 4 waits to end
+    third = tick(4, second) + 6
+    case.front_end_reset(third, 4, offset=END_RESET_OFFSET)
+    case.read(third, pm.ABANDONED)
+    case.set_fingers(third + 1, fingers, segment=3)
     # stray valids during each reset and its 8 idle cycles, which the block drops
     case.flags = ["valids in reset"]
-    finish(case, 3, base=second, reads=[(pm.WINDOW, None), (pm.MISSING_EST, None), (pm.ABANDONED, None)])
+    finish(case, 3, base=third, reads=[(pm.WINDOW, None), (pm.MISSING_EST, None), (pm.ABANDONED, None)])
     return case
 
 
