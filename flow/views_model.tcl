@@ -40,8 +40,9 @@ set model $out_dir/${DESIGN_NAME}_${mode}_$corner.lib
 write_timing_model -library_name ${DESIGN_NAME}_$::env(VIEWS_STEPPING)_${mode}_$corner $model
 write_sdc -no_timestamp $work_dir/${DESIGN_NAME}_${mode}_$corner.sdc
 
-# The model lists the supply pins as plain inputs. They become pg_pin groups at the corner's
-# voltage, so that the chip's tools see the same supplies as in the abstract.
+# The supplies must stand in the model as pg_pin groups at the corner's voltage, so that the chip's
+# tools see the same supplies as in the abstract. A model that lists them as plain inputs gets
+# them turned into pg_pin groups here.
 set handle [open $model]
 set text [read $handle]
 close $handle
@@ -57,16 +58,24 @@ foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
   set kind [expr {$use eq "POWER" ? "primary_power" : "primary_ground"}]
   set level [expr {$use eq "POWER" ? $voltage : 0.0}]
-  set pattern "pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+  set supply [string cat {pg_pin\("} $name {"\)\s*\{[^\}]*pg_type\s*:\s*} $kind {\s*;}]
+  set plain [string cat {pin\("} $name {"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}}]
   set replacement "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $kind;\n    }"
-  if {![regsub $pattern $text $replacement text]} {
-    error "$model has no plain pin $name to turn into a supply pin"
+  if {![regexp $supply $text] && ![regsub $plain $text $replacement text]} {
+    error "$model has neither a plain pin nor a $kind pg_pin $name"
   }
-  append voltage_maps "  voltage_map ($name, $level);\n"
+  set map [string cat {voltage_map\s*\(\s*"?} $name {"?\s*,\s*([0-9.eE+-]+)\s*\)}]
+  if {![regexp $map $text -> mapped]} {
+    append voltage_maps "  voltage_map ($name, $level);\n"
+  } elseif {abs($mapped - $level) > 1e-6} {
+    error "$model maps $name to $mapped V, not to $level V"
+  }
 }
 regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1$voltage_maps" text
-regsub {comment\s*:\s*"";} $text \
-  "comment : \"Voltri-PIC stepping [string toupper $::env(VIEWS_STEPPING)], $mode mode, $corner\";" text
+set title "Voltri-PIC stepping [string toupper $::env(VIEWS_STEPPING)], $mode mode, $corner"
+if {![regsub {comment\s*:\s*"[^"]*";} $text "comment : \"$title\";" text]} {
+  error "$model has no library comment"
+}
 set handle [open $model w]
 puts -nonewline $handle $text
 close $handle

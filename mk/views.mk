@@ -1,7 +1,8 @@
 # Hand-off views of each stepping
 
-# OpenROAD itself runs the views, because they take the sign-off's extraction (OpenRCX) and read the
-# layout as DEF.
+# The router writes the abstract, the netlists and the timing models. OpenROAD extracts the
+# parasitics, because the router's extraction gave 1.8% more net capacitance than the sign-off's
+# OpenRCX (1,527.0 against 1,499.6 pF at nominal on stepping A).
 VIEWS_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
 VIEWS_VERSION := $(shell openroad -version 2>/dev/null)
 VIEWS_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -48,17 +49,27 @@ VIEWS_MAX_SLEW_b = 1.0
 
 # The rules of one stepping: $(call VIEWS_STEPPING_RULES,STEPPING)
 define VIEWS_STEPPING_RULES
-.PHONY: views-$(1)-layout views-$(1)-constraints views-$(1)-gds
+.PHONY: views-$(1)-layout views-$(1)-parasitics views-$(1)-constraints views-$(1)-gds
 
-# abstract, netlists and the parasitics of every corner
+# abstract and netlists
 views-$(1)-layout: $(VIEWS_AFTER_$(1))
 	@mkdir -p $(VIEWS_DIR_$(1))/work
-	@$$(STAMP) $(VIEWS_DIR_$(1))/work/layout.sha256 --name views-$(1)-layout --word "$$(VIEWS_VERSION)" \
-	  $$(addprefix --input ,flow/views.tcl flow/settings.tcl $(VIEWS_DEF_$(1)) $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS) $$(VIEWS_RULES)) \
+	@$$(STAMP) $(VIEWS_DIR_$(1))/work/layout.sha256 --name views-$(1)-layout --word "$$(PNR_VERSION)" \
+	  $$(addprefix --input ,flow/views.tcl flow/settings.tcl $(VIEWS_DEF_$(1)) $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) \
 	  --output $(VIEWS_DIR_$(1))/$$(TOP).lef --output $(VIEWS_DIR_$(1))/$$(TOP).v --output $(VIEWS_DIR_$(1))/$$(TOP)_power.v \
+	  "VIEWS_DEF=$(VIEWS_DEF_$(1)) VIEWS_DIR=$(VIEWS_DIR_$(1)) \
+	     $$(PNR_RUN) $(VIEWS_DIR_$(1))/work/layout.log flow/views.tcl > /dev/null 2>&1 \
+	     || { tail -20 $(VIEWS_DIR_$(1))/work/layout.log; exit 1; }"
+
+# parasitics of every corner
+views-$(1)-parasitics: $(VIEWS_AFTER_$(1))
+	@mkdir -p $(VIEWS_DIR_$(1))/work
+	@$$(STAMP) $(VIEWS_DIR_$(1))/work/parasitics.sha256 --name views-$(1)-parasitics --word "$$(VIEWS_VERSION)" \
+	  $$(addprefix --input ,flow/views_parasitics.tcl flow/settings.tcl $(VIEWS_DEF_$(1)) $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS) $$(VIEWS_RULES)) \
 	  $$(foreach corner,$$(VIEWS_CORNERS),--output $(VIEWS_DIR_$(1))/$$(TOP)_$$(corner).spef) \
 	  "VIEWS_DEF=$(VIEWS_DEF_$(1)) VIEWS_DIR=$(VIEWS_DIR_$(1)) VIEWS_WORK=$(VIEWS_DIR_$(1))/work \
-	     $$(VIEWS_RUN) flow/views.tcl > $(VIEWS_DIR_$(1))/work/layout.log 2>&1 || { tail -20 $(VIEWS_DIR_$(1))/work/layout.log; exit 1; }"
+	     $$(VIEWS_RUN) flow/views_parasitics.tcl > $(VIEWS_DIR_$(1))/work/parasitics.log 2>&1 \
+	     || { tail -20 $(VIEWS_DIR_$(1))/work/parasitics.log; exit 1; }"
 
 # Every constraint file, without its set_driving_cell lines, side by side so that a stepping-B file
 # still finds the stepping-A file that it sources.
@@ -73,13 +84,13 @@ views-$(1)-gds: $(VIEWS_AFTER_$(1))
 	@$$(STAMP) $(VIEWS_DIR_$(1))/work/gds.sha256 --name views-$(1)-gds --input $(VIEWS_GDS_$(1)) \
 	  --output $(VIEWS_DIR_$(1))/$$(TOP).gds "cp $(VIEWS_GDS_$(1)) $(VIEWS_DIR_$(1))/$$(TOP).gds"
 
-views-$(1): views-$(1)-gds $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),views-$(1)-$(mode)-$(corner)))
+views-$(1): views-$(1)-gds views-$(1)-layout $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),views-$(1)-$(mode)-$(corner)))
 	@$(foreach mode,$(VIEWS_MODES),cp $(VIEWS_DIR_$(1))/work/$$(TOP)_$(mode)_slow_1p08V_125C.sdc $(VIEWS_DIR_$(1))/$$(TOP)_$(mode).sdc &&) true
 	@$$(MAKE) --no-print-directory views-check-$(1)
 
 # insertion delay, skew and clock slew of each corner on the views' parasitics and the stepping's
 # constraints
-views-clock-$(1): views-$(1)-layout
+views-clock-$(1): views-$(1)-parasitics
 	python3 scripts/clock_check.py $(VIEWS_DEF_$(1)) \
 	  --spef $(VIEWS_DIR_$(1))/$$(TOP)_slow_1p08V_125C.spef $(VIEWS_DIR_$(1))/$$(TOP)_fast_1p32V_m40C.spef \
 	  --sdc $(VIEWS_SDC_func_$(1)) --other-sdc $(VIEWS_SDC_shift_$(1)) --max-slew $(VIEWS_MAX_SLEW_$(1)) \
@@ -97,15 +108,15 @@ endef
 define VIEWS_MODEL_RULE
 .PHONY: views-$(1)-$(2)-$(3)
 
-views-$(1)-$(2)-$(3): views-$(1)-layout views-$(1)-constraints
-	@$$(STAMP) $(VIEWS_DIR_$(1))/work/$(2)_$(3).sha256 --name views-$(1)-$(2)-$(3) --word "$$(VIEWS_VERSION)" \
+views-$(1)-$(2)-$(3): views-$(1)-parasitics views-$(1)-constraints
+	@$$(STAMP) $(VIEWS_DIR_$(1))/work/$(2)_$(3).sha256 --name views-$(1)-$(2)-$(3) --word "$$(PNR_VERSION)" \
 	  $$(addprefix --input ,flow/views_model.tcl flow/settings.tcl $(VIEWS_DEF_$(1)) $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) \
 	  $$(addprefix --input ,$$(VIEWS_LIBS_$(3)) $(VIEWS_DIR_$(1))/$$(TOP)_$(3).spef $$(wildcard constraints/*.sdc) $$(SDC_HELPER)) \
 	  --output $(VIEWS_DIR_$(1))/$$(TOP)_$(2)_$(3).lib --output $(VIEWS_DIR_$(1))/work/$$(TOP)_$(2)_$(3).sdc \
 	  "VIEWS_DEF=$(VIEWS_DEF_$(1)) VIEWS_DIR=$(VIEWS_DIR_$(1)) VIEWS_WORK=$(VIEWS_DIR_$(1))/work VIEWS_STEPPING=$(1) \
 	   VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBS='$$(VIEWS_LIBS_$(3))' \
 	   VIEWS_SDC=$(VIEWS_DIR_$(1))/work/constraints/$$(notdir $(VIEWS_SDC_$(2)_$(1))) \
-	     $$(VIEWS_RUN) flow/views_model.tcl > $(VIEWS_DIR_$(1))/work/$(2)_$(3).log 2>&1 \
+	     $$(PNR_RUN) $(VIEWS_DIR_$(1))/work/$(2)_$(3).log flow/views_model.tcl > /dev/null 2>&1 \
 	     || { tail -20 $(VIEWS_DIR_$(1))/work/$(2)_$(3).log; exit 1; }"
 endef
 
