@@ -10,9 +10,10 @@ floorplan and clocking in the Voltri-PIC plan.
 
 Stepping B is stepping A's routed layout after an ECO that raises the hold
 uncertainty to 60 ps and cuts the transition limit to 1.0 ns. The outline,
-pins, clock tree, SRAMs and flip-flops are the same in both. Figures below
-are stepping A's unless a column says otherwise. Where a stepping-B figure is
-still to be measured on the ECO layout, the table says so.
+pins, clock tree, SRAMs and flip-flops are the same in both. Where the two
+steppings differ, the tables give both. The figures come from the signed-off
+layouts, stepping A's of commit d142c1c and the ECO of it for stepping B, and
+from the views made from them.
 
 Outline and pins
 ----------------
@@ -20,8 +21,8 @@ Outline and pins
 The outline is 3039.36 by 2026.08 um. Every signal pin lies on the block's
 edge, as a shape 0.2 um wide and 0.72 um deep, on Metal2 on the north and
 south edges and on Metal3 on the east and west edges. The positions below are
-measured along the edge from the southwest corner, in the abstract of
-stepping A.
+the pins' centres, measured along the edge from the southwest corner, in the
+abstracts of both steppings, which place every pin alike.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ stepping A.
      - ``fe_clk``, ``fe_rst_n``, ``fe_valid``, ``fe_data``
      - 35
      - Metal3
-     - 1146 to 1722
+     - 1146 to 1725
    * - north
      - ``est_valid``, ``est_ready``, ``est_data``
      - 66
@@ -46,12 +47,12 @@ stepping A.
      - ``res_valid``, ``res_ready``, ``res_data``
      - 42
      - Metal3
-     - 375 to 498
+     - 384 to 498
    * - east
      - ``sym_valid``, ``sym_ready``, ``sym_data``
      - 34
      - Metal3
-     - 746 to 1528
+     - 770 to 1518
    * - south
      - ``clk``
      - 1
@@ -61,12 +62,12 @@ stepping A.
      - ``rst_n``, ``reg_*``
      - 76
      - Metal2
-     - 259 to 331
+     - 241 to 331
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 18
      - Metal2
-     - 341 to 2699
+     - 341 to 2650
 
 The supply pins are the block's TopMetal1 straps (section Power).
 
@@ -100,45 +101,54 @@ the clock tree path of each pin at each corner.
 In scan shift both clocks run at 40 ns.
 
 The insertion delay and skew of ``clk`` were measured by the clock check
-(``scripts/clock_check.py``) over all 21,711 sinks, with the 5% derates and
-no pessimism removal, on the parasitics of the hand-off views. The timing
-models give the clock tree path of each clock pin.
+(``scripts/clock_check.py``, run by ``make views-clock``) over all 21,711
+sinks, with the 5% derates and no pessimism removal, on the parasitics of
+each stepping's hand-off views. The timing models give the clock tree path of
+each clock pin, shortest to longest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 17 17 16 16
 
    * - figure
-     - slow corner
-     - fast corner
-     - source
+     - A, slow
+     - A, fast
+     - B, slow
+     - B, fast
    * - ``clk`` insertion, latest sink
-     - 2.67 ns
-     - 1.20 ns
-     - clock check on the layout of 6695229
+     - 2.53 ns
+     - 1.11 ns
+     - 2.54 ns
+     - 1.11 ns
    * - ``clk`` skew
-     - 0.48 ns
-     - 0.25 ns
-     - clock check on the layout of 6695229
-   * - ``clk`` clock tree path in the model, shortest to longest
-     - 2.175 to 2.487 ns
-     - 0.964 to 1.134 ns
-     - timing models of 6695229
-   * - ``fe_clk`` clock tree path in the model
-     - 0.546 to 0.601 ns
-     - 0.256 to 0.286 ns
-     - timing models of 6695229
-   * - stepping B, all of the above
-     - to be measured on the ECO layout
-     - to be measured on the ECO layout
-     -
+     - 0.49 ns
+     - 0.23 ns
+     - 0.51 ns
+     - 0.23 ns
+   * - ``clk`` clock tree path in the models
+     - 2.017 to 2.347 ns
+     - 0.893 to 1.036 ns
+     - 2.019 to 2.361 ns
+     - 0.893 to 1.036 ns
+   * - ``fe_clk`` clock tree path in the models
+     - 0.646 to 0.694 ns
+     - 0.294 to 0.335 ns
+     - 0.646 to 0.694 ns
+     - 0.294 to 0.335 ns
+   * - worst clock slew, both modes
+     - 0.176 ns
+     - 0.099 ns
+     - 0.176 ns
+     - 0.099 ns
 
-At the typical corner the models give 1.413 to 1.631 ns on ``clk`` and 0.361
-to 0.400 ns on ``fe_clk``. No SRAM clock pin is more than 0.06 ns ahead of
-the registers' mean arrival. On the router's own extraction, as in sign-off
-run 3, the same check read 2.49 ns of insertion and 0.44 ns of skew at the
-slow corner, because the views' parasitics carry the sign-off's 1.12 times
-the nominal capacitance there.
+At the typical corner the models give 1.310 to 1.507 ns on ``clk`` (1.515 ns
+in stepping B) and 0.422 to 0.467 ns on ``fe_clk``. No SRAM clock pin is
+more than 0.05 ns ahead of the registers' mean arrival. The ECO changed no
+clock-tree cell or net, and the two steppings' slow-corner figures differ by
+up to 15 ps. The flow's own extraction per corner reads 2.44 ns of insertion
+and 0.47 ns of skew at the slow corner for stepping A (``make clock-check``),
+a little under the views' parasitics, which are extracted as the sign-off
+extracts them.
 
 Port budgets
 ------------
@@ -190,9 +200,10 @@ driving every input and 20 fF on every output. The timing models leave the
 input drive out, since the chip's own drivers take its place, and give the
 setup and hold at each input pin and the delay to each output pin against
 the block's ``clk`` or ``fe_clk`` pin. Because the tree inside is long, the
-inputs on ``clk`` need hold time after the edge at the pin, up to 1.64 ns at
-the slow corner and 0.77 ns at the fast one (``est_data[0]``), which the chip
-meets by balancing the pin as above.
+inputs on ``clk`` need hold time after the edge at the pin, up to 1.63 ns at
+the slow corner and 0.73 ns at the fast one (``est_data[12]``, both steppings,
+at zero slews; up to 2.02 ns at slow with the slowest slews in the tables),
+which the chip meets by balancing the pin as above.
 
 Resets
 ------
@@ -243,14 +254,16 @@ Every flip-flop is scanned. There are 8 chains, from ``scan_in[i]`` to
    * - 0 to 6
      - ``clk``
      - 3,100 or 3,101 each
-     - to be confirmed by the scan flush on the ECO layout
+     - the same
    * - 7
      - ``fe_clk``
      - 59
-     - to be confirmed by the scan flush on the ECO layout
+     - the same
 
-The chain lengths come from the scan flush (``make scan-shift``) in sign-off
-run 3 (6695229). The ECO keeps every flip-flop, so the chains stay the same.
+The chain lengths come from the scan flush (``make scan-shift``) on each
+stepping's routed netlist in the release run, which traced the eight chains
+and flushed a pattern through them in shift mode on both. The ECO keeps every
+flip-flop, so the chains stay the same.
 
 .. list-table::
    :header-rows: 1
@@ -282,11 +295,10 @@ TopMetal2 straps connect to our TopMetal1 straps by vias wherever they cross,
 and the block draws nothing on TopMetal2.
 
 The requirements allow 3% static drop on each rail, and the block's drop and
-the chip's drop down to our straps add up within it. In sign-off run 3
-(6695229) the block dropped 0.08% (0.97 mV) on the worse rail at 120.4 mW of
-workload power, which is under 3% of the limit. The chip's grid down to the
-TopMetal2 straps may therefore take the remaining 2.92%. The stepping-B
-figure is still to be measured on the ECO layout.
+the chip's drop down to our straps add up within it. In the release run the
+block dropped 0.059% (0.71 mV) on the worse rail at 117.6 mW of workload
+power in both steppings, about 2% of the limit. The chip's grid down to the
+TopMetal2 straps may therefore take the remaining 2.94%.
 
 The drop analysis assumes the chip's TopMetal2 straps run east to west over
 the block at a pitch of 180 um, one VDD and one VSS strap in each pitch. The
@@ -349,26 +361,40 @@ too. The cell is ``pic`` in every view.
      - state
    * - A
      - ``build/pic/views``
-     - the routed layout of 6695229 (``build/pic/route``)
+     - the routed layout (``build/pic/route``), that of d142c1c
      - ``pic_func.sdc``, ``pic_shift.sdc``
-     - made and checked
+     - made and checked at 9facdf7
    * - B
      - ``build/pic_b/views``
      - the ECO layout (``build/pic_b/eco``)
      - ``pic_func_b.sdc``, ``pic_shift_b.sdc``
-     - to be made once the ECO is signed off
+     - made and checked at 9facdf7
 
 The parasitics are extracted as the sign-off extracts them, once with the
 kit's nominal rules, and the capacitance is then scaled through the unit line
 of each corner's file (1.12 at the slow corner, 0.88 at the fast one). The
 timing models are written from a copy of the mode's constraints without its
 ``set_driving_cell`` lines, because a model counts the driving cell into every
-arc from an input. They include the block's 5% derates, so the chip should
-not derate the block's arcs again. The models, like the flow, use the kit's
+arc from an input. The setup and hold arcs at the inputs include the block's
+5% derates, so the chip should not derate those checks again. The
+clock-to-output arcs leave the derates out, so the chip's own delay derate
+applies to them, as to a cell's. Each output has a second arc group, marked
+with an always-true ``sdf_cond``, that holds its earliest times, which a hold
+check downstream of the block needs. A timer takes the larger of the two
+groups for setup and the smaller for hold. The models also give the clock
+pins' minimum pulse width and minimum period (8.579 ns for ``clk`` at the
+slow corner in stepping A, 8.177 ns in stepping B, by the kit's Liberty). The
+router writes the abstract, the netlists and the models. OpenROAD's OpenRCX
+extracts the parasitics, as the sign-off does. On stepping A at the slow
+corner the models' input setup and hold agree with flat timing of the routed
+block within 6 ps, and the clock-to-output arcs within 5 ps once the 5%
+derate is applied. The models, like the flow, use the kit's
 cell libraries. The sign-off times the block with the flow scripts' copy of
 the standard-cell Liberty, an older revision with slightly lower pin
-capacitances. On the kit's files the worst setup slack of stepping A at the
-slow corner reads +0.003 ns, against +0.156 ns at sign-off.
+capacitances. On the kit's files and the sign-off's parasitics the worst
+setup slack of stepping A at the slow corner reads +0.101 ns, against
++0.278 ns at sign-off (the run record Stepping A closure, section Flow
+against sign-off).
 
 ``make views`` then reads the abstract, every Liberty file and both netlists
 back in OpenROAD, and holds their ports, directions and bus widths to the
