@@ -17,3 +17,6 @@ signoff,0.278,0.00,0.049,0,0,2634300,d142c1c (sign-off run 5: FAIL on record onl
 eco,0.565,0.00,0.035,0,0,,d142c1c (stepping B ECO; router's timer; 0 pins over 1.0 ns; 0.10% moved or resized),runs/eco_first.rst
 signoff,0.278,0.00,0.049,0,0,2634300,baf7882 (sign-off run 6 with --record: SIGNOFF PASS),runs/closure_a.rst
 signoff,0.681,0.00,0.036,0,0,,baf7882 (stepping B run B1 with --record: SIGNOFF PASS pic_b),runs/eco_first.rst
+signoff,0.278,0.00,0.049,0,0,2634300,de2f426 (release run on a clean clone: SIGNOFF PASS pic with --release; stopped in stepping B's own checks to rerun on the extended test),runs/release_1_0.rst
+signoff,0.278,0.00,0.049,0,0,2634300,8cd2485 (release 1.0: make release on a clean clone; SIGNOFF PASS pic with --release),runs/release_1_0.rst
+signoff,0.681,0.00,0.036,0,0,,8cd2485 (release 1.0: make release on a clean clone; SIGNOFF PASS pic_b with --release),runs/release_1_0.rst
