@@ -1114,6 +1114,6 @@ at 12 and 24 lanes in builds made for the purpose. The bench's twelve runs
 pass on the RTL. The area figures come from synthesis, and the outline,
 utilization and chain lengths from placement. The clock tree, routing, hold
 with the delay cells, the GDS and whole sign-off runs have been run (the run
-records list them). Stepping B's ECO has been run and checked by its own
-checks and by the sign-off's slack and electrical checks; its whole sign-off is
-recorded in the run table where it was run.
+records list them). Both steppings, stepping B's ECO and every own check were
+run in one ``make release`` from a clean checkout, which gave SIGNOFF PASS for
+both with the sign-off's release bars (the run record Release 1.0).
