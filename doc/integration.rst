@@ -344,7 +344,11 @@ sets, and ``make views-a`` or ``make views-b`` one of them.
      - extracted parasitics at each corner
    * - ``pic_func.sdc``, ``pic_shift.sdc``
      - the constraints of each mode as the models were made from them, with
-       the reference pins of the port budgets resolved on the layout
+       the reference pins of the port budgets resolved on the layout. Those
+       pins are registers' clock pins inside the block, so the files serve
+       the block's own timing. The chip times the ports through the models
+       against the block's clock pins, with the budgets of section Port
+       budgets
 
 The library inside each Liberty file is named after the stepping, the mode
 and the corner (``pic_a_func_slow_1p08V_125C``), and its comment names them
