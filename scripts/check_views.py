@@ -2,6 +2,7 @@
 """Reads a stepping's hand-off views back in OpenROAD and holds them to the RTL's top module."""
 
 import argparse
+import bisect
 import hashlib
 import json
 import os
@@ -239,14 +240,30 @@ def walk(node, kind):
         yield from walk(child, kind)
 
 
+def table_entries(table):
+    values = []
+    for row in table["attributes"].get("values", []):
+        for entry in row:
+            values += [float(number) for number in entry.split(",") if number.strip()]
+    return values
+
+
 def table_values(arc, names):
     values = []
     for table in arc["groups"]:
         if table["kind"] in names:
-            for row in table["attributes"].get("values", []):
-                for entry in row:
-                    values += [float(number) for number in entry.split(",") if number.strip()]
+            values += table_entries(table)
     return values
+
+
+def delay_tables(arc):
+    """(related pin, table kind, index, values) of each delay table of an arc."""
+    tables = []
+    for table in arc["groups"]:
+        if table["kind"] in ("cell_rise", "cell_fall"):
+            index = (table["name"],) + tuple(str(table["attributes"].get(key)) for key in ("index_1", "index_2", "index_3"))
+            tables.append((arc["attributes"].get("related_pin", ""), table["kind"], index, table_entries(table)))
+    return tables
 
 
 def liberty_figures(path):
@@ -259,6 +276,8 @@ def liberty_figures(path):
         "voltage_map": {arguments[0]: float(arguments[1]) for arguments in library["attributes"].get("voltage_map", [])},
         "pg_pins": {},
         "clock_to_output": 0.0,
+        "late": {},
+        "early": {},
         "clock_tree": {},
         "pins": set(),
     }
@@ -269,14 +288,62 @@ def liberty_figures(path):
             figures["pins"].add(pin["name"])
             for arc in walk(pin, "timing"):
                 kind = arc["attributes"].get("timing_type", "")
-                if kind == "rising_edge":
-                    delays = table_values(arc, {"cell_rise", "cell_fall"})
-                    figures["clock_to_output"] = max([figures["clock_to_output"]] + delays)
+                if kind in ("rising_edge", "falling_edge"):
+                    # The router writes each output's earliest times as a second group with an
+                    # always-true sdf_cond. Every other clock-to-output group holds late times.
+                    side = "early" if arc["attributes"].get("sdf_cond", "").replace(" ", "") == "1'b1" else "late"
+                    tables = [table for table in delay_tables(arc) if table[3]]
+                    figures[side].setdefault(pin["name"], []).extend(tables)
+                    if side == "late":
+                        figures["clock_to_output"] = max([figures["clock_to_output"]]
+                                                         + [value for table in tables for value in table[3]])
                 elif kind in ("max_clock_tree_path", "min_clock_tree_path"):
                     delays = table_values(arc, {"cell_rise", "cell_fall"})
                     side = max if kind.startswith("max") else min
                     figures["clock_tree"].setdefault(pin["name"], {})[kind[:3]] = side(delays)
     return figures
+
+
+def plural(count, word):
+    return f"{count} {word}" + ("" if count == 1 else "s")
+
+
+def early_problems(view, figures):
+    """An output's early arcs must exist and lie at or below its late arcs, table by table."""
+    problems = []
+    missing = sorted(pin for pin in figures["late"] if not figures["early"].get(pin))
+    if not figures["late"]:
+        problems.append(f"{view}: no clock-to-output arcs")
+    elif missing and len(missing) == len(figures["late"]):
+        problems.append(f"{view}: no early group, though {len(missing)} outputs have clock-to-output arcs")
+    elif missing:
+        problems.append(f"{view}: no early group on {plural(len(missing), 'output')} with clock-to-output arcs "
+                        f"({', '.join(missing[:4])}{', ...' if len(missing) > 4 else ''})")
+    above = []
+    alone = []
+    for pin, tables in sorted(figures["early"].items()):
+        late = figures["late"].get(pin, [])
+        for related, kind, index, values in tables:
+            partners = [table for table in late if table[:2] == (related, kind)]
+            if not partners:
+                alone.append(f"{kind} of {pin} from {related}")
+                continue
+            excess = []
+            for _, _, late_index, late_values in partners:
+                # Tables on one grid compare entry by entry, others by their smallest and largest entry.
+                if late_index == index and len(late_values) == len(values):
+                    excess.append(max(early - late for early, late in zip(values, late_values)))
+                else:
+                    excess.append(max(min(values) - min(late_values), max(values) - max(late_values)))
+            if min(excess) > 1e-6:
+                above.append((min(excess), pin, kind))
+    if alone:
+        problems.append(f"{view}: {plural(len(alone), 'early table')} without a late table to match ({alone[0]})")
+    if above:
+        worst = max(above)
+        problems.append(f"{view}: early arcs exceed the late arcs on {plural(len({pin for _, pin, _ in above}), 'output')} "
+                        f"(by up to {worst[0]:.3f} ns, {worst[2]} of {worst[1]})")
+    return problems
 
 
 def gds_top(path):
@@ -446,6 +513,7 @@ class Checker:
             # OpenROAD takes a bus's bits from its type, so a bit without a pin group shows only here.
             for bit in sorted(set(self.expected) - figures["pins"]):
                 problems.append(f"{view}: no pin group for {bit}")
+            problems += early_problems(view, figures)
             timing[mode, corner] = figures
 
         # The corners must differ as the libraries do. A view written with several corners loaded
@@ -459,13 +527,31 @@ class Checker:
                     if not early < late:
                         problems.append(f"Liberty {mode}: clock to output {early:.3f} ns at {faster}, "
                                         f"not below {late:.3f} ns at {slower}")
+                    # The early arcs are held pin by pin, each by its smallest entry, the earliest time
+                    # that a hold check can read from it. A maximum would look only at the longest path
+                    # and a minimum over the model only at the shortest, so either would pass a model
+                    # whose other outputs carry another corner's early times.
+                    slow_early = timing[mode, slower]["early"]
+                    fast_early = timing[mode, faster]["early"]
+                    behind = []
+                    for pin in sorted(set(slow_early) & set(fast_early)):
+                        fast_minimum = min(value for table in fast_early[pin] for value in table[3])
+                        slow_minimum = min(value for table in slow_early[pin] for value in table[3])
+                        if not fast_minimum < slow_minimum:
+                            behind.append((fast_minimum - slow_minimum, pin, fast_minimum, slow_minimum))
+                    if behind:
+                        _, pin, fast_minimum, slow_minimum = max(behind)
+                        problems.append(f"Liberty {mode}: early clock to output of {plural(len(behind), 'output')} at {faster} "
+                                        f"not below {slower}'s ({pin} {fast_minimum:.3f} ns against {slow_minimum:.3f} ns)")
             for corner in order:
                 if (mode, corner) in timing:
                     figures = timing[mode, corner]
                     tree = " ".join(f"{pin} {values.get('min', 0):.3f} to {values.get('max', 0):.3f} ns"
                                     for pin, values in sorted(figures["clock_tree"].items()))
-                    report.append(f"Liberty {mode} {corner}: clock tree {tree or 'none'}, "
-                                  f"clock to output up to {figures['clock_to_output']:.3f} ns")
+                    earliest = [value for tables in figures["early"].values() for table in tables for value in table[3]]
+                    report.append(f"Liberty {mode} {corner}: clock tree {tree or 'none'}, clock to output "
+                                  + (f"from {min(earliest):.3f} ns early " if earliest else "")
+                                  + f"up to {figures['clock_to_output']:.3f} ns late")
 
         # netlists
         for key, label in (("netlist", "netlist"), ("power_netlist", "power_netlist")):
@@ -560,6 +646,50 @@ def pin_table(bits, layers, boxes, die):
     return lines
 
 
+def output_arcs(text):
+    """(pin, start, end, early) of every clock-to-output timing group in a Liberty text, as whole lines."""
+    pins = [(match.start(), match.group(1)) for match in re.finditer(r'\bpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text)]
+    arcs = []
+    for match in re.finditer(r"^[ \t]*timing\s*\(\s*\)\s*\{", text, re.M):
+        depth = 0
+        for end in range(match.end() - 1, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0:
+                break
+        end = text.find("\n", end) + 1 or len(text)
+        body = text[match.start():end]
+        if not re.search(r"timing_type\s*:\s*(rising|falling)_edge\s*;", body):
+            continue
+        owner = bisect.bisect_left(pins, (match.start(), "")) - 1
+        early = re.search(r"sdf_cond\s*:\s*\"1'b1\"\s*;", body) is not None
+        arcs.append((pins[owner][1] if owner >= 0 else "", match.start(), end, early))
+    return arcs
+
+
+def splice(text, replacements):
+    """The text with each (start, end, new) span replaced."""
+    for start, end, new in sorted(replacements, reverse=True):
+        text = text[:start] + new + text[end:]
+    return text
+
+
+def borrow_early(text, source, prefix):
+    """The text with every output's early groups taken from another model, which brings its
+    table templates along under new names."""
+    templates = re.findall(r"^([ \t]*lu_table_template\s*\(\s*(\w+)\s*\)\s*\{.*?\n[ \t]*\}\n)", source, re.M | re.S)
+    names = {name for _, name in templates}
+
+    def rename(block):
+        return re.sub(r"\(\s*(\w+)\s*\)", lambda match: f"({prefix}{match.group(1)})"
+                      if match.group(1) in names else match.group(0), block)
+
+    borrowed = {pin: rename(source[start:end]) for pin, start, end, early in output_arcs(source) if early}
+    text = splice(text, [(start, end, borrowed[pin]) for pin, start, end, early in output_arcs(text)
+                         if early and pin in borrowed])
+    first = re.search(r"^[ \t]*lu_table_template", text, re.M)
+    return text[:first.start()] + "".join(rename(block) for block, _ in templates) + text[first.start():]
+
+
 def damage(folder, case, names, work):
     """A copy of the views with one view damaged: the rest are links to the good ones."""
     target = work / "cases" / case.replace(" ", "_")
@@ -604,6 +734,32 @@ def damage(folder, case, names, work):
         fast_text = (folder / fast).read_text()
         head = fast_text[:fast_text.index("  lu_table_template")]
         edit(fast, lambda text: head + source[source.index("  lu_table_template"):])
+    elif case == "Liberty with the slow early arcs at fast":
+        # only the early groups mixed, so that the late ones still pass the corner order
+        source = (folder / slow).read_text()
+        edit(fast, lambda text: borrow_early(text, source, "slow_"))
+    elif case == "Liberty with the fast early arcs at typical":
+        source = (folder / names["libs"]["shift", "fast_1p32V_m40C"]).read_text()
+        edit(typical, lambda text: borrow_early(text, source, "fast_"))
+    elif case == "Liberty with early and late arcs swapped":
+        # the always-true condition moved from each early group to its late one
+        def swap(text):
+            replacements = []
+            for pin, start, end, early in output_arcs(text):
+                body = text[start:end]
+                if early:
+                    body = re.sub(r"\n[ \t]*sdf_cond\s*:\s*\"1'b1\"\s*;", "", body, count=1)
+                else:
+                    body = re.sub(r"(\n([ \t]*)timing_type\s*:\s*\w+_edge\s*;)", "\\1\n\\2sdf_cond : \"1'b1\";", body, count=1)
+                replacements.append((start, end, body))
+            return splice(text, replacements)
+        edit(slow, swap)
+    elif case == "Liberty without early arcs":
+        edit(names["libs"]["shift", "slow_1p08V_125C"],
+             lambda text: splice(text, [(start, end, "") for pin, start, end, early in output_arcs(text) if early]))
+    elif case == "Liberty without clock-to-output arcs":
+        edit(names["libs"]["func", "typ_1p20V_25C"],
+             lambda text: splice(text, [(start, end, "") for pin, start, end, early in output_arcs(text)]))
     elif case == "netlist with reg_ack flipped":
         edit(names["netlist"], lambda text: re.sub(r"\boutput reg_ack;", "input reg_ack;", text, count=1))
     elif case == "parasitics at the wrong scale":
@@ -628,6 +784,11 @@ DAMAGES = [
     ("Liberty without a res_data bit", "res_data[0]"),
     ("Liberty with VDD as a signal", "VDD"),
     ("Liberty of mixed corners", "clock to output"),
+    ("Liberty with the slow early arcs at fast", "early clock to output"),
+    ("Liberty with the fast early arcs at typical", "early clock to output"),
+    ("Liberty with early and late arcs swapped", "early arcs exceed"),
+    ("Liberty without early arcs", "no early group"),
+    ("Liberty without clock-to-output arcs", "no clock-to-output arcs"),
     ("netlist with reg_ack flipped", "reg_ack"),
     ("parasitics at the wrong scale", "C_UNIT"),
     ("constraints of the other stepping", "hold uncertainty"),
