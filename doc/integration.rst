@@ -367,12 +367,12 @@ too. The cell is ``pic`` in every view.
      - ``build/pic/views``
      - the routed layout (``build/pic/route``), that of d142c1c
      - ``pic_func.sdc``, ``pic_shift.sdc``
-     - made and checked at 9facdf7
+     - made at 9facdf7, checked at 35cfd92
    * - B
      - ``build/pic_b/views``
      - the ECO layout (``build/pic_b/eco``)
      - ``pic_func_b.sdc``, ``pic_shift_b.sdc``
-     - made and checked at 9facdf7
+     - made at 9facdf7, checked at 35cfd92
 
 The parasitics are extracted as the sign-off extracts them, once with the
 kit's nominal rules, and the capacitance is then scaled through the unit line
@@ -405,9 +405,13 @@ back in OpenROAD, and holds their ports, directions and bus widths to the
 RTL's top module (``scripts/check_views.py``). It also checks that the supply
 pins lie on TopMetal1 alone and nothing lies on TopMetal2, that each model
 was made at its own corner and that the corners' delays differ as they
-should, that each parasitics file has its corner's scale, that the
-constraints carry the stepping's hold uncertainty and transition limit, and
-that the GDS equals the stepping's. Its self-test damages copies of the views
-(a pin removed, a direction flipped, a bus narrowed, a supply taken for a
-signal, a model of mixed corners, a wrong scale and the other stepping's
-constraints) and expects each to fail.
+should, that each output's early arcs lie below its late arcs and below the
+next slower corner's early arcs, that each parasitics file has its corner's
+scale, that the constraints carry the stepping's hold uncertainty and
+transition limit, and that the GDS equals the stepping's. Its self-test
+damages copies of the views (a pin removed, a direction flipped, a bus
+narrowed, a supply taken for a signal, a model of mixed corners, a fast model
+with the slow corner's early arcs, a typical model with the fast one's, early
+and late arcs swapped, early arcs or all clock-to-output arcs removed, a wrong
+scale and the other stepping's constraints), 16 copies in all, and expects
+each to fail.

@@ -178,3 +178,7 @@ both steppings and passed:
    PASS self-test: the views pass, and all 11 damaged copies fail
    PASS stepping B: abstract, 6 Liberty models and both netlists have the 272 port bits of the RTL's pic, with their directions and bus widths; parasitics, constraints and GDS belong to the stepping
    PASS self-test: the views pass, and all 11 damaged copies fail
+
+At 35cfd92 the view check also holds each model's early clock-to-output arcs (below its late
+arcs and below the next slower corner's, output by output), and ``make views-check`` on the
+same views passed with 16 damaged copies failing for each stepping.

@@ -108,9 +108,10 @@ Open, each with its best figure and cause:
 - DRC ran without the kit's extra rules and its density rules, and the flow adds no metal
   fill. The strict antenna deck was not run on the release layouts. The drop figures rest on
   an assumed chip grid (the integration notes, section Power).
-- The hand-off models are written from the kit's Liberty files, the sign-off times with the
-  flow scripts' older copy; the models' view check holds ports, corners and supplies, and its
-  corner-order test reads the late arcs only.
+- The hand-off models are written from the kit's Liberty files, while the sign-off times with
+  the flow scripts' older copy. The views' check holds the early arcs' corner order output by
+  output at each output's smallest early time, and nothing holds the early times to the
+  block's own minimum clock-to-output.
 
 ## Building and testing
 
