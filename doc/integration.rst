@@ -104,7 +104,10 @@ The insertion delay and skew of ``clk`` were measured by the clock check
 (``scripts/clock_check.py``, run by ``make views-clock``) over all 21,711
 sinks, with the 5% derates and no pessimism removal, on the parasitics of
 each stepping's hand-off views. The timing models give the clock tree path of
-each clock pin, shortest to longest.
+each clock pin, shortest to longest, below at a sharp edge on the pin. With
+the slowest edge in the models' tables (1.5 ns in stepping A, 1.0 ns in
+stepping B) the longest ``clk`` path at the slow corner grows to 2.71 ns (A)
+and 2.65 ns (B).
 
 .. list-table::
    :header-rows: 1
