@@ -36,7 +36,7 @@ hand-off views, not the design, its tests or its layouts.
 Every figure below comes from the release run on 8cd2485 unless its row names another
 run; runs/ has the records and runs/runs.csv the run table. "Own check" names the make target
 that `make release` ran. The tools each step uses are listed in tools/. CI (`bash .ci/run`,
-empty HOME) on a clean clone of 9facdf7 passed 17 of 17 steps in 13 minutes; later commits change only documents and run records.
+empty HOME) on a clean clone of e700d36 passed 17 of 17 steps in 13 minutes; later commits change only documents.
 
 ### Stepping A
 
