@@ -161,9 +161,16 @@ during stepping B's own checks, to run the release again on the commit with the 
 What was not run
 ----------------
 
-The kit's extra DRC rules (left out by the sign-off at a release over 10,000 cells), its
-density rules and the strict antenna deck were not run on these layouts. The flow adds no
-metal fill.
+The kit's extra DRC rules (left out by the sign-off at a release over 10,000 cells) and its
+density rules were not run on these layouts. The flow adds no metal fill.
+
+Strict antenna deck
+-------------------
+
+The stricter copy of the kit's antenna deck from the sign-off's closing notes on IHP, made at
+run time outside the repository (it counts no driver that only a higher metal joins), ran
+with KLayout on the release run's GDS of each stepping: 31 rule categories and no marker in
+both, in 47 minutes (A) and 45 minutes (B).
 
 Hand-off views
 --------------

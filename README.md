@@ -106,7 +106,8 @@ Open, each with its best figure and cause:
   corner; the flow uses the kit's newer Liberty files, which more than make up for it
   (run record Stepping A closure, section Flow against sign-off).
 - DRC ran without the kit's extra rules and its density rules, and the flow adds no metal
-  fill. The strict antenna deck was not run on the release layouts. The drop figures rest on
+  fill. The strict antenna deck found no marker on either release GDS (run record Release
+  1.0). The drop figures rest on
   an assumed chip grid (the integration notes, section Power).
 - The hand-off models are written from the kit's Liberty files, while the sign-off times with
   the flow scripts' older copy. The views' check holds the early arcs' corner order output by
