@@ -90,6 +90,10 @@ the release bars in one `make release` from a clean checkout. The hand-off views
 steppings (`make views`) are built from the release layouts and pass their check and its
 self-test; the integration notes give both steppings' figures.
 
+The testbench (tb/ and tests/cases/) is locked as released in 1.0, so the sign-off reads the
+open items from `tb/pending`, which is empty while nothing is open. A new test goes in as a new
+case folder and a new bench run in design.json.
+
 Open, each with its best figure and cause:
 - One listed miss, R2-1: in stage 2 a symbol that runs past the window end is regenerated
   from the rake's estimate, so at SF 128 with a wide delay spread part of a finger's signal
