@@ -165,6 +165,7 @@ module pic
   pic_sequencer u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .ptr_gray(ptr_gray),
     .frame_window(frame_window),
     .front_end_alive(front_end_alive),
@@ -321,6 +322,7 @@ module pic
   pic_symbol_unit u_symbol_unit (
     .clk(symbol_clk),
     .core_rst_n(core_rst_n),
+    .test_enable(scan_en),
     .user_enable(user_enable),
     .user_sf(user_sf),
     .user_w1(user_w1),
@@ -420,6 +422,7 @@ module pic
     pic_lane u_lane (
       .clk(lane_clk),
       .rst_n(core_rst_n),
+      .test_enable(scan_en),
       .clear(lane_clear),
       .load_enable(lane_load[l]),
       .load_slot(load_slot),

@@ -10,6 +10,7 @@ module pic_lane
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
   input  logic          clear,
 
   // context load and release
@@ -106,7 +107,20 @@ module pic_lane
   logic [1:0]  context_sf [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_context
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic context_load;
+    logic context_clk;
+
+    // A context is written once a pass, so its clock runs only then.
+    assign context_load = clear || (load_enable && load_slot == s[0]);
+
+    pic_clock_gate u_context_gate (
+      .clk(clk),
+      .enable(context_load),
+      .test_enable(test_enable),
+      .gated_clk(context_clk)
+    );
+
+    always_ff @(posedge context_clk or negedge rst_n) begin
       if (!rst_n) begin
         context_active[s] <= 1'b0;
         context_stage2[s] <= 1'b0;
@@ -493,10 +507,23 @@ module pic_lane
   logic [4:0]  spare_sym;
   logic [39:0] spare_z;
 
+  logic        segment_load;
+  logic        segment_clk;
+
   assign segment_push = accumulate_use && accumulate_end;
   assign segment_pop = seg_req && seg_gnt;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Outside these cycles every segment register keeps its value, so its clock stops.
+  assign segment_load = clear || segment_push || segment_pop || (spare_valid && !segment_valid);
+
+  pic_clock_gate u_segment_gate (
+    .clk(clk),
+    .enable(segment_load),
+    .test_enable(test_enable),
+    .gated_clk(segment_clk)
+  );
+
+  always_ff @(posedge segment_clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_valid <= 1'b0;
       segment_slot <= 1'b0;

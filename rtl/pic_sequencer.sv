@@ -9,6 +9,7 @@ module pic_sequencer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // front-end crossing
   /* verilator lint_off UNUSEDSIGNAL */
@@ -357,7 +358,16 @@ module pic_sequencer
   end
 
   // register writes
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic register_clk;
+
+  pic_clock_gate u_register_gate (
+    .clk(clk),
+    .enable(write_strobe),
+    .test_enable(test_enable),
+    .gated_clk(register_clk)
+  );
+
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       finger_low <= '0;

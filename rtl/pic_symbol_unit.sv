@@ -9,6 +9,7 @@ module pic_symbol_unit
 (
   input  logic                 clk,
   input  logic                 core_rst_n,
+  input  logic                 test_enable,
   input  logic                 user_enable [USERS],
   input  logic [1:0]           user_sf [USERS],
   input  logic [7:0]           user_w1 [USERS],
@@ -828,20 +829,32 @@ module pic_symbol_unit
       logic estimate_write;
       logic carry_write;
       logic scan_clear;
+      logic entry_load;
+      logic entry_clk;
 
       assign passed = advance_here && advance_mask[s];
       assign estimate_write = apply_store && (buffer_user == 3'(u)) && (e2_slot == 4'(s));
       assign carry_write = rd_valid && (rd_user == 3'(u)) && (rd_slot == 4'(s));
       assign scan_clear = scan_sent && (scan_user == 3'(u)) && (scan_slot == 4'(s));
 
+      // The entry's 61 flops load only on these events, so its clock stops otherwise.
+      assign entry_load = estimate_write || carry_write || passed || do_restart || drop_scan || scan_clear;
+
+      pic_clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(entry_load),
+        .test_enable(test_enable),
+        .gated_clk(entry_clk)
+      );
+
       // Value flops have no reset because their valid bits guard them.
-      always_ff @(posedge clk) begin
+      always_ff @(posedge entry_clk) begin
         if (estimate_write) begin
           est_value[u][s] <= buffer_value;
         end
       end
 
-      always_ff @(posedge clk or negedge core_rst_n) begin
+      always_ff @(posedge entry_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           est_present[u][s] <= 1'b0;
         end else if (do_restart || passed) begin
@@ -851,13 +864,13 @@ module pic_symbol_unit
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge entry_clk) begin
         if (carry_write && !rd_stage2) begin
           carry1[u][s] <= update_sum;
         end
       end
 
-      always_ff @(posedge clk or negedge core_rst_n) begin
+      always_ff @(posedge entry_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           carry1_valid[u][s] <= 1'b0;
         end else if (do_restart || passed) begin
@@ -867,14 +880,14 @@ module pic_symbol_unit
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge entry_clk) begin
         if (carry_write && rd_stage2) begin
           carry2[u][s] <= update_sum;
         end
       end
 
       // Passed symbols keep their stage-2 sum until the scan has read it.
-      always_ff @(posedge clk or negedge core_rst_n) begin
+      always_ff @(posedge entry_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           carry2_valid[u][s] <= 1'b0;
         end else if (do_restart || (drop_scan && scan_pending[u][s]) || scan_clear || (passed && !advance_scanned)) begin
@@ -884,7 +897,7 @@ module pic_symbol_unit
         end
       end
 
-      always_ff @(posedge clk or negedge core_rst_n) begin
+      always_ff @(posedge entry_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           scan_pending[u][s] <= 1'b0;
         end else if (do_restart || drop_scan || scan_clear) begin
@@ -894,7 +907,7 @@ module pic_symbol_unit
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge entry_clk) begin
         if (passed && advance_scanned) begin
           scan_present[u][s] <= est_present[u][s];
         end
