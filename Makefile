@@ -171,7 +171,7 @@ CTS_DIR = $(BUILD)/cts
 cts: place
 	@mkdir -p $(CTS_DIR)
 	@$(STAMP) $(CTS_DIR)/stage.sha256 --name cts --word "$(PNR_VERSION)" \
-	  --input flow/cts.tcl --input flow/settings.tcl --input $(PLACED_DEF) --input $(SDC_FUNC) \
+	  --input flow/cts.tcl --input flow/settings.tcl --input flow/corners.tcl --input $(PLACED_DEF) --input $(SDC_FUNC) \
 	  --output $(CTS_DIR)/grt.def \
 	  "RESULTS_DIR=$(CTS_DIR) $(PNR_RUN) $(CTS_DIR)/cts.log flow/cts.tcl"
 

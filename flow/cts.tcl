@@ -5,6 +5,7 @@
 # NUM_CORES: threads, 4 if not given
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/corners.tcl
 set out_dir $::env(RESULTS_DIR)
 set reports $out_dir/reports
 file mkdir $reports
@@ -22,6 +23,7 @@ read_db [file rootname $::env(PLACED_DEF)].odb
 set ::clock_tree_built 0
 read_sdc $::env(SDC_FUNC)
 source $PLATFORM_DIR/setRC.tcl
+kit_cut_resistance $TECH_LEF
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 estimate_parasitics -placement

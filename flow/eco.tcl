@@ -8,6 +8,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/eco_report.tcl
+source $flow_dir/corners.tcl
 source $::env(ECO_HOOKS)
 source $::env(FLOORPLAN_PLAN)
 set out_dir $::env(RESULTS_DIR)
@@ -28,7 +29,7 @@ foreach lib [concat $SLOW_LIB_FILES $::env(FAST_LIB_FILES)] {
 }
 read_db $::env(ROUTE_DB)
 source $PLATFORM_DIR/setRC.tcl
-eco_kit_cut_resistance $TECH_LEF
+kit_cut_resistance $TECH_LEF
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set block [ord::get_db_block]

@@ -327,34 +327,6 @@ proc eco_write_tables {dir scenes modes hold_margin} {
   eco_write_cells $dir/cells.tsv
 }
 
-# The kit's resistance of each cut layer, from the technology LEF. The platform's wire settings
-# give vias a tenth of it, which the database keeps, and the sign-off extracts with the kit's.
-proc eco_kit_cut_resistance {lef} {
-  set tech [ord::get_db_tech]
-  set handle [open $lef]
-  set layer ""
-  set cut 0
-  set count 0
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer $name
-      set cut 0
-    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-      set layer ""
-    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      [$tech findLayer $layer] setResistance $ohms
-      incr count
-    }
-  }
-  close $handle
-  if {$count == 0} {
-    error "no cut layer resistance found in $lef"
-  }
-  return $count
-}
-
 # Parasitics as the sign-off takes them: one extraction, its capacitance scaled by 1.12 for the slow
 # corner and 0.88 for the fast one through the SPEF's unit line.
 set ECO_CORNER_SCALES {slow 1.12 fast 0.88}

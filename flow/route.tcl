@@ -19,6 +19,7 @@ read_db $::env(CTS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $PLATFORM_DIR/setRC.tcl
+kit_cut_resistance $TECH_LEF
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set block [ord::get_db_block]

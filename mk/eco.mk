@@ -11,7 +11,7 @@ ROUTED_DB = $(ROUTE_DIR)/route.odb
 SDC_FUNC_B = constraints/pic_func_b.sdc
 SDC_SHIFT_B = constraints/pic_shift_b.sdc
 ECO_HOOKS = tools/eco_hooks.tcl
-ECO_SCRIPTS = flow/eco.tcl flow/eco_report.tcl flow/settings.tcl scripts/eco_classes.py $(ECO_HOOKS)
+ECO_SCRIPTS = flow/eco.tcl flow/eco_report.tcl flow/corners.tcl flow/settings.tcl scripts/eco_classes.py $(ECO_HOOKS)
 FLOORPLAN_PLAN = $(FLOORPLAN_DIR)/floorplan_plan.tcl
 
 .PHONY: eco gds-b
