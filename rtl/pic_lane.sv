@@ -106,20 +106,20 @@ module pic_lane
   logic [3:0]  context_symbols [2];
   logic [1:0]  context_sf [2];
 
+  // The contexts are written once a pass, so their clock runs only then.
+  logic context_load;
+  logic context_clk;
+
+  assign context_load = clear || load_enable;
+
+  pic_clock_gate u_context_gate (
+    .clk(clk),
+    .enable(context_load),
+    .test_enable(test_enable),
+    .gated_clk(context_clk)
+  );
+
   for (genvar s = 0; s < 2; s++) begin : g_context
-    logic context_load;
-    logic context_clk;
-
-    // A context is written once a pass, so its clock runs only then.
-    assign context_load = clear || (load_enable && load_slot == s[0]);
-
-    pic_clock_gate u_context_gate (
-      .clk(clk),
-      .enable(context_load),
-      .test_enable(test_enable),
-      .gated_clk(context_clk)
-    );
-
     always_ff @(posedge context_clk or negedge rst_n) begin
       if (!rst_n) begin
         context_active[s] <= 1'b0;

@@ -808,6 +808,41 @@ module pic_symbol_unit
   assign carry2_user = (scan_state != SCAN_IDLE) ? scan_user : pd_user;
   assign carry2_slot = (scan_state != SCAN_IDLE) ? scan_slot : pd_slot;
 
+  // store clocks
+  // Each store is written a few cycles in a hundred, so its clock runs only in the cycles in
+  // which some entry of it can load: a write, a restart, an advance or a scan step.
+  logic estimate_load;
+  logic carry1_load;
+  logic carry2_load;
+  logic estimate_clk;
+  logic carry1_clk;
+  logic carry2_clk;
+
+  assign estimate_load = apply_store || do_restart || (control == CONTROL_ADVANCE);
+  assign carry1_load = (rd_valid && !rd_stage2) || do_restart || (control == CONTROL_ADVANCE);
+  assign carry2_load = (rd_valid && rd_stage2) || do_restart || drop_scan || scan_sent || (control == CONTROL_ADVANCE);
+
+  pic_clock_gate u_estimate_gate (
+    .clk(clk),
+    .enable(estimate_load),
+    .test_enable(test_enable),
+    .gated_clk(estimate_clk)
+  );
+
+  pic_clock_gate u_carry1_gate (
+    .clk(clk),
+    .enable(carry1_load),
+    .test_enable(test_enable),
+    .gated_clk(carry1_clk)
+  );
+
+  pic_clock_gate u_carry2_gate (
+    .clk(clk),
+    .enable(carry2_load),
+    .test_enable(test_enable),
+    .gated_clk(carry2_clk)
+  );
+
   // store writes
   for (genvar u = 0; u < USERS; u++) begin : g_user
     logic advance_here;
@@ -829,32 +864,20 @@ module pic_symbol_unit
       logic estimate_write;
       logic carry_write;
       logic scan_clear;
-      logic entry_load;
-      logic entry_clk;
 
       assign passed = advance_here && advance_mask[s];
       assign estimate_write = apply_store && (buffer_user == 3'(u)) && (e2_slot == 4'(s));
       assign carry_write = rd_valid && (rd_user == 3'(u)) && (rd_slot == 4'(s));
       assign scan_clear = scan_sent && (scan_user == 3'(u)) && (scan_slot == 4'(s));
 
-      // The entry's 61 flops load only on these events, so its clock stops otherwise.
-      assign entry_load = estimate_write || carry_write || passed || do_restart || drop_scan || scan_clear;
-
-      pic_clock_gate u_entry_gate (
-        .clk(clk),
-        .enable(entry_load),
-        .test_enable(test_enable),
-        .gated_clk(entry_clk)
-      );
-
       // Value flops have no reset because their valid bits guard them.
-      always_ff @(posedge entry_clk) begin
+      always_ff @(posedge estimate_clk) begin
         if (estimate_write) begin
           est_value[u][s] <= buffer_value;
         end
       end
 
-      always_ff @(posedge entry_clk or negedge core_rst_n) begin
+      always_ff @(posedge estimate_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           est_present[u][s] <= 1'b0;
         end else if (do_restart || passed) begin
@@ -864,13 +887,13 @@ module pic_symbol_unit
         end
       end
 
-      always_ff @(posedge entry_clk) begin
+      always_ff @(posedge carry1_clk) begin
         if (carry_write && !rd_stage2) begin
           carry1[u][s] <= update_sum;
         end
       end
 
-      always_ff @(posedge entry_clk or negedge core_rst_n) begin
+      always_ff @(posedge carry1_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           carry1_valid[u][s] <= 1'b0;
         end else if (do_restart || passed) begin
@@ -880,14 +903,14 @@ module pic_symbol_unit
         end
       end
 
-      always_ff @(posedge entry_clk) begin
+      always_ff @(posedge carry2_clk) begin
         if (carry_write && rd_stage2) begin
           carry2[u][s] <= update_sum;
         end
       end
 
       // Passed symbols keep their stage-2 sum until the scan has read it.
-      always_ff @(posedge entry_clk or negedge core_rst_n) begin
+      always_ff @(posedge carry2_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           carry2_valid[u][s] <= 1'b0;
         end else if (do_restart || (drop_scan && scan_pending[u][s]) || scan_clear || (passed && !advance_scanned)) begin
@@ -897,7 +920,7 @@ module pic_symbol_unit
         end
       end
 
-      always_ff @(posedge entry_clk or negedge core_rst_n) begin
+      always_ff @(posedge carry2_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           scan_pending[u][s] <= 1'b0;
         end else if (do_restart || drop_scan || scan_clear) begin
@@ -907,7 +930,7 @@ module pic_symbol_unit
         end
       end
 
-      always_ff @(posedge entry_clk) begin
+      always_ff @(posedge carry2_clk) begin
         if (passed && advance_scanned) begin
           scan_present[u][s] <= est_present[u][s];
         end
