@@ -63,7 +63,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export SLOW_LIB_FILES = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check control-trees correlate unit-picture unit-paths scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants coverage ci signoff
+.PHONY: activity power-units synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check control-trees correlate unit-picture unit-paths scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants coverage ci signoff
 
 # Synthesis reads a copy of the RTL, which the equivalence check then proves against, so
 # that an edit while the flow runs cannot set the two apart.
@@ -274,6 +274,21 @@ unit-paths: route
 
 mutants:
 	$(SIGNOFF) --only mutants -j 8 --out $(BUILD)/mutants
+
+# register load activity and clock-gate duty of the bench's workload run on the RTL
+ACTIVITY_DIR = $(BUILD)/activity
+
+activity:
+	python3 scripts/load_activity.py --build $(ACTIVITY_DIR) --rst $(ACTIVITY_DIR)/activity.rst
+
+# workload power by unit and register group, from the instance table of the last sign-off run
+# (POWER_RUN=folder of another run, POWER_LABEL=its name)
+POWER_RUN ?= build/signoff/$(TOP)
+POWER_LABEL ?= the sign-off run in $(POWER_RUN)
+
+power-units:
+	python3 scripts/power_by_unit.py --instances $(POWER_RUN)/power/instances.tsv --def $(ROUTED_DEF) \
+	  --label "$(POWER_LABEL)" --rst $(BUILD)/power_units.rst
 
 # line and branch coverage of the RTL by the bench, in CI from the RTL freeze on
 coverage:
