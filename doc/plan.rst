@@ -726,6 +726,44 @@ serves the code generators, on while they are busy or asked to start, and one
 the symbol unit, on while ``CTRL.run`` is 1, while it is busy and for each
 pulse to it.
 
+Behind these, release 1.1 gates the register groups that hold most of the
+time. Each gate's enable is the OR of the conditions under which the group's
+registers already load, so a register behind a closed gate would have kept its
+value anyway, and nothing changes at a port or a register in any cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - gate
+     - flip-flops
+     - open when
+   * - ``u_symbol_unit.u_estimate_gate``
+     - 2,176
+     - an estimate is stored, at a restart, in an advance cycle
+   * - ``u_symbol_unit.u_carry1_gate``
+     - 2,688
+     - a stage-1 sum is written, at a restart, in an advance cycle
+   * - ``u_symbol_unit.u_carry2_gate``
+     - 2,944
+     - a stage-2 sum is written, at a restart, when the output scan starts,
+       is cut or sends a symbol, in an advance cycle (stage-2 sums and the
+       scan flags)
+   * - ``u_lane.u_context_gate``, each lane
+     - 154
+     - a context is loaded, at a clear
+   * - ``u_lane.u_segment_gate``, each lane
+     - 94
+     - a segment is pushed or popped, the spare moves up, at a clear
+   * - ``u_sequencer.u_register_gate``
+     - 433
+     - the register port writes (``CTRL``, the user registers, ``FINGER_LOW``)
+
+Each store of the symbol unit has one gate, not one for each entry, because
+synthesis builds each store as one memory, which takes a single clock; a gate
+per entry would have saved under 2 mW more. The workload figures that chose
+these groups are in the run records (where the power of release 1.0 goes).
+
 Every flip-flop is scanned. The scan flip-flops are swapped in after the
 floorplan, and the chains are stitched by location after global placement.
 There are 8 chains. Chains 0 to 6 hold the ``clk`` flip-flops, cut into seven
@@ -1078,6 +1116,15 @@ user's enable and spreading factor at the window end for that window's output
 fixed at 3039.36 x 2026.08 um (6.158 mm2), the die that 53% starting
 utilization gave on this RTL, and the layout scripts take it as set. Coverage
 runs in CI.
+
+RTL 1.1 changes the RTL of release 1.0 (8cd2485) for power alone. Release 1.0
+drew 117.6 mW on the workload, of which 32.9 mW went to the clock tree and
+34.2 mW to the symbol unit's estimate and carry stores, whose 7,808 flip-flops
+were clocked in 99.7% of cycles and took a new value in under 5% of them. RTL
+1.1 adds the 36 clock gates of the section Modes and scan, and nothing else.
+The bench passes unchanged in all twelve runs with the same 2,238 window
+cycles. The RTL is frozen again once 1.1 is laid out, with the same outline,
+pins, macro slots and grid.
 
 Stepping B
 ----------
