@@ -128,11 +128,14 @@ proc build_tree {net prefix} {
           set y [$box yMin]
         }
       }
-      set span [expr {([tcl::mathfunc::max {*}$xs $x] - [tcl::mathfunc::min {*}$xs $x]
-                       + [tcl::mathfunc::max {*}$ys $y] - [tcl::mathfunc::min {*}$ys $y]) / double($dbu)}]
-      set load [expr {[tcl::mathfunc::min $span $::TREE_MAX_WIRE] * $TREE_WIRE_CAPACITANCE}]
+      # The wire is counted as a star from the buffer to each point, up to TREE_MAX_WIRE each since
+      # repeaters cut longer ones. The group's bounding box alone read a root net that fans out over
+      # 1,000 um as 500 um of wire, and its buffer gave a 1.12 ns slew.
+      set load 0.0
       foreach point $group {
-        set load [expr {$load + [lindex $point 3]}]
+        lassign $point px py
+        set reach [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+        set load [expr {$load + [tcl::mathfunc::min $reach $::TREE_MAX_WIRE] * $TREE_WIRE_CAPACITANCE + [lindex $point 3]}]
       }
       set cell [tree_buffer $load]
       set buffer [tree_instance $prefix $cell $x $y]
