@@ -63,7 +63,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export SLOW_LIB_FILES = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: activity power-units synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check control-trees correlate unit-picture unit-paths scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants coverage ci signoff
+.PHONY: activity formal power-units synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check control-trees correlate unit-picture unit-paths scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants coverage ci signoff
 
 # Synthesis reads a copy of the RTL, which the equivalence check then proves against, so
 # that an edit while the flow runs cannot set the two apart.
@@ -275,6 +275,16 @@ unit-paths: route
 mutants:
 	$(SIGNOFF) --only mutants -j 8 --out $(BUILD)/mutants
 
+# The proof that mutant 20 of release 1.0 (lane context walk, 'walk_slot == s[0]' stuck at 1) changes
+# no lane output, on the release's RTL by induction and by PDR, and on the working RTL, whose clock
+# gates need the multiclock model, by PDR. Outside CI: each takes minutes.
+FORMAL_DIR = $(BUILD)/formal
+
+formal:
+	python3 formal/mutant_walk.py --build $(FORMAL_DIR) --revision 8cd2485 --task prove
+	python3 formal/mutant_walk.py --build $(FORMAL_DIR) --revision 8cd2485 --task pdr
+	python3 formal/mutant_walk.py --build $(FORMAL_DIR) --revision work --task pdr
+
 # register load activity and clock-gate duty of the bench's workload run on the RTL
 ACTIVITY_DIR = $(BUILD)/activity
 
@@ -348,4 +358,4 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # stepping B and the hand-off views
-include mk/eco.mk mk/signoff_b.mk mk/views.mk
+include mk/eco.mk mk/signoff_b.mk mk/views.mk mk/equiv_release.mk
