@@ -96,7 +96,7 @@ def add_input_ports(path, ports):
 
 
 def cut_unread_registers(path, bits):
-    """The reference with these register bits read as x, for bits that synthesis proved unread."""
+    """The reference without these register bits, which synthesis proved unread; their readers see x."""
     with open(path) as handle:
         text = handle.read()
     words = {}
@@ -106,16 +106,37 @@ def cut_unread_registers(path, bits):
     for word, indexes in sorted(words.items()):
         net = ('\\' + word + ' ') if '.' in word else word
         declaration = re.search(r'^  wire \[(\d+):0\] ' + re.escape(net) + ';', text, re.M)
-        pins = list(re.finditer(r'\.Q\(' + re.escape(net) + r'\)', text))
-        if not declaration or len(pins) != 1:
+        cells = list(re.finditer(r'^  \\\$a?dff  #\((.*?)\n  \) \w+ \((.*?)\n  \);', text, re.M | re.S))
+        cells = [cell for cell in cells if re.search(r'\.Q\(' + re.escape(net) + r'\)', cell.group(2))]
+        if not declaration or len(cells) != 1:
             sys.exit(f'eqcheck: no single register of the reference drives {word}')
         width = int(declaration.group(1)) + 1
+        kept = [index for index in range(width) if index not in indexes]
+        if not kept or kept != list(range(kept[0], kept[-1] + 1)):
+            sys.exit(f'eqcheck: the kept bits of {word} are not one range')
+        low, high = kept[0], kept[-1]
+
+        # narrower register
+        cell = cells[0]
+        parameters = re.sub(r'\.WIDTH\(32\'d\d+\)', f".WIDTH(32'd{len(kept)})", cell.group(1))
+        value = re.search(r"\.ARST_VALUE\((\d+)'h([0-9a-fA-F]+)\)", parameters)
+        if value:
+            bits_value = (int(value.group(2), 16) >> low) & ((1 << len(kept)) - 1)
+            parameters = parameters[:value.start()] + f".ARST_VALUE({len(kept)}'h{bits_value:x})" + parameters[value.end():]
+        data = re.search(r'\.D\(([^()]*?)\)', cell.group(2))
+        if not data or not re.fullmatch(r'\\?\S+ ?', data.group(1)):
+            sys.exit(f'eqcheck: the register of {word} has no plain data net')
         stored = '\\' + word + '$stored '
-        parts = [f"1'hx" if index in indexes else f'{stored}[{index}]' for index in range(width - 1, -1, -1)]
-        text = text[:pins[0].start()] + f'.Q({stored})' + text[pins[0].end():]
-        text = (text[:declaration.end()] + f'\n  wire [{width - 1}:0] {stored};'
+        pins = cell.group(2).replace(data.group(0), f'.D({data.group(1)}[{high}:{low}])')
+        pins = pins.replace(f'.Q({net})', f'.Q({stored})')
+        text = text[:cell.start(1)] + parameters + text[cell.end(1):cell.start(2)] + pins + text[cell.end(2):]
+
+        # readers see x in place of the dropped bits
+        parts = [f'{stored}[{index - low}]' if index in kept else "1'hx" for index in range(width - 1, -1, -1)]
+        declaration = re.search(r'^  wire \[(\d+):0\] ' + re.escape(net) + ';', text, re.M)
+        text = (text[:declaration.end()] + f'\n  wire [{len(kept) - 1}:0] {stored};'
                 + f'\n  assign {net} = {{ ' + ', '.join(parts) + ' };' + text[declaration.end():])
-        print(f'golden: {word} bits ' + ', '.join(str(index) for index in sorted(indexes)) + ' read as x')
+        print(f'golden: {word} bits ' + ', '.join(str(index) for index in sorted(indexes)) + ' dropped, read as x')
     with open(path, 'w') as handle:
         handle.write(text)
 
