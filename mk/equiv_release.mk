@@ -21,13 +21,19 @@ equiv-release: synth
 
 # Each module that gained clock gates, synthesized alone from the working RTL and proved
 # against the release's RTL of the same module register by register. The gates count as the
-# load enables of their registers. The test enable is a new input, so it is held at 0 in the
-# netlist and added to the release's module as an input that nothing reads.
+# load enables of their registers. The test enable is a new input, so the check holds it at 0
+# and adds it to the release's module as an input that nothing reads.
 EQUIV_UNITS = pic_lane pic_sequencer pic_symbol_unit
 EQUIV_UNITS_DIR = $(EQUIV_RELEASE_DIR)/units
 EQUIV_UNIT_RESET_pic_lane = rst_n
 EQUIV_UNIT_RESET_pic_sequencer = rst_n
 EQUIV_UNIT_RESET_pic_symbol_unit = core_rst_n
+
+# Synthesis drops 25 register bits of the symbol unit that nothing needs (the low bits of the
+# chip bounds and of the weighting products), which the release's logic still reads. They are
+# dropped from the release's module too and read there as x, which may take any value, so the
+# pass also proves that they are of no effect.
+EQUIV_UNIT_FLAGS_pic_symbol_unit = --cut-unread
 
 .PHONY: equiv-release-units $(addprefix equiv-release-unit-,$(EQUIV_UNITS))
 
@@ -39,6 +45,6 @@ $(addprefix equiv-release-unit-,$(EQUIV_UNITS)): equiv-release-unit-%:
 	  --word "$(SYNTH_VERSION) $(EQUIV_VERSION) $(shell git rev-parse $(RELEASE_COMMIT))" \
 	  --input $(EQUIV_SCRIPT) --input tools/synth.tcl --input design.json $(addprefix --input ,$(RTL_FILES)) \
 	  "$(EQUIV_RUN) --threads $(EQUIV_RELEASE_THREADS) --golden-commit $(RELEASE_COMMIT) \
-	     --module $* --reset $(EQUIV_UNIT_RESET_$*) --tie test_enable=0 --gates-as-enables \
+	     --module $* --reset $(EQUIV_UNIT_RESET_$*) $(EQUIV_UNIT_FLAGS_$*) --tie test_enable=0 --gates-as-enables \
 	     --job $(EQUIV_UNITS_DIR)/$*/job --clock clk --wall 1800 $(RTL_FILES) \
 	     2>&1 | tee $(EQUIV_UNITS_DIR)/$*/equiv.log"
