@@ -21,3 +21,9 @@ set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
 puts [format "ROW %-32s setup %8.3f hold %8.3f" $::env(LABEL) $setup $hold]
 report_check_types -max_slew -max_capacitance -digits 3
 report_check_types -max_slew -violators -digits 3
+
+# setup and hold of each clock gate's enable
+set gate_pins [get_pins -quiet *u_gate/GATE]
+puts "GATES [llength $gate_pins]"
+report_checks -path_delay max -to $gate_pins -group_path_count 100 -endpoint_path_count 1 -format end -digits 3
+report_checks -path_delay min -to $gate_pins -group_path_count 100 -endpoint_path_count 1 -format end -digits 3
