@@ -11,9 +11,11 @@ floorplan and clocking in the Voltri-PIC plan.
 Stepping B is stepping A's routed layout after an ECO that raises the hold
 uncertainty to 60 ps and cuts the transition limit to 1.0 ns. The outline,
 pins, clock tree, SRAMs and flip-flops are the same in both. Where the two
-steppings differ, the tables give both. The figures come from the signed-off
-layouts, stepping A's of commit d142c1c and the ECO of it for stepping B, and
-from the views made from them.
+steppings differ, the tables give both. The figures are those of release
+1.1, from the layouts that its RTL and scripts build (stepping A, and the ECO
+of it for stepping B), as signed off in the sign-off runs of the run record
+Release 1.1, and from the views made from them. Release 1.1 added clock gates
+for power and changed no port, pin or timing budget of release 1.0.
 
 Outline and pins
 ----------------
@@ -105,9 +107,9 @@ The insertion delay and skew of ``clk`` were measured by the clock check
 sinks, with the 5% derates and no pessimism removal, on the parasitics of
 each stepping's hand-off views. The timing models give the clock tree path of
 each clock pin, shortest to longest, below at a sharp edge on the pin. With
-the slowest edge in the models' tables (1.5 ns in stepping A, 1.0 ns in
-stepping B) the longest ``clk`` path at the slow corner grows to 2.71 ns (A)
-and 2.65 ns (B).
+the slowest edge in the models' tables (1.49 ns in stepping A, 0.99 ns in
+stepping B) the longest ``clk`` path at the slow corner grows to 2.82 ns (A)
+and 2.76 ns (B).
 
 .. list-table::
    :header-rows: 1
@@ -119,39 +121,40 @@ and 2.65 ns (B).
      - B, slow
      - B, fast
    * - ``clk`` insertion, latest sink
-     - 2.53 ns
-     - 1.11 ns
-     - 2.54 ns
-     - 1.11 ns
+     - 2.67 ns
+     - 1.15 ns
+     - 2.69 ns
+     - 1.15 ns
    * - ``clk`` skew
-     - 0.49 ns
-     - 0.23 ns
-     - 0.51 ns
-     - 0.23 ns
+     - 0.56 ns
+     - 0.26 ns
+     - 0.57 ns
+     - 0.26 ns
    * - ``clk`` clock tree path in the models
-     - 2.017 to 2.347 ns
-     - 0.893 to 1.036 ns
-     - 2.019 to 2.361 ns
-     - 0.893 to 1.036 ns
+     - 2.079 to 2.460 ns
+     - 0.892 to 1.063 ns
+     - 2.079 to 2.471 ns
+     - 0.892 to 1.063 ns
    * - ``fe_clk`` clock tree path in the models
-     - 0.646 to 0.694 ns
-     - 0.294 to 0.335 ns
-     - 0.646 to 0.694 ns
-     - 0.294 to 0.335 ns
+     - 0.610 to 0.658 ns
+     - 0.282 to 0.314 ns
+     - 0.610 to 0.658 ns
+     - 0.282 to 0.314 ns
    * - worst clock slew, both modes
-     - 0.176 ns
-     - 0.099 ns
-     - 0.176 ns
-     - 0.099 ns
+     - 0.206 ns
+     - 0.115 ns
+     - 0.206 ns
+     - 0.115 ns
 
-At the typical corner the models give 1.310 to 1.507 ns on ``clk`` (1.515 ns
-in stepping B) and 0.422 to 0.467 ns on ``fe_clk``. No SRAM clock pin is
-more than 0.05 ns ahead of the registers' mean arrival. The ECO changed no
+At the typical corner the models give 1.328 to 1.566 ns on ``clk`` in both
+steppings and 0.399 to 0.442 ns on ``fe_clk``. No SRAM clock pin is more
+than 0.09 ns ahead of the registers' mean arrival. The ECO changed no
 clock-tree cell or net, and the two steppings' slow-corner figures differ by
-up to 15 ps. The flow's own extraction per corner reads 2.44 ns of insertion
-and 0.47 ns of skew at the slow corner for stepping A (``make clock-check``),
-a little under the views' parasitics, which are extracted as the sign-off
-extracts them.
+up to 12 ps. The flow's own extraction per corner reads 2.68 ns of insertion
+and 0.56 ns of skew at the slow corner for stepping A (``make clock-check``).
+The skew is larger than release 1.0's 0.47 ns because the registers behind
+the symbol unit's new store gates lie one gate and one tree level deeper than
+the unit's other registers.
 
 Port budgets
 ------------
@@ -203,10 +206,11 @@ driving every input and 20 fF on every output. The timing models leave the
 input drive out, since the chip's own drivers take its place, and give the
 setup and hold at each input pin and the delay to each output pin against
 the block's ``clk`` or ``fe_clk`` pin. Because the tree inside is long, the
-inputs on ``clk`` need hold time after the edge at the pin, up to 1.63 ns at
-the slow corner and 0.73 ns at the fast one (``est_data[12]``, both steppings,
-at zero slews; up to 2.02 ns at slow with the slowest slews in the tables),
-which the chip meets by balancing the pin as above.
+inputs on ``clk`` need hold time after the edge at the pin, up to 1.69 ns at
+the slow corner and 0.75 ns at the fast one (``est_data[15]``, both steppings,
+at zero slews; up to 2.07 ns in stepping A and 1.99 ns in stepping B at slow
+with the slowest slews in the tables), which the chip meets by balancing the
+pin as above.
 
 Resets
 ------
@@ -298,9 +302,10 @@ TopMetal2 straps connect to our TopMetal1 straps by vias wherever they cross,
 and the block draws nothing on TopMetal2.
 
 The requirements allow 3% static drop on each rail, and the block's drop and
-the chip's drop down to our straps add up within it. In the release run the
-block dropped 0.059% (0.71 mV) on the worse rail at 117.6 mW of workload
-power in both steppings, about 2% of the limit. The chip's grid down to the
+the chip's drop down to our straps add up within it. In the sign-off runs of
+release 1.1 the block dropped 0.059% (0.71 mV) on the worse rail at 61.2 mW of
+workload power, about 2% of the limit, the same drop as release 1.0 gave at
+117.6 mW. The chip's grid down to the
 TopMetal2 straps may therefore take the remaining 2.94%.
 
 The drop analysis assumes the chip's TopMetal2 straps run east to west over
@@ -389,8 +394,8 @@ applies to them, as to a cell's. Each output has a second arc group, marked
 with an always-true ``sdf_cond``, that holds its earliest times, which a hold
 check downstream of the block needs. A timer takes the larger of the two
 groups for setup and the smaller for hold. The models also give the clock
-pins' minimum pulse width and minimum period (8.579 ns for ``clk`` at the
-slow corner in stepping A, 8.177 ns in stepping B, by the kit's Liberty). The
+pins' minimum pulse width and minimum period (8.357 ns for ``clk`` at the
+slow corner in stepping A, 8.142 ns in stepping B, by the kit's Liberty). The
 router writes the abstract, the netlists and the models. OpenROAD's OpenRCX
 extracts the parasitics, as the sign-off does. On stepping A at the slow
 corner the models' input setup and hold agree with flat timing of the routed

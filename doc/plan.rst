@@ -768,23 +768,24 @@ Every flip-flop is scanned. The scan flip-flops are swapped in after the
 floorplan, and the chains are stitched by location after global placement.
 There are 8 chains. Chains 0 to 6 hold the ``clk`` flip-flops, cut into seven
 parts of equal length by location, and chain 7 holds the ``fe_clk``
-flip-flops. No chain ends on the first stage of a synchronizer. On the layout of d142c1c
-the ``clk`` chains hold 3,100 or 3,101 flip-flops each and the ``fe_clk``
-chain 59, which is 21,760 in all.
+flip-flops. No chain ends on the first stage of a synchronizer. On the layout of
+release 1.1 the ``clk`` chains hold 3,100 or 3,101 flip-flops each and the
+``fe_clk`` chain 59, which is 21,760 in all.
 
 ``scan_en``, ``test_mode`` and the output of each reset synchronizer drive
 designed buffer trees, built once their loads are placed. The loads are
 halved along the longer side until a group has at most eight, a buffer goes
 to the middle of each group, and the buffers are grouped the same way up to
 one root buffer beside the driver. Each buffer is sized by the load that it
-sees, from sg13g2_buf_2 to sg13g2_buf_16, and a wire longer than 500 um gets
+sees, from sg13g2_buf_2 to sg13g2_buf_16, with the wire counted as a star to
+each of its loads, up to 500 um each, and a wire longer than 500 um gets
 repeaters. Repair leaves the trees alone, so fanout and slew are bounded by
 construction. Every tied input also gets a tie cell of its own, because a
 shared tie net was stretched across the die by repair. On the layout of
-d142c1c the ``scan_en`` tree has 4,724 buffers and reaches its 21,778 loads
-3.875 ns after the port at the slow corner in shift, within a tenth of the
-40 ns period, with a worst slew of 0.832 ns. The core reset tree has 2,366
-buffers and takes 2.81 ns in ``func`` (the run records, stepping A closure).
+release 1.1 the ``scan_en`` tree has 4,728 buffers and reaches its 21,814
+loads 2.99 ns after the port at the slow corner in shift, within a tenth of
+the 40 ns period, with a worst slew of 0.958 ns. The core reset tree has
+2,371 buffers and takes 2.08 ns in ``func`` (the run records, layout 1.1).
 
 Area and utilization
 --------------------
@@ -975,17 +976,18 @@ layout of 6695229 the placer cut each lane by function and put the same part
 of all lanes together: the tap multiplexers inside the code history, the term
 queues in the north-east corner, the contributions beside the regeneration,
 and the despread products and accumulators in a band along the south edge.
-On the signed-off placement (d142c1c), drawn below, every lane again spreads
-over the east half of the die, between the code generators in the north-east
-and the regeneration in the south, and the symbol unit fills the west half
-below the antenna buffers.
+On the placement of release 1.1, drawn below, every lane again spreads over
+the east half of the die, between the code generators in the north-east and
+the regeneration in the south, and the symbol unit fills the west half below
+the antenna buffers. Each new clock gate stands within 70 um of the centroid
+of the registers that it clocks.
 We tried no region for the lanes, because a region per lane would split the
 tap multiplexers and the products into 16 places, and every history and
 broadcast bit would then have to reach 16 spots instead of one band.
 
 .. figure:: images/placement_units.png
 
-   The placed block by unit (placed layout of d142c1c), with even and
+   The placed block by unit (placed layout of release 1.1), with even and
    odd lanes in two shades of green and the room regions for stepping B outlined.
 
 Room is left beside the residual SRAMs and under the code RAM, placed at 40%
@@ -1096,12 +1098,15 @@ As built, the tree builder makes the trunk as well as the leaves, bounded to
 0.15 ns of skew. A designed trunk from the pin to the sinks' centroid was tried
 and gave no less insertion or skew, so it is not used. An SRAM clock pin that
 lies more than 0.1 ns ahead of the registers' mean gets a delay buffer; on the
-frozen layout none does. On the routed layout of d142c1c the clock check
-measures 2.44 ns of insertion and 0.47 ns of skew at the slow corner, with the
+frozen layout none does. On the routed layout of release 1.0 the clock check
+measured 2.44 ns of insertion and 0.47 ns of skew at the slow corner, with the
 5% derates and no pessimism removal (1.01 and 0.20 ns at the fast corner), on
-each corner's extraction, and every SRAM clock lies behind the registers'
-mean. A trunk from the pin is not built because the tree builder's own trunk
-meets both limits with room.
+each corner's extraction. The clock gates of release 1.1 put the symbol
+unit's stores one gate and one tree level below the unit's other registers,
+and on its layout the check measures 2.68 ns of insertion and 0.56 ns of skew
+at the slow corner (1.15 and 0.27 ns at the fast corner), with every SRAM
+clock within 0.09 ns of the registers' mean. A trunk from the pin is not built
+because the tree builder's own trunk meets both limits.
 
 RTL freeze
 ----------
@@ -1151,6 +1156,12 @@ open (the run records, first stepping-B ECO). The sign-off of stepping B
 passes on this layout: setup +0.681 ns, hold +0.036 ns at 60 ps, worst slew
 0.928 ns, and nothing frozen changed.
 
+The same ECO on the layout of release 1.1 finds 37 pins on 16 nets over
+1.0 ns (worst 1.167 ns), none of them on the broadcast, the history or the
+control trees, and five SRAM inputs under the hold margin (worst 9 ps). It
+adds 88 cells and resizes 20, and moves 0.075% of the instances (the run
+records, release 1.1).
+
 What was run
 ------------
 
@@ -1163,4 +1174,5 @@ utilization and chain lengths from placement. The clock tree, routing, hold
 with the delay cells, the GDS and whole sign-off runs have been run (the run
 records list them). Both steppings, stepping B's ECO and every own check were
 run in one ``make release`` from a clean checkout, which gave SIGNOFF PASS for
-both with the sign-off's release bars (the run record Release 1.0).
+both with the sign-off's release bars (the run record Release 1.0), and again
+for release 1.1 (the run record Release 1.1).
