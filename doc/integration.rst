@@ -373,14 +373,14 @@ too. The cell is ``pic`` in every view.
      - state
    * - A
      - ``build/pic/views``
-     - the routed layout (``build/pic/route``), that of d142c1c
+     - the routed layout (``build/pic/route``)
      - ``pic_func.sdc``, ``pic_shift.sdc``
-     - made at 9facdf7, checked at 35cfd92
+     - made and checked on the 1.1 layouts (c0fc674)
    * - B
      - ``build/pic_b/views``
      - the ECO layout (``build/pic_b/eco``)
      - ``pic_func_b.sdc``, ``pic_shift_b.sdc``
-     - made at 9facdf7, checked at 35cfd92
+     - made and checked on the 1.1 layouts (c0fc674)
 
 The parasitics are extracted as the sign-off extracts them, once with the
 kit's nominal rules, and the capacitance is then scaled through the unit line
@@ -397,16 +397,16 @@ groups for setup and the smaller for hold. The models also give the clock
 pins' minimum pulse width and minimum period (8.357 ns for ``clk`` at the
 slow corner in stepping A, 8.142 ns in stepping B, by the kit's Liberty). The
 router writes the abstract, the netlists and the models. OpenROAD's OpenRCX
-extracts the parasitics, as the sign-off does. On stepping A at the slow
-corner the models' input setup and hold agree with flat timing of the routed
-block within 6 ps, and the clock-to-output arcs within 5 ps once the 5%
-derate is applied. The models, like the flow, use the kit's
+extracts the parasitics, as the sign-off does. On stepping A of release 1.0 at
+the slow corner the models' input setup and hold agreed with flat timing of the
+routed block within 6 ps, and the clock-to-output arcs within 5 ps once the 5%
+derate is applied; that comparison was not repeated for release 1.1. The models, like the flow, use the kit's
 cell libraries. The sign-off times the block with the flow scripts' copy of
 the standard-cell Liberty, an older revision with slightly lower pin
 capacitances. On the kit's files and the sign-off's parasitics the worst
-setup slack of stepping A at the slow corner reads +0.101 ns, against
-+0.278 ns at sign-off (the run record Stepping A closure, section Flow
-against sign-off).
+setup slack of stepping A at the slow corner reads +0.325 ns, against
++0.485 ns at sign-off (the run record Layout 1.1, section Flow against
+sign-off).
 
 ``make views`` then reads the abstract, every Liberty file and both netlists
 back in OpenROAD, and holds their ports, directions and bus widths to the

@@ -1,20 +1,20 @@
 name,figure,value
 pic,bench_lanes,16
 pic,bench_window_cycles,2238
-pic,cell_area_um2,2.63432e+06
+pic,cell_area_um2,2.65629e+06
 pic,core_area_um2,6.0429e+06
 pic,die_area_um2,6.15799e+06
 pic,excepted_endpoints,26956
 pic,exceptions,13
-pic,hold_slack_ns,0.049007
+pic,hold_slack_ns,0.042977
 pic,max_delays_ns,8.68
 pic,period_ns,8.68
-pic,power_mw,117.615
-pic,setup_slack_ns,0.27782
-pic,synth_cells,137133
-pic,timed_endpoints,115035
+pic,power_mw,61.2368
+pic,setup_slack_ns,0.485178
+pic,synth_cells,136753
+pic,timed_endpoints,115107
 pic,window_cycles_at_16_lanes,2238
-pic,wire_length_um,1.00818e+07
+pic,wire_length_um,9.99777e+06
 pic_b,bench_lanes,16
 pic_b,bench_window_cycles,2238
 pic_b,cell_area_um2,2.63525e+06
