@@ -20,3 +20,9 @@ signoff,0.681,0.00,0.036,0,0,,baf7882 (stepping B run B1 with --record: SIGNOFF 
 signoff,0.278,0.00,0.049,0,0,2634300,de2f426 (release run on a clean clone: SIGNOFF PASS pic with --release; stopped in stepping B's own checks to rerun on the extended test),runs/release_1_0.rst
 signoff,0.278,0.00,0.049,0,0,2634300,8cd2485 (release 1.0: make release on a clean clone; SIGNOFF PASS pic with --release),runs/release_1_0.rst
 signoff,0.681,0.00,0.036,0,0,,8cd2485 (release 1.0: make release on a clean clone; SIGNOFF PASS pic_b with --release),runs/release_1_0.rst
+synthesis,-1.351,-568.33,,,,2139717,2ebc81a (RTL 1.1),runs/rtl_1_1.rst
+route,0.858,0.00,0.027,0,0,2654389,working tree after 2ebc81a (first 1.1 layout; scan_en slew 1.124 ns),runs/layout_1_1.rst
+route,0.282,0.00,0.029,0,0,2652471,c0fc674 (second 1.1 layout; control trees sized for their wire),runs/layout_1_1.rst
+signoff,0.485,0.00,0.043,0,0,2656291,c0fc674 (1.1 sign-off run A1 with --record: SIGNOFF PASS pic),runs/release_1_1.rst
+eco,0.531,0.00,0.034,0,0,,c0fc674 (1.1 stepping B ECO; router's timer; 0 pins over 1.0 ns; 0.08% moved or resized),runs/layout_1_1.rst
+signoff,0.717,0.00,0.054,0,0,2657061,c0fc674 (1.1 sign-off run B1 with --record: SIGNOFF PASS pic_b),runs/release_1_1.rst
