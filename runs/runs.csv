@@ -26,3 +26,5 @@ route,0.282,0.00,0.029,0,0,2652471,c0fc674 (second 1.1 layout; control trees siz
 signoff,0.485,0.00,0.043,0,0,2656291,c0fc674 (1.1 sign-off run A1 with --record: SIGNOFF PASS pic),runs/release_1_1.rst
 eco,0.531,0.00,0.034,0,0,,c0fc674 (1.1 stepping B ECO; router's timer; 0 pins over 1.0 ns; 0.08% moved or resized),runs/layout_1_1.rst
 signoff,0.717,0.00,0.054,0,0,2657061,c0fc674 (1.1 sign-off run B1 with --record: SIGNOFF PASS pic_b),runs/release_1_1.rst
+signoff,0.485,0.00,0.043,0,0,2656291,cc6eece (release 1.1: make release on a clean clone; SIGNOFF PASS pic with --release),runs/release_1_1.rst
+signoff,0.717,0.00,0.054,0,0,2657061,cc6eece (release 1.1: make release on a clean clone; SIGNOFF PASS pic_b with --release),runs/release_1_1.rst

@@ -24,7 +24,7 @@ table and code RAM north), drawn by `make picture`. Stepping B's layout differs 
 | release | commit | what changed | workload power | setup, slow (A / B) | hold, fast (A / B) | run |
 |---|---|---|---|---|---|---|
 | 1.0 | 8cd2485 | first release | 117.6 mW | +0.278 / +0.681 ns | +0.049 / +0.036 ns | release run of 1.0, run record Release 1.0 |
-| 1.1 | this commit, pending its release run | 36 clock gates, the flow's via resistance, control-tree sizing | 61.2 mW | +0.485 / +0.717 ns | +0.043 / +0.054 ns | sign-off runs A1 and B1 of 1.1, run record Release 1.1 |
+| 1.1 | cc6eece | 36 clock gates, the flow's via resistance, control-tree sizing | 61.2 mW | +0.485 / +0.717 ns | +0.043 / +0.054 ns | release run of 1.1, run record Release 1.1 |
 
 Release 1.0 rebuilds from its own commit: `git checkout 8cd2485 && make release` in a clean
 checkout. Its records (runs/release_1_0.rst and the records before it) stay as written. It
@@ -32,7 +32,12 @@ kept its open items in `signoff/pending`, from before the testbench was locked.
 
 ## Targets and results of release 1.1
 
-Every figure below comes from the sign-off runs A1 and B1 of release 1.1 (`signoff run ... --record` on the layouts that c0fc674 builds, which later commits leave alone) and the own checks run on the same layouts, unless its row names another run. "Own check" names the make target that `make release` runs; runs/ has the
+Release 1.1 is commit cc6eece. `make release` on a clean clone of it, with an empty build folder, rebuilt both layouts from the RTL in 100 minutes and gave
+
+    SIGNOFF PASS pic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pic_b: 31 passed; not applicable: rebuilt, levels, faults
+
+with every own check passing. Every figure below comes from that release run and from the sign-off runs A1 and B1 that recorded runs/signoff.csv on the same, byte-identical layouts, unless its row names another run. Later commits change only documents. CI (`bash .ci/run`, empty HOME) on a clean clone of cc6eece passed 17 of 17 steps in 12.4 minutes. "Own check" names the make target that `make release` runs; runs/ has the
 records and runs/runs.csv the run table. The tools each step uses are listed in tools/.
 
 ### Stepping A
@@ -60,7 +65,7 @@ records and runs/runs.csv the run table. The tools each step uses are listed in 
 | static IR drop | 3% per rail | 0.059% (0.71 mV) on the worse rail, on an assumed 180 um chip grid | ir | met, on the assumed grid |
 | scan chains | 8 chains, flushed in shift mode, gates open | 7 x 3,100 or 3,101 on clk, 59 on fe_clk, flushed | own check `scan-shift` | met |
 | control outputs after reset | never unknown | known after both resets, rst_n alone, fe_rst_n alone | own check `gate-reset` | met |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS pic: 29 passed (run A1, without the release bars) | run A1 | met; release run pending |
+| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS pic: 30 passed | release run | met, signed off |
 
 ### Stepping B
 
@@ -77,11 +82,11 @@ records and runs/runs.csv the run table. The tools each step uses are listed in 
 | scan chains and resets on the ECO netlist | as stepping A | the same 8 chains traced and flushed; control outputs known after both resets, rst_n alone, fe_rst_n alone | own checks `scan-shift`, `gate-reset` | met |
 | equivalence | with RTL 1.1 and stepping A's synthesized netlist | rtl: 21,749 of 21,869 next states proved, the rest of the compare points on 20,000 random cycles; equiv: all 21,761 registers proved | rtl, equiv | met |
 | static IR drop | 3% per rail | 0.059% (0.71 mV) on the worse rail, on the assumed grid | ir | met, on the assumed grid |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS pic_b: 30 passed (run B1, without the release bars) | run B1 | met; release run pending |
+| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS pic_b: 31 passed | release run | met, signed off |
 
 ## What is closed and what is open
 
-Closed and signed off: the specification (the Voltri-PIC plan and interface), the reference
+Both steppings of release 1.1 are signed off. Closed and signed off: the specification (the Voltri-PIC plan and interface), the reference
 model, RTL 1.1 (release 1.0's RTL with 36 clock gates, frozen again with this layout; see the
 plan, section RTL freeze), the testbench, both modes' constraints for both steppings,
 synthesis, scan, floorplan, placement, clock trees, control and reset trees, routing, fill and
