@@ -27,7 +27,7 @@ table and code RAM north), drawn by `make picture`. Stepping B's layout differs 
 | 1.1 | cc6eece | 36 clock gates, the flow's via resistance, control-tree sizing | 61.2 mW | +0.485 / +0.717 ns | +0.043 / +0.054 ns | release run of 1.1, run record Release 1.1 |
 
 Release 1.0 rebuilds from its own commit: `git checkout 8cd2485 && make release` in a clean
-checkout. Its records (runs/release_1_0.rst and the records before it) stay as written. It
+checkout. Its run records (Release 1.0 and those before it) stay as written. It
 kept its open items in `signoff/pending`, from before the testbench was locked.
 
 ## Targets and results of release 1.1
