@@ -1,4 +1,4 @@
-// Clock gate cell for the formal runs: the enable is latched while the clock is low
+// Behavioural clock gate cell for the proofs and the activity run, latch open while the clock is low
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,

@@ -44,8 +44,9 @@ bench = [ROOT / name for name in design["bench"]["files"]]
 kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
 macros = [kit / "RM_IHPSG13_1P_core_behavioral_bm_bist.v", kit / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 macros += [kit / f"{name}.v" for name in design["macros"]]
-probe = [ACTIVITY / name for name in
-         ("sg13g2_slgcp_1.sv", "pic_activity_counter.sv", "pic_activity_gate.sv", "pic_activity_probe.sv", "pic_activity_top.sv")]
+probe = [ROOT / "formal" / "sg13g2_slgcp_1.sv"]
+probe += [ACTIVITY / name for name in
+          ("pic_activity_counter.sv", "pic_activity_gate.sv", "pic_activity_probe.sv", "pic_activity_top.sv")]
 sources = macros + rtl + bench + probe
 missing = [str(path) for path in sources if not path.is_file()]
 if missing:
