@@ -302,11 +302,12 @@ TopMetal2 straps connect to our TopMetal1 straps by vias wherever they cross,
 and the block draws nothing on TopMetal2.
 
 The requirements allow 3% static drop on each rail, and the block's drop and
-the chip's drop down to our straps add up within it. In the sign-off runs of
-release 1.1 the block dropped 0.059% (0.71 mV) on the worse rail at 61.2 mW of
-workload power, about 2% of the limit, the same drop as release 1.0 gave at
-117.6 mW. The chip's grid down to the
-TopMetal2 straps may therefore take the remaining 2.94%.
+the chip's drop down to our straps add up within it. In the release run of
+release 1.1 the block dropped at most 0.711 mV (0.059%) on VDD and 0.654 mV on
+VSS, about 2% of the limit, with the drop check given the workload's 61.2 mW
+instance by instance. Sign-off run A1 gave the same figures from identical
+drop and power files. The chip's grid down to the TopMetal2 straps may
+therefore take the remaining 2.94%.
 
 The drop analysis assumes the chip's TopMetal2 straps run east to west over
 the block at a pitch of 180 um, one VDD and one VSS strap in each pitch. The
@@ -315,6 +316,47 @@ lies 90 um above its VDD strap. The block is fed at every point where such a
 strap crosses one of its own TopMetal1 straps of the same net, which gives 504
 (VDD) or 462 (VSS) feed points. A chip grid with a wider pitch gives the block
 fewer feed points and more drop.
+
+The worst drop follows the current of single rail crossings, not the total
+power. Each Metal1 rail reaches the TopMetal1 straps of its net every 72 um
+through a stack of vias of about 20 ohm, a figure fitted to the drop and the
+current at 9,325 of the VDD stacks in the release run. The worst VDD point lies
+midway between two stacks that carry 31.4 and 31.6 uA. Of its 0.711 mV, about
+0.63 mV falls across the stack, 0.07 mV along the rail and 0.01 mV on the
+straps from the feed points. It lies 70 um from the nearest feed point, while
+the point farthest from any feed point (101 um) drops 0.25 mV. The 35 cells on
+its 72 um of rail draw 36.8 uA, mostly leaf buffers of the ungated clock tree
+(``clkbuf_leaf_476_clk``, 7.6 uA) and registers of the regeneration sum, whose
+power release 1.1 left as it was (the run record Layout 1.1, section Power).
+The clock gates halved the average drop, but the busiest stacks, beside such
+buffers and registers, carry as much current as in release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - release 1.1
+     - release 1.0
+   * - workload power
+     - 61.2 mW
+     - 117.6 mW
+   * - worst drop, VDD / VSS
+     - 0.711 / 0.654 mV
+     - 0.680 / 0.706 mV
+   * - average drop, VDD / VSS
+     - 0.114 / 0.116 mV
+     - 0.216 / 0.219 mV
+   * - current of a VDD via stack, median / largest
+     - 3.8 / 37.1 uA
+     - 9.6 / 34.9 uA
+
+Release 1.0's 0.71 mV was therefore another point, on VSS, beside a large
+clock-tree buffer and regeneration registers, with stacks at 31.6 and
+32.6 uA. Its figures come from the release run of de2f426 (the run record
+Release 1.0), which built release 1.0's layout from the same RTL and scripts
+and gave the same sign-off figures. ``scripts/drop_report.py`` prints these
+figures from a sign-off run's drop and power files and the routed layout.
 
 Blockages
 ---------
