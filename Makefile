@@ -9,17 +9,38 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 TOP = pic
-BUILD = build/$(TOP)
+# The layout that a build makes: pic, the main design of both steppings, or pic_compact, the
+# derivative in the smaller outline (LAYOUT=pic_compact), which reads its own settings over the
+# main design's and builds in its own folder.
+LAYOUT ?= pic
+BUILD = build/$(LAYOUT)
 STAMP = python3 tools/stamp.py
 # SIGNOFF_FLAGS=--release gives the release bars to both steppings' whole sign-offs (make release)
 SIGNOFF_FLAGS ?=
-SIGNOFF = signoff run signoff/$(TOP).toml
+SIGNOFF = signoff run signoff/$(LAYOUT).toml
 
 # the RTL in the order that design.json gives
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SDC_FUNC = constraints/pic_func.sdc
-SDC_SHIFT = constraints/pic_shift.sdc
 SDC_HELPER = /opt/signoff/sdc.tcl
+
+# what sets the layouts apart; the derivative is closed at stepping B's limits from its first layout
+SDC_FUNC_pic = constraints/pic_func.sdc
+SDC_SHIFT_pic = constraints/pic_shift.sdc
+MAX_SLEW_pic = 1.5
+MAX_SKEW_pic = 0.6
+SDC_FUNC_pic_compact = constraints/pic_func_b.sdc
+SDC_SHIFT_pic_compact = constraints/pic_shift_b.sdc
+MAX_SLEW_pic_compact = 1.0
+MAX_SKEW_pic_compact = 0.54
+LAYOUT_SETTINGS_pic_compact = flow/settings_compact.tcl
+SDC_FUNC = $(SDC_FUNC_$(LAYOUT))
+SDC_SHIFT = $(SDC_SHIFT_$(LAYOUT))
+MAX_SLEW = $(MAX_SLEW_$(LAYOUT))
+MAX_SKEW = $(MAX_SKEW_$(LAYOUT))
+export LAYOUT_SETTINGS = $(LAYOUT_SETTINGS_$(LAYOUT))
+ifeq ($(SDC_FUNC),)
+$(error no layout $(LAYOUT): give LAYOUT=pic or LAYOUT=pic_compact)
+endif
 
 # kit views
 export PDK_ROOT ?= /opt/pdk
@@ -36,9 +57,9 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 MACRO_LEFS = $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro)_c2_bm_bist.lef) $(KIT)/sg13g2_sram/lef/$(macro)_c2_bm_bist.lef))
 
 # each stage's own scripts
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/floorplan.py flow/settings.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/place.tcl flow/settings.tcl flow/scan_stitch.tcl flow/control_trees.tcl
-ROUTE_SCRIPTS = flow/route.tcl flow/settings.tcl flow/corners.tcl $(ROUTER_HOOKS)
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/floorplan.py flow/settings.tcl $(LAYOUT_SETTINGS) flow/scan_swap.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/settings.tcl $(LAYOUT_SETTINGS) flow/history_fence.tcl flow/scan_stitch.tcl flow/control_trees.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/settings.tcl $(LAYOUT_SETTINGS) flow/corners.tcl $(ROUTER_HOOKS)
 
 # stage folders and results
 SYNTH_DIR = $(BUILD)/synth
@@ -63,17 +84,21 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export SLOW_LIB_FILES = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
-.PHONY: activity formal power-units synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check control-trees correlate unit-picture unit-paths scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants coverage ci signoff
+.PHONY: cts-clock-check area-by-stage drop-report activity formal power-units synth floorplan place equiv equiv-place early bench fourstate model known-miss floorplan-check cts route gds clock-check control-trees correlate unit-picture unit-paths scan-shift gate-reset gatesim-self-test hold-share layout-check picture mutants coverage ci signoff
+
+# Both layouts synthesize with stepping A's functional constraints, since the two limits in which
+# stepping B differs (hold uncertainty, transition) are met in the layout.
+SYNTH_SDC = constraints/pic_func.sdc
 
 # Synthesis reads a copy of the RTL, which the equivalence check then proves against, so
 # that an edit while the flow runs cannot set the two apart.
 synth:
 	@mkdir -p $(SYNTH_DIR)
 	@$(STAMP) $(SYNTH_DIR)/stage.sha256 --name synth --word "$(SYNTH_VERSION)" \
-	  --input tools/synth.tcl --input tools/unit_report.py --input $(SDC_FUNC) --input $(SDC_HELPER) \
+	  --input tools/synth.tcl --input tools/unit_report.py --input $(SYNTH_SDC) --input $(SDC_HELPER) \
 	  $(addprefix --input ,$(RTL_FILES)) --output $(NETLIST) --output $(SYNTH_DIR)/units.rst \
 	  "rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL_FILES) $(SYNTH_DIR)/rtl/ && \
-	   $(SYNTH_RUN) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_COPY) 2>&1 | tee $(SYNTH_DIR)/synth.log && \
+	   $(SYNTH_RUN) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_COPY) 2>&1 | tee $(SYNTH_DIR)/synth.log && \
 	   $(SYNTH_HIERARCHY) $(RTL_COPY) >> $(SYNTH_DIR)/synth.log 2>&1 && \
 	   python3 tools/unit_report.py --netlist $(NETLIST) --hierarchy $(SYNTH_DIR)/hierarchy.v \
 	     $(addprefix --lib ,$(SLOW_LIB) $(MACRO_SLOW_LIBS)) --csv $(SYNTH_DIR)/units.csv --rst $(SYNTH_DIR)/units.rst"
@@ -171,7 +196,8 @@ CTS_DIR = $(BUILD)/cts
 cts: place
 	@mkdir -p $(CTS_DIR)
 	@$(STAMP) $(CTS_DIR)/stage.sha256 --name cts --word "$(PNR_VERSION)" \
-	  --input flow/cts.tcl --input flow/settings.tcl --input flow/corners.tcl --input $(PLACED_DEF) --input $(SDC_FUNC) \
+	  --input flow/cts.tcl --input flow/settings.tcl $(addprefix --input ,$(LAYOUT_SETTINGS)) --input flow/corners.tcl \
+	  --input $(PLACED_DEF) --input $(SDC_FUNC) \
 	  --output $(CTS_DIR)/grt.def \
 	  "RESULTS_DIR=$(CTS_DIR) $(PNR_RUN) $(CTS_DIR)/cts.log flow/cts.tcl"
 
@@ -208,21 +234,28 @@ gds: route
 	     -rd out_file=$(GDS) -rd tech_file=$(ROUTE_DIR)/$(TOP).lyt -rd layer_map=$(GDS_LAYER_MAP) \
 	     -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ROUTE_DIR)/gds.log"
 
+# The same check on the tree stage's layout, with wires estimated from the placement, to judge a tree
+# before routing.
+cts-clock-check: cts
+	python3 scripts/clock_check.py $(CTS_DIR)/grt.def --sdc $(SDC_FUNC) --other-sdc $(SDC_SHIFT) \
+	  --max-slew $(MAX_SLEW) --max-skew $(MAX_SKEW) --sinks $(CTS_DIR)/clock_sinks | tee $(CTS_DIR)/clock_check.txt
+
 # insertion delay and skew of clk, and the slew of every clock pin, at both corners on the routed
 # wires' parasitics of each corner; the slews in both modes
 clock-check: route
-	python3 scripts/clock_check.py $(ROUTED_DEF) --spef $(CORNER_SPEFS) \
-	  --sinks $(ROUTE_DIR)/clock_sinks | tee $(ROUTE_DIR)/clock_check.txt
+	python3 scripts/clock_check.py $(ROUTED_DEF) --spef $(CORNER_SPEFS) --sdc $(SDC_FUNC) --other-sdc $(SDC_SHIFT) \
+	  --max-slew $(MAX_SLEW) --max-skew $(MAX_SKEW) --sinks $(ROUTE_DIR)/clock_sinks | tee $(ROUTE_DIR)/clock_check.txt
 
 # insertion delay, skew and slew of the scan_en, test_mode and reset trees, at both corners in both modes
 control-trees: route
-	python3 scripts/control_trees.py $(ROUTED_DEF) --spef $(CORNER_SPEFS) | tee $(ROUTE_DIR)/control_trees.txt
+	python3 scripts/control_trees.py $(ROUTED_DEF) --spef $(CORNER_SPEFS) --modes $(SDC_FUNC) $(SDC_SHIFT) \
+	  --max-slew $(MAX_SLEW) | tee $(ROUTE_DIR)/control_trees.txt
 
 # The flow's and the sign-off's readings of the routed layout side by side: the router's timer on one
 # extraction and on the extraction per corner, and OpenSTA on the flow's and, after a sign-off run,
 # on the sign-off's parasitics of each corner.
 CORRELATION_DIR = $(ROUTE_DIR)/correlation
-SIGNOFF_PARASITICS = build/signoff/$(TOP)/parasitics
+SIGNOFF_PARASITICS = build/signoff/$(LAYOUT)/parasitics
 # The flow platform's copies of the Liberty files (an older revision of the cells' views), which
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 # the sign-off reads, and the kit's for the SRAM that the platform lacks
@@ -249,12 +282,16 @@ correlate: route
 	done
 	@cat $(CORRELATION_DIR)/correlation.txt; grep -h '^ROW' $(CORRELATION_DIR)/sta_*.log | sed 's/^ROW //'
 
-# the layout picture of the README, the routed block drawn by OpenROAD
+# the layout pictures of the README, the routed block drawn by OpenROAD
+PICTURE_SUFFIX_pic =
+PICTURE_SUFFIX_pic_compact = _compact
+PICTURE_SUFFIX = $(PICTURE_SUFFIX_$(LAYOUT))
+
 picture: route
 	@mkdir -p doc/images
-	DEF=$(ROUTED_DEF) PICTURE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
+	DEF=$(ROUTED_DEF) PICTURE=doc/images/routed$(PICTURE_SUFFIX).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
-	pngquant --force --quality=40-70 --output doc/images/routed.png doc/images/routed.png
+	pngquant --force --quality=40-70 --output doc/images/routed$(PICTURE_SUFFIX).png doc/images/routed$(PICTURE_SUFFIX).png
 
 # the placed block coloured by unit, drawn by OpenROAD's viewer without a display
 unit-picture: place
@@ -262,7 +299,7 @@ unit-picture: place
 	DEF=$(PLACED_DEF) PLAN=$(FLOORPLAN_DIR)/floorplan_plan.tcl PICTURE=$(PLACE_DIR)/placement_units.png \
 	  UNIT_TABLE=$(PLACE_DIR)/units.txt QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash -exit flow/unit_picture.tcl > $(PLACE_DIR)/unit_picture.log 2>&1
-	pngquant --force --output doc/images/placement_units.png 16 $(PLACE_DIR)/placement_units.png
+	pngquant --force --output doc/images/placement_units$(PICTURE_SUFFIX).png 16 $(PLACE_DIR)/placement_units.png
 
 # the residual broadcast and the code history on the routed wires of each corner, under stepping B's
 # functional constraints
@@ -293,18 +330,45 @@ activity:
 
 # workload power by unit and register group, from the instance table of the last sign-off run
 # (POWER_RUN=folder of another run, POWER_LABEL=its name)
-POWER_RUN ?= build/signoff/$(TOP)
+POWER_RUN ?= build/signoff/$(LAYOUT)
 POWER_LABEL ?= the sign-off run in $(POWER_RUN)
 
 power-units:
 	python3 scripts/power_by_unit.py --instances $(POWER_RUN)/power/instances.tsv --def $(ROUTED_DEF) \
 	  --label "$(POWER_LABEL)" --rst $(BUILD)/power_units.rst
 
+# Standard-cell area by stage against release 1.1's layout, whose figures this script gave on the
+# DEFs of release 1.1's release run.
+AREA_REFERENCE = --reference "entering placement" 2.457 --reference "after repair" 2.577 \
+  --reference "after trees" 2.652 --reference "after routing" 2.656
+SCAN_PAIRS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+
+area-by-stage: route
+	python3 scripts/area_by_stage.py --stage "entering placement" $(FLOORPLAN_DIR)/floorplan.def \
+	  --stage "after repair" $(PLACED_DEF) --stage "after trees" $(CTS_DIR)/grt.def --stage "after routing" $(ROUTED_DEF) \
+	  $(AREA_REFERENCE) \
+	  --lef $(SC_LEF) --scan-map $(SCAN_PAIRS) | tee $(ROUTE_DIR)/area_by_stage.txt
+
+# the worst points of the static drop, with the current drawn around them, from the drop and power
+# files of the last sign-off run (DROP_RUN=folder of another run, DROP_LABEL=its name)
+DROP_RUN ?= build/signoff/$(LAYOUT)
+DROP_LABEL ?= the sign-off run in $(DROP_RUN)
+
+drop-report:
+	python3 scripts/drop_report.py --run $(DROP_RUN) --def $(ROUTED_DEF) --label "$(DROP_LABEL)"
+
 # line and branch coverage of the RTL by the bench, in CI from the RTL freeze on
 coverage:
 	$(SIGNOFF) --only coverage --out $(BUILD)/coverage
 
-CI_STEPS = tools model bench coverage mutants fourstate known-miss synth equiv floorplan place floorplan-check scan-shift gate-reset gatesim-self-test equiv-place early
+# The derivative is a level of its own: CI also places it, holds it to its floorplan and scan targets
+# and runs the sign-off's early check on its placed layout.
+CI_STEPS = tools model bench coverage mutants fourstate known-miss synth equiv floorplan place floorplan-check scan-shift gate-reset gatesim-self-test equiv-place early \
+  compact-place compact-floorplan-check compact-early
+
+compact-%:
+	@$(MAKE) --no-print-directory LAYOUT=pic_compact $*
 
 ci:
 	@passed=0; failed=0; \
@@ -321,7 +385,9 @@ ci:
 
 # The project's own checks on the routed layout, then the whole sign-off. Each own check runs even
 # where an earlier one failed, and any failure fails the target.
-SIGNOFF_CHECKS = clock-check control-trees hold-share layout-check scan-shift gate-reset gatesim-self-test
+SIGNOFF_CHECKS_pic = clock-check control-trees hold-share layout-check scan-shift gate-reset gatesim-self-test
+SIGNOFF_CHECKS_pic_compact = signoff-compact-config-check $(SIGNOFF_CHECKS_pic)
+SIGNOFF_CHECKS = $(SIGNOFF_CHECKS_$(LAYOUT))
 
 hold-share: route
 	python3 scripts/hold_share.py $(ROUTED_DEF) --lef $(SC_LEF) $(MACRO_LEFS)
@@ -329,19 +395,32 @@ hold-share: route
 layout-check: route
 	python3 scripts/check_floorplan.py $(ROUTED_DEF) --floorplan-def $(FLOORPLAN_DIR)/floorplan.def
 
-# Both steppings: stepping A's own checks and sign-off, then stepping B's (mk/signoff_b.mk), one
-# whole sign-off at a time. SIGNOFF_STEPPINGS=a or b runs one of them.
-SIGNOFF_STEPPINGS = a b
+.PHONY: own-checks
+own-checks: gds
+	@failed=0; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step GATE_NETLIST=$(ROUTED_NETLIST); then \
+	    echo "PASS $$step"; else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$failed own checks failed"; \
+	test $$failed -eq 0
+
+# The layout's own checks and sign-off, and for the main design then stepping B's (mk/signoff_b.mk),
+# one whole sign-off at a time. SIGNOFF_STEPPINGS=a or b runs one of the main design's steppings, and
+# SIGNOFF_OWN_CHECKS=0 leaves the own checks out where they have run already.
+SIGNOFF_STEPPINGS_pic = a b
+SIGNOFF_STEPPINGS_pic_compact = a
+SIGNOFF_STEPPINGS ?= $(SIGNOFF_STEPPINGS_$(LAYOUT))
+SIGNOFF_OWN_CHECKS ?= 1
 
 signoff: gds
 	@failed=0; \
 	if echo "$(SIGNOFF_STEPPINGS)" | grep -qw a; then \
-	  for step in $(SIGNOFF_CHECKS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step GATE_NETLIST=$(ROUTED_NETLIST); then \
-	      echo "PASS $$step"; else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
-	  done; \
-	  echo "=== sign-off, stepping A"; \
+	  if [ "$(SIGNOFF_OWN_CHECKS)" = 1 ]; then \
+	    $(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
+	  fi; \
+	  echo "=== sign-off, $(LAYOUT)"; \
 	  $(SIGNOFF) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	fi; \
 	if echo "$(SIGNOFF_STEPPINGS)" | grep -qw b; then \
@@ -351,11 +430,29 @@ signoff: gds
 	echo "$$failed failed"; \
 	test $$failed -eq 0
 
-# The release: both steppings' own checks and whole sign-offs with the release bars, where nothing
-# may be open.
+# The release: both steppings of the main design and the derivative, each with its own checks and
+# whole sign-off under the release bars, where nothing may be open, and the main design's routed
+# layouts held to release 1.1's. The two layouts are built side by side, and the derivative's own
+# checks run beside the main design's sign-offs, which run one at a time.
+RELEASE_1_1_LAYOUTS = runs/release_1_1_layouts.sha256
+
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	@$(MAKE) --no-print-directory -j 2 gds compact-gds
+	@failed=0; \
+	mkdir -p build/pic_compact; \
+	$(MAKE) --no-print-directory own-checks LAYOUT=pic_compact > build/pic_compact/own_checks.log 2>&1 & \
+	compact_checks=$$!; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || failed=$$((failed + 1)); \
+	echo "=== release 1.1's routed layouts"; \
+	sha256sum -c $(RELEASE_1_1_LAYOUTS) || failed=$$((failed + 1)); \
+	echo "=== derivative's own checks"; \
+	wait $$compact_checks || failed=$$((failed + 1)); \
+	cat build/pic_compact/own_checks.log; \
+	$(MAKE) --no-print-directory signoff LAYOUT=pic_compact SIGNOFF_OWN_CHECKS=0 SIGNOFF_FLAGS=--release \
+	  || failed=$$((failed + 1)); \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
 
 # stepping B and the hand-off views
-include mk/eco.mk mk/signoff_b.mk mk/views.mk mk/equiv_release.mk
+include mk/eco.mk mk/signoff_b.mk mk/compact.mk mk/views.mk mk/equiv_release.mk

@@ -33,7 +33,7 @@ set CTS_ROOT_BUFFER sg13g2_buf_16
 set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60
-set CTS_MAX_SKEW 0.15
+set CTS_MAX_SKEW [expr {[info exists CLOCK_TREE_MAX_SKEW] ? $CLOCK_TREE_MAX_SKEW : 0.15}]
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters take at most 8 sinks. The skew
 # bound keeps the SRAM clock pins in line with the registers and leaves room for routing: at 0.25 ns
 # the arrivals spread over 0.42 ns at global route, and 0.67 ns with the derates. No buffer

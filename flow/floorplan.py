@@ -170,10 +170,13 @@ def main():
         west.append(on_tracks(x0, lower) + ("MX",))
         top = lower - 2 * halo
 
-    # East column, centred on the core height, in the same facing pairs.
+    # East column, centred on the core height, in the same facing pairs. In a smaller die it can stand
+    # on the south edge, beside the regeneration, and leave the north-east to the code history.
     stack = 4 * residual_h + 2 * channel + 2 * halo
     east_x = on_tracks(x1 - residual_w, 0)[0]
     top = y0 + (core_height + stack) / 2
+    if settings.get("EAST_COLUMN", "centre") == "south":
+        top = y0 + halo + stack + 0.42
     east = []
     for pair in range(2):
         upper = top - residual_h
@@ -207,6 +210,8 @@ def main():
     exclusions.append("top:" + span(x0, x0 + antenna_w))
     exclusions.append("top:" + span(finger_x, finger_x + finger_w))
     exclusions.append("top:" + span(code_x, code_x + code_w))
+    if east[-1][1] - y0 < 2 * halo:
+        exclusions.append("bottom:" + span(east_x, east_x + residual_w))
 
     southwest = float(settings["SOUTHWEST_PIN_SPAN"])
     regions = [
@@ -218,10 +223,13 @@ def main():
     ]
 
     # Room for stepping B: beside the residual broadcast west of the east column, and under the code RAM.
-    broadcast = (east_x - 2 * halo - float(settings["STEPPING_B_BROADCAST_WIDTH"]), east[-1][1],
-                 east_x - halo, east[0][1] + residual_h)
-    history = (code_x - 2 * halo, code[1] - halo - float(settings["STEPPING_B_HISTORY_DEPTH"]),
-               code_x + code_w + 2 * halo, code[1] - halo)
+    # A layout that is closed at stepping B's limits from the start has no rooms.
+    rooms = []
+    if settings.get("STEPPING_B_ROOMS", "1") != "0":
+        rooms.append((east_x - 2 * halo - float(settings["STEPPING_B_BROADCAST_WIDTH"]), east[-1][1],
+                      east_x - halo, east[0][1] + residual_h))
+        rooms.append((code_x - 2 * halo, code[1] - halo - float(settings["STEPPING_B_HISTORY_DEPTH"]),
+                      code_x + code_w + 2 * halo, code[1] - halo))
 
     placed_area = cell_area + macro_area
     core = core_width * core_height
@@ -247,7 +255,7 @@ def main():
             out.write("  {{%s} %s}\n" % (names, region))
         out.write("}\n\n")
         out.write("# lower density for stepping B buffers\n")
-        out.write("set room_regions {\n  {%.2f %.2f %.2f %.2f}\n  {%.2f %.2f %.2f %.2f}\n}\n" % (broadcast + history))
+        out.write("set room_regions {\n%s}\n" % "".join("  {%.2f %.2f %.2f %.2f}\n" % room for room in rooms))
 
     print("floorplan: die %.2f x %.2f um (%.4f), core %.2f x %.2f um" % (die_width, die_height, die_width / die_height,
                                                                        core_width, core_height))

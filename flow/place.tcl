@@ -41,6 +41,11 @@ foreach {name net} [control_nets] {
   $net setDoNotTouch 1
 }
 
+# A layout may hold the code history and the tap multiplexers in a fence of their own.
+if {[info exists HISTORY_FENCE_DENSITY]} {
+  source $flow_dir/history_fence.tcl
+}
+
 # first global placement
 set pad $CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY -pad_left $pad -pad_right $pad
@@ -62,11 +67,50 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+if {[info exists history_region]} {
+  odb::dbGroup_destroy $history_group
+  odb::dbRegion_destroy $history_region
+}
 
 # electrical repair
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Area recovery: cells on paths with slack to spare are sized down, where a layout asks for it.
+# the buffers that stand at the ports
+proc port_buffers {} {
+  set cells {}
+  foreach port [get_ports *] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_buf* [get_property $cell ref_name]]} {
+        lappend cells $cell
+      }
+    }
+  }
+  return $cells
+}
+
+# The control trees and the port buffers are kept as built.
+if {[info exists AREA_RECOVERY_PERCENT] && $AREA_RECOVERY_PERCENT > 0} {
+  set kept [concat [get_cells -quiet *_tree_*] [port_buffers]]
+  set_dont_touch $kept
+  report_design_area
+  repair_timing -recover_power $AREA_RECOVERY_PERCENT -setup_margin $AREA_RECOVERY_SETUP_MARGIN
+  report_design_area
+  unset_dont_touch $kept
+}
+
+# A layout can keep its port buffers from the later repairs, which may take out a buffer that the
+# placer's timing repair put at a port in place of the port's own.
+if {[info exists KEEP_PORT_BUFFERS] && $KEEP_PORT_BUFFERS} {
+  set_dont_touch [port_buffers]
+}
 
 # legal placement
 set_placement_padding -global -left $CELL_PAD_IN_SITES_DETAIL_PLACEMENT -right $CELL_PAD_IN_SITES_DETAIL_PLACEMENT

@@ -56,3 +56,8 @@ set TIMING_DERATE_LATE 1.05
 set MIN_ROUTING_LAYER Metal1
 set MAX_ROUTING_LAYER Metal5
 set ROUTING_LAYER_ADJUSTMENTS {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# A derivative layout names a file of its own settings, read over these.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}

@@ -24,7 +24,9 @@ import re
 import sys
 
 a_config, a_limits, b_config, out_config, out_limits = sys.argv[1:6]
-begin = "# copied from signoff/pic.toml by make signoff-b-config, down to the end of the copy"
+# the derivative's configuration leaves out more of stepping A's tables, and has locked limits of its own
+skipped = sys.argv[6].split(",") if len(sys.argv) > 6 else ["files", "mode", "retimed"]
+begin = re.compile(r"# copied from signoff/pic\.toml by make signoff-[a-z]+-config, down to the end of the copy\Z")
 end = "# end of the copy"
 header = re.compile(r"^\[\[?([A-Za-z_.]+)\]\]?\s*(#.*)?\Z")
 
@@ -42,7 +44,7 @@ for line in open(a_config).read().splitlines():
         blocks[-1][1].append(line)
 copied = []
 for table, lines in blocks:
-    if table in ("files", "mode", "retimed"):
+    if table in skipped:
         print("signoff-b-config: stepping A's [" + table + "] is left out", file=sys.stderr)
         continue
     if table is None:
@@ -50,12 +52,15 @@ for table, lines in blocks:
     copied.append("\n".join(lines).strip("\n"))
 
 own = open(b_config).read().splitlines()
-if begin not in own or end not in own:
+starts = [index for index, line in enumerate(own) if begin.match(line)]
+if len(starts) != 1 or end not in own:
     sys.exit("signoff-b-config: " + b_config + " has lost its copy markers")
-head = own[:own.index(begin) + 1]
+head = own[:starts[0] + 1]
 tail = own[own.index(end):]
 with open(out_config, "w") as output:
     output.write("\n".join(head) + "\n" + "\n\n".join(copied) + "\n\n" + "\n".join(tail) + "\n")
+if out_limits == "-":
+    sys.exit(0)
 
 # stepping A's limits with 60 ps of hold uncertainty and a 1.0 ns transition limit
 lines = open(a_limits).read().splitlines()

@@ -206,6 +206,9 @@ def main():
     ratio = width / height
     report.check("die_ratio", abs(ratio - DIE_RATIO) <= RATIO_TOLERANCE,
                  "%.2f x %.2f um, %.4f against %.1f" % (width, height, ratio, DIE_RATIO))
+    if settings.get("DIE_AREA_MAX"):
+        report.check("die_area", width * height <= float(settings["DIE_AREA_MAX"]),
+                     "%.0f um2, at most %s" % (width * height, settings["DIE_AREA_MAX"]))
     rows = placed["rows"]
     row_height = 3.78
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
@@ -223,9 +226,10 @@ def main():
         else:
             start_cells += w * h
     utilization = 100.0 * (start_cells + start_macros) / core_area
-    report.check("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
+    bounds = tuple(float(value) for value in settings.get("START_UTILIZATION_RANGE", "").split()) or UTILIZATION
+    report.check("utilization", bounds[0] <= utilization <= bounds[1],
                  "%.2f%% at the start (%.0f um2 of cells and %.0f um2 of macros over %.0f um2 of core), target %.0f%% +-1"
-                 % (utilization, start_cells, start_macros, core_area, sum(UTILIZATION) / 2))
+                 % (utilization, start_cells, start_macros, core_area, sum(bounds) / 2))
     placed_cells = sum(cells[p["master"]]["size"][0] * cells[p["master"]]["size"][1]
                        for p in placed["components"].values() if p["master"] not in macro_names)
     print("note: %.2f%% after placement and repair" % (100.0 * (placed_cells + start_macros) / core_area))
@@ -328,7 +332,8 @@ def main():
         match = re.search(r"set room_regions \{(.*?)\n\}", open(plan).read(), re.S)
         if match:
             regions = [tuple(float(value) for value in box.split()) for box in re.findall(r"\{([^{}]*)\}", match.group(1))]
-    report.check("room_regions", len(regions) == 2, "%d room regions in %s" % (len(regions), plan))
+    rooms = 0 if settings.get("STEPPING_B_ROOMS", "1") == "0" else 2
+    report.check("room_regions", len(regions) == rooms, "%d room regions in %s, %d planned" % (len(regions), plan, rooms))
     for index, region in enumerate(regions):
         taken = 0.0
         for part in placed["components"].values():
@@ -521,12 +526,22 @@ def check_chains(report, design, cells, scan_cells):
                     loads.add((inst, pin))
         return loads, widest, depth, strangers
 
+    # The synchronizer's output reaches its bypass multiplexer directly or through buffers that timing
+    # repair put in.
     def reset_root(synchronizer):
         for inst in components:
             if inst.startswith(synchronizer + ".second") and (inst, "Q") in pin_net:
-                for load, pin in design["nets"][pin_net[(inst, "Q")]]:
-                    if load != "PIN" and components[load]["master"].startswith("sg13g2_mux2"):
-                        return pin_net.get((load, "X"))
+                nets = [pin_net[(inst, "Q")]]
+                while nets:
+                    net = nets.pop()
+                    for load, pin in design["nets"][net]:
+                        if load == "PIN":
+                            continue
+                        master = components[load]["master"]
+                        if master.startswith("sg13g2_mux2"):
+                            return pin_net.get((load, "X"))
+                        if master.startswith("sg13g2_buf") and (load, "X") in pin_net:
+                            nets.append(pin_net[(load, "X")])
         return None
 
     enable = design["pins"].get("scan_en")

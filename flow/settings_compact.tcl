@@ -1,0 +1,33 @@
+# The compact derivative, read over settings.tcl when the build gives LAYOUT=pic_compact
+
+# floorplan
+# The tallest die on the row grid whose width nearest 3:2 stays within 85% of the main design's
+# 6,157,987 um2 (5,229,990 um2). Its start utilization follows from it, 62.6%.
+set DIE_AREA {0 0 2800.80 1867.32}
+set DIE_AREA_MAX 5234000
+set START_UTILIZATION_RANGE {62 64}
+# The derivative is closed at stepping B's limits directly, so it needs no room for an ECO.
+set STEPPING_B_ROOMS 0
+# The residual banks stand on the south edge beside the regeneration, which leaves the north-east
+# corner below the code RAM to the code history.
+set EAST_COLUMN south
+
+# placement
+# The cells with the placer's padding fill 0.69 of the placeable area. The history fence holds its
+# cells at 55%, which leaves 0.72 for the rest, and the placer raises its target to 0.79 as it sizes
+# cells, so the rest is placed at up to 0.80.
+set PLACE_DENSITY 0.80
+# code history and tap multiplexers at 55% in a fence below the code RAM
+set HISTORY_FENCE_DENSITY 55
+# cells on paths with over 0.3 ns of setup slack are sized down after the electrical repair
+set AREA_RECOVERY_PERCENT 100
+set AREA_RECOVERY_SETUP_MARGIN 0.3
+# The tree stage's setup repair took out the buffer at two estimate inputs (est_data[5], est_data[6])
+# that the placer's timing repair had put in place of the ports' own, and the sign-off wants one at
+# every port.
+set KEEP_PORT_BUFFERS 1
+
+# routing
+# The routed tree is evened out towards this skew, since the tree builder leaves the clock's arrivals
+# spread over 0.30 ns on this die, and the skew with the 5% derates over the 0.54 ns aim.
+set CLOCK_TREE_ROUTED_SKEW 0.15
