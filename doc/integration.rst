@@ -439,12 +439,9 @@ groups for setup and the smaller for hold. The models also give the clock
 pins' minimum pulse width and minimum period (8.357 ns for ``clk`` at the
 slow corner in stepping A, 8.142 ns in stepping B, by the kit's Liberty). The
 router writes the abstract, the netlists and the models. OpenROAD's OpenRCX
-extracts the parasitics, as the sign-off does. On stepping A of release 1.0 at
-the slow corner the models' input setup and hold agreed with flat timing of the
-routed block within 6 ps, and the clock-to-output arcs within 5 ps once the 5%
-derate is applied; that comparison was not repeated for release 1.1. The models, like the flow, use the kit's
-cell libraries. The sign-off times the block with the flow scripts' copy of
-the standard-cell Liberty, an older revision with slightly lower pin
+extracts the parasitics, as the sign-off does. The models, like the flow, use
+the kit's cell libraries. The sign-off times the block with the flow scripts'
+copy of the standard-cell Liberty, an older revision with slightly lower pin
 capacitances. On the kit's files and the sign-off's parasitics the worst
 setup slack of stepping A at the slow corner reads +0.325 ns, against
 +0.485 ns at sign-off (the run record Layout 1.1, section Flow against
@@ -465,3 +462,85 @@ with the slow corner's early arcs, a typical model with the fast one's, early
 and late arcs swapped, early arcs or all clock-to-output arcs removed, a wrong
 scale and the other stepping's constraints), 16 copies in all, and expects
 each to fail.
+
+``make views-compare`` holds each functional model to flat timing of the
+routed layout (``scripts/model_timing_compare.py``) at all three corners. Both
+sides are timed in OpenROAD on the mode's hand-off constraints, with the port
+budgets taken out. Each input is launched by its clock's edge at the clock pin
+and each output is captured at its port with no external delay, so an input's
+slack is its required time and an output's arrival is its clock-to-output
+time. The flat side reads the routed DEF with the views' parasitics of the
+corner, and the other side reads the model in a wrapper. Both carry the
+block's clock uncertainty, which the models' setup and hold arcs leave out,
+and its derates, which act on the clock-to-output arcs alone. The one-cycle
+bound on the reset inputs is timed with the clock latency counted, because a
+model times every arc from its clock pin. The models' reset arcs are therefore
+looser than the block's own bound, by about 2.1 ns towards ``clk`` and 0.6 ns
+towards ``fe_clk``, and that bound is held by the sign-off alone. On release
+1.1's layouts the differences, model minus flat, over all ports are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - layout
+     - corner
+     - setup
+     - hold
+     - late clock to output
+     - early clock to output
+   * - stepping A
+     - slow
+     - -2.3 to +1.2 ps
+     - -0.4 to +39.7 ps
+     - -0.1 to +9.1 ps
+     - -4.1 to +1.9 ps
+   * - stepping A
+     - typical
+     - -0.2 to +1.6 ps
+     - -0.2 to +25.4 ps
+     - +0.4 to +3.2 ps
+     - -2.0 to +1.2 ps
+   * - stepping A
+     - fast
+     - -6.8 to +0.9 ps
+     - -0.1 to +16.1 ps
+     - +0.1 to +2.2 ps
+     - -1.7 to +0.9 ps
+   * - stepping B
+     - slow
+     - -2.3 to +1.2 ps
+     - -0.4 to +39.7 ps
+     - -0.4 to +9.1 ps
+     - -4.1 to +1.9 ps
+   * - stepping B
+     - typical
+     - -0.2 to +1.6 ps
+     - -0.2 to +25.4 ps
+     - -0.1 to +2.8 ps
+     - -2.0 to +1.2 ps
+   * - stepping B
+     - fast
+     - -6.8 to +0.9 ps
+     - -0.1 to +16.1 ps
+     - -0.2 to +1.9 ps
+     - -1.7 to +0.9 ps
+
+A positive setup difference, a negative hold difference, a negative late or a
+positive early difference makes a model optimistic. No model is more than 1.9
+ps optimistic (the early arrival of ``sym_data[9]`` at the slow corner). The
+largest difference is on the safe side: the models ask ``est_valid`` to be
+held 39.7 ps longer than flat timing does at the slow corner. The router's
+timer, which writes the models, reads that path into the symbol unit's
+estimate buffer 38 ps faster than OpenROAD does, 33 ps of it in one ``a22oi``
+gate, and its own flat timing of the port gives the model's figure. Without
+``est_valid`` the hold arcs agree within 9.0 ps and the setup arcs within 6.8
+ps. The scan shift models of stepping A, compared the same way by the script's
+``--mode shift``, came within 0.2 ps of these figures, and those of stepping B
+were not compared. The comparison fails where a model is more than 5 ps
+optimistic or more than 50 ps pessimistic, and on a missing file or a line
+that it cannot read. With the fast model in place of the slow one it failed on
+the model's name and corner and on every figure, by up to 3.15 ns. Release
+1.0's figures (6 ps on setup and hold and 5 ps on clock to output, stepping A
+at the slow corner) came from a comparison that left no script, and this one
+replaces them.

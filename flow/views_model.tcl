@@ -1,7 +1,8 @@
 # VIEWS_DEF: routed layout of the stepping
 # VIEWS_DIR: folder of the stepping's views, which holds the corner's parasitics
 # VIEWS_WORK: folder for the constraints as read
-# VIEWS_STEPPING: the stepping's letter, which goes into the library's name
+# VIEWS_STEPPING: the view set's name in the library's name (a, b, or compact for the derivative)
+# VIEWS_TITLE: the view set in the library's comment (Voltri-PIC stepping A)
 # VIEWS_MODE, VIEWS_CORNER: the mode and the corner of this model
 # VIEWS_LIBS: the corner's Liberty files
 # VIEWS_SDC: the mode's constraints, copied without their set_driving_cell lines
@@ -72,7 +73,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1$voltage_maps" text
-set title "Voltri-PIC stepping [string toupper $::env(VIEWS_STEPPING)], $mode mode, $corner"
+set title "$::env(VIEWS_TITLE), $mode mode, $corner"
 if {![regsub {comment\s*:\s*"[^"]*";} $text "comment : \"$title\";" text]} {
   error "$model has no library comment"
 }

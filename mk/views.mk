@@ -1,4 +1,4 @@
-# Hand-off views of each stepping
+# Hand-off views of each stepping, or of the compact derivative
 
 # The router writes the abstract, the netlists and the timing models. OpenROAD extracts the
 # parasitics, because the router's extraction gave 1.8% more net capacitance than the sign-off's
@@ -6,9 +6,14 @@
 VIEWS_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
 VIEWS_VERSION := $(shell openroad -version 2>/dev/null)
 VIEWS_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-VIEWS_STEPPINGS = a b
 VIEWS_MODES = func shift
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# The view sets of each layout: stepping A and B of the main design, and the derivative's one set,
+# which is closed at stepping B's limits.
+VIEWS_STEPPINGS_pic = a b
+VIEWS_STEPPINGS_pic_compact = compact
+VIEWS_STEPPINGS = $(VIEWS_STEPPINGS_$(LAYOUT))
 
 # Liberty files of each corner
 TYP_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -24,6 +29,7 @@ VIEWS_AFTER_a ?= gds
 VIEWS_SDC_func_a = $(SDC_FUNC)
 VIEWS_SDC_shift_a = $(SDC_SHIFT)
 VIEWS_DIR_a = $(BUILD)/views
+VIEWS_TITLE_a = Voltri-PIC stepping A
 
 # Stepping B: the ECO's layout. To try its views before the ECO has run, give VIEWS_AFTER_b empty
 # and VIEWS_SOURCE_b a folder with a routed.def and a pic.gds.
@@ -34,8 +40,19 @@ VIEWS_AFTER_b ?= gds-b
 VIEWS_SDC_func_b = constraints/pic_func_b.sdc
 VIEWS_SDC_shift_b = constraints/pic_shift_b.sdc
 VIEWS_DIR_b = build/$(TOP)_b/views
+VIEWS_TITLE_b = Voltri-PIC stepping B
 
-.PHONY: views views-check views-clock $(foreach stepping,$(VIEWS_STEPPINGS),views-$(stepping) views-check-$(stepping) views-clock-$(stepping))
+# the compact derivative: its routed layout, in its own build folder (LAYOUT=pic_compact)
+VIEWS_DEF_compact ?= $(ROUTED_DEF)
+VIEWS_GDS_compact ?= $(GDS)
+VIEWS_AFTER_compact ?= gds
+VIEWS_SDC_func_compact = $(SDC_FUNC)
+VIEWS_SDC_shift_compact = $(SDC_SHIFT)
+VIEWS_DIR_compact = $(BUILD)/views
+VIEWS_TITLE_compact = Voltri-PIC compact derivative
+
+.PHONY: views views-check views-clock views-compare \
+  $(foreach stepping,$(VIEWS_STEPPINGS),views-$(stepping) views-check-$(stepping) views-clock-$(stepping) views-compare-$(stepping))
 
 views: $(foreach stepping,$(VIEWS_STEPPINGS),views-$(stepping))
 
@@ -44,8 +61,15 @@ views-check: $(foreach stepping,$(VIEWS_STEPPINGS),views-check-$(stepping))
 # the clock figures of the integration notes: the clock check on each stepping's views' parasitics
 views-clock: $(foreach stepping,$(VIEWS_STEPPINGS),views-clock-$(stepping))
 
+# the timing models against flat timing of the routed layout, in the functional mode at every corner
+views-compare: $(foreach stepping,$(VIEWS_STEPPINGS),views-compare-$(stepping))
+
+VIEWS_COMPARE_MODES = func
+
 VIEWS_MAX_SLEW_a = 1.5
 VIEWS_MAX_SLEW_b = 1.0
+VIEWS_MAX_SLEW_compact = $(MAX_SLEW)
+VIEWS_MAX_SKEW_compact = $(MAX_SKEW)
 
 # The rules of one stepping: $(call VIEWS_STEPPING_RULES,STEPPING)
 define VIEWS_STEPPING_RULES
@@ -55,7 +79,7 @@ define VIEWS_STEPPING_RULES
 views-$(1)-layout: $(VIEWS_AFTER_$(1))
 	@mkdir -p $(VIEWS_DIR_$(1))/work
 	@$$(STAMP) $(VIEWS_DIR_$(1))/work/layout.sha256 --name views-$(1)-layout --word "$$(PNR_VERSION)" \
-	  $$(addprefix --input ,flow/views.tcl flow/settings.tcl $(VIEWS_DEF_$(1)) $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) \
+	  $$(addprefix --input ,flow/views.tcl flow/settings.tcl $$(LAYOUT_SETTINGS) $(VIEWS_DEF_$(1)) $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) \
 	  --output $(VIEWS_DIR_$(1))/$$(TOP).lef --output $(VIEWS_DIR_$(1))/$$(TOP).v --output $(VIEWS_DIR_$(1))/$$(TOP)_power.v \
 	  "VIEWS_DEF=$(VIEWS_DEF_$(1)) VIEWS_DIR=$(VIEWS_DIR_$(1)) \
 	     $$(PNR_RUN) $(VIEWS_DIR_$(1))/work/layout.log flow/views.tcl > /dev/null 2>&1 \
@@ -65,7 +89,7 @@ views-$(1)-layout: $(VIEWS_AFTER_$(1))
 views-$(1)-parasitics: $(VIEWS_AFTER_$(1))
 	@mkdir -p $(VIEWS_DIR_$(1))/work
 	@$$(STAMP) $(VIEWS_DIR_$(1))/work/parasitics.sha256 --name views-$(1)-parasitics --word "$$(VIEWS_VERSION)" \
-	  $$(addprefix --input ,flow/views_parasitics.tcl flow/settings.tcl $(VIEWS_DEF_$(1)) $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS) $$(VIEWS_RULES)) \
+	  $$(addprefix --input ,flow/views_parasitics.tcl flow/settings.tcl $$(LAYOUT_SETTINGS) $(VIEWS_DEF_$(1)) $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS) $$(VIEWS_RULES)) \
 	  $$(foreach corner,$$(VIEWS_CORNERS),--output $(VIEWS_DIR_$(1))/$$(TOP)_$$(corner).spef) \
 	  "VIEWS_DEF=$(VIEWS_DEF_$(1)) VIEWS_DIR=$(VIEWS_DIR_$(1)) VIEWS_WORK=$(VIEWS_DIR_$(1))/work \
 	     $$(VIEWS_RUN) flow/views_parasitics.tcl > $(VIEWS_DIR_$(1))/work/parasitics.log 2>&1 \
@@ -94,6 +118,7 @@ views-clock-$(1): views-$(1)-parasitics
 	python3 scripts/clock_check.py $(VIEWS_DEF_$(1)) \
 	  --spef $(VIEWS_DIR_$(1))/$$(TOP)_slow_1p08V_125C.spef $(VIEWS_DIR_$(1))/$$(TOP)_fast_1p32V_m40C.spef \
 	  --sdc $(VIEWS_SDC_func_$(1)) --other-sdc $(VIEWS_SDC_shift_$(1)) --max-slew $(VIEWS_MAX_SLEW_$(1)) \
+	  $(if $(VIEWS_MAX_SKEW_$(1)),--max-skew $(VIEWS_MAX_SKEW_$(1))) \
 	  --sinks $(VIEWS_DIR_$(1))/work/clock_sinks | tee $(VIEWS_DIR_$(1))/work/clock_check.txt
 
 # the views read back, held to the RTL's ports, and the check seen to fail on damaged copies
@@ -102,6 +127,13 @@ views-check-$(1):
 	  $$(addprefix --lef ,$$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) --work $(VIEWS_DIR_$(1))/work/check
 	python3 scripts/check_views.py $(VIEWS_DIR_$(1)) --stepping $(1) --gds-source $(VIEWS_GDS_$(1)) \
 	  $$(addprefix --lef ,$$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) --work $(VIEWS_DIR_$(1))/work/self_test --self-test
+
+# each mode's models at each corner against flat timing of the layout on the views' parasitics
+views-compare-$(1):
+	python3 scripts/model_timing_compare.py $(VIEWS_DIR_$(1)) --def $(VIEWS_DEF_$(1)) --stepping $(1) \
+	  $$(addprefix --lef ,$$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) $$(addprefix --mode ,$$(VIEWS_COMPARE_MODES)) \
+	  $$(foreach corner,$$(VIEWS_CORNERS),--corner $$(corner) $$(addprefix --libs $$(corner):,$$(VIEWS_LIBS_$$(corner)))) \
+	  --work $(VIEWS_DIR_$(1))/work/compare | tee $(VIEWS_DIR_$(1))/work/compare.txt
 endef
 
 # The timing model of one mode at one corner: $(call VIEWS_MODEL_RULE,STEPPING,MODE,CORNER)
@@ -110,11 +142,11 @@ define VIEWS_MODEL_RULE
 
 views-$(1)-$(2)-$(3): views-$(1)-parasitics views-$(1)-constraints
 	@$$(STAMP) $(VIEWS_DIR_$(1))/work/$(2)_$(3).sha256 --name views-$(1)-$(2)-$(3) --word "$$(PNR_VERSION)" \
-	  $$(addprefix --input ,flow/views_model.tcl flow/settings.tcl $(VIEWS_DEF_$(1)) $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) \
+	  $$(addprefix --input ,flow/views_model.tcl flow/settings.tcl $$(LAYOUT_SETTINGS) $(VIEWS_DEF_$(1)) $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) \
 	  $$(addprefix --input ,$$(VIEWS_LIBS_$(3)) $(VIEWS_DIR_$(1))/$$(TOP)_$(3).spef $$(wildcard constraints/*.sdc) $$(SDC_HELPER)) \
 	  --output $(VIEWS_DIR_$(1))/$$(TOP)_$(2)_$(3).lib --output $(VIEWS_DIR_$(1))/work/$$(TOP)_$(2)_$(3).sdc \
 	  "VIEWS_DEF=$(VIEWS_DEF_$(1)) VIEWS_DIR=$(VIEWS_DIR_$(1)) VIEWS_WORK=$(VIEWS_DIR_$(1))/work VIEWS_STEPPING=$(1) \
-	   VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBS='$$(VIEWS_LIBS_$(3))' \
+	   VIEWS_TITLE='$(VIEWS_TITLE_$(1))' VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBS='$$(VIEWS_LIBS_$(3))' \
 	   VIEWS_SDC=$(VIEWS_DIR_$(1))/work/constraints/$$(notdir $(VIEWS_SDC_$(2)_$(1))) \
 	     $$(PNR_RUN) $(VIEWS_DIR_$(1))/work/$(2)_$(3).log flow/views_model.tcl > /dev/null 2>&1 \
 	     || { tail -20 $(VIEWS_DIR_$(1))/work/$(2)_$(3).log; exit 1; }"

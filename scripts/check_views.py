@@ -23,8 +23,13 @@ CORNERS = {
     "typ_1p20V_25C": (1.20, 25.0, 1.0),
     "fast_1p32V_m40C": (1.32, -40.0, 0.88),
 }
-# stepping: hold uncertainty and transition limit of its constraints, in ns
-STEPPINGS = {"a": (0.04, 1.5), "b": (0.06, 1.0)}
+# view set: hold uncertainty and transition limit of its constraints, in ns, and its name in messages.
+# The compact derivative is closed at stepping B's limits.
+STEPPINGS = {
+    "a": (0.04, 1.5, "stepping A"),
+    "b": (0.06, 1.0, "stepping B"),
+    "compact": (0.06, 1.0, "the compact derivative"),
+}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
@@ -589,7 +594,7 @@ class Checker:
                 problems.append(f"parasitics {name}: *C_UNIT {' '.join(unit) or 'none'}, not {scale} PF")
 
         # constraints
-        hold, transition = STEPPINGS[stepping]
+        hold, transition, label = STEPPINGS[stepping]
         for mode, name in names["sdcs"].items():
             text = (folder / name).read_text()
             for clock in ("clk", "fe_clk"):
@@ -597,11 +602,10 @@ class Checker:
                     problems.append(f"constraints {name}: no clock {clock}")
                 match = re.search(rf"^set_clock_uncertainty -hold ([0-9.]+) {clock}$", text, re.M)
                 if not match or abs(float(match.group(1)) - hold) > 1e-6:
-                    problems.append(f"constraints {name}: hold uncertainty of {clock} is not stepping "
-                                    f"{stepping.upper()}'s {hold} ns")
+                    problems.append(f"constraints {name}: hold uncertainty of {clock} is not {label}'s {hold} ns")
             match = re.search(r"^set_max_transition ([0-9.]+) \[current_design\]", text, re.M)
             if not match or abs(float(match.group(1)) - transition) > 1e-6:
-                problems.append(f"constraints {name}: max transition is not stepping {stepping.upper()}'s {transition} ns")
+                problems.append(f"constraints {name}: max transition is not {label}'s {transition} ns")
             if "set_driving_cell" in text:
                 problems.append(f"constraints {name}: has set_driving_cell, which the models were made without")
 
@@ -797,8 +801,8 @@ DAMAGES = [
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("views", type=pathlib.Path, help="folder of one stepping's views")
-    parser.add_argument("--stepping", choices=sorted(STEPPINGS), required=True)
+    parser.add_argument("views", type=pathlib.Path, help="folder of one stepping's views, or of the derivative's")
+    parser.add_argument("--stepping", choices=sorted(STEPPINGS), required=True, help="a, b, or compact for the derivative")
     parser.add_argument("--design", type=pathlib.Path, default=REPOSITORY / "design.json")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then the cells' and SRAMs'")
     parser.add_argument("--gds-source", type=pathlib.Path, help="the stepping's GDS, which the view must equal")
@@ -825,7 +829,7 @@ def main():
             print(f"FAIL {problem}")
         if problems:
             return 1
-        print(f"PASS stepping {args.stepping.upper()}: abstract, {len(CORNERS) * len(MODES)} Liberty models and both "
+        print(f"PASS {STEPPINGS[args.stepping][2]}: abstract, {len(CORNERS) * len(MODES)} Liberty models and both "
               f"netlists have the {len(checker.expected)} port bits of the RTL's {checker.top}, with their directions "
               f"and bus widths; parasitics, constraints and GDS belong to the stepping")
         return 0
