@@ -20,9 +20,9 @@ proc check_routed_wiring {} {
 }
 
 # The clock trees evened out on the routed layout, the changed nets routed and extracted again; a
-# round that loses setup, hold or a limit is undone.
-proc even_routed_clock_trees {rules max_skew bottom_layer top_layer} {
-  repair_clock_tree -max_skew $max_skew -rounds 3 -more_rounds \
+# round that gains nothing is undone. The layout's options are added to the command.
+proc even_routed_clock_trees {rules max_skew bottom_layer top_layer {options {}}} {
+  repair_clock_tree -max_skew $max_skew -rounds 3 -more_rounds {*}$options \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
