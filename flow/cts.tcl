@@ -30,7 +30,8 @@ estimate_parasitics -placement
 
 # clock trees
 set CTS_ROOT_BUFFER sg13g2_buf_16
-set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_BUFFERS [expr {[info exists CLOCK_TREE_BUFFERS] ? $CLOCK_TREE_BUFFERS : {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}]
+set CTS_NDR [expr {[info exists CLOCK_TREE_NDR] ? $CLOCK_TREE_NDR : "root_only"}]
 set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60
 set CTS_MAX_SKEW [expr {[info exists CLOCK_TREE_MAX_SKEW] ? $CLOCK_TREE_MAX_SKEW : 0.15}]
@@ -40,7 +41,7 @@ set CTS_MAX_SKEW [expr {[info exists CLOCK_TREE_MAX_SKEW] ? $CLOCK_TREE_MAX_SKEW
 # distance is given, because with one (150 or 500 um) the tree came out deeper and later.
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
   -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
-  -max_skew $CTS_MAX_SKEW -apply_ndr root_only
+  -max_skew $CTS_MAX_SKEW -apply_ndr $CTS_NDR
 
 # SRAM clock advance
 # The antenna buffers sit in the west column near the clock pin, and their clocks came 0.26 ns ahead

@@ -32,12 +32,25 @@ if {$::env(CHECK_LIFT) ne ""} {
   unset_case_analysis $controls
   set_input_delay 0 -clock [get_clocks clk] $controls
 }
+# The synchronizer's output reaches its bypass multiplexer directly or through buffers of timing repair.
 proc reset_root {synchronizer} {
   foreach flop [get_cells -quiet "${synchronizer}.second*"] {
-    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $flop -filter "direction==output"]]] {
-      set cell [get_cells -of_objects $pin]
-      if {[string match sg13g2_mux2* [get_property $cell ref_name]] && [get_property $pin direction] eq "input"} {
-        return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+    set nets [list [get_nets -of_objects [get_pins -of_objects $flop -filter "direction==output"]]]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match sg13g2_mux2* $master]} {
+          return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        }
+        if {[string match sg13g2_buf* $master]} {
+          lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        }
       }
     }
   }
