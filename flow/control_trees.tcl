@@ -158,15 +158,27 @@ proc build_tree {net prefix} {
   puts "tree $prefix: $tree_count buffers, $::tree_repeaters of them repeaters, in $level levels on [$net getName]"
 }
 
-# the output net of a reset synchronizer: the bypass multiplexer behind its second flop
+# the output net of a reset synchronizer: the bypass multiplexer behind its second flop, which
+# timing-driven placement may have put behind a buffer
 proc reset_net {synchronizer} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {[string match "${synchronizer}.second*" [$inst getName]]} {
-      set output [[$inst findITerm Q] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal] && [string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
-          return [[[$iterm getInst] findITerm X] getNet]
+      set nets [list [[$inst findITerm Q] getNet]]
+      while {[llength $nets]} {
+        set output [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$output getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set master [[[$iterm getInst] getMaster] getName]
+          if {[string match sg13g2_mux2* $master]} {
+            return [[[$iterm getInst] findITerm X] getNet]
+          }
+          if {[string match sg13g2_buf* $master]} {
+            lappend nets [[[$iterm getInst] findITerm X] getNet]
+          }
         }
       }
     }

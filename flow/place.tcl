@@ -61,12 +61,22 @@ write_db $out_dir/global.odb
 write_def $out_dir/global.def
 
 # scan chains and control trees, then placement again around them
+# On the derivative's die some registers still moved by up to 1,700 um in that last placement, so
+# its trees are built after it, from where their loads end, and the legalizer places their buffers.
+set trees_after_placement [expr {[info exists CONTROL_TREES_AFTER_PLACEMENT] && $CONTROL_TREES_AFTER_PLACEMENT}]
 source $flow_dir/scan_stitch.tcl
-foreach {name net} [control_nets] {
-  build_tree $net $name
+if {!$trees_after_placement} {
+  foreach {name net} [control_nets] {
+    build_tree $net $name
+  }
 }
 global_placement -incremental -timing_driven -routability_driven -density $PLACE_DENSITY \
   -pad_left $pad -pad_right $pad
+if {$trees_after_placement} {
+  foreach {name net} [control_nets] {
+    build_tree $net $name
+  }
+}
 
 # The legalizer would clear the room for stepping B of every cell, so the partial blockages end with
 # global placement and the room stays as the placer left it.

@@ -17,8 +17,10 @@ set EAST_COLUMN south
 # cells at 55%, which leaves 0.72 for the rest, and the placer raises its target to 0.79 as it sizes
 # cells, so the rest is placed at up to 0.80.
 set PLACE_DENSITY 0.80
-# one more incremental placement before the scan chains and control trees are chosen
+# one more incremental placement before the scan chains are chosen, and the control trees built
+# after the last placement
 set PLACE_SETTLE 1
+set CONTROL_TREES_AFTER_PLACEMENT 1
 # code history and tap multiplexers at 55% in a fence below the code RAM
 set HISTORY_FENCE_DENSITY 55
 # cells on paths with over 0.3 ns of setup slack are sized down after the electrical repair
@@ -33,7 +35,7 @@ set KEEP_PORT_BUFFERS 1
 # The skew aim is 0.54 ns with the 5% derates, which alone take a tenth of the insertion delay. With
 # the main design's tree the derivative's layouts read 0.58 to 0.59 ns. Its tree starts from the
 # four-drive buffer and has every level on a double-width rule, which sharpens the clock's edges
-# and keeps its insertion under 2.95 ns.
+# and keeps its insertion under 2.6 ns.
 set CLOCK_TREE_BUFFERS {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CLOCK_TREE_NDR full
 
