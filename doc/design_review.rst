@@ -232,3 +232,83 @@ Review of the specification
      - ``core_reset`` (core resets in mid-traffic, the last after several
        pointer wraps)
      - passes
+
+Review of the compact derivative
+--------------------------------
+
+The derivative of release 1.2 changes the outline, so its plan (the Voltri-PIC
+plan, section Derivative: compact outline) was reviewed the same way. The
+review read the requirements, the plan and the derivative's locked limits with
+the main design's run records, and reported two serious and three minor
+faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 23 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - run
+   * - C-1
+     - The 5.12 mm2 core keeps the same 0.85 mm2 of macros, halos and cut
+       rows, so the placeable rows fall by 18%, from 5.19 to 4.27 mm2. The
+       2.46 mm2 of cells entering placement fill 0.58 of them, 0.69 with the
+       placer's one-site padding and 0.71 with the stepping-B rooms kept, over
+       the main design's density setting of 0.65.
+     - serious
+     - No stepping-B rooms in the derivative. Its own placement density
+       (0.80) from the placer's measured need, and a fence for the code
+       history and the tap multiplexers. The congestion bar is a number: no
+       overflow at global route, and at most the main design's 1,478 edges
+       over the adjusted capacity.
+     - the placement and global-route record in the run record Derivative
+       floorplans (density, overflow, edges over the adjusted capacity,
+       congestion map)
+     - run: 928 edges at placement, 763 and 776 at the tree and routing
+       stages' global routes, no overflow
+   * - C-2
+     - At 5,234,000 um2 or less the start utilization is at least 62.6%,
+       against the 53% of the requirements, and the floorplan check held
+       every layout to 52 to 54%.
+     - serious
+     - The derivative is a product of its own, whose outline (3:2, at most
+       85% of the main design's die) is its own requirement in the plan. The
+       main design keeps 53% and stays as released. The floorplan check reads
+       each layout's own bounds.
+     - the floorplan check of both designs in CI, each at its own bounds (the
+       main design 52 to 54%, the derivative 62 to 64% and a die of at most
+       5,234,000 um2, both 3:2 within 0.005), and the die-area goal of each in
+       the sign-off
+     - the outline checks pass on both placed layouts (53.09% and 1.5001;
+       62.61%, 1.4999 and 5,229,990 um2)
+   * - C-3
+     - The die-area bound was 5,235,000 um2. 2803.20 x 1867.32 um on the grid
+       is 5,234,471 um2, under it but over 85% of 6,157,987 um2 (85.003%).
+     - minor
+     - The bound is 5,234,000 um2 (84.996%). The die is 2800.80 x 1867.32 um,
+       5,229,990 um2 (84.93%).
+     - the sign-off's die-area goal (5,234,000 um2)
+     - sign-off run C1: 5,229,990 um2, goal met
+   * - C-4
+     - The outline and the utilization stand in the main design's flow
+       settings, which every stage reads, and the build folder follows the top
+       module's name. A derivative made by editing them reruns the released
+       layouts, and one built in the same folder overwrites the routed
+       database that stepping B's ECO starts from.
+     - minor
+     - The derivative's settings stand in a file of their own, read over the
+       main design's when a make variable names the layout, and it builds in
+       a folder of its own.
+     - the release run's comparison of release 1.1's routed DEFs of both
+       steppings by their hashes (``da00f101...`` and ``7aa78ec4...``)
+     - not yet run
+   * - C-5
+     - The main design's final utilization was given as 55%, but
+       (2.656 + 0.751) / 6.043 mm2 is 56.4%.
+     - minor
+     - The plan gives 56%.
+     - none needed
+     - none

@@ -1162,6 +1162,351 @@ control trees, and five SRAM inputs under the hold margin (worst 9 ps). It
 adds 88 cells and resizes 20, and moves 0.075% of the instances (the run
 records, release 1.1).
 
+Derivative: compact outline
+---------------------------
+
+The next chip places three copies of the block in 15% less area, so release
+1.2 adds a derivative, ``pic_compact``, in a smaller outline. It is a product
+of its own. It is built from the frozen RTL 1.1 and its testbench, both
+unchanged, and has the same ports, pin edges and pin order, macros, clocks and
+modes as the main design. It is closed directly at stepping B's limits (60 ps
+of hold uncertainty, 1.0 ns maximum transition) with stepping B's constraints
+of both modes. A new layout can meet these without an ECO, so the derivative
+has no ECO and no rooms for stepping B. Synthesis is shared, because the two
+limits that differ are met in the layout, so both layouts start from the same
+netlist.
+
+The derivative's outline is its own requirement: a 3:2 rectangle of at most
+85% of the main design's 6,157,987 um2. Its locked limits hold the die to at
+most 5,234,000 um2 and the workload power to at most 65 mW. The main design
+(``pic``, ``pic_b``) keeps its outline, its 53% start utilization and its
+scripts, and stays as released in 1.1. The derivative's settings are read over
+the main design's only in a build that names it (``LAYOUT=pic_compact``), which
+works in a folder of its own, so the main design's layouts are rebuilt
+byte-identical. The release run compares the hashes of both steppings' routed
+DEFs with release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - main design
+     - derivative
+   * - hold uncertainty, maximum transition
+     - 40 ps, 1.5 ns (stepping B: 60 ps, 1.0 ns by ECO)
+     - 60 ps, 1.0 ns
+   * - rooms for stepping B
+     - two, at 40% density
+     - none
+   * - residual banks' column
+     - centred on the east edge
+     - on the south end of the east edge
+   * - code history and tap multiplexers
+     - placed freely
+     - in a fence at 55% under the code RAM
+   * - area recovery after repair
+     - none
+     - above 0.3 ns of setup slack
+   * - clock tree
+     - two-drive buffers and up, double-width rule at the root
+     - four-drive buffers and up, double-width rule on every level, evened
+       out after routing
+   * - clock skew in the own clock check
+     - 0.6 ns
+     - 0.54 ns
+   * - workload power goal
+     - 90 mW
+     - 65 mW
+
+Outline and area
+~~~~~~~~~~~~~~~~
+
+The derivative's die is 2800.80 by 1867.32 um (ratio 1.4999), 5,229,990 um2 or
+84.93% of the main design's. It is the tallest die on the 3.78 um row grid
+whose width, taken on the 0.48 um site grid nearest 3:2, stays under
+5,234,000 um2. One row more gives 2806.56 by 1871.10 um and 5,251,354 um2. With
+release 1.1's margins of 11.52 um (a whole number of sites) and 11.34 um (three
+rows), the core is 2777.76 by 1844.64 um.
+
+Both designs place the same cells, 2,456,814 um2 entering placement with the
+21,760 flip-flops counted at their scan twins' size, and 751,422 um2 of macros.
+Over the core that is 62.61% at the start for the derivative against 53.1% for
+the main design. The placer sees less than the core. We count the placeable
+area as the sites of every ``ROW`` statement in each floorplan DEF (0.48 by
+3.78 um each), which is what is left once the floorplan has cut the rows under
+each macro and its 10 um halo. The macros, halos and cut rows block the same
+854,156 um2 in both dies, so the placeable area falls by 18%, more than the
+die. The placer pads every cell by one site on each side
+(``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT`` = 1), which adds 0.96 by 3.78 um to
+each of the 136,753 cells, 496,249 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - main design
+     - derivative
+   * - die
+     - 3039.36 x 2026.08 um, 6,157,987 um2
+     - 2800.80 x 1867.32 um, 5,229,990 um2
+   * - core
+     - 3016.32 x 2003.40 um, 6,042,895 um2
+     - 2777.76 x 1844.64 um, 5,123,967 um2
+   * - start utilization over the core
+     - 53.1%
+     - 62.61%
+   * - placeable rows (sites)
+     - 5,188,739 um2 (2,859,755)
+     - 4,269,811 um2 (2,353,291)
+   * - cells over the placeable rows
+     - 0.47
+     - 0.58
+   * - the same with the placer's padding (2,953,063 um2)
+     - 0.57
+     - 0.69
+   * - placement density setting
+     - 0.65
+     - 0.80
+   * - floorplan check bounds
+     - 52 to 54%
+     - 62 to 64%, die at most 5,234,000 um2
+
+Both placeable areas agree with the figures of the Voltri-PIC architecture
+(5.19 and 4.27 mm2). The cell widths for the padding come from the synthesized
+netlist and the kit's LEF, with the flip-flops at their scan twins' size, as
+the floorplan step counts them.
+
+The placement density is 0.80. A first try at 0.72 was raised by the placer
+to 0.76 at the second global placement, because by then, with the timing
+repair's buffers and the control trees, the cells took 0.75 of the free area
+by its own count. The history fence (below) holds its cells at 55%, so the rest
+of the die must take more than the average. Outside the fence the padded cells
+fill 0.72 of the rows at the start (2.63 mm2 on 3.65 mm2), and the rest of the
+die is placed at up to 0.80. On the fenced layout the placer counted 0.77 of
+its free area outside the fence after the first placement's timing repair and
+0.79 at the second placement, so 0.80 leaves about a hundredth (the run record
+Derivative floorplans).
+
+Derivative floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+We drew the floorplan again from the data flow for the smaller die. Samples
+enter from the west into the antenna buffers, which stand in the west column
+from the north edge down as two facing pairs, with the sample writer in each
+channel, as in the main design. The residual banks' column stands on the south
+end of the east edge (``EAST_COLUMN`` = ``south`` in the derivative's
+settings) instead of in the middle, beside the regeneration sum, which
+converges on it. The north row (finger table and code RAM) stays centred
+between the two columns. The code history and the lanes' tap
+multiplexers are held in a fence under the code RAM that reaches out to the
+east edge of the core, above the residual banks, where the lanes below take
+their code bits.
+
+::
+
+   north: est_*
+   +----------------------------------------------------------------------+
+   | [ANT a0p0 R0]     [ finger table R0 ]  [code RAM R0]                 |
+   |   writer           estimate intake   +-------------------------------+
+   | [ANT a0p1 MX]      sequencer         |  history fence: code history  |
+   |                                      |  and the tap multiplexers     |
+   | [ANT a1p0 R0]                        +-------------------------------+
+   |   writer                                                             |
+   | [ANT a1p1 MX]        lanes 0 .. LANES-1                 [RES a0e R0] |
+   |                      symbol unit                          channel    |
+   |                                              regen      [RES a0o MX] |
+   |                                               sum       [RES a1e R0] |
+   |  registers, reset synchronizers                           channel    |
+   |                                                         [RES a1o MX] |
+   +----------------------------------------------------------------------+
+   south, west corner: clk, rst_n, reg_*       south: scan_*, test_mode
+   west: fe_clk, fe_rst_n, fe_valid, fe_data   east: res_*, sym_*
+
+The macros keep the main design's orientations, R0 or MX with their pins
+facing their channels, and the layout scripts place them from the core's size
+as before. The floorplan step writes the slots below (lower left corner of
+each macro, in um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 27 27
+
+   * - macro
+     - orientation
+     - derivative
+     - main design
+   * - antenna buffer a0p0
+     - R0
+     - 11.52, 1635.90
+     - 11.52, 1794.66
+   * - antenna buffer a0p1
+     - MX
+     - 11.52, 1316.28
+     - 11.52, 1475.04
+   * - antenna buffer a1p0
+     - R0
+     - 11.52, 1076.46
+     - 11.52, 1235.22
+   * - antenna buffer a1p1
+     - MX
+     - 11.52, 756.84
+     - 11.52, 915.60
+   * - residual bank a0 even
+     - R0
+     - 2372.64, 815.64
+     - 2611.20, 1314.18
+   * - residual bank a0 odd
+     - MX
+     - 2372.64, 524.16
+     - 2611.20, 1022.70
+   * - residual bank a1 even
+     - R0
+     - 2372.64, 312.90
+     - 2611.20, 811.44
+   * - residual bank a1 odd
+     - MX
+     - 2372.64, 21.42
+     - 2611.20, 519.96
+   * - finger table
+     - R0
+     - 872.64, 1791.30
+     - 991.68, 1950.06
+   * - code RAM
+     - R0
+     - 1677.60, 1737.12
+     - 1796.64, 1895.88
+
+The west column takes 1,099 um of the core's 1,845 um height (879 um of
+macros, two 100 um channels and two halos between the pairs), the east column
+986 um from the south edge up, and the north row 1,042 um of the 1,919 um
+between the columns.
+
+The pins keep their edges and order: the core clock and the register port at
+the southwest corner, the samples on the west edge, the estimates on the north
+edge, and the residual and the symbols on the east edge. No pin stands in
+front of a macro and its halo. With the east column on the south edge, that
+also keeps the south edge under its lowest bank free (2362.64 to 2799.28 um).
+
+Congestion and the history fence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 53% the code history's 1,024 taps to every lane already put 1,478 gcell
+edges over the router's adjusted capacity in the main design's first
+placement, though all with free tracks (the run record First placement). The
+smaller die puts the same wiring on fewer tracks. The derivative is therefore
+judged at global placement and global route, before any detailed route, by two
+bars: no overflow, and at most 1,478 edges over the adjusted capacity. The
+count is read from the global route made after placement (not kept), from the
+tree stage's global route and from the routing stage's.
+
+The fence holds 19,776 cells, found by query on the netlist: the 1,040 history
+flip-flops of ``u_code_gen.g_chain`` (1,056 cells with the tie cells named
+after them), and the fan-in cones of the 16 lanes' code registers, traced from
+each register's data input back to the first register or macro. With the
+placer's padding they take 327,815 um2. The box is sized from that area at 55%
+with 5% to spare, and runs from the code RAM's west edge to the east edge of
+the core and down from two halos under the code RAM, 1111.7 by 562.9 um from
+(1677.6, 1154.2) to (2789.3, 1717.1). The placer fills what a partial blockage
+leaves up to its own target density, so the partial blockage over the box
+takes the share 0.55 / 0.80, or 69%. The fence and the blockage end with
+global placement, and from legalization on these cells are placed like any
+other.
+
+The fence comes from the first layouts. The first one, the main design's
+scripts on the small die, put the history and the tap multiplexers in a tight
+block at the full placement density. With the east column on the south edge
+alone, the placer moved that block into the south-west corner. In the fence
+they sit under the code RAM that loads the history, and beside the lanes that
+take the taps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - edges over the adjusted capacity
+     - placement
+     - tree stage
+     - routing stage
+   * - main design's scripts on the small die
+     - 2,212
+     - 3,373
+     - not routed
+   * - east column on the south edge
+     - 3,322
+     - 4,206
+     - not routed
+   * - east column on the south edge, history fence
+     - 928
+     - 763
+     - 776
+   * - the same, placement settled before the scan chains and trees (kept)
+     - 515
+     - 654
+     - 692
+
+The kept layout also places once more, incrementally, before the scan chains
+are stitched and the control trees are built. The first placement spreads
+some registers along their long paths, and the next one took them back by up
+to 1,900 um, away from the tree buffers chosen for them. Every one of these
+edges still had free tracks, so no global route overflowed.
+The run record Derivative floorplans has the reports and the congestion maps.
+
+Area recovery
+~~~~~~~~~~~~~
+
+Release 1.1 entered placement with 2.46 mm2 of cells and ended routing with
+2.66 mm2, which is 56% of its core with the macros. The repair and tree stages
+added the 0.2 mm2 between the two. In the derivative, once the electrical
+repair is done, the placement step sizes down the cells on paths with more
+than 0.3 ns of setup slack, and leaves the control trees and the port buffers
+as they were built. The run record Derivative floorplans gives the cell area
+entering placement, after repair, after the trees and after routing, each
+against release 1.1's 2.46 and 2.66 mm2.
+
+Clock plan
+~~~~~~~~~~
+
+The derivative holds ``clk`` to 3.0 ns of insertion and 0.54 ns of skew at the
+slow corner, with the 5% derates and no pessimism removal, in its own clock
+check on the routed layout. The same check on the tree stage's layout, with
+wires estimated from the placement, judges a tree before it is routed. The
+60 ps kept under the requirements' 0.6 ns is more than the 41 ps by which the
+skew moved between two layouts of RTL 1.1 (0.522 and 0.563 ns, the run record
+Layout 1.1).
+
+The smaller die helps. The trunk from the southwest pin to the sinks is
+shorter, so insertion falls, and with it the part of the skew that the
+derates make. The latest arrival is counted 5% late and the earliest 5% early,
+so with release 1.1's latest and earliest arrivals of 2.684 and 2.121 ns about
+0.24 ns of the 0.563 ns came from the derates alone. Every 0.1 ns that both
+the latest and the earliest sink lose takes about 10 ps off the skew.
+
+Release 1.1's skew also has a cause in the tree's structure. Its earliest
+sinks were the symbol unit's own registers behind ``u_symbol_gate``, at one
+depth, while the unit's stores lie one gate and one tree level deeper on the
+same branch. The derivative's tree aims to remove that cause, so that the
+symbol unit's registers and its stores arrive together, and to keep the skew
+at or below 0.54 ns.
+
+As built, the shorter trunk did not lower the insertion. With the main
+design's tree the derivative's layouts read 2.76 to 2.97 ns of insertion and
+0.58 to 0.59 ns of skew, with the lanes at both ends of the arrivals and the
+whole symbol unit up to 70 ps ahead of the register mean. Evening the routed
+tree out removed the spread but, at two-drive leaves, added up to 0.45 ns of
+insertion. The derivative's tree therefore takes its buffers from the
+four-drive size up, puts every level on the double-width rule, and is evened
+out on the routed layout by its arrivals alone (the run record Derivative
+floorplans). Its control trees are built after the last global placement.
+On the kept layout the check reads 2.565 ns of insertion and 0.506 ns of skew
+at the slow corner (1.162 and 0.275 ns at the fast corner), 34 ps under the
+aim and 94 ps under the requirements' limit. The symbol unit's own registers
+arrive with its stores, their mean within 33 ps of the stores', and the
+earliest sink is a register of the regeneration. The gates keep their two depths
+in the netlist, since the RTL is frozen, and the tree balances them. The main
+design keeps its released tree.
+
 What was run
 ------------
 
@@ -1176,3 +1521,5 @@ records list them). Both steppings, stepping B's ECO and every own check were
 run in one ``make release`` from a clean checkout, which gave SIGNOFF PASS for
 both with the sign-off's release bars (the run record Release 1.0), and again
 for release 1.1 (the run record Release 1.1).
+The derivative's floorplans, placements, global routes and area by stage are
+recorded in the run record Derivative floorplans.

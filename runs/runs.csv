@@ -28,3 +28,13 @@ eco,0.531,0.00,0.034,0,0,,c0fc674 (1.1 stepping B ECO; router's timer; 0 pins ov
 signoff,0.717,0.00,0.054,0,0,2657061,c0fc674 (1.1 sign-off run B1 with --record: SIGNOFF PASS pic_b),runs/release_1_1.rst
 signoff,0.485,0.00,0.043,0,0,2656291,cc6eece (release 1.1: make release on a clean clone; SIGNOFF PASS pic with --release),runs/release_1_1.rst
 signoff,0.717,0.00,0.054,0,0,2657061,cc6eece (release 1.1: make release on a clean clone; SIGNOFF PASS pic_b with --release),runs/release_1_1.rst
+placement,0.76,0.00,-0.62,0,,3340547,working tree after 85606c5 (derivative floorplan 1: the main design's scripts on the small die; 2212 gcell edges over the adjusted capacity),runs/derivative_floorplans.rst
+cts,0.761,0.00,0.070,0,,2654351,working tree after 85606c5 (derivative floorplan 1 at global route; 3373 edges over; fails the congestion bar),runs/derivative_floorplans.rst
+placement,0.50,0.00,-0.68,0,,3341485,working tree after 85606c5 (derivative floorplan 2: east column on the south edge; 3322 edges over),runs/derivative_floorplans.rst
+cts,0.325,0.00,0.074,0,,,working tree after 85606c5 (derivative floorplan 2 with area recovery at global route; 1971 edges over),runs/derivative_floorplans.rst
+cts,0.337,0.00,0.065,0,,2691880,working tree after 85606c5 (derivative floorplan 3: history fence at 55%; 763 edges over),runs/derivative_floorplans.rst
+route,0.083,0.00,0.043,0,0,,working tree after 85606c5 (first fenced layout; router's timer; clock skew 0.589 ns fails),runs/derivative_floorplans.rst
+signoff,0.465,0.00,0.053,0,0,2661400,956423e (derivative trial sign-off: FAIL on electrical (scan-enable slew 1.6 ns) and record),runs/derivative_floorplans.rst
+route,0.170,0.00,0.045,0,0,2681000,0acbd04 (derivative: settled placement and sharper clock tree; router's timer; clock 2.908 / 0.483 ns; 692 edges over),runs/derivative_floorplans.rst
+route,0.249,0.00,0.027,0,0,2686530,d75225c (derivative: control trees after the last placement; router's timer; clock 2.565 / 0.506 ns; 813 edges over),runs/derivative_floorplans.rst
+signoff,0.467,0.00,0.050,0,0,2686530,d75225c (derivative sign-off run C1 with --record: SIGNOFF PASS pic_compact; 61.03 mW),runs/derivative_floorplans.rst

@@ -31,3 +31,19 @@ pic_b,synth_cells,136753
 pic_b,timed_endpoints,115107
 pic_b,window_cycles_at_16_lanes,2238
 pic_b,wire_length_um,9.99789e+06
+pic_compact,bench_lanes,16
+pic_compact,bench_window_cycles,2238
+pic_compact,cell_area_um2,2.68653e+06
+pic_compact,core_area_um2,5.12397e+06
+pic_compact,die_area_um2,5.22999e+06
+pic_compact,excepted_endpoints,26956
+pic_compact,exceptions,13
+pic_compact,hold_slack_ns,0.050443
+pic_compact,max_delays_ns,8.68
+pic_compact,period_ns,8.68
+pic_compact,power_mw,61.032
+pic_compact,setup_slack_ns,0.46744
+pic_compact,synth_cells,136753
+pic_compact,timed_endpoints,115107
+pic_compact,window_cycles_at_16_lanes,2238
+pic_compact,wire_length_um,9.40139e+06
