@@ -17,6 +17,15 @@ of it for stepping B), as signed off in the sign-off runs of the run record
 Release 1.1, and from the views made from them. Release 1.1 added clock gates
 for power and changed no port, pin or timing budget of release 1.0.
 
+Release 1.2 adds a derivative, ``pic_compact``, made from the same RTL 1.1 in
+a smaller outline. It has the same ports, pin edges, macros, clocks, modes and
+port budgets, and it is closed directly at stepping B's limits with stepping
+B's constraints, so it has no ECO and one set of views. Its figures stand
+beside the main design's below. They come from its routed layout at commit
+d75225c (``make gds LAYOUT=pic_compact``, routed DEF with SHA-256 b3be8b36),
+from the views made from it, and from the sign-off run C1 of that layout,
+which gave SIGNOFF PASS.
+
 Outline and pins
 ----------------
 
@@ -24,52 +33,71 @@ The outline is 3039.36 by 2026.08 um. Every signal pin lies on the block's
 edge, as a shape 0.2 um wide and 0.72 um deep, on Metal2 on the north and
 south edges and on Metal3 on the east and west edges. The positions below are
 the pins' centres, measured along the edge from the southwest corner, in the
-abstracts of both steppings, which place every pin alike.
+abstracts of both steppings, which place every pin alike. They are the
+centres in release 1.1's routed layout (routed DEF with SHA-256 da00f101),
+which the main design's build for release 1.2 gives byte for byte. On the
+east edge the two groups share the span from 722 to 745 um, where the pin
+placer mixed their pins.
+
+The derivative's outline is 2800.80 by 1867.32 um (5,229,990 um2), with a core
+of 2777.76 by 1844.64 um. Its pins have the same shapes and layers and keep
+the same edges and order, and the last column gives their centres, measured
+the same way on its routed DEF. The floorplan gives each group its edge or a
+span of it, and the pin placer chooses the positions inside, so they differ
+from the main design's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 42 10 12 24
+   :widths: 10 36 8 10 18 18
 
    * - edge
      - ports
      - pins
      - layer
      - position (um)
+     - derivative (um)
    * - west
      - ``fe_clk``, ``fe_rst_n``, ``fe_valid``, ``fe_data``
      - 35
      - Metal3
-     - 1146 to 1725
+     - 1146 to 1722
+     - 1046 to 1587
    * - north
      - ``est_valid``, ``est_ready``, ``est_data``
      - 66
      - Metal2
      - 425 to 3028
+     - 425 to 2789
    * - east
      - ``res_valid``, ``res_ready``, ``res_data``
      - 42
      - Metal3
-     - 384 to 498
+     - 379 to 745
+     - 730 to 805
    * - east
      - ``sym_valid``, ``sym_ready``, ``sym_data``
      - 34
      - Metal3
-     - 770 to 1518
+     - 722 to 1233
+     - 1343 to 1538
    * - south
      - ``clk``
      - 1
      - Metal2
+     - 240
      - 118
    * - south
      - ``rst_n``, ``reg_*``
      - 76
      - Metal2
-     - 241 to 331
+     - 259 to 331
+     - 259 to 331
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 18
      - Metal2
-     - 341 to 2650
+     - 341 to 2924
+     - 341 to 2318
 
 The supply pins are the block's TopMetal1 straps (section Power).
 
@@ -105,56 +133,111 @@ In scan shift both clocks run at 40 ns.
 The insertion delay and skew of ``clk`` were measured by the clock check
 (``scripts/clock_check.py``, run by ``make views-clock``) over all 21,711
 sinks, with the 5% derates and no pessimism removal, on the parasitics of
-each stepping's hand-off views. The timing models give the clock tree path of
+each layout's hand-off views. The timing models give the clock tree path of
 each clock pin, shortest to longest, below at a sharp edge on the pin. With
 the slowest edge in the models' tables (1.49 ns in stepping A, 0.99 ns in
-stepping B) the longest ``clk`` path at the slow corner grows to 2.82 ns (A)
-and 2.76 ns (B).
+stepping B and in the derivative) the longest ``clk`` path at the slow corner
+grows to 2.82 ns (A), 2.76 ns (B) and 2.65 ns (derivative).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 17 17 16 16
+   :widths: 22 13 13 13 13 13 13
 
    * - figure
      - A, slow
      - A, fast
      - B, slow
      - B, fast
+     - derivative, slow
+     - derivative, fast
    * - ``clk`` insertion, latest sink
      - 2.67 ns
      - 1.15 ns
      - 2.69 ns
      - 1.15 ns
+     - 2.57 ns
+     - 1.16 ns
    * - ``clk`` skew
      - 0.56 ns
      - 0.26 ns
      - 0.57 ns
      - 0.26 ns
+     - 0.51 ns
+     - 0.28 ns
    * - ``clk`` clock tree path in the models
      - 2.079 to 2.460 ns
      - 0.892 to 1.063 ns
      - 2.079 to 2.471 ns
      - 0.892 to 1.063 ns
+     - 1.971 to 2.361 ns
+     - 0.874 to 1.080 ns
    * - ``fe_clk`` clock tree path in the models
      - 0.610 to 0.658 ns
      - 0.282 to 0.314 ns
      - 0.610 to 0.658 ns
      - 0.282 to 0.314 ns
+     - 0.721 to 0.804 ns
+     - 0.318 to 0.363 ns
    * - worst clock slew, both modes
      - 0.206 ns
      - 0.115 ns
      - 0.206 ns
      - 0.115 ns
+     - 0.234 ns
+     - 0.132 ns
 
 At the typical corner the models give 1.328 to 1.566 ns on ``clk`` in both
-steppings and 0.399 to 0.442 ns on ``fe_clk``. No SRAM clock pin is more
-than 0.09 ns ahead of the registers' mean arrival. The ECO changed no
-clock-tree cell or net, and the two steppings' slow-corner figures differ by
-up to 12 ps. The flow's own extraction per corner reads 2.68 ns of insertion
-and 0.56 ns of skew at the slow corner for stepping A (``make clock-check``).
-The skew is larger than release 1.0's 0.47 ns because the registers behind
-the symbol unit's new store gates lie one gate and one tree level deeper than
-the unit's other registers.
+steppings and 0.399 to 0.442 ns on ``fe_clk``, and 1.285 to 1.538 ns and 0.465
+to 0.525 ns in the derivative. No SRAM clock pin is more than 0.09 ns ahead of
+the registers' mean arrival. The ECO changed no clock-tree cell or net, and
+the two steppings' slow-corner figures differ by up to 12 ps. The flow's own
+extraction per corner reads 2.68 ns of insertion and 0.56 ns of skew at the
+slow corner for stepping A (``make clock-check``). The skew is larger than
+release 1.0's 0.47 ns because the registers behind the symbol unit's new store
+gates lie one gate and one tree level deeper than the unit's other registers.
+
+The derivative's tree differs from the main design's. It is built of
+four-drive buffers and up, with every level on the double-width rule, and it
+is evened out by its arrivals after routing. The derivative holds its skew to
+0.54 ns, and the main design's tree gave it 0.58 to 0.59 ns (the run record
+Derivative floorplans, section Clock tree). Its insertion and its skew are
+both smaller than the main design's. Its own clock check on the flow's
+extraction per corner (``make clock-check LAYOUT=pic_compact``, run by
+``make own-checks LAYOUT=pic_compact`` on the layout of d75225c) reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - derivative, routed layout
+     - slow
+     - fast
+   * - ``clk`` insertion, latest sink
+     - 2.565 ns
+     - 1.162 ns
+   * - earliest sink
+     - 2.059 ns
+     - 0.886 ns
+   * - ``clk`` skew
+     - 0.506 ns
+     - 0.275 ns
+   * - spread of the late arrivals
+     - 0.242 ns
+     - 0.150 ns
+   * - register mean
+     - 2.441 ns
+     - 1.057 ns
+   * - SRAM clock pins against the register mean
+     - 0.042 ns late to 0.065 ns early
+     - 0.028 ns late to 0.014 ns early
+   * - worst clock slew, both modes
+     - 0.235 ns
+     - 0.131 ns
+
+The latest ``clk`` sink at the slow corner is 435 ps under the 3.0 ns limit on
+the flow's extraction and 433 ps under it on the views' parasitics. The skew
+is 34 ps under the derivative's aim of 0.54 ns on the flow's extraction and
+31 ps under it on the views' parasitics.
 
 Port budgets
 ------------
@@ -252,25 +335,32 @@ Every flip-flop is scanned. There are 8 chains, from ``scan_in[i]`` to
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 16 16 28 20 20
 
    * - chains
      - clock
      - flip-flops (stepping A)
      - stepping B
+     - derivative
    * - 0 to 6
      - ``clk``
      - 3,100 or 3,101 each
+     - the same
      - the same
    * - 7
      - ``fe_clk``
      - 59
      - the same
+     - the same
 
 The chain lengths come from the scan flush (``make scan-shift``) on each
 stepping's routed netlist in the release run, which traced the eight chains
 and flushed a pattern through them in shift mode on both. The ECO keeps every
-flip-flop, so the chains stay the same.
+flip-flop, so the chains stay the same. The derivative's chains are stitched
+by location in its own placement. The scan flush on its routed netlist of
+d75225c (``make scan-shift``, run by ``make own-checks LAYOUT=pic_compact``)
+traced 21,760 flip-flops in eight chains, six of 3,100, one of 3,101 and one
+of 59 on ``fe_clk``, and flushed them over 6,266 shifts.
 
 .. list-table::
    :header-rows: 1
@@ -290,16 +380,17 @@ flip-flop, so the chains stay the same.
      - both 40 ns, clock gates open through their test enable
 
 The chip holds ``scan_en`` and ``test_mode`` at 0 in functional mode. Each
-mode has its own timing models and constraints.
+mode has its own timing models and constraints. The derivative uses stepping
+B's constraints of both modes.
 
 Power
 -----
 
 The block's supply pins are its TopMetal1 straps, 2.2 um wide, which run
 vertically over the whole core. VDD and VSS come in pairs every 72 um, so each
-rail has 42 straps. TopMetal2 belongs to the chip. The chip's horizontal
-TopMetal2 straps connect to our TopMetal1 straps by vias wherever they cross,
-and the block draws nothing on TopMetal2.
+rail has 42 straps, and 39 in the narrower derivative. TopMetal2 belongs to
+the chip. The chip's horizontal TopMetal2 straps connect to our TopMetal1
+straps by vias wherever they cross, and the block draws nothing on TopMetal2.
 
 The requirements allow 3% static drop on each rail, and the block's drop and
 the chip's drop down to our straps add up within it. In the release run of
@@ -314,8 +405,13 @@ the block at a pitch of 180 um, one VDD and one VSS strap in each pitch. The
 first VDD strap lies 30 um above the block's south edge, and each VSS strap
 lies 90 um above its VDD strap. The block is fed at every point where such a
 strap crosses one of its own TopMetal1 straps of the same net, which gives 504
-(VDD) or 462 (VSS) feed points. A chip grid with a wider pitch gives the block
-fewer feed points and more drop.
+(VDD) or 462 (VSS) feed points. The derivative's die is lower, so 11 VDD and
+10 VSS straps of the same grid cross its 39 straps of each rail, which gives
+429 (VDD) or 390 (VSS) feed points. ``scripts/supply_sources.py`` writes these
+points from the routed DEF into each sign-off configuration. On the
+derivative's layout of d75225c it gives the same points as its configuration
+holds, and the sign-off run C1 fed the drop check at them. A chip grid with
+a wider pitch gives the block fewer feed points and more drop.
 
 The worst drop follows the current of single rail crossings, not the total
 power. Each Metal1 rail reaches the TopMetal1 straps of its net every 72 um
@@ -333,23 +429,28 @@ buffers and registers, carry as much current as in release 1.0:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - figure
      - release 1.1
      - release 1.0
+     - derivative
    * - workload power
      - 61.2 mW
      - 117.6 mW
+     - 61.0 mW
    * - worst drop, VDD / VSS
      - 0.711 / 0.654 mV
      - 0.680 / 0.706 mV
+     - 0.777 / 0.731 mV
    * - average drop, VDD / VSS
      - 0.114 / 0.116 mV
      - 0.216 / 0.219 mV
+     - 0.138 / 0.141 mV
    * - current of a VDD via stack, median / largest
      - 3.8 / 37.1 uA
      - 9.6 / 34.9 uA
+     - 4.3 / 36.4 uA
 
 Release 1.0's 0.71 mV was therefore another point, on VSS, beside a large
 clock-tree buffer and regeneration registers, with stacks at 31.6 and
@@ -357,6 +458,22 @@ clock-tree buffer and regeneration registers, with stacks at 31.6 and
 Release 1.0), which built release 1.0's layout from the same RTL and scripts
 and gave the same sign-off figures. ``scripts/drop_report.py`` prints these
 figures from a sign-off run's drop and power files and the routed layout.
+
+In the sign-off run C1 the derivative drew 61.0 mW on the workload and dropped
+at most 0.777 mV (0.065%) on VDD and 0.731 mV (0.061%) on VSS, so the chip's
+grid above it may take the remaining 2.93%. The drop report of that run (``make drop-report
+LAYOUT=pic_compact``) places the worst VDD point among registers of the
+regeneration sum, at (1879.7, 295.3) um, between two rail via stacks that
+carry 35.0 and 30.4 uA. The 21 cells on its 72 um of rail draw 43.6 uA, of
+which the leaf buffer ``clkbuf_leaf_426_clk`` takes 7.6 uA and each of the
+regeneration sum's registers up to 5.2 uA. The fit over 7,621 VDD stacks gives
+about 20 ohm a stack again, so most of the drop falls across the two stacks,
+as in release 1.1. The point lies 88 um from the nearest feed point, while the
+point farthest from any feed point (97 um) drops 0.11 mV. The worst VSS point
+lies about 120 um east of it, on a rail span of the same kind. The derivative
+draws about the same power from a die 15% smaller, so its stacks carry more
+current (4.3 uA at the median) and its worst rail span draws 43.6 uA against
+release 1.1's 36.8 uA. Its drop is therefore higher at the same power.
 
 Blockages
 ---------
@@ -371,6 +488,8 @@ Hand-off views
 
 Each stepping's views lie in a folder of their own. ``make views`` builds both
 sets, and ``make views-a`` or ``make views-b`` one of them.
+``make views LAYOUT=pic_compact`` builds the derivative's one set, with the
+same file names.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +521,9 @@ sets, and ``make views-a`` or ``make views-b`` one of them.
 
 The library inside each Liberty file is named after the stepping, the mode
 and the corner (``pic_a_func_slow_1p08V_125C``), and its comment names them
-too. The cell is ``pic`` in every view.
+too. The derivative's libraries are named ``pic_compact_func_slow_1p08V_125C``
+and so on, with the comment "Voltri-PIC compact derivative". The cell is
+``pic`` in every view.
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +544,11 @@ too. The cell is ``pic`` in every view.
      - the ECO layout (``build/pic_b/eco``)
      - ``pic_func_b.sdc``, ``pic_shift_b.sdc``
      - made and checked on the 1.1 layouts (c0fc674)
+   * - derivative
+     - ``build/pic_compact/views``
+     - the routed layout (``build/pic_compact/route``)
+     - ``pic_func_b.sdc``, ``pic_shift_b.sdc``
+     - made and checked on the layout of d75225c
 
 The parasitics are extracted as the sign-off extracts them, once with the
 kit's nominal rules, and the capacitance is then scaled through the unit line
@@ -436,16 +562,16 @@ applies to them, as to a cell's. Each output has a second arc group, marked
 with an always-true ``sdf_cond``, that holds its earliest times, which a hold
 check downstream of the block needs. A timer takes the larger of the two
 groups for setup and the smaller for hold. The models also give the clock
-pins' minimum pulse width and minimum period (8.357 ns for ``clk`` at the
-slow corner in stepping A, 8.142 ns in stepping B, by the kit's Liberty). The
-router writes the abstract, the netlists and the models. OpenROAD's OpenRCX
-extracts the parasitics, as the sign-off does. The models, like the flow, use
-the kit's cell libraries. The sign-off times the block with the flow scripts'
-copy of the standard-cell Liberty, an older revision with slightly lower pin
-capacitances. On the kit's files and the sign-off's parasitics the worst
-setup slack of stepping A at the slow corner reads +0.325 ns, against
-+0.485 ns at sign-off (the run record Layout 1.1, section Flow against
-sign-off).
+pins' minimum pulse width and minimum period (8.357 ns for ``clk`` at the slow
+corner in stepping A, 8.142 ns in stepping B and 8.329 ns in the derivative,
+by the kit's Liberty). The router writes the abstract, the netlists and the
+models. OpenROAD's OpenRCX extracts the parasitics, as the sign-off does. The
+models, like the flow, use the kit's cell libraries. The sign-off times the
+block with the flow scripts' copy of the standard-cell Liberty, an older
+revision with slightly lower pin capacitances. On the kit's files and the
+sign-off's parasitics the worst setup slack of stepping A at the slow corner
+reads +0.325 ns, against +0.485 ns at sign-off (the run record Layout 1.1,
+section Flow against sign-off).
 
 ``make views`` then reads the abstract, every Liberty file and both netlists
 back in OpenROAD, and holds their ports, directions and bus widths to the
@@ -461,7 +587,10 @@ narrowed, a supply taken for a signal, a model of mixed corners, a fast model
 with the slow corner's early arcs, a typical model with the fast one's, early
 and late arcs swapped, early arcs or all clock-to-output arcs removed, a wrong
 scale and the other stepping's constraints), 16 copies in all, and expects
-each to fail.
+each to fail. The derivative's views are checked the same way with
+``--stepping compact``, which holds their constraints to 60 ps of hold
+uncertainty and 1.0 ns of transition. On the layout of d75225c its views
+passed with all 272 port bits, and all 16 damaged copies failed.
 
 ``make views-compare`` holds each functional model to flat timing of the
 routed layout (``scripts/model_timing_compare.py``) at all three corners. Both
@@ -477,7 +606,8 @@ bound on the reset inputs is timed with the clock latency counted, because a
 model times every arc from its clock pin. The models' reset arcs are therefore
 looser than the block's own bound, by about 2.1 ns towards ``clk`` and 0.6 ns
 towards ``fe_clk``, and that bound is held by the sign-off alone. On release
-1.1's layouts the differences, model minus flat, over all ports are:
+1.1's layouts and the derivative's the differences, model minus flat, over all
+ports are:
 
 .. list-table::
    :header-rows: 1
@@ -525,6 +655,24 @@ towards ``fe_clk``, and that bound is held by the sign-off alone. On release
      - -0.1 to +16.1 ps
      - -0.2 to +1.9 ps
      - -1.7 to +0.9 ps
+   * - derivative
+     - slow
+     - -15.3 to +1.8 ps
+     - -1.5 to +22.1 ps
+     - -0.5 to +7.8 ps
+     - -8.7 to +1.3 ps
+   * - derivative
+     - typical
+     - -7.8 to +0.9 ps
+     - -0.2 to +11.8 ps
+     - -0.2 to +19.6 ps
+     - -18.1 to +0.9 ps
+   * - derivative
+     - fast
+     - -2.1 to +0.9 ps
+     - -0.2 to +4.0 ps
+     - -0.1 to +1.9 ps
+     - -2.2 to +0.6 ps
 
 A positive setup difference, a negative hold difference, a negative late or a
 positive early difference makes a model optimistic. No model is more than 1.9
@@ -544,3 +692,14 @@ the model's name and corner and on every figure, by up to 3.15 ns. Release
 1.0's figures (6 ps on setup and hold and 5 ps on clock to output, stepping A
 at the slow corner) came from a comparison that left no script, and this one
 replaces them.
+
+In the derivative no model is more than 1.8 ps optimistic (the setup of
+``reg_wdata[14]`` at the slow corner). Its largest difference is also a hold
+on the safe side, at another port: the models ask ``reg_wdata[23]`` to be held
+22.1 ps longer than flat timing does at the slow corner (10.1 ps typical,
+1.6 ps fast), and they ask 15.3 ps more setup of the same input there. Next
+come 19.6 ps on the late and 18.1 ps on the early clock to output of
+``reg_rdata[29]``, both pessimistic and at the typical corner alone (at most
+2.8 ps at the other two corners). We have not traced these paths in the two
+timers. All lie within the comparison's bounds. The derivative's scan shift
+models were not compared.
