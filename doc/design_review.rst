@@ -304,7 +304,7 @@ faults.
        a folder of its own.
      - the release run's comparison of release 1.1's routed DEFs of both
        steppings by their hashes (``da00f101...`` and ``7aa78ec4...``)
-     - not yet run
+     - release run of 1.2: both byte-identical
    * - C-5
      - The main design's final utilization was given as 55%, but
        (2.656 + 0.751) / 6.043 mm2 is 56.4%.

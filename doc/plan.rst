@@ -1520,6 +1520,9 @@ with the delay cells, the GDS and whole sign-off runs have been run (the run
 records list them). Both steppings, stepping B's ECO and every own check were
 run in one ``make release`` from a clean checkout, which gave SIGNOFF PASS for
 both with the sign-off's release bars (the run record Release 1.0), and again
-for release 1.1 (the run record Release 1.1).
-The derivative's floorplans, placements, global routes and area by stage are
-recorded in the run record Derivative floorplans.
+for release 1.1 (the run record Release 1.1). The derivative's floorplans,
+placements, global routes, clock trees and area by stage are recorded in the
+run record Derivative floorplans. Release 1.2's ``make release`` built both
+layouts from a clean checkout and gave SIGNOFF PASS for both steppings and the
+derivative, with the main design's routed layouts byte-identical to release
+1.1's (the run record Release 1.2).

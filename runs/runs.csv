@@ -38,3 +38,6 @@ signoff,0.465,0.00,0.053,0,0,2661400,956423e (derivative trial sign-off: FAIL on
 route,0.170,0.00,0.045,0,0,2681000,0acbd04 (derivative: settled placement and sharper clock tree; router's timer; clock 2.908 / 0.483 ns; 692 edges over),runs/derivative_floorplans.rst
 route,0.249,0.00,0.027,0,0,2686530,d75225c (derivative: control trees after the last placement; router's timer; clock 2.565 / 0.506 ns; 813 edges over),runs/derivative_floorplans.rst
 signoff,0.467,0.00,0.050,0,0,2686530,d75225c (derivative sign-off run C1 with --record: SIGNOFF PASS pic_compact; 61.03 mW),runs/derivative_floorplans.rst
+signoff,0.485,0.00,0.043,0,0,2656291,42877ef (release 1.2: make release on a clean clone; SIGNOFF PASS pic with --release; routed DEF byte-identical to release 1.1's),runs/release_1_2.rst
+signoff,0.717,0.00,0.054,0,0,2657061,42877ef (release 1.2: make release on a clean clone; SIGNOFF PASS pic_b with --release; routed DEF byte-identical to release 1.1's),runs/release_1_2.rst
+signoff,0.467,0.00,0.050,0,0,2686530,42877ef (release 1.2: make release on a clean clone; SIGNOFF PASS pic_compact with --release),runs/release_1_2.rst

@@ -11,34 +11,49 @@ SRAMs, for up to eight users with four fingers per antenna each at spreading fac
 128. It comes in two steppings: A, and B, which re-closes A's routed layout by an ECO for
 60 ps of hold uncertainty and a 1.0 ns transition limit. Release 1.1 gates the clocks of the
 register groups that hold most of the time, which halves the workload power of release 1.0
-and changes nothing at the ports.
+and changes nothing at the ports. Release 1.2 adds a compact derivative, `pic_compact`, for a
+chip that places three copies: the same RTL and ports in a 15% smaller die, closed directly at
+stepping B's limits.
 
 ![Routed layout](doc/images/routed.png)
 
 The stepping-A layout of release 1.1 (antenna buffers west, residual banks east, finger
 table and code RAM north), drawn by `make picture`. Stepping B's layout differs from it in
-88 added and 20 resized cells. The placement by unit is in the plan, section Floorplan.
+88 added and 20 resized cells. The placement by unit is in the plan, section Floorplan. The
+derivative's layout is shown with its results below.
 
 ## Releases
 
-| release | commit | what changed | workload power | setup, slow (A / B) | hold, fast (A / B) | run |
+| release | commit | what changed | workload power | setup, slow (A / B, compact) | hold, fast (A / B, compact) | run |
 |---|---|---|---|---|---|---|
 | 1.0 | 8cd2485 | first release | 117.6 mW | +0.278 / +0.681 ns | +0.049 / +0.036 ns | release run of 1.0, run record Release 1.0 |
 | 1.1 | cc6eece | 36 clock gates, the flow's via resistance, control-tree sizing | 61.2 mW | +0.485 / +0.717 ns | +0.043 / +0.054 ns | release run of 1.1, run record Release 1.1 |
+| 1.2 | 42877ef | the compact derivative `pic_compact`; both steppings of 1.1 rebuilt byte-identical | 61.2 mW, compact 61.0 mW | +0.485 / +0.717, +0.467 ns | +0.043 / +0.054, +0.050 ns | release run of 1.2, run record Release 1.2 |
 
 Release 1.0 rebuilds from its own commit: `git checkout 8cd2485 && make release` in a clean
-checkout. Its run records (Release 1.0 and those before it) stay as written. It
-kept its open items in `signoff/pending`, from before the testbench was locked.
+checkout, and release 1.1 from cc6eece in the same way. Their run records (Release 1.1 and
+those before it) stay as written. Release 1.0 kept its open items in `signoff/pending`, from
+before the testbench was locked.
 
-## Targets and results of release 1.1
+## Targets and results of release 1.2
 
-Release 1.1 is commit cc6eece. `make release` on a clean clone of it, with an empty build folder, rebuilt both layouts from the RTL in 100 minutes and gave
+Release 1.2 is commit 42877ef. `make release` on a clean clone of it, with an empty build
+folder and an empty HOME, rebuilt all three layouts from the RTL in 143 minutes and gave
 
     SIGNOFF PASS pic: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS pic_b: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pic_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-with every own check passing. Every figure below comes from that release run and from the sign-off runs A1 and B1 that recorded runs/signoff.csv on the same, byte-identical layouts, unless its row names another run. Later commits change only documents. CI (`bash .ci/run`, empty HOME) on a clean clone of cc6eece passed 17 of 17 steps in 12.4 minutes. "Own check" names the make target that `make release` runs; runs/ has the
-records and runs/runs.csv the run table. The tools each step uses are listed in tools/.
+with every own check passing. Its comparison found the routed DEFs of both steppings
+byte-identical to release 1.1's, and the derivative's routed DEF is byte-identical to the one
+that its sign-off run C1 recorded, by its SHA-256 after the run (run record Release 1.2). CI (`bash .ci/run`, empty HOME) on a clean clone of 42877ef
+passed 20 of 20 steps in 15 minutes. Later commits change only documents. "Own check" names the
+make target that `make release` runs; runs/ has the records and runs/runs.csv the run table.
+The tools each step uses are listed in tools/.
+
+The main design's layouts are those of release 1.1, so the tables of stepping A and B give
+release 1.1's figures, from its release run and the sign-off runs A1 and B1, which the release
+run of 1.2 gave again. Release 1.1's release run (cc6eece) took 100 minutes and its CI 12.4.
 
 ### Stepping A
 
@@ -84,15 +99,51 @@ records and runs/runs.csv the run table. The tools each step uses are listed in 
 | static IR drop | 3% per rail | 0.059% (0.71 mV) on the worse rail, on the assumed grid | ir | met, on the assumed grid |
 | whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS pic_b: 31 passed | release run | met, signed off |
 
+### Compact derivative
+
+![Routed layout of the derivative](doc/images/routed_compact.png)
+
+The derivative's layout, drawn by `make picture LAYOUT=pic_compact`: the same ten SRAMs and pin
+edges in a 2800.80 x 1867.32 um die, with the residual banks on the south end of the east edge
+and the code history fenced under the code RAM (the plan, section Derivative: compact outline).
+Its figures come from the sign-off run C1 (with `--record`) and the own checks on the layout of
+d75225c, which the release run rebuilt byte-identical, unless the row names another run.
+
+| target | specification | measured | source | state |
+|---|---|---|---|---|
+| die area | 3:2, at most 5,234,000 um2 (85% of the main design's die) | 2800.80 x 1867.32 um, 5,229,990 um2 (84.93%), 62.6% start utilization | goals, own check `layout-check` | met |
+| workload power | at most 65 mW | 61.03 mW (release 1.1: 61.24 mW) | power, goals | met |
+| window cycles at 16 lanes | at most 2,300 (3,840) | 2,238 | bench, workload | met |
+| routing congestion | no overflow, at most 1,478 gcell edges over the adjusted capacity | 933 at placement, 921 at the tree stage, 813 at routing; no overflow | run record Derivative floorplans | met |
+| setup and hold, func and shift, three corners, 60 ps hold uncertainty | no violation | setup +0.467 ns (func, slow), hold +0.050 ns (fast) | slack | met |
+| max transition, capacitance, fanout | 1.0 ns and the Liberty limits | no pin over | electrical | met |
+| clock insertion and skew, slow corner | 3.0 ns, 0.54 ns (own aim under the 0.6 ns limit) | 2.565 ns, 0.506 ns; fast 1.162 / 0.275 ns; clock slew 0.235 ns | own check `clock-check` | met |
+| symbol unit's registers at two depths | removed in the derivative's tree | its own registers' mean arrival 2.460 ns against its stores' 2.427 to 2.457 ns; earliest sink in the regeneration | own check `clock-check` (sinks table), run record Derivative floorplans | met |
+| control trees | designed, 1.0 ns | scan_en worst slew 0.582 ns, core reset 0.333 ns, slow | own checks `control-trees`, `layout-check` | met |
+| hold cells | under 8% of cell area | 0.90% | own check `hold-share` | met |
+| cell area by stage | against release 1.1's 2.46 and 2.66 mm2 | 2.457 entering placement, 2.586 after repair, 2.687 after trees, 2.687 mm2 after routing (+1.1%) | `make area-by-stage LAYOUT=pic_compact` | reported |
+| routing on Metal1 to Metal5, antennas | clean | 0 violations, no open or short, 0 antenna violations | routing, antenna | met |
+| DRC, LVS | clean | pass; the kit's extra rules and density rules left out, as for the main design | drc, lvs | met, with the noted omissions |
+| equivalence with the RTL | every register pairs and is proved | as the main design | rtl, equiv | met |
+| static IR drop | 3% per rail | 0.065% (0.777 mV) on VDD, 0.061% on VSS, on the same assumed 180 um chip grid (429 and 390 feed points) | ir | met, on the assumed grid |
+| scan chains | 8 chains, flushed in shift mode, gates open | 7 x 3,100 or 3,101 on clk, 59 on fe_clk, flushed | own check `scan-shift` | met |
+| control outputs after reset | never unknown | known after both resets, rst_n alone, fe_rst_n alone | own check `gate-reset` | met |
+| bench, coverage, mutants | as the main design | 12 of 12 runs on RTL and netlists; coverage and mutants as stepping A | bench, gatesim, coverage, mutants | met |
+| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS pic_compact: 30 passed | release run of 1.2 | met, signed off |
+
 ## What is closed and what is open
 
-Both steppings of release 1.1 are signed off. Closed and signed off: the specification (the Voltri-PIC plan and interface), the reference
+Both steppings of release 1.1 and the compact derivative of release 1.2 are signed off. Closed and signed off: the specification (the Voltri-PIC plan and interface), the reference
 model, RTL 1.1 (release 1.0's RTL with 36 clock gates, frozen again with this layout; see the
 plan, section RTL freeze), the testbench, both modes' constraints for both steppings,
 synthesis, scan, floorplan, placement, clock trees, control and reset trees, routing, fill and
-the GDS of stepping A, and stepping B's ECO with its own checks. The hand-off views of both
-steppings (`make views`) are built from the 1.1 layouts and pass their check and its
-self-test; the integration notes give their figures.
+the GDS of stepping A, and stepping B's ECO with its own checks. The derivative has its own
+outline, floorplan, placement settings, clock tree, constraints (stepping B's) and sign-off
+configuration (the plan, section Derivative: compact outline), and is closed and signed off
+with its own checks. The hand-off views of both steppings and of the derivative
+(`make views`, `make views LAYOUT=pic_compact`) pass their check and its self-test, and
+`make views-compare` holds their models to flat timing; the integration notes give their
+figures.
 
 The testbench (tb/ and tests/cases/) is locked as released in 1.0, so the sign-off reads the
 open items from `tb/pending`, which is empty while nothing is open. A new test goes in as a
@@ -114,9 +165,16 @@ Open, each with its best figure and cause:
   compare points in the arithmetic rest on 20,000 random cycles. The proofs against release
   1.0's RTL hold `scan_en` at 0, read the gates as load enables, and leave 25 unread bits of
   the symbol unit without a next-state comparison of their own (run record RTL 1.1).
-- The clock skew at the slow corner is 0.56 ns against the 0.6 ns limit (1.0: 0.47 ns),
-  because the symbol unit's store gates put its registers at two depths; stepping B reads
-  0.58 ns on its own constraints.
+- The main design's clock skew at the slow corner is 0.56 ns against the 0.6 ns limit (1.0:
+  0.47 ns), because the symbol unit's store gates put its registers at two depths; stepping B
+  reads 0.58 ns on its own constraints. The main design keeps its released tree. The
+  derivative's tree is evened out after routing by the router's own step, whose rounds are
+  not explained by a figure of ours; it keeps 34 ps under its 0.54 ns aim.
+- The derivative's area recovery took only about 0.4% of cell area out, and the derivative
+  ends routing with 1.1% more cell area than release 1.1, because its denser die and sharper
+  clock tree take more buffers. Its scan chains are stitched before the last global placement,
+  which moved a few registers by up to 1,700 um, so some chain hops are long (shift timing
+  passes).
 - DRC ran without the kit's extra rules and its density rules, and the flow adds no metal
   fill. The drop figures rest on an assumed chip grid (the integration notes, section Power).
 - The hand-off models are written from the kit's Liberty files, while the sign-off times with
@@ -134,8 +192,14 @@ equal the generator's output, the bench, coverage, mutants and the listed miss t
 sign-off command and the four-state simulator, then synthesis, equivalence with the RTL,
 floorplan, placement, the floorplan and scan check, the scan flush and reset check on the
 placed netlist (with their self-tests on broken copies), equivalence of the placed netlist,
-and the sign-off's early check on the placed DEF. Each stage reruns only when its inputs'
-content changes.
+and the sign-off's early check on the placed DEF. It then places the derivative, holds it to
+its own floorplan and scan targets and runs the sign-off's early check on its placed DEF. Each
+stage reruns only when its inputs' content changes.
+
+Every make target builds the main design unless `LAYOUT=pic_compact` names the derivative,
+which reads `flow/settings_compact.tcl` over the main design's settings, is timed with
+stepping B's constraints and builds in `build/pic_compact` (for example
+`make gds LAYOUT=pic_compact`, about five minutes from synthesis).
 
     make signoff
 
@@ -146,17 +210,25 @@ self-tests), and then the whole sign-off, `signoff run signoff/pic.toml` (about 
 15 cores, up to 20 GB in one process). It then applies stepping B's ECO (`make eco`,
 `make gds-b`), runs stepping B's own checks (`make eco-check` with its self-test and the
 simulations on its netlist) and `signoff run signoff/pic_b.toml`. It fails if any of them
-fails. `make release` does the same with the sign-off's release bars (`--release`), under
-which nothing may be open. Run one whole sign-off at a time: two side by side ran the machine
-out of memory.
+fails. `make signoff LAYOUT=pic_compact` runs the derivative's own checks (those of stepping A,
+with its skew aim of 0.54 ns and the 1.0 ns transition limit, and the check that its
+configuration follows stepping A's) and `signoff run signoff/pic_compact.toml` (about 27
+minutes). `make release` builds both layouts side by side and runs all three with the
+sign-off's release bars (`--release`), under which nothing may be open, and compares the main
+design's routed DEFs with release 1.1's hashes (`runs/release_1_1_layouts.sha256`). Run one
+whole sign-off at a time: two side by side ran the machine out of memory.
 
 Outside CI: `make equiv-release` and `make equiv-release-units` prove the working RTL against
 release 1.0's, `make formal` proves that mutant 20 of release 1.0 changes no lane output,
 `make activity` measures each register group's load activity and each clock gate's duty on
 the workload, `make power-units` splits a sign-off run's power by unit, register group and
-clock branch, `make views` builds and checks the hand-off views of both steppings,
-`make views-clock` measures their clocks, `make correlate` tables the flow's and the
-sign-off's timing of one layout, and `make picture` and `make unit-picture` draw the layout.
+clock branch, `make drop-report` lists a sign-off run's worst drop points and the current around
+them, `make views` builds and checks the hand-off views of both steppings (or of the
+derivative), `make views-clock` measures their clocks, `make views-compare` holds the timing
+models to flat timing, `make correlate` tables the flow's and the sign-off's timing of one
+layout, `make cts-clock-check` judges a clock tree before routing, `make area-by-stage` tables
+the cell area by stage against release 1.1's, and `make picture` and `make unit-picture` draw
+the layout.
 The sign-off's own verdict is the last line; only SIGNOFF PASS signs the block off.
 
 Required tools: the sign-off command `signoff`, OpenROAD, KLayout, Verilator, Yosys with
@@ -173,11 +245,11 @@ tools/ names with their versions and steps. `make picture` also needs pngquant.
 | model/ | the reference model and the generator of tests/cases/ |
 | tests/cases/ | generated bench cases (samples, stimulus, expected outputs) |
 | constraints/ | one SDC per mode and stepping |
-| flow/ | floorplan, power grid, scan, placement, control trees, clock-tree, routing, ECO and view scripts |
+| flow/ | floorplan, power grid, scan, placement, history fence, control trees, clock-tree, routing, ECO and view scripts; the derivative's settings |
 | formal/ | the lane miter and proof of mutant 20 |
 | tools/ | the tool layer: make include, synthesis script, wrappers |
 | scripts/ | the own checks (floorplan, clock tree, control trees, hold share, scan flush, reset, ECO, views), the activity and power tables, the feed points, the plan's schedule table |
-| signoff/ | the sign-off configurations of both steppings, the locked limits and stepping B's limits |
-| mk/ | make rules of stepping B, the hand-off views and the proofs against release 1.0 |
+| signoff/ | the sign-off configurations of both steppings and the derivative, and their locked limits |
+| mk/ | make rules of stepping B, the derivative's configuration, the hand-off views and the proofs against release 1.0 |
 | doc/ | plan, interface, design review, integration notes |
 | runs/ | the run table and the records of runs that decided something |
