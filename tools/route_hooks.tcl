@@ -20,8 +20,13 @@ proc check_routed_wiring {} {
 }
 
 # The clock trees evened out on the routed layout, the changed nets routed and extracted again; a
-# round that gains nothing is undone. The layout's options are added to the command.
-proc even_routed_clock_trees {rules max_skew bottom_layer top_layer {options {}}} {
+# round that gains nothing is undone. By arrivals alone, the rounds leave the data paths' slack
+# out of their judgement.
+proc even_routed_clock_trees {rules max_skew bottom_layer top_layer {by_arrivals 0}} {
+  set options {}
+  if {$by_arrivals} {
+    lappend options -no_timing
+  }
   repair_clock_tree -max_skew $max_skew -rounds 3 -more_rounds {*}$options \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
