@@ -103,7 +103,7 @@ set ROUTED_SLEW_MARGIN 15
 # A layout with a tighter skew aim than the tree builder reaches evens out its routed tree first.
 if {[info exists CLOCK_TREE_ROUTED_SKEW]} {
   even_routed_clock_trees $slow_rules $CLOCK_TREE_ROUTED_SKEW $MIN_ROUTING_LAYER $MAX_ROUTING_LAYER \
-    [expr {[info exists CLOCK_TREE_ROUTED_OPTIONS] ? $CLOCK_TREE_ROUTED_OPTIONS : {}}]
+    [expr {[info exists CLOCK_TREE_ROUTED_BY_ARRIVALS] && $CLOCK_TREE_ROUTED_BY_ARRIVALS}]
 }
 repair_extracted_timing $slow_rules $ROUTED_SETUP_SLACK_MARGIN $ROUTED_HOLD_SLACK_MARGIN $ROUTED_SLEW_MARGIN \
   $MIN_ROUTING_LAYER $MAX_ROUTING_LAYER

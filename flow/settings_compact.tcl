@@ -43,4 +43,4 @@ set CLOCK_TREE_NDR full
 # The routed tree is then evened out towards 0.15 ns by its arrivals alone. Judged by the data paths'
 # slack, the same step spent latency on them and raised the insertion by up to 0.45 ns.
 set CLOCK_TREE_ROUTED_SKEW 0.15
-set CLOCK_TREE_ROUTED_OPTIONS {-no_timing}
+set CLOCK_TREE_ROUTED_BY_ARRIVALS 1

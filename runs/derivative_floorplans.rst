@@ -144,8 +144,8 @@ the same, control trees built after the last placement (kept)            2.565 n
 
 The tree builder's own skew bound, lowered from 0.15 to 0.08 ns, gave 0.588 ns and more
 insertion. The router's evening-out step, judged by the data paths' slack, spent clock latency
-on setup and raised the insertion over 3.0 ns. Judged by the arrivals alone (``-no_timing`` in
-the tool layer) it closed the spread but still added about 0.45 ns of insertion to a tree of
+on setup and raised the insertion over 3.0 ns. Judged by the arrivals alone (the tools' notes
+name the option) it closed the spread but still added about 0.45 ns of insertion to a tree of
 two-drive leaves. Stronger buffers with every level on the double-width rule start the tree
 sharper, and evened out by arrivals it meets both bars with margin.
 
