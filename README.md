@@ -47,7 +47,9 @@ folder and an empty HOME, rebuilt all three layouts from the RTL in 143 minutes 
 with every own check passing. Its comparison found the routed DEFs of both steppings
 byte-identical to release 1.1's, and the derivative's routed DEF is byte-identical to the one
 that its sign-off run C1 recorded, by its SHA-256 after the run (run record Release 1.2). CI (`bash .ci/run`, empty HOME) on a clean clone of 42877ef
-passed 20 of 20 steps in 15 minutes. Later commits change only documents. "Own check" names the
+passed 20 of 20 steps in 15 minutes. Later commits change only documents, and the name of one
+setting of the derivative (which now leaves the router's own option to tools/), after which its
+routed DEF rebuilt byte-identical (SHA-256 b3be8b36...). "Own check" names the
 make target that `make release` runs; runs/ has the records and runs/runs.csv the run table.
 The tools each step uses are listed in tools/.
 
