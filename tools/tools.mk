@@ -24,6 +24,7 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log
 
 # the router's own commands that the flow scripts call
 export ROUTER_HOOKS = tools/route_hooks.tcl
+export CTS_HOOKS = tools/cts_hooks.tcl
 
 # equivalence with the RTL: $(EQUIV_RUN) --netlist N --job DIR --clock C.. SOURCES..
 EQUIV_SCRIPT = tools/eqcheck.py
