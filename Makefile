@@ -196,7 +196,7 @@ CTS_DIR = $(BUILD)/cts
 cts: place
 	@mkdir -p $(CTS_DIR)
 	@$(STAMP) $(CTS_DIR)/stage.sha256 --name cts --word "$(PNR_VERSION)" \
-	  --input flow/cts.tcl --input flow/settings.tcl $(addprefix --input ,$(LAYOUT_SETTINGS)) --input flow/corners.tcl \
+	  --input flow/cts.tcl --input $(CTS_HOOKS) --input flow/settings.tcl $(addprefix --input ,$(LAYOUT_SETTINGS)) --input flow/corners.tcl \
 	  --input $(PLACED_DEF) --input $(SDC_FUNC) \
 	  --output $(CTS_DIR)/grt.def \
 	  "RESULTS_DIR=$(CTS_DIR) $(PNR_RUN) $(CTS_DIR)/cts.log flow/cts.tcl"

@@ -3,9 +3,11 @@
 # FAST_LIB_FILES: fast corner libraries
 # RESULTS_DIR: clock tree folder, which gets the reports
 # NUM_CORES: threads, 4 if not given
+# CTS_HOOKS: the router's own options of the tree builder
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/corners.tcl
+source $::env(CTS_HOOKS)
 set out_dir $::env(RESULTS_DIR)
 set reports $out_dir/reports
 file mkdir $reports
@@ -41,7 +43,7 @@ set CTS_MAX_SKEW [expr {[info exists CLOCK_TREE_MAX_SKEW] ? $CLOCK_TREE_MAX_SKEW
 # distance is given, because with one (150 or 500 um) the tree came out deeper and later.
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
   -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
-  -max_skew $CTS_MAX_SKEW -apply_ndr $CTS_NDR
+  {*}[bounded_skew_options $CTS_MAX_SKEW] -apply_ndr $CTS_NDR
 
 # SRAM clock advance
 # The antenna buffers sit in the west column near the clock pin, and their clocks came 0.26 ns ahead
