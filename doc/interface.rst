@@ -648,3 +648,69 @@ their pins, and every clock gate is open. There are 8 chains. Chains 0 to 6
 shift on ``clk`` and chain 7 on ``fe_clk``, each from ``scan_in[i]`` to
 ``scan_out[i]``. How the flip-flops are split among the chains is given in
 the Voltri-PIC plan (section Modes and scan).
+
+Stepping C
+----------
+
+Stepping C (``pic_c``) is stepping B with two registers changed, so that driver
+software can poll a single bit for the four drop and skip counters and tell the
+steppings apart. Everything else in this document holds for stepping C as it
+stands. Steppings A and B and the compact derivative read ``ID[15:8]`` as 0x01,
+read ``STATUS[3]`` as 0 and ignore writes to ``STATUS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 28 28
+
+   * - address
+     - name
+     - field
+     - steppings A and B, derivative
+     - stepping C
+   * - 0x00
+     - ``ID``
+     - [15:8]
+     - 0x01
+     - 0x02
+   * - 0x02
+     - ``STATUS``
+     - [3] error
+     - 0, writes ignored
+     - set by a counter event, cleared by a write of any value
+
+A counter event is a cycle in which ``LATE_WINDOW``, ``ABANDONED``,
+``RES_DROP`` or ``SYM_DROP`` has something to count: a window skipped at its
+tick (counted by ``LATE_WINDOW`` and ``RES_DROP``), a window abandoned on a
+front-end reset, a residual output cut or skipped, or a scan of soft symbols cut
+with one or more symbols still to send. ``STATUS.error`` is 1 from the cycle
+after an event. It stays 1 until a register-port write to ``STATUS`` executes in
+a cycle without an event, and reads 0 from the cycle after that write. The bit
+follows the events alone, whatever the counters do with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - one event of any of the four kinds, alone
+     - ``STATUS.error`` is set, and the counter counts as in the other
+       steppings.
+   * - event while its counter holds 0xFFFF
+     - ``STATUS.error`` is set, and the counter stays at 0xFFFF.
+   * - ``RES_DROP`` event in the cycle in which a write clears ``RES_DROP``
+     - The counter reads 0, because its clear wins, and ``STATUS.error`` is
+       set.
+   * - event in the cycle in which a write to ``STATUS`` executes
+     - ``STATUS.error`` stays set.
+   * - write to ``STATUS`` with no event in its cycle
+     - ``STATUS.error`` reads 0 afterwards. The counters keep their values.
+   * - write to ``STATUS`` while the bit is 0
+     - No effect.
+   * - ``rst_n`` while the bit is 1
+     - ``STATUS.error`` reads 0 in the first access after the reset.
+   * - ``fe_rst_n`` alone while the bit is 1
+     - The bit stays 1. A window abandoned by that reset is itself an event.
+
+A write to ``STATUS`` is acknowledged with ``reg_rdata`` at 0, as every write
+is, and changes no other field.
