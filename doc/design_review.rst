@@ -312,3 +312,126 @@ faults.
      - The plan gives 56%.
      - none needed
      - none
+
+Review of stepping C
+--------------------
+
+Release 1.3 adds spare cells to stepping B and a change of the register map
+in metal only, stepping C, so their plan (the Voltri-PIC plan, sections Spare
+cells and Stepping C) was reviewed the same way. The review read the
+requirements, the whole plan, the register map and the sequencer's RTL, the
+locked bench, stepping B's ECO script and own checks, and the integration
+notes, and reported five serious and four minor faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 23 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - run
+   * - M-1
+     - The locked bench expects ``ID`` to read {0x5049, 0x01, ``LANES``} in
+       the first cycle after each reset and at the end of every run. The
+       patched RTL reads 0x5049_0210, so all twelve runs fail, on the RTL and
+       on stepping C's netlist.
+     - serious
+     - The bench's change is a patch that make applies to a copy of the
+       bench. It sets the expected ``ID`` per stepping and adds the new case.
+     - the whole bench and the new case on stepping C's patched RTL and on
+       its final netlist
+     - run record Stepping C
+   * - M-2
+     - A tick comes while a window runs, and ``LATE_WINDOW`` counts it. The
+       port is not free during a window, so the register block's clock gate,
+       which the write strobe opens, gives no edge, and a flip-flop on that
+       clock never sets ``STATUS[3]``. ``ABANDONED`` misses its event the same
+       way.
+     - serious
+     - The new flip-flop takes the ungated ``clk`` of the sequencer's status
+       counters.
+     - the new bench case (each event alone, during a window) on the RTL and
+       the netlist, and the sign-off's equivalence of stepping C with the
+       patched RTL's netlist
+     - run record Stepping C
+   * - M-3
+     - A 175 um grid gives about 160 clusters and 320 spare scan flip-flops.
+       The ECO check's frozen rule reports each new flip-flop and the scan
+       check each scan flip-flop on no chain, so stepping B's own checks
+       fail, and stepping C's fail on the spares it leaves unused.
+     - serious
+     - Spares carry the name prefix ``spare_``, and both checks count a
+       flip-flop with that prefix and a tied clock as a spare.
+     - stepping B's and stepping C's own checks, each seen to fail once on a
+       spare with an untied clock
+     - run records Spare cells in stepping B and Stepping C
+   * - M-4
+     - A stitch into the nearest hop can put the new flip-flop into chain 7,
+       which holds the ``fe_clk`` flip-flops (the sample writer and the
+       front-end reset synchronizers) and shifts on ``fe_clk``. At the fast
+       corner that tree arrives at about 0.3 ns and the ``clk`` tree at 0.9
+       to 1.1 ns, so a ``clk`` flip-flop on chain 7 misses shift-mode hold by
+       about 0.5 ns, and the scan check rejects it.
+     - serious
+     - The new flip-flop joins one of the ``clk`` chains 0 to 6, at a hop
+       whose flip-flops share its leaf or a neighbouring one, and that hop's
+       shift-mode hold is read.
+     - the scan flush through the grown chain, and the sign-off's hold in
+       shift mode
+     - run record Stepping C
+   * - M-5
+     - The tree's leaves take up to 8 sinks, the kit's fanout limit, so a
+       ninth sink on a full leaf fails the electrical check, and a metal-only
+       change can add no buffer. Stepping B's skew is 0.575 ns against
+       0.6 ns, a margin of 25 ps and not the 40 ps that the plan gave, and up
+       to 175 um of new wire (about 44 fF) can delay a leaf's sinks by more
+       than that.
+     - serious
+     - A leaf with at most seven sinks and no late sink. The plan gives the
+       25 ps margin and the delay that the new load adds (about 0.1 ns on a
+       two-drive leaf), and stepping C's own clock check holds the skew to
+       0.6 ns and the insertion to 3.0 ns.
+     - the sign-off's fanout check and stepping C's own clock check
+     - run record Stepping C
+   * - M-6
+     - The release comparison held stepping B's routed DEF to release 1.1's
+       hash, which the spares change.
+     - minor
+     - It holds stepping A's routed DEF to release 1.1's hash and the
+       derivative's to release 1.2's, and records stepping B's and stepping
+       C's with hashes of their own.
+     - the release run's comparison of the routed DEFs
+     - release run of 1.3 (run record Release 1.3)
+   * - M-7
+     - A spare cluster far from the register block was taken to put the
+       register port's output budget at risk, but ``reg_rdata`` leaves from a
+       register. The path at risk is the internal one from the new flip-flop
+       through the read multiplexer to the read-data register.
+     - minor
+     - The plan names that path among its risks.
+     - the sign-off's setup and hold at both corners on stepping C, and the
+       timing of the changed paths before and after the ECO
+     - run record Stepping C
+   * - M-8
+     - Tie cells beside every spare put the spares nearer 2% of the cell area
+       than 1%.
+     - minor
+     - The plan gives 1 to 2% and derives the cluster from it. A tie cell for
+       each input pin would take 2.5% even for one gate of each type, so
+       each spare has one tie cell that drives all its inputs, 312 um2 a
+       cluster and 1.87% of the cell area over 159 clusters.
+     - the spare check's count by type and cluster and the spares' share of
+       the cell area on stepping B's layout
+     - run record Spare cells in stepping B
+   * - M-9
+     - A ``RES_DROP`` event that meets its clear, where the clear wins, left
+       ``STATUS[3]`` undefined.
+     - minor
+     - The bit follows the events, whatever a counter does with them (the
+       Voltri-PIC interface, section Stepping C).
+     - the new bench case (a ``RES_DROP`` event in the cycle of its clear) on
+       the RTL and the netlist
+     - run record Stepping C

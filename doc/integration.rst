@@ -2,8 +2,9 @@ Voltri-PIC integration notes
 ============================
 
 Voltri-PIC is one hard block, placed three times in the ASIC, once per
-sector. Each placement takes the same views. It comes in two steppings, and
-each stepping has a set of views of its own, made from its own routed layout.
+sector. Each placement takes the same views. It comes in three steppings (A,
+B and, from release 1.3, C), and each stepping has a set of views of its own,
+made from its own routed layout.
 These notes give what the chip needs to place, clock, power and time the
 block. The ports and their rules are in the Voltri-PIC interface, and the
 floorplan and clocking in the Voltri-PIC plan.
@@ -25,6 +26,14 @@ beside the main design's below. They come from its routed layout at commit
 d75225c (``make gds LAYOUT=pic_compact``, routed DEF with SHA-256 b3be8b36),
 from the views made from it, and from the sign-off run C1 of that layout,
 which gave SIGNOFF PASS.
+
+Release 1.3 adds stepping C, stepping B's layout with a change in metal and via
+layers only, which software sees in two register fields (section Stepping C).
+For such changes stepping B now carries spare cells. They are tied off and on
+no clock tree or scan chain, so stepping B's pins, clock tree and chains stay
+as they were. The figures of stepping B in the sections below are release
+1.1's, and the run record Spare cells in stepping B gives them before and
+after the spares.
 
 Outline and pins
 ----------------
@@ -486,8 +495,9 @@ Signal pins are reached from outside the outline, on their own layer.
 Hand-off views
 --------------
 
-Each stepping's views lie in a folder of their own. ``make views`` builds both
-sets, and ``make views-a`` or ``make views-b`` one of them.
+Each stepping's views lie in a folder of their own. ``make views`` builds the
+main design's sets, and ``make views-a``, ``make views-b`` or ``make views-c``
+one of them.
 ``make views LAYOUT=pic_compact`` builds the derivative's one set, with the
 same file names.
 
@@ -544,6 +554,11 @@ and so on, with the comment "Voltri-PIC compact derivative". The cell is
      - the ECO layout (``build/pic_b/eco``)
      - ``pic_func_b.sdc``, ``pic_shift_b.sdc``
      - made and checked on the 1.1 layouts (c0fc674)
+   * - C
+     - ``build/pic_c/views``
+     - the metal-only ECO layout (``build/pic_c/eco``)
+     - ``pic_func_b.sdc``, ``pic_shift_b.sdc``
+     - as the run record Stepping C gives
    * - derivative
      - ``build/pic_compact/views``
      - the routed layout (``build/pic_compact/route``)
@@ -703,3 +718,89 @@ come 19.6 ps on the late and 18.1 ps on the early clock to output of
 2.8 ps at the other two corners). We have not traced these paths in the two
 timers. All lie within the comparison's bounds. The derivative's scan shift
 models were not compared.
+
+Stepping C
+----------
+
+Stepping C is stepping B's routed layout with a change in metal and via layers
+only, made on stepping B's spare cells. Its outline, pins, supply pins,
+blockages, port budgets, clocks, resets and modes are stepping B's, and so are
+its cells and their places, fill included. It is timed with stepping B's
+constraints of both modes and signed off at stepping B's limits.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+Two register fields differ from the other steppings. The Voltri-PIC interface
+(section Stepping C) gives their rules and the outcome wherever an event meets
+a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 28 30
+
+   * - address
+     - register
+     - field
+     - steppings A and B, derivative
+     - stepping C
+   * - 0x00
+     - ``ID``
+     - [15:8]
+     - 0x01
+     - 0x02
+   * - 0x02
+     - ``STATUS``
+     - [3] error
+     - 0, writes ignored
+     - set by an event of ``LATE_WINDOW``, ``ABANDONED``, ``RES_DROP`` or
+       ``SYM_DROP``, cleared by a write to ``STATUS``
+
+A driver reads ``ID`` once to tell the steppings apart. On stepping C it polls
+``STATUS`` once a frame, and when ``STATUS[3]`` is 1 it first writes
+``STATUS`` and then reads the four counters. In that order an event that comes
+after the counters are read sets the bit again, while the other order can
+clear the bit for an event that the counters took after they were read. The
+same driver runs on the other steppings, which ignore the write.
+
+Masks, clock and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Stepping C keeps stepping B's cells in their places, so it needs only new
+metal and via masks. The aim is five, Metal1, Via1, Metal2, Via2 and Metal3,
+with Via3 and everything above unchanged. The run record Stepping C lists the
+mask layers that changed against stepping B.
+
+The change adds one flip-flop, a spare of stepping B, on the ungated ``clk``.
+It is one more sink on a leaf of the clock tree, whose cells and places are
+stepping B's. Stepping C's insertion delay and skew come from its own clock
+check and its views, which the run record Stepping C gives beside stepping B's.
+
+The new flip-flop is scanned. It joins one of the ``clk`` chains 0 to 6, which
+grows by one flip-flop, while the other chains keep stepping B's lengths. The
+run record Stepping C names the grown chain and gives its length, as the scan
+flush traced it on stepping C's routed netlist.
+
+Spares left for later changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stepping B's spare cells stand in clusters on a 175 um grid over the
+standard-cell area, outside the macros' halos, the channels and the rooms.
+Each cluster holds two scan flip-flops and ten gates (two AND-OR gates, two
+inverters, and one each of NAND, NOR, buffer, multiplexer, OR-AND and XOR),
+each with a tie cell of its own (the Voltri-PIC plan, section Spare cells).
+Their names begin with ``spare_``. Stepping C uses a few of them near the
+sequencer's register block, and the rest stay for later metal-only changes.
+The run record Stepping C gives the spares used and those left, by type. A
+used spare keeps its name, and its tie cell stays in place with its output
+open.
+
+Views
+~~~~~
+
+Stepping C's views lie in ``build/pic_c/views``, with the same file names as
+the other steppings' (section Hand-off views), and its libraries are named
+``pic_c_func_slow_1p08V_125C`` and so on. ``make views`` builds them with
+those of steppings A and B, and ``make views-c`` alone. The abstract's pins
+and the port budgets are stepping B's, so stepping C's views, with their own
+timing models, take the place of stepping B's in the chip.

@@ -460,7 +460,7 @@ writes, and so do writes to read-only registers.
      - [0] run
    * - 0x02
      - ``STATUS``
-     - R
+     - R (stepping C: write clears [3])
      - [0] done (restart complete, windows may run), [1] hold (front end in
        reset), [2] busy (always 0 when read)
    * - 0x03
@@ -681,8 +681,10 @@ read ``STATUS[3]`` as 0 and ignore writes to ``STATUS``.
 A counter event is a cycle in which ``LATE_WINDOW``, ``ABANDONED``,
 ``RES_DROP`` or ``SYM_DROP`` has something to count: a window skipped at its
 tick (counted by ``LATE_WINDOW`` and ``RES_DROP``), a window abandoned on a
-front-end reset, a residual output cut or skipped, or a scan of soft symbols cut
-with one or more symbols still to send. ``STATUS.error`` is 1 from the cycle
+front-end reset, a residual output cut with words left besides the one on offer,
+or soft symbols dropped besides the one on offer, as under Cleaned residual and
+Soft symbols. A cut that leaves only the word or symbol on offer counts nothing
+and is no event. ``STATUS.error`` is 1 from the cycle
 after an event. It stays 1 until a register-port write to ``STATUS`` executes in
 a cycle without an event, and reads 0 from the cycle after that write. The bit
 follows the events alone, whatever the counters do with them.
@@ -711,6 +713,12 @@ follows the events alone, whatever the counters do with them.
      - ``STATUS.error`` reads 0 in the first access after the reset.
    * - ``fe_rst_n`` alone while the bit is 1
      - The bit stays 1. A window abandoned by that reset is itself an event.
+   * - read of ``STATUS`` whose value is taken in the cycle of the first
+       event
+     - Returns the bit as it was before the event (0). The next read
+       returns 1.
 
 A write to ``STATUS`` is acknowledged with ``reg_rdata`` at 0, as every write
-is, and changes no other field.
+is, and changes no other field. Because the port serves no access while a
+window is processed, a clear can meet only the events that fall between
+windows, such as the residual cut of a restart.

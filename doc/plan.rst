@@ -929,8 +929,9 @@ finger table and the estimate intake.
 Every SRAM has its pins on its bottom edge, so each macro is placed R0 or MX,
 never turned by 90 degrees. In a facing pair the upper macro is R0 and the
 lower one MX, so both sets of pins face the channel between them. Channels
-between facing pins are 80 um wide and hold the registers at the pins, and
-macros keep a 40 um halo elsewhere.
+between facing pins are 100 um wide and hold the registers at the pins. Every
+macro keeps a 10 um halo without cells, so 80 um of each channel's height is
+placed.
 
 .. list-table::
    :header-rows: 1
@@ -959,12 +960,13 @@ macros keep a 40 um halo elsewhere.
      - R0
      - north edge east of the finger table, over the code history
 
-The west stack is 879 um of macros plus one 80 um channel a pair and 40 um
-between the pairs, 1,079 um in all. The east stack is 765 um of macros and
-965 um in all, and the north row is 1,021 um long. All three fit the placed
-die. The layout scripts find the macros by their master names and
-place them from the core's measured size, so the plan holds when the outline
-changes at RTL freeze.
+The west stack is 879 um of macros plus one 100 um channel a pair and two
+halos (20 um) between the pairs, 1,099 um in all. The east stack is 765 um of
+macros with the same channels and gap, 986 um as placed on the routing tracks.
+The north row holds the finger table and the code RAM with two halos between
+them and is 1,042 um long. All three fit the placed die. The layout scripts
+find the macros by their master names and place them from the core's measured
+size, so the plan holds when the outline changes at RTL freeze.
 
 The picture below shows the placed block by unit (``make unit-picture``).
 Registers, clock gates and SRAMs are given to their unit by name, and every
@@ -1160,7 +1162,8 @@ The same ECO on the layout of release 1.1 finds 37 pins on 16 nets over
 1.0 ns (worst 1.167 ns), none of them on the broadcast, the history or the
 control trees, and five SRAM inputs under the hold margin (worst 9 ps). It
 adds 88 cells and resizes 20, and moves 0.075% of the instances (the run
-records, release 1.1).
+records, release 1.1). From release 1.3 on, the ECO then adds spare cells for
+later metal-only changes (section Spare cells).
 
 Derivative: compact outline
 ---------------------------
@@ -1183,8 +1186,9 @@ most 5,234,000 um2 and the workload power to at most 65 mW. The main design
 scripts, and stays as released in 1.1. The derivative's settings are read over
 the main design's only in a build that names it (``LAYOUT=pic_compact``), which
 works in a folder of its own, so the main design's layouts are rebuilt
-byte-identical. The release run compares the hashes of both steppings' routed
-DEFs with release 1.1's.
+byte-identical. The release run of 1.2 compared the hashes of both steppings'
+routed DEFs with release 1.1's. Release 1.3 changes stepping B's layout by its
+spare cells (section Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -1507,6 +1511,361 @@ earliest sink is a register of the regeneration. The gates keep their two depths
 in the netlist, since the RTL is frozen, and the tree balances them. The main
 design keeps its released tree.
 
+Spare cells
+-----------
+
+From release 1.3 stepping B is the production base, and a functional change
+after its base layers are made must cost only metal masks. Stepping B's ECO
+therefore ends by adding spare cells, which such a change connects by wiring
+alone. They go into free sites of the routed layout after the ECO's fixes, and
+no placed cell moves. Stepping A and the derivative have no spares.
+
+Mix
+~~~
+
+The spares follow the netlist's own mix. We count the cells of the
+synthesized netlist by function, every drive strength together and the forms
+with an inverted input (nand2b, nor2b) with their plain gate, and give each
+function to the spare type that builds it. Flip-flops, clock gates and tie
+cells are left out, which leaves 114,937 of the 136,753 cells of the synthesis
+of RTL 1.1 (macros aside):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 12 10 22
+
+   * - type
+     - cells counted
+     - count
+     - share
+     - spare cell
+   * - AND-OR
+     - a21o, a21oi, a22oi, a221oi
+     - 39,382
+     - 34.3%
+     - ``sg13g2_a22oi_1``
+   * - inverter
+     - inv
+     - 19,866
+     - 17.3%
+     - ``sg13g2_inv_1``
+   * - NAND
+     - nand2, nand2b, and the wider AND and NAND gates (and2 to and4,
+       nand3, nand3b, nand4)
+     - 16,888
+     - 14.7%
+     - ``sg13g2_nand2_1``
+   * - buffer
+     - buf
+     - 14,215
+     - 12.4%
+     - ``sg13g2_buf_2``
+   * - NOR
+     - nor2, nor2b, and the wider OR and NOR gates (or2 to or4, nor3, nor4)
+     - 9,442
+     - 8.2%
+     - ``sg13g2_nor2_1``
+   * - OR-AND
+     - o21ai
+     - 8,584
+     - 7.5%
+     - ``sg13g2_o21ai_1``
+   * - XOR
+     - xor2, xnor2
+     - 6,553
+     - 5.7%
+     - ``sg13g2_xor2_1``
+   * - multiplexer
+     - mux2
+     - 7
+     - 0.01%
+     - ``sg13g2_mux2_1``
+
+Each type is taken at its smallest drive, except the buffer, which is taken at
+the netlist's most common size because a spare buffer mostly drives a long
+wire. The AND-OR gate is the netlist's most common one, a22oi, which gives an
+a21oi with two inputs joined. The spare flip-flop is ``sg13g2_sdfrbpq_1``, the
+scan twin of the design's own flip-flop (asynchronous active-low reset, Q
+only).
+
+Every cluster holds two flip-flops and one gate of each of the eight types,
+since a register-level fix can need any of them. The multiplexer is in every
+cluster although synthesis built almost none (it builds the tap and read
+multiplexers from AND-OR gates), because a multiplexer made of spares takes
+an AND-OR gate and both inverters of a cluster. The area budget below leaves room for two
+more gates. They go by the largest remainder of each type's share of two
+gates, which gives them to the AND-OR gate (0.69) and the inverter (0.35).
+Leaving the wider gates out of the NAND and NOR counts gives the same two.
+A cluster then holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - cell
+     - count
+     - area each (um2)
+     - area (um2)
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 63.50
+     - 127.01
+   * - ``sg13g2_a22oi_1``
+     - 2
+     - 10.89
+     - 21.77
+   * - ``sg13g2_inv_1``
+     - 2
+     - 5.44
+     - 10.89
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - 7.26
+     - 14.52
+   * - ``sg13g2_buf_2``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 9.07
+     - 18.14
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - 18.14
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.52
+     - 14.52
+   * - ``sg13g2_tielo``, one for each spare
+     - 12
+     - 7.26
+     - 87.09
+   * - cluster
+     - 24
+     -
+     - 312.08
+
+The areas are the cells' sizes in the kit's LEF.
+
+Grid and budget
+~~~~~~~~~~~~~~~
+
+The clusters stand on a square grid with a pitch of 175 um. Away from the
+core's edges and the keep-outs, every point lies within half a pitch of a grid
+point in x and in y, so along routed wiring a register is at most one pitch,
+175 um, from the nearest cluster. That
+much wire is about 44 fF, which a one-drive spare gate drives in about 0.4 ns
+at the slow corner (the kit's Liberty), small against the 8.68 ns cycle, and
+which also bounds the new wire on a clock leaf in stepping C. A finer pitch
+costs area fast, because the cluster count grows with the square of the
+inverse pitch.
+
+The grid has 17 by 11 points, centred on the 3016.32 by 2003.40 um core,
+which leaves 108 um from the outer columns to the east and west edges and
+127 um from the outer lines to the north and south edges, so a register in a
+corner of the core can be up to about 235 um from a cluster. Points that fall
+into a keep-out are dropped, not moved, so the grid stays
+regular: 23 lie in macros with their halos or in channels and 5 in the rooms,
+which leaves 159 clusters. Counted by area the result is the same. The placed
+rows of the 3039.36 by 2026.08 um die, which leave out the macros and their
+halos, hold 5,188,739 um2, and 130,120 um2 of them lie in the channels. The
+5.06 mm2 left make about 165 squares of 175 by 175 um, and 159 once the rooms'
+0.20 mm2 are left out too.
+
+Stepping B's cells take 2,657,061 um2 at sign-off (sign-off run B1, run record
+Release 1.1), so 1 to 2% of the cell area is 26,600 to 53,100 um2, or 167 to
+334 um2 for each of 159 clusters. Two flip-flops and one gate of each type,
+each with its tie cell, take 281.2 um2, which is 1.68% over all clusters. A
+further gate with its tie cell adds 12.7 to 18.1 um2. Two of them bring a
+cluster to 312.1 um2 and all clusters to 49,620 um2, or 1.87%, which stays
+under 2% up to 170 clusters. A third would leave room for only 162, too close
+to the grid's count, so we stop at two.
+
+Ties, keep-outs and names
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied through a tie cell. A tie cell for each input pin,
+as the main design gives its own tied inputs, would take 28 tie cells a
+cluster and bring even the smallest cluster to 412 um2, 2.5% of the cell area.
+Each spare therefore has one ``sg13g2_tielo`` of its own beside it, which
+drives all its inputs. In the main design a shared tie net was stretched across
+the die by repair, but the spares come after every repair and are fixed in
+place and kept from sizing, so their tie nets stay a few um long. Outputs are
+left open. With every input at 0, a spare flip-flop's clock, reset, scan input
+and scan enable are tied and it sits in reset with its output at 0. Stepping
+B's clock tree and its sinks, its scan chains and its reset trees therefore
+stay those of release 1.1, and every spare output is known from power-up. A
+change that uses a spare cuts its inputs from the tie net and leaves the tie
+cell in place with its output open.
+
+Spares stay out of the macros' halos, the channels between facing macros,
+which hold the registers at the SRAM pins, and the two rooms of stepping B,
+which stay at 40% density for the buffers of a later timing fix. Because the
+grid points there are dropped, a register in a channel lies farther from a
+cluster, about 450 um at the far end of a west channel, where the nearest grid
+column east of the west stack is at x = 470 um.
+
+The ECO script finds the free sites by query on the routed database. For each
+grid point it takes the free sites nearest to it, clear of the keep-outs, and
+places the cluster's cells there, largest first, each with its tie cell
+beside it. The tie nets are routed with the rest of stepping B's ECO, and the
+fill goes in after the spares. Every spare and its tie cell have a name that
+begins with ``spare_`` and gives the cluster and the type. Stepping B's
+sign-off configuration lists them by that prefix as added cells, with the
+reason that they are spares for metal-only changes.
+
+Stepping B's own checks know the spares. The ECO check's frozen rule and the
+scan check's rule that every scan flip-flop is on a chain count a flip-flop
+whose name has the prefix and whose clock is on a tie net as a spare, not as a
+new or an unstitched register. A spare check counts the spares by type and
+cluster and holds every cluster to the content above. It holds the clusters
+to the 175 um grid, so that every grid point outside the keep-outs has its
+cluster, finds no spare in a keep-out, and holds the ties: every spare input
+on its own tie cell, every output open, and each spare flip-flop's clock,
+reset, scan input and scan enable tied. Each check is seen to fail once on a
+bad input, a spare flip-flop with an untied clock and a layout with one
+cluster missing.
+
+The tie nets are routed into a finished layout, and the router moves
+neighbouring wires, so stepping B is re-closed at its limits after the spares
+and its hold margin (+0.054 ns at the fast corner) and slews are read again.
+The run record Spare cells in stepping B gives the number of clusters that the
+grid gave on the routed layout, the spares by type, their share of the cell
+area, and stepping B's figures before and after the spares.
+
+Stepping C
+----------
+
+Stepping C (``pic_c``) makes the first functional change on stepping B's
+spares, in metal and via layers only. It adds ``STATUS[3]`` (error), which an
+event of ``LATE_WINDOW``, ``ABANDONED``, ``RES_DROP`` or ``SYM_DROP`` sets and a
+write to ``STATUS`` clears, and reads ``ID[15:8]`` as 0x02 (the Voltri-PIC
+interface, section Stepping C). Driver software can then poll one bit each
+frame and read the four counters only when it is set. Steppings A and B and
+the derivative keep ``ID[15:8]`` = 0x01 and have no ``STATUS[3]``. RTL 1.1 and
+the locked testbench stay as released. The RTL change, the model's change and
+the bench's change are patches that make applies to copies in the build
+folder. The bench's patch expects ``ID`` per stepping and adds a case with
+every case of the interface's table. Stepping C is held to stepping B's limits
+with a power goal of 65 mW, in a locked limits file of its own.
+
+The ECO
+~~~~~~~
+
+The patched RTL is synthesized as the main design's RTL is, and the
+sign-off's equivalence check compares stepping C's final netlist with that
+netlist. The ECO script compares the two synthesized netlists at the
+sequencer's register block and finds what the patch adds there: the flip-flop
+``status_error`` with its set and clear logic, bits 3, 8 and 9 of the read
+multiplexer ahead of the read-data register, and the symbol unit's new output,
+which is 1 when its drop step is not zero. An input of the new logic is taken
+from stepping B's netlist where a net there carries it. The count events and
+the write strobe are signals of the RTL and may have kept nets of their own,
+while a decode of a write to ``STATUS`` may not exist at all, since ``STATUS``
+was read-only. The rest is mapped onto spares. For each gate the script finds by query the nearest free spare of its
+type to the pins that the gate joins, marks it used and connects it. A used
+spare keeps its name and its place.
+
+Only the changed nets are routed. A net that gains a load keeps its wires and
+gets a branch, and a net whose driver or loads change loses its wires and is
+routed again, on Metal1 to Metal3. Every other wire is held, and the fill
+stays as it is. The bar is the sign-off's metal-only check, its frozen base
+layers: the same cells in the same places, fill included. Within it we aim at
+five masks, Metal1, Via1, Metal2, Via2 and Metal3, with Via3, Metal4, Via4,
+Metal5, TopVia1 and TopMetal1 unchanged, which the sign-off holds by its frozen
+layers. Spare and register pins lie on Metal1, and the short wires from a
+cluster fit the three lower metals. A comparison of stepping C's routed layout
+with stepping B's, layer by layer, gives the layers that changed.
+
+Stepping C's own checks read its layout as stepping B's do. The spare check
+counts the used spares by type and holds the others to their ties, and the
+scan check finds the new flip-flop on its chain, since its clock is no longer
+tied. The run record Stepping C lists the spares used by type, says which of
+the events and the write decode came from existing nets and which from spares,
+and gives the new flip-flop's leaf and its sinks, the chain it joined, the
+added wire by layer, the layers that changed, and the timing of the changed
+paths before and after.
+
+Clock, reset and scan of the new flip-flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new flip-flop must see every edge of ``clk``. The register block's clock
+is gated by register writes and has no edge while a window runs, so a
+flip-flop on it would miss a tick that ``LATE_WINDOW`` counts and a window that
+a front-end reset abandons (M-2 in the Voltri-PIC design review). It therefore
+takes the ungated ``clk`` of the sequencer's status counters, from one leaf of
+that tree.
+
+The kit's fanout limit of 8 binds the tree's leaves, and a metal-only change
+can add no buffer, so the leaf must have at most seven sinks. Stepping B's
+skew is 0.575 ns at the slow corner against the limit of 0.6 ns (its own clock
+check, run record Layout 1.1), a margin of 25 ps. A two-drive leaf buffer, the
+size of most leaves, slows by about 2.2 ps for each fF of load at the slow
+corner (the kit's Liberty). The new clock pin (2.7 fF) and up to 175 um of wire
+(about 44 fF) can therefore delay every sink of the leaf by about 0.1 ns, four
+times the margin. The leaf must then have no late sink: its latest sink, with
+that delay added, must still arrive before the tree's latest sink (2.696 ns at
+the slow corner in stepping B), so that the skew cannot grow. A leaf beside the
+spare flip-flop keeps the new wire, and the added delay, short. The sign-off's
+frozen rule keeps the clock tree's cells, places and sinks, with the new
+flip-flop as its one listed exception, and stepping C's own clock check holds
+the insertion to 3.0 ns, the skew to 0.6 ns and the clock slew to 1.0 ns at
+both corners.
+
+The flip-flop takes the core reset from a nearby buffer of the core reset
+tree with at most seven loads, since those trees give a buffer at most eight,
+and the reset check shows ``STATUS[3]`` known after each reset.
+
+The stepping keeps full scan, so the new flip-flop joins a chain. It goes into
+one of the ``clk`` chains 0 to 6, never chain 7, which shifts on ``fe_clk``. At
+the fast corner that tree arrives at about 0.3 ns and the ``clk`` tree at 0.9
+to 1.1 ns, so a ``clk`` flip-flop on chain 7 would miss shift-mode hold by
+about 0.5 ns (M-4). It goes into one hop of the chain whose two flip-flops
+share its leaf or a neighbouring one, so that the three clocks arrive together,
+and takes its scan enable from the nearest buffer of the ``scan_en`` tree with
+at most seven loads. That chain grows by one flip-flop, from 3,100 or 3,101 to
+3,101 or 3,102. A metal-only change can add no hold cell, so the shift-mode
+hold of the two new hops is read at the fast corner, and the scan flush shifts
+a pattern through the grown chain.
+
+Release 1.3 signs off all four levels. Its comparison holds stepping A's routed
+DEF to release 1.1's hash and the derivative's to release 1.2's, while stepping
+B's new layout, with the spares, and stepping C's are recorded with hashes of
+their own.
+
+Risks
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - risk
+     - plan
+   * - stepping B's tie nets routed into a finished layout
+     - The router moves neighbouring wires, so stepping B's hold margin
+       (+0.054 ns) and slews are read again after the spares.
+   * - a new sink on a leaf clock net
+     - The leaf slows by up to about 0.1 ns, and the skew is within 25 ps of
+       its limit. We take a leaf with no late sink and keep the wire to it
+       short.
+   * - count events that are no single net after synthesis
+     - Rebuilt from spares, at a cost in gates and wire. The symbol drop event
+       is new, the OR of the symbol unit's seven-bit drop step, which
+       synthesis may have merged with the counter's clear. Built from
+       two-input gates it takes more NAND and NOR gates than one cluster
+       holds, and wire from the symbol unit to the register block.
+   * - a cluster far from the register block
+     - Its wires add delay to the internal path from the new flip-flop
+       through the read multiplexer to the read-data register. The register
+       port's output budget is not at risk, because ``reg_rdata`` leaves from
+       a register.
+   * - hold or antennas on a new net
+     - No delay cell or diode can be added. A hold miss is mended with spare
+       buffers and inverters, and an antenna by the router's own layer changes
+       within Metal1 to Metal3.
+   * - a changed net that already runs on Metal4 or Metal5
+     - Routing it again changes those masks and misses the five-mask aim. The
+       layer comparison shows it, and the run record gives the cause.
+
 What was run
 ------------
 
@@ -1526,3 +1885,10 @@ run record Derivative floorplans. Release 1.2's ``make release`` built both
 layouts from a clean checkout and gave SIGNOFF PASS for both steppings and the
 derivative, with the main design's routed layouts byte-identical to release
 1.1's (the run record Release 1.2).
+
+The spare mix is counted from the synthesized netlist of RTL 1.1, the cluster
+areas come from the kit's LEF, the delay per fF from the kit's slow-corner
+Liberty, and the grid count and placed rows from the main design's floorplan
+and its DEF. These are worked from those files, not measured on a layout. The
+spares as built, stepping B's figures after them, and stepping C's ECO and
+sign-off are in the run records Spare cells in stepping B and Stepping C.
