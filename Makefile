@@ -363,8 +363,9 @@ coverage:
 	$(SIGNOFF) --only coverage --out $(BUILD)/coverage
 
 # The derivative is a level of its own: CI also places it, holds it to its floorplan and scan targets
-# and runs the sign-off's early check on its placed layout.
-CI_STEPS = tools model bench coverage mutants fourstate known-miss synth equiv floorplan place floorplan-check scan-shift gate-reset gatesim-self-test equiv-place early \
+# and runs the sign-off's early check on its placed layout. Stepping C's patches are applied to copies,
+# and its model, bench and coverage run on them.
+CI_STEPS = tools model bench coverage mutants model-c bench-c coverage-c fourstate known-miss synth equiv floorplan place floorplan-check scan-shift gate-reset gatesim-self-test equiv-place early \
   compact-place compact-floorplan-check compact-early
 
 compact-%:
@@ -455,4 +456,4 @@ release:
 	test $$failed -eq 0
 
 # stepping B and the hand-off views
-include mk/eco.mk mk/signoff_b.mk mk/compact.mk mk/views.mk mk/equiv_release.mk
+include mk/eco.mk mk/signoff_b.mk mk/compact.mk mk/views.mk mk/equiv_release.mk mk/pic_c.mk mk/pic_c_bench.mk

@@ -48,7 +48,9 @@ for table, lines in blocks:
         print("signoff-b-config: stepping A's [" + table + "] is left out", file=sys.stderr)
         continue
     if table is None:
-        lines = [line for line in lines if not re.match(r"\s*(include|name)\s*=", line)]
+        # stepping C names its own design file, for the patched copies of the sources
+        keys = "include|name|design" if "design" in skipped else "include|name"
+        lines = [line for line in lines if not re.match(r"\s*(" + keys + r")\s*=", line)]
     copied.append("\n".join(lines).strip("\n"))
 
 own = open(b_config).read().splitlines()
