@@ -2,6 +2,7 @@
 # SDC_FUNC_B, SDC_SHIFT_B: stepping-B constraints of the functional and scan shift modes
 # FAST_LIB_FILES: fast corner libraries
 # FLOORPLAN_PLAN: plan of the floorplan, with the room kept for stepping B
+# SYNTH_NETLIST: synthesized netlist, whose cell counts give the spares' mix
 # ECO_HOOKS: the router's own commands under neutral names
 # RESULTS_DIR: ECO folder, which gets the layout, the parasitics and the reports
 # NUM_CORES: threads, 4 if not given
@@ -248,6 +249,10 @@ if {[llength $lost] > 0} {
 }
 step_done "setup repair"
 
+# spare clusters, held like the stepping-A cells until the layout is written
+source $flow_dir/spares.tcl
+step_done "spares"
+
 # antenna diodes at the SRAMs
 # The stepping-A rule holds for the nets that the ECO made: a diode beside every SRAM input and
 # beside every gate that an SRAM output drives.
@@ -330,12 +335,15 @@ step_done "legal placement"
 
 # nets to route again
 set added 0
+set spares_added 0
 set resized 0
 set moved 0
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start_cells $name]} {
+  if {[string match $SPARE_PREFIX* $name]} {
+    incr spares_added
+  } elseif {![dict exists $start_cells $name]} {
     incr added
   } else {
     lassign [dict get $start_cells $name] master location orient
@@ -354,7 +362,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "cells added $added, resized $resized, moved $moved, nets to route again [dict size $touched]"
+puts "cells added $added, spares with their tie cells $spares_added, resized $resized, moved $moved, nets to route again [dict size $touched]"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -406,7 +414,7 @@ set left [count_route_violations $reports/eco_drt_final.rpt]
 puts "router violations after fill $left"
 set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
 set wiring_faults [check_eco_wiring]
-foreach inst $held {
+foreach inst [concat $held $spare_cells] {
   $inst setPlacementStatus PLACED
 }
 foreach {net type} $clock_wire_types {
@@ -427,7 +435,8 @@ step_done "layout written"
 eco_write_tables $reports/after $SCENES $MODES $ECO_HOLD_MARGIN
 set in_room 0
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] || [lsearch -exact $FILL_CELLS [[$inst getMaster] getName]] >= 0} {
+  if {[dict exists $start_cells [$inst getName]] || [string match $SPARE_PREFIX* [$inst getName]] ||
+      [lsearch -exact $FILL_CELLS [[$inst getMaster] getName]] >= 0} {
     continue
   }
   lassign [$inst getLocation] x y
@@ -444,6 +453,7 @@ puts $summary "new cells in the room for stepping B $in_room"
 puts $summary "broadcast splits $split_count, $split_in_room in the room for stepping B"
 puts $summary "sram antenna diodes added $diode_count"
 puts $summary "cells added $added, resized $resized, moved $moved (before routing)"
+puts $summary "spares with their tie cells $spares_added in $cluster_count clusters, [format %.2f $spare_share]% of the cell area"
 puts $summary "router violations after fill $left"
 puts $summary "antenna violations $antenna_nets"
 puts $summary "wiring faults $wiring_faults, stepping A $start_wiring_faults"

@@ -11,7 +11,7 @@ ROUTED_DB = $(ROUTE_DIR)/route.odb
 SDC_FUNC_B = constraints/pic_func_b.sdc
 SDC_SHIFT_B = constraints/pic_shift_b.sdc
 ECO_HOOKS = tools/eco_hooks.tcl
-ECO_SCRIPTS = flow/eco.tcl flow/eco_report.tcl flow/corners.tcl flow/settings.tcl scripts/eco_classes.py $(ECO_HOOKS)
+ECO_SCRIPTS = flow/eco.tcl flow/spares.tcl flow/eco_report.tcl flow/corners.tcl flow/settings.tcl scripts/eco_classes.py $(ECO_HOOKS)
 FLOORPLAN_PLAN = $(FLOORPLAN_DIR)/floorplan_plan.tcl
 
 .PHONY: eco gds-b
@@ -21,7 +21,7 @@ FLOORPLAN_PLAN = $(FLOORPLAN_DIR)/floorplan_plan.tcl
 eco: route
 	@mkdir -p $(ECO_DIR)
 	@$(STAMP) $(ECO_DIR)/stage.sha256 --name eco --word "$(PNR_VERSION)" \
-	  $(addprefix --input ,$(ECO_SCRIPTS)) --input $(ROUTED_DB) --input $(FLOORPLAN_PLAN) --input $(TECH_LEF) \
+	  $(addprefix --input ,$(ECO_SCRIPTS)) --input $(ROUTED_DB) --input $(FLOORPLAN_PLAN) --input $(SYNTH_NETLIST) --input $(TECH_LEF) \
 	  $(addprefix --input ,$(SDC_FUNC_B) $(SDC_SHIFT_B) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_HELPER)) \
 	  $(addprefix --output ,$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) $(ECO_CORNER_SPEFS)) \
 	  "ROUTE_DB=$(ROUTED_DB) SDC_FUNC_B=$(SDC_FUNC_B) SDC_SHIFT_B=$(SDC_SHIFT_B) FLOORPLAN_PLAN=$(FLOORPLAN_PLAN) \

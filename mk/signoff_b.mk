@@ -13,7 +13,7 @@ SIGNOFF_B_DEF = $(SIGNOFF_B_ECO)/routed.def
 SIGNOFF_B_NETLIST = $(SIGNOFF_B_ECO)/$(TOP).v
 SIGNOFF_B_SPEF = $(SIGNOFF_B_ECO)/routed.spef
 
-.PHONY: signoff-b-config signoff-b-config-check eco-check eco-check-self-test signoff-b
+.PHONY: signoff-b-config signoff-b-config-check eco-check eco-check-self-test spare-check spare-check-self-test signoff-b
 
 # Stepping B's configuration repeats stepping A's settings, and its limits are stepping A's with
 # the two changed bars. Both are made from stepping A's files: the limits whole, and the
@@ -117,9 +117,20 @@ eco-check-self-test: eco
 	python3 scripts/eco_check.py $(ECO_CHECK_ARGS) --work $(SIGNOFF_B_BUILD)/eco_check_self_test --self-test \
 	  --report $(SIGNOFF_B_BUILD)/eco_check_self_test.txt
 
+# Spare clusters of the ECO's layout, counted by kind and cluster, against the grid, the macro
+# halos and channels, and with every spare input tied. The self-test runs the check on copies with
+# a spare flip-flop's clock untied or on a clock net, and with a cluster removed.
+spare-check: eco
+	python3 scripts/check_spares.py $(SIGNOFF_B_DEF) --report $(SIGNOFF_B_BUILD)/spare_check.txt
+
+spare-check-self-test: eco
+	python3 scripts/check_spares.py $(SIGNOFF_B_DEF) --self-test --work $(SIGNOFF_B_BUILD)/spare_check_self_test \
+	  --report $(SIGNOFF_B_BUILD)/spare_check_self_test.txt
+
 # The own checks of stepping B, on the ECO's netlist where they simulate, then its whole sign-off.
 # Each own check runs even where an earlier one failed, and any failure fails the target.
-SIGNOFF_B_CHECKS = signoff-b-config-check eco-check eco-check-self-test scan-shift gate-reset gatesim-self-test
+SIGNOFF_B_CHECKS = signoff-b-config-check eco-check eco-check-self-test spare-check spare-check-self-test scan-shift \
+  gate-reset gatesim-self-test
 
 signoff-b: gds-b
 	@failed=0; \

@@ -21,10 +21,15 @@ CORNER_SCALE = {"slow": 1.12, "fast": 0.88}
 # Delay cells serve hold alone, so every one that the ECO adds or makes by resizing counts too.
 HOLD_PREFIX = "hold"
 DELAY_MASTER = re.compile(r"^sg13g2_dlygate")
+
+# A flip-flop with this prefix whose clock pin a tie cell holds is a spare, not a new register.
+SPARE_PREFIX = "spare_"
+TIE_MASTER = re.compile(r"^sg13g2_tie(lo|hi)$")
 SEQUENTIAL_GROUP = re.compile(r"\b(?:ff|latch|ff_bank|latch_bank|statetable)\s*\(|\bclock_gating_integrated_cell\b")
 
 COMPONENT = re.compile(r"\s*-\s+(\S+)\s+(\S+)(.*)", re.S)
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 # One timer session for each layout, mode and corner, as the sign-off times them, so that no
 # latency of one corner mixes into another.
@@ -188,6 +193,41 @@ def read_components(path):
     return components
 
 
+def read_clock_ties(path, components, prefix):
+    """The spare flip-flops of a DEF whose clock pin is on a net that only a tie cell drives."""
+    flops = {name for name, (master, *_) in components.items() if name.startswith(prefix)}
+    tied = set()
+    section = False
+    header = None
+    with open(path) as text:
+        for line in text:
+            if not section:
+                section = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                return tied
+            stripped = line.lstrip()
+            if stripped.startswith("- "):
+                header = stripped
+            elif header is not None:
+                header += " " + stripped
+            else:
+                continue
+            cut = re.search(r"(^|\s)\+\s|;", header)
+            if cut is None:
+                continue
+            connections = [(inst.replace("\\", ""), pin) for inst, pin in CONNECTION.findall(header[:cut.start()])]
+            header = None
+            clocked = [inst for inst, pin in connections if pin == "CLK" and inst in flops]
+            if not clocked:
+                continue
+            drivers = [inst for inst, pin in connections if inst in components and TIE_MASTER.match(components[inst][0])]
+            others = [inst for inst, pin in connections if inst not in drivers and inst not in flops]
+            if len(drivers) == 1 and not others:
+                tied.update(clocked)
+    raise CheckError(f"{path} has no complete NETS section")
+
+
 class Layouts:
     """Stepping A's and the ECO's components, with the cells' views."""
 
@@ -196,6 +236,8 @@ class Layouts:
         self.sequential = sequential_cells(args.liberty or environment_list("SLOW_LIB_FILES"))
         self.start = read_components(args.start_def)
         self.final = read_components(args.layout)
+        self.prefix = args.spare_prefix
+        self.spares = read_clock_ties(args.layout, self.final, self.prefix)
         for components, path in ((self.start, args.start_def), (self.final, args.layout)):
             for name, (master, *_) in components.items():
                 if master not in self.lef or self.lef[master]["size"] is None:
@@ -237,12 +279,18 @@ def check_moved(layouts, limit, report):
 
 
 def check_frozen(layouts, report):
-    """No flip-flop, latch, clock gate or SRAM moved, resized, renamed, removed or added."""
+    """No flip-flop, latch, clock gate or SRAM moved, resized, renamed, removed or added.
+
+    A new flip-flop with the spare prefix and a clock pin held by a tie cell is a spare and counts
+    apart. With its clock on anything else it is a new register.
+    """
     def frozen(master):
         return master in layouts.sequential or layouts.is_macro(master)
 
     start = {name: cell for name, cell in layouts.start.items() if frozen(cell[0])}
     final = {name: cell for name, cell in layouts.final.items() if frozen(cell[0])}
+    spares = sorted(name for name in final if name not in start and name in layouts.spares)
+    final = {name: cell for name, cell in final.items() if name not in layouts.spares or name in start}
     faults = []
     for name, cell in sorted(start.items()):
         after = layouts.final.get(name)
@@ -258,6 +306,7 @@ def check_frozen(layouts, report):
     macros = sum(1 for cell in start.values() if layouts.is_macro(cell[0]))
     report.say(f"frozen: {len(start) - macros} flip-flops, latches and clock gates and {macros} SRAMs in stepping A, "
                f"{len(final)} frozen cells in the ECO's layout")
+    report.say(f"  {len(spares)} spare flip-flops ({layouts.prefix}*) with their clock pins on tie cells, counted apart")
     for fault in faults[:20]:
         report.say(f"  {fault}")
     if len(faults) > 20:
@@ -497,6 +546,31 @@ def broken_layout(source, target, change):
     return target
 
 
+def clock_on_clock_net(source, target, flop):
+    """A copy of a DEF with the flop's clock pin moved from its net onto the first clock net."""
+    pin = f"( {flop} CLK )"
+    section = False
+    removed = added = False
+    with open(source) as text, open(target, "w") as copy:
+        for line in text:
+            if line.startswith("NETS "):
+                section = True
+            elif line.startswith("END NETS"):
+                section = False
+            elif section:
+                if not removed and pin in line:
+                    line = line.replace(" " + pin, "", 1)
+                    removed = True
+                elif not added and "+ USE CLOCK" in line and line.lstrip().startswith("- "):
+                    name = line.split()[1]
+                    line = line.replace(f"- {name} ", f"- {name} {pin} ", 1)
+                    added = True
+            copy.write(line)
+    if not (removed and added):
+        raise CheckError(f"could not move {pin} onto a clock net")
+    return target
+
+
 def shift_location(line, dx):
     match = PLACEMENT.search(line)
     return line[:match.start(2)] + str(int(match.group(2)) + dx) + line[match.end(2):]
@@ -580,11 +654,24 @@ def self_test(args, report):
          lambda name, master, line: line.replace(f" {master} ", " sg13g2_buf_1 ", 1)
          if name.startswith("clkbuf") else line),
     ]
+    # a spare flip-flop whose clock pin is taken off its tie cell and put on a clock net
+    spares = sorted(layouts.spares)
+    if spares:
+        spare = spares[len(spares) // 2]
+        cases.append(("frozen", f"spare flip-flop {spare} with its clock on a clock net", spare))
+    else:
+        report.say("  the layout has no spare flip-flop with a tied clock")
+        cases.append(("frozen", "spare flip-flop with its clock on a clock net", None))
     results = []
     for check, what, change in cases:
         report.say(f"=== self-test {check}: {what}")
-        broken_layout(args.layout, broken, change)
         try:
+            if isinstance(change, str) or change is None:
+                if change is None:
+                    raise CheckError("no spare flip-flop to break")
+                clock_on_clock_net(args.layout, broken, change)
+            else:
+                broken_layout(args.layout, broken, change)
             if check == "clock":
                 passed = check_clock(args, report, layout=broken, corners=("slow",), other_modes=False,
                                      label="self_test_clock")
@@ -592,6 +679,8 @@ def self_test(args, report):
                 broken_layouts = Layouts.__new__(Layouts)
                 broken_layouts.__dict__.update(layouts.__dict__)
                 broken_layouts.final = read_components(broken)
+                if isinstance(change, str):
+                    broken_layouts.spares = read_clock_ties(broken, broken_layouts.final, layouts.prefix)
                 if check == "moved":
                     passed = check_moved(broken_layouts, args.max_moved, report)
                 elif check == "frozen":
@@ -649,6 +738,7 @@ def main():
     parser.add_argument("--max-hold", type=float, default=8.0, help="percent of the standard-cell area")
     parser.add_argument("--max-slew", type=float, default=1.0, help="stepping B's set_max_transition")
     parser.add_argument("--hold-prefix", default=HOLD_PREFIX)
+    parser.add_argument("--spare-prefix", default=SPARE_PREFIX)
     parser.add_argument("--timer", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for one timer run")

@@ -17,6 +17,8 @@ BENCH = os.path.join(ROOT, "tb", "gate", "scan_shift_bench.sv")
 CHAIN_CLOCKS = ["clk"] * 7 + ["fe_clk"]
 SCAN_ENABLE = "scan_en"
 SYNCHRONIZERS = ("pic_sync", "pic_reset_sync")
+# A scan flop with this prefix whose clock pin a tie cell holds is a spare, off every chain.
+SPARE_PREFIX = "spare_"
 
 
 def synchronizer_instances():
@@ -64,8 +66,18 @@ def clock_source(netlist, net, cache):
     return result
 
 
-def trace(netlist, chain_clocks):
-    """Every chain from its scan output back to its scan input, with the faults found."""
+def is_spare(netlist, name):
+    """A flop named as a spare whose clock is a constant."""
+    if not name.startswith(SPARE_PREFIX):
+        return False
+    clock = netlist.net(name, "CLK")
+    return clock is not None and netlist.source(clock)[2] == "constant"
+
+
+def trace(netlist, chain_clocks, spares=None):
+    """Every chain from its scan output back to its scan input, with the faults found.
+
+    Spare flops found off the chains are added to the list spares, where one is given."""
     synchronizers = synchronizer_instances()
     faults = []
     chains = []
@@ -147,9 +159,12 @@ def trace(netlist, chain_clocks):
     if not stages and not any(first_stage(flop, synchronizers) for chain in chains for flop in chain["flops"]):
         faults.append(f"no synchronizer first stage ({', '.join(sorted(synchronizers))}) found on any chain")
 
-    # every flop is scanned and on some chain
+    # every flop is scanned and on some chain, spares aside
     for name in netlist.instances:
-        if netlist.is_flop(name) and not netlist.is_scan_flop(name):
+        if netlist.is_flop(name) and name not in owner and is_spare(netlist, name):
+            if spares is not None:
+                spares.append(name)
+        elif netlist.is_flop(name) and not netlist.is_scan_flop(name):
             faults.append(f"flop {name} ({netlist.cell(name)}) is not a scan flop")
         elif netlist.is_scan_flop(name) and name not in owner:
             faults.append(f"scan flop {name} is on no chain")
@@ -189,6 +204,32 @@ def broken_copy(netlist, chains, path, mode):
     with open(path, "w") as handle:
         handle.write(netlist.edit(victim, {"SCD": new_net}))
     return what, chain["index"]
+
+
+def spare_self_test(netlist, chains, path, models):
+    """A spare flop added off the chains must pass the trace with its clock tied and fail it on a clock net."""
+    flop = chains[0]["flops"][0]
+    cell = netlist.cell(flop)
+    clock = netlist.text_of(flop, "CLK")
+    pins = [pin for pin, direction in netlist.pins[cell].items() if direction == "input"]
+    name = f"{SPARE_PREFIX}self_test_flop"
+    faults = {}
+    for case, clock_net in (("on a tie cell", f"{SPARE_PREFIX}self_test_low"), (f"on the clock net of {flop}", clock)):
+        connections = ", ".join(f".{pin}({clock_net if pin == 'CLK' else SPARE_PREFIX + 'self_test_low'})"
+                                for pin in pins)
+        added = (f"  sg13g2_tielo {SPARE_PREFIX}self_test_tie (.L_LO({SPARE_PREFIX}self_test_low));\n"
+                 f"  {cell} {name} ({connections});\n")
+        end = netlist.text.rindex("endmodule")
+        with open(path, "w") as handle:
+            handle.write(netlist.text[:end] + added + netlist.text[end:])
+        found = trace(Netlist(path, models), CHAIN_CLOCKS)[1]
+        faults[case] = [fault for fault in found if name in fault]
+        print(f"self-test: spare {name} ({cell}) with its clock {case}: "
+              f"{faults[case][0] if faults[case] else 'no fault'}")
+    tied, clocked = faults.values()
+    if tied or not clocked:
+        gate_netlist.fail("self-test: the spare rule did not tell a tied clock from a clock net")
+    print("PASS scan shift self-test: a spare flop on a clock net fails the trace, with its clock tied it passes")
 
 
 def write_bench(path, netlist_path, chains, cycles, seed, models):
@@ -239,12 +280,14 @@ def main():
     for model in args.models:
         if not os.path.isfile(model):
             gate_netlist.fail(f"no model {model}")
+    spares = []
     try:
         netlist = Netlist(args.netlist, args.models)
-        chains, faults, stages = trace(netlist, CHAIN_CLOCKS)
+        chains, faults, stages = trace(netlist, CHAIN_CLOCKS, spares)
     except (OSError, ValueError) as error:
         gate_netlist.fail(f"scan trace: {error}")
     report(chains, faults, stages)
+    print(f"scan trace: {len(spares)} spare flops ({SPARE_PREFIX}*) with tied clocks, off the chains")
     if faults:
         gate_netlist.fail(f"scan trace of {args.netlist}: {len(faults)} faults")
     cycles = 2 * max(len(chain["flops"]) for chain in chains) + args.margin
@@ -253,6 +296,7 @@ def main():
 
     if args.self_test:
         os.makedirs(args.work, exist_ok=True)
+        spare_self_test(netlist, chains, os.path.join(args.work, "spare.v"), args.models)
         broken_path = os.path.join(args.work, "broken.v")
         what, broken_index = broken_copy(netlist, chains, broken_path, args.break_mode)
         print(f"self-test: {what}")
