@@ -358,7 +358,7 @@ notes, and reported five serious and four minor faults.
        patched RTL's netlist
      - run record Stepping C
    * - M-3
-     - A 175 um grid gives about 160 clusters and 320 spare scan flip-flops.
+     - The 175 um grid gives 164 clusters and 328 spare scan flip-flops.
        The ECO check's frozen rule reports each new flip-flop and the scan
        check each scan flip-flop on no chain, so stepping B's own checks
        fail, and stepping C's fail on the spares it leaves unused.
@@ -420,9 +420,9 @@ notes, and reported five serious and four minor faults.
        than 1%.
      - minor
      - The plan gives 1 to 2% and derives the cluster from it. A tie cell for
-       each input pin would take 2.5% even for one gate of each type, so
-       each spare has one tie cell that drives all its inputs, 312 um2 a
-       cluster and 1.87% of the cell area over 159 clusters.
+       each input pin would take 2.6% even for one gate of each kind, so
+       each spare has one tie cell that drives all its inputs. As built a
+       cluster takes 323 um2, and the 164 clusters 1.95% of the cell area.
      - the spare check's count by type and cluster and the spares' share of
        the cell area on stepping B's layout
      - run record Spare cells in stepping B

@@ -784,13 +784,17 @@ flush traced it on stepping C's routed netlist.
 Spares left for later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Stepping B's spare cells stand in clusters on a 175 um grid over the
-standard-cell area, outside the macros' halos, the channels and the rooms.
-Each cluster holds two scan flip-flops and ten gates (two AND-OR gates, two
-inverters, and one each of NAND, NOR, buffer, multiplexer, OR-AND and XOR),
-each with a tie cell of its own (the Voltri-PIC plan, section Spare cells).
-Their names begin with ``spare_``. Stepping C uses a few of them near the
-sequencer's register block, and the rest stay for later metal-only changes.
+Stepping B's spare cells stand in 164 clusters on a 175 um grid over the
+standard-cell area, outside the macros' halos and the channels. Each cluster
+holds two scan flip-flops (``sg13g2_sdfrbp_1``, with Q and Q_N) and ten gates
+(three AND-OR gates ``sg13g2_a21oi_1`` and one each of NAND, NOR, inverter,
+buffer, multiplexer, OR-AND and XOR), each with a ``sg13g2_tielo`` of its own
+that ties all its inputs low (the Voltri-PIC plan, section Spare cells). The
+3,936 cells take 52,966 um2, 1.95% of stepping B's cell area (run record Spare
+cells in stepping B). A spare is named ``spare_c<cluster>_<kind>_<index>``,
+and its tie cell and tie net add ``_tie`` and ``_tied``. Stepping C uses a few
+spares near the sequencer's register block, and the rest stay for later
+metal-only changes.
 The run record Stepping C gives the spares used and those left, by type. A
 used spare keeps its name, and its tie cell stays in place with its output
 open.

@@ -1518,7 +1518,9 @@ From release 1.3 stepping B is the production base, and a functional change
 after its base layers are made must cost only metal masks. Stepping B's ECO
 therefore ends by adding spare cells, which such a change connects by wiring
 alone. They go into free sites of the routed layout after the ECO's fixes, and
-no placed cell moves. Stepping A and the derivative have no spares.
+no placed cell moves. Stepping A and the derivative have no spares. The figures
+of the spares as built come from the ECO run of the run record Spare cells in
+stepping B.
 
 Mix
 ~~~
@@ -1526,15 +1528,16 @@ Mix
 The spares follow the netlist's own mix. We count the cells of the
 synthesized netlist by function, every drive strength together and the forms
 with an inverted input (nand2b, nor2b) with their plain gate, and give each
-function to the spare type that builds it. Flip-flops, clock gates and tie
-cells are left out, which leaves 114,937 of the 136,753 cells of the synthesis
-of RTL 1.1 (macros aside):
+function to the spare kind that builds it. Flip-flops, clock gates and tie
+cells are left out, and so are the wider AND, OR, NAND and NOR gates (8,965
+cells). That leaves 105,972 of the 136,753 cells of the synthesis of RTL 1.1
+(macros aside):
 
 .. list-table::
    :header-rows: 1
    :widths: 14 42 12 10 22
 
-   * - type
+   * - kind
      - cells counted
      - count
      - share
@@ -1542,38 +1545,37 @@ of RTL 1.1 (macros aside):
    * - AND-OR
      - a21o, a21oi, a22oi, a221oi
      - 39,382
-     - 34.3%
-     - ``sg13g2_a22oi_1``
+     - 37.2%
+     - ``sg13g2_a21oi_1``
    * - inverter
      - inv
      - 19,866
-     - 17.3%
+     - 18.7%
      - ``sg13g2_inv_1``
-   * - NAND
-     - nand2, nand2b, and the wider AND and NAND gates (and2 to and4,
-       nand3, nand3b, nand4)
-     - 16,888
-     - 14.7%
-     - ``sg13g2_nand2_1``
    * - buffer
      - buf
      - 14,215
-     - 12.4%
+     - 13.4%
      - ``sg13g2_buf_2``
-   * - NOR
-     - nor2, nor2b, and the wider OR and NOR gates (or2 to or4, nor3, nor4)
-     - 9,442
-     - 8.2%
-     - ``sg13g2_nor2_1``
+   * - NAND
+     - nand2, nand2b
+     - 10,749
+     - 10.1%
+     - ``sg13g2_nand2_1``
    * - OR-AND
      - o21ai
      - 8,584
-     - 7.5%
+     - 8.1%
      - ``sg13g2_o21ai_1``
+   * - NOR
+     - nor2, nor2b
+     - 6,616
+     - 6.2%
+     - ``sg13g2_nor2_1``
    * - XOR
      - xor2, xnor2
      - 6,553
-     - 5.7%
+     - 6.2%
      - ``sg13g2_xor2_1``
    * - multiplexer
      - mux2
@@ -1581,22 +1583,33 @@ of RTL 1.1 (macros aside):
      - 0.01%
      - ``sg13g2_mux2_1``
 
-Each type is taken at its smallest drive, except the buffer, which is taken at
-the netlist's most common size because a spare buffer mostly drives a long
-wire. The AND-OR gate is the netlist's most common one, a22oi, which gives an
-a21oi with two inputs joined. The spare flip-flop is ``sg13g2_sdfrbpq_1``, the
-scan twin of the design's own flip-flop (asynchronous active-low reset, Q
-only).
+Counting the wider gates with the NAND and NOR gives the same mix. Each kind
+is taken at its smallest drive, except the buffer, which is taken at the
+netlist's most common size because a spare buffer mostly drives a long wire.
+The netlist's most common AND-OR gate is the a22oi of the tap multiplexers,
+but the spare is the smaller ``sg13g2_a21oi_1`` (9.07 against 10.89 um2), so
+that three fit in the budget below where two a22oi would.
 
-Every cluster holds two flip-flops and one gate of each of the eight types,
-since a register-level fix can need any of them. The multiplexer is in every
-cluster although synthesis built almost none (it builds the tap and read
-multiplexers from AND-OR gates), because a multiplexer made of spares takes
-an AND-OR gate and both inverters of a cluster. The area budget below leaves room for two
-more gates. They go by the largest remainder of each type's share of two
-gates, which gives them to the AND-OR gate (0.69) and the inverter (0.35).
-Leaving the wider gates out of the NAND and NOR counts gives the same two.
-A cluster then holds:
+The spare flip-flop is ``sg13g2_sdfrbp_1``, the scan twin of the kit's reset
+flip-flop ``sg13g2_dfrbp_1``, to which the scan swap maps that cell. We take
+it because it has both Q and Q_N, so a change can use either polarity of the
+stored bit without an inverter. The design's own flip-flops are
+``sg13g2_sdfrbpq_1``, with Q only, and are 5.44 um2 smaller. Both have the
+same active-low asynchronous reset and the same scan input and scan enable.
+
+Every cluster holds two flip-flops and at least one gate of each of the eight
+kinds, since a register-level fix can need any of them. The multiplexer is in
+every cluster although synthesis built almost none (it builds the tap and read
+multiplexers from AND-OR gates), because a multiplexer made of other spares
+takes three of them (a NAND, a NOR and an AND-OR gate) in two levels. From one
+of each kind the mix grows in the netlist's proportions for as long as the
+spares and their tie cells stay within 2% of the cell area. The ECO script
+multiplies each kind's share by a whole number, rounds, keeps at least one of
+each, and raises the number while the next mix fits the budget. The AND-OR
+gate, with over a third of the count, grows first, to two gates and then to
+three. The next step adds a second inverter, which brings a cluster to
+335.7 um2, over the budget of 324 um2 (section Grid and budget). A cluster then
+holds:
 
 .. list-table::
    :header-rows: 1
@@ -1606,18 +1619,18 @@ A cluster then holds:
      - count
      - area each (um2)
      - area (um2)
-   * - ``sg13g2_sdfrbpq_1``
+   * - ``sg13g2_sdfrbp_1``
      - 2
-     - 63.50
-     - 127.01
-   * - ``sg13g2_a22oi_1``
-     - 2
-     - 10.89
-     - 21.77
+     - 68.95
+     - 137.89
+   * - ``sg13g2_a21oi_1``
+     - 3
+     - 9.07
+     - 27.22
    * - ``sg13g2_inv_1``
-     - 2
+     - 1
      - 5.44
-     - 10.89
+     - 5.44
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 1 each
      - 7.26
@@ -1641,7 +1654,7 @@ A cluster then holds:
    * - cluster
      - 24
      -
-     - 312.08
+     - 322.96
 
 The areas are the cells' sizes in the kit's LEF.
 
@@ -1662,74 +1675,103 @@ The grid has 17 by 11 points, centred on the 3016.32 by 2003.40 um core,
 which leaves 108 um from the outer columns to the east and west edges and
 127 um from the outer lines to the north and south edges, so a register in a
 corner of the core can be up to about 235 um from a cluster. Points that fall
-into a keep-out are dropped, not moved, so the grid stays
-regular: 23 lie in macros with their halos or in channels and 5 in the rooms,
-which leaves 159 clusters. Counted by area the result is the same. The placed
-rows of the 3039.36 by 2026.08 um die, which leave out the macros and their
-halos, hold 5,188,739 um2, and 130,120 um2 of them lie in the channels. The
-5.06 mm2 left make about 165 squares of 175 by 175 um, and 159 once the rooms'
-0.20 mm2 are left out too.
+into a keep-out are dropped, not moved, so the grid stays regular. On the
+routed layout 23 of the 187 points lie in macros with their halos or in
+channels, which leaves 164 clusters. Counted by area the result is about the
+same. The placed rows of the 3039.36 by 2026.08 um die, which leave out the
+macros and their halos, hold 5,188,739 um2, and 130,120 um2 of them lie in the
+channels. The 5.06 mm2 left make about 165 squares of 175 by 175 um.
 
-Stepping B's cells take 2,657,061 um2 at sign-off (sign-off run B1, run record
-Release 1.1), so 1 to 2% of the cell area is 26,600 to 53,100 um2, or 167 to
-334 um2 for each of 159 clusters. Two flip-flops and one gate of each type,
-each with its tie cell, take 281.2 um2, which is 1.68% over all clusters. A
-further gate with its tie cell adds 12.7 to 18.1 um2. Two of them bring a
-cluster to 312.1 um2 and all clusters to 49,620 um2, or 1.87%, which stays
-under 2% up to 170 clusters. A third would leave room for only 162, too close
-to the grid's count, so we stop at two.
+Before the spares stepping B's cells take 2,657,060 um2 at sign-off (release
+1.2, run record Spare cells in stepping B), so 1 to 2% of the cell area is
+26,600 to 53,100 um2, or 162 to 324 um2 for each of 164 clusters. Two
+flip-flops and one gate of each kind, each with its tie cell, take 290.3 um2,
+which is 1.79% over all clusters. An AND-OR gate with its tie cell adds
+16.3 um2, and two of them bring a cluster to 323.0 um2. The 164 clusters then
+take 52,966 um2, 1.99% of the cell area before the spares and 1.95% of the
+2,710,028 um2 of cells in the final layout.
 
 Ties, keep-outs and names
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every spare input is tied through a tie cell. A tie cell for each input pin,
-as the main design gives its own tied inputs, would take 28 tie cells a
-cluster and bring even the smallest cluster to 412 um2, 2.5% of the cell area.
-Each spare therefore has one ``sg13g2_tielo`` of its own beside it, which
+as the main design gives its own tied inputs, would take 27 tie cells a
+cluster and bring even the smallest cluster to 414 um2, 2.6% of the cell area.
+Each spare therefore has one ``sg13g2_tielo`` of its own on its left, which
 drives all its inputs. In the main design a shared tie net was stretched across
 the die by repair, but the spares come after every repair and are fixed in
 place and kept from sizing, so their tie nets stay a few um long. Outputs are
 left open. With every input at 0, a spare flip-flop's clock, reset, scan input
-and scan enable are tied and it sits in reset with its output at 0. Stepping
-B's clock tree and its sinks, its scan chains and its reset trees therefore
-stay those of release 1.1, and every spare output is known from power-up. A
-change that uses a spare cuts its inputs from the tie net and leaves the tie
-cell in place with its output open.
+and scan enable are tied and it sits in reset, with Q at 0 and Q_N at 1.
+Stepping B's clock tree and its sinks, its scan chains and its reset trees
+therefore stay those of release 1.1, and every spare output is known from
+power-up. A change that uses a spare cuts its inputs from the tie net and
+leaves the tie cell in place with its output open.
 
-Spares stay out of the macros' halos, the channels between facing macros,
-which hold the registers at the SRAM pins, and the two rooms of stepping B,
-which stay at 40% density for the buffers of a later timing fix. Because the
-grid points there are dropped, a register in a channel lies farther from a
-cluster, about 450 um at the far end of a west channel, where the nearest grid
-column east of the west stack is at x = 470 um.
+Spares stay out of the macros' halos (10 um) and the channels between facing
+macros, which hold the registers at the SRAM pins. Because the grid points
+there are dropped, a register in a channel lies farther from a cluster, about
+450 um at the far end of a west channel, where the nearest grid column east of
+the west stack is at x = 470 um.
 
-The ECO script finds the free sites by query on the routed database. For each
-grid point it takes the free sites nearest to it, clear of the keep-outs, and
-places the cluster's cells there, largest first, each with its tie cell
-beside it. The tie nets are routed with the rest of stepping B's ECO, and the
-fill goes in after the spares. Every spare and its tie cell have a name that
-begins with ``spare_`` and gives the cluster and the type. Stepping B's
-sign-off configuration lists them by that prefix as added cells, with the
-reason that they are spares for metal-only changes.
+The two rooms of stepping B are no keep-out. They were left at 40% density for
+the buffers of stepping B's fixes, and the spares come after those fixes. A
+later change on stepping B's base layers can add no cell and uses the spares,
+while a stepping with new base layers can place its cells afresh. Five grid
+points fall in the east room, and they are the only column between the east
+stack and the column at x = 2,395 um, so dropping them would leave the
+registers of the east channels a pitch farther from a cluster. In the ECO run
+66 spares with their tie cells stand in the rooms. They take about 1,840 um2,
+under 1% of the rooms' 0.20 mm2.
 
-Stepping B's own checks know the spares. The ECO check's frozen rule and the
-scan check's rule that every scan flip-flop is on a chain count a flip-flop
-whose name has the prefix and whose clock is on a tie net as a spare, not as a
-new or an unstitched register. A spare check counts the spares by type and
-cluster and holds every cluster to the content above. It holds the clusters
-to the 175 um grid, so that every grid point outside the keep-outs has its
-cluster, finds no spare in a keep-out, and holds the ties: every spare input
-on its own tie cell, every output open, and each spare flip-flop's clock,
-reset, scan input and scan enable tied. Each check is seen to fail once on a
-bad input, a spare flip-flop with an untied clock and a layout with one
-cluster missing.
+The ECO script finds the macros, the halos, the rows and the free sites by
+query on the routed database, with the halo taken from the floorplan plan and
+the channel width from the layout settings. A site under a placed cell is
+taken, and so is a site under a clock net's wire on Metal1 or Metal2, or
+within one site of it. The ECO holds the clock wires fixed, so that the tree
+keeps its shapes, and the router then cannot reach the pins of a spare under
+one. In a first round, with the spares on any free site, the router left 689
+violations, 678 of them against clock nets (run record Spare cells in stepping
+B). Wires of other nets over a spare are moved by the router. For each grid
+point the script places the cluster's cells on the free sites nearest the
+point within 60 um, largest first, each with its tie cell on its left. The tie
+nets are routed with the rest of stepping B's ECO, and the fill goes in after
+the spares.
+
+Every spare is named ``spare_c<cluster>_<kind>_<index>``, with the cluster
+numbered in three digits in grid order, the kind one of ``flop``, ``nand2``,
+``nor2``, ``inv``, ``buf``, ``mux2``, ``a21oi``, ``o21ai`` and ``xor2``, and
+the index counted from 0 (``spare_c065_flop_1``). Its tie cell adds ``_tie``
+to that name and the tie net ``_tied``, because the written netlist, which the
+sign-off's frozen check reads, may not give a net and a cell the same name.
+Stepping B's sign-off configuration lists the cells by the prefix as added
+cells, with the reason that they are spares for metal-only changes.
+
+Stepping B's own checks know the spares. The ECO check counts a new flip-flop
+as a spare when its name has the prefix and its clock is on a net that only a
+tie cell drives, and the scan check leaves such a flip-flop out of its rule
+that every scan flip-flop is on a chain. A spare check reads the routed DEF.
+It requires a cluster within a quarter pitch (44 um) of every grid point
+outside the keep-outs and none elsewhere, no spare in a keep-out, neighbouring
+clusters a mean of one pitch apart (within 5%), and the same content in every
+cluster, with two flip-flops and at least one gate of each kind. It holds
+every spare input on a net that a spare tie cell drives, every output open,
+and the spares' share to 1 to 2% of the cell area. Each check is seen to fail
+once on a bad input. The ECO check's self-test puts a spare's clock on a clock
+net, and the scan check's puts a spare flip-flop on a chain's clock net. The
+spare check's self-test takes a spare flip-flop's clock off its tie cell, puts
+it on a clock net, and removes a cluster.
 
 The tie nets are routed into a finished layout, and the router moves
 neighbouring wires, so stepping B is re-closed at its limits after the spares
-and its hold margin (+0.054 ns at the fast corner) and slews are read again.
-The run record Spare cells in stepping B gives the number of clusters that the
-grid gave on the routed layout, the spares by type, their share of the cell
-area, and stepping B's figures before and after the spares.
+and its hold margin and slews are read again. In the run of the run record
+Spare cells in stepping B the router left no violation. That run's sign-off,
+of the timing, electrical, clock, frozen, placement, routing and antenna
+groups only, read hold at +0.054 ns at the fast corner as before and setup at
+the slow corner at +0.713 ns against +0.717 ns, and the ECO check read a skew
+of 0.574 ns at the slow corner against 0.575 ns. That record gives the spares
+by kind, stepping B's other figures before and after the spares, and the
+checks that were not run.
 
 Stepping C
 ----------
@@ -1842,7 +1884,8 @@ Risks
      - plan
    * - stepping B's tie nets routed into a finished layout
      - The router moves neighbouring wires, so stepping B's hold margin
-       (+0.054 ns) and slews are read again after the spares.
+       (+0.054 ns) and slews are read again after the spares. Both held
+       (run record Spare cells in stepping B).
    * - a new sink on a leaf clock net
      - The leaf slows by up to about 0.1 ns, and the skew is within 25 ps of
        its limit. We take a leaf with no late sink and keep the wire to it
@@ -1888,7 +1931,9 @@ derivative, with the main design's routed layouts byte-identical to release
 
 The spare mix is counted from the synthesized netlist of RTL 1.1, the cluster
 areas come from the kit's LEF, the delay per fF from the kit's slow-corner
-Liberty, and the grid count and placed rows from the main design's floorplan
-and its DEF. These are worked from those files, not measured on a layout. The
-spares as built, stepping B's figures after them, and stepping C's ECO and
-sign-off are in the run records Spare cells in stepping B and Stepping C.
+Liberty, and the placed rows from the main design's floorplan and its DEF.
+These are worked from those files. The grid's cluster count and the spares
+as built come from stepping B's ECO run, and the run record Spare cells in
+stepping B gives them with stepping B's figures after the spares. The spares'
+area in the rooms is summed from that run's list of placed spares. Stepping
+C's ECO and sign-off are in the run record Stepping C.
