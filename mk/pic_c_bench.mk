@@ -23,11 +23,14 @@ pic-c-rtl:
 # STATUS[3] and registers_c stands beside the released cases.
 pic-c-sources: pic-c-rtl
 	@$(STAMP) $(PIC_C_SRC)/sources.sha256 --name pic-c-sources \
-	  $(addprefix --input ,$(PIC_C_MODEL) tb/pic_tb.sv eco/pic_c_model.patch eco/pic_c_bench.patch $(PIC_C_SRC)/rtl/pic_pkg.sv) \
-	  --output $(PIC_C_SRC)/tb/pic_tb.sv --output $(PIC_C_CASES)/registers_c/stimulus.txt \
-	  "rm -rf $(PIC_C_SRC)/model $(PIC_C_SRC)/tb $(PIC_C_SRC)/tests && mkdir -p $(PIC_C_SRC)/model $(PIC_C_SRC)/tb && \
-	   cp $(PIC_C_MODEL) $(PIC_C_SRC)/model/ && cp tb/pic_tb.sv $(PIC_C_SRC)/tb/ && \
+	  $(addprefix --input ,$(PIC_C_MODEL) tb/pic_tb.sv tb/gate/gate_reset_bench.sv eco/pic_c_model.patch eco/pic_c_bench.patch \
+	    eco/pic_c_gate_bench.patch $(PIC_C_SRC)/rtl/pic_pkg.sv) \
+	  --output $(PIC_C_SRC)/tb/pic_tb.sv --output $(PIC_C_SRC)/tb/gate/gate_reset_bench.sv \
+	  --output $(PIC_C_CASES)/registers_c/stimulus.txt \
+	  "rm -rf $(PIC_C_SRC)/model $(PIC_C_SRC)/tb $(PIC_C_SRC)/tests && mkdir -p $(PIC_C_SRC)/model $(PIC_C_SRC)/tb/gate && \
+	   cp $(PIC_C_MODEL) $(PIC_C_SRC)/model/ && cp tb/pic_tb.sv $(PIC_C_SRC)/tb/ && cp tb/gate/gate_reset_bench.sv $(PIC_C_SRC)/tb/gate/ && \
 	   $(PIC_C_PATCH) -i $(CURDIR)/eco/pic_c_model.patch && $(PIC_C_PATCH) -i $(CURDIR)/eco/pic_c_bench.patch && \
+	   $(PIC_C_PATCH) -i $(CURDIR)/eco/pic_c_gate_bench.patch && \
 	   python3 $(PIC_C_SRC)/model/gen_cases.py > $(PIC_C_SRC)/gen_cases.log"
 
 # The patched model's self-test, the cases equal to what it generates again, and the released cases

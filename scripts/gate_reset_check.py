@@ -44,7 +44,7 @@ def broken_copy(netlist, path, mode):
     return what
 
 
-def simulate(simulator, work, netlist_path, models, cycles, timeout, name):
+def simulate(simulator, work, netlist_path, models, cycles, timeout, name, bench=BENCH):
     os.makedirs(work, exist_ok=True)
     top = os.path.join(work, "top.sv")
     with open(top, "w") as handle:
@@ -52,7 +52,7 @@ def simulate(simulator, work, netlist_path, models, cycles, timeout, name):
                      f"  gate_reset_bench #(\n    .FIRST_RUN_CYCLES({cycles[0]}),\n    .RUN_CYCLES({cycles[1]})\n"
                      "  ) bench ();\n\nendmodule\n")
     file_list = os.path.join(work, "files.f")
-    gate_netlist.write_file_list(file_list, models + [os.path.abspath(netlist_path), BENCH, top])
+    gate_netlist.write_file_list(file_list, models + [os.path.abspath(netlist_path), bench, top])
     code, seconds, log = gate_netlist.run_simulator(simulator, file_list, os.path.join(work, "sim.log"), timeout)
     for line in log.splitlines():
         if line.startswith("GATE"):
@@ -73,6 +73,7 @@ def main():
                         help="clk cycles after both resets, enough for the restart and a first window")
     parser.add_argument("--cycles", type=int, default=300, help="clk cycles after each reset alone")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--bench", default=BENCH, help="reset bench, a patched copy for a stepping of its own")
     parser.add_argument("--self-test", action="store_true",
                         help="the check must fail on copies with an unknown output flop and an unknown reset")
     args = parser.parse_args()
@@ -83,6 +84,9 @@ def main():
     for model in args.models:
         if not os.path.isfile(model):
             gate_netlist.fail(f"no model {model}")
+    if not os.path.isfile(args.bench):
+        gate_netlist.fail(f"no bench {args.bench}")
+    bench = os.path.abspath(args.bench)
     try:
         netlist = Netlist(args.netlist, args.models)
     except (OSError, ValueError) as error:
@@ -100,7 +104,7 @@ def main():
             broken_path = os.path.join(work, "broken.v")
             print(f"self-test {mode}: {broken_copy(netlist, broken_path, mode)}")
             passed, unknown, seconds = simulate(simulator, work, broken_path, args.models, cycles, args.timeout,
-                                                f"broken {mode}")
+                                                f"broken {mode}", bench)
             target = ["reg_ack"] if mode == "output" else list(CONTROL_OUTPUTS)
             if not passed and any(unknown.get(port, 0) > 0 for port in target):
                 caught.append(mode)
@@ -110,11 +114,11 @@ def main():
         return
 
     passed, unknown, seconds = simulate(simulator, os.path.join(args.work, "run"), args.netlist, args.models,
-                                        cycles, args.timeout, "reset")
+                                        cycles, args.timeout, "reset", bench)
     if not passed:
         gate_netlist.fail(f"control outputs after reset on {args.netlist}")
-    print(f"PASS gate reset: {', '.join(CONTROL_OUTPUTS)} known after both resets, rst_n alone and fe_rst_n alone "
-          f"({seconds:.0f} s)")
+    print(f"PASS gate reset: {', '.join(CONTROL_OUTPUTS)} known after both resets, rst_n alone and fe_rst_n alone, "
+          f"and the reads of ID, CTRL and STATUS after each release ({seconds:.0f} s)")
 
 
 if __name__ == "__main__":
