@@ -9,9 +9,9 @@ VIEWS_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 VIEWS_MODES = func shift
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# The view sets of each layout: stepping A and B of the main design, and the derivative's one set,
-# which is closed at stepping B's limits.
-VIEWS_STEPPINGS_pic = a b
+# The view sets of each layout: steppings A, B and C of the main design, and the derivative's one
+# set, which is closed at stepping B's limits.
+VIEWS_STEPPINGS_pic = a b c
 VIEWS_STEPPINGS_pic_compact = compact
 VIEWS_STEPPINGS = $(VIEWS_STEPPINGS_$(LAYOUT))
 
@@ -42,6 +42,19 @@ VIEWS_SDC_shift_b = constraints/pic_shift_b.sdc
 VIEWS_DIR_b = build/$(TOP)_b/views
 VIEWS_TITLE_b = Voltri-PIC stepping B
 
+# Stepping C: the metal-only ECO on stepping B's spares, at stepping B's limits and constraints. To
+# try its views before its layout exists, give VIEWS_AFTER_c empty and VIEWS_SOURCE_c another
+# stepping's folder, with VIEWS_DIR_c outside build/$(TOP)_c.
+VIEWS_SOURCE_c ?= build/$(TOP)_c/eco
+VIEWS_DEF_c ?= $(VIEWS_SOURCE_c)/routed.def
+VIEWS_GDS_c ?= $(VIEWS_SOURCE_c)/$(TOP).gds
+VIEWS_AFTER_c ?= gds-c
+VIEWS_SDC_func_c = constraints/pic_func_b.sdc
+VIEWS_SDC_shift_c = constraints/pic_shift_b.sdc
+VIEWS_DIR_c = build/$(TOP)_c/views
+VIEWS_TITLE_c = Voltri-PIC stepping C
+VIEWS_DESIGN_c = eco/pic_c_design.json
+
 # the compact derivative: its routed layout, in its own build folder (LAYOUT=pic_compact)
 VIEWS_DEF_compact ?= $(ROUTED_DEF)
 VIEWS_GDS_compact ?= $(GDS)
@@ -61,13 +74,12 @@ views-check: $(foreach stepping,$(VIEWS_STEPPINGS),views-check-$(stepping))
 # the clock figures of the integration notes: the clock check on each stepping's views' parasitics
 views-clock: $(foreach stepping,$(VIEWS_STEPPINGS),views-clock-$(stepping))
 
-# the timing models against flat timing of the routed layout, in the functional mode at every corner
+# the timing models against flat timing of the routed layout, in every mode at every corner
 views-compare: $(foreach stepping,$(VIEWS_STEPPINGS),views-compare-$(stepping))
-
-VIEWS_COMPARE_MODES = func
 
 VIEWS_MAX_SLEW_a = 1.5
 VIEWS_MAX_SLEW_b = 1.0
+VIEWS_MAX_SLEW_c = 1.0
 VIEWS_MAX_SLEW_compact = $(MAX_SLEW)
 VIEWS_MAX_SKEW_compact = $(MAX_SKEW)
 
@@ -121,17 +133,20 @@ views-clock-$(1): views-$(1)-parasitics
 	  $(if $(VIEWS_MAX_SKEW_$(1)),--max-skew $(VIEWS_MAX_SKEW_$(1))) \
 	  --sinks $(VIEWS_DIR_$(1))/work/clock_sinks | tee $(VIEWS_DIR_$(1))/work/clock_check.txt
 
-# the views read back, held to the RTL's ports, and the check seen to fail on damaged copies
+# The views read back, held to the RTL's ports, and the check seen to fail on damaged copies. Stepping
+# C is held to its patched copy of the RTL.
 views-check-$(1):
 	python3 scripts/check_views.py $(VIEWS_DIR_$(1)) --stepping $(1) --gds-source $(VIEWS_GDS_$(1)) \
+	  $(addprefix --design ,$(VIEWS_DESIGN_$(1))) \
 	  $$(addprefix --lef ,$$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) --work $(VIEWS_DIR_$(1))/work/check
 	python3 scripts/check_views.py $(VIEWS_DIR_$(1)) --stepping $(1) --gds-source $(VIEWS_GDS_$(1)) \
+	  $(addprefix --design ,$(VIEWS_DESIGN_$(1))) \
 	  $$(addprefix --lef ,$$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) --work $(VIEWS_DIR_$(1))/work/self_test --self-test
 
 # each mode's models at each corner against flat timing of the layout on the views' parasitics
 views-compare-$(1):
 	python3 scripts/model_timing_compare.py $(VIEWS_DIR_$(1)) --def $(VIEWS_DEF_$(1)) --stepping $(1) \
-	  $$(addprefix --lef ,$$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) $$(addprefix --mode ,$$(VIEWS_COMPARE_MODES)) \
+	  $$(addprefix --lef ,$$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)) $$(addprefix --mode ,$$(VIEWS_MODES)) \
 	  $$(foreach corner,$$(VIEWS_CORNERS),--corner $$(corner) $$(addprefix --libs $$(corner):,$$(VIEWS_LIBS_$$(corner)))) \
 	  --work $(VIEWS_DIR_$(1))/work/compare | tee $(VIEWS_DIR_$(1))/work/compare.txt
 endef

@@ -24,10 +24,11 @@ CORNERS = {
     "fast_1p32V_m40C": (1.32, -40.0, 0.88),
 }
 # view set: hold uncertainty and transition limit of its constraints, in ns, and its name in messages.
-# The compact derivative is closed at stepping B's limits.
+# Stepping C and the compact derivative are closed at stepping B's limits.
 STEPPINGS = {
     "a": (0.04, 1.5, "stepping A"),
     "b": (0.06, 1.0, "stepping B"),
+    "c": (0.06, 1.0, "stepping C"),
     "compact": (0.06, 1.0, "the compact derivative"),
 }
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -802,7 +803,7 @@ DAMAGES = [
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", type=pathlib.Path, help="folder of one stepping's views, or of the derivative's")
-    parser.add_argument("--stepping", choices=sorted(STEPPINGS), required=True, help="a, b, or compact for the derivative")
+    parser.add_argument("--stepping", choices=sorted(STEPPINGS), required=True, help="a, b, c, or compact for the derivative")
     parser.add_argument("--design", type=pathlib.Path, default=REPOSITORY / "design.json")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then the cells' and SRAMs'")
     parser.add_argument("--gds-source", type=pathlib.Path, help="the stepping's GDS, which the view must equal")

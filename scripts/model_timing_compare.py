@@ -9,7 +9,7 @@ import re
 import subprocess
 import sys
 
-from check_views import CORNERS
+from check_views import CORNERS, MODES
 
 TIMEOUT = 3600
 # A model may be pessimistic by some tens of ps, where the timer that writes it reads a path
@@ -404,12 +404,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", type=pathlib.Path, help="folder of one view set")
     parser.add_argument("--def", dest="def_file", type=pathlib.Path, required=True, help="routed layout of the view set")
-    parser.add_argument("--stepping", required=True, help="view set in the library names (a, b or compact)")
+    parser.add_argument("--stepping", required=True, help="view set in the library names (a, b, c or compact)")
     parser.add_argument("--top", default="pic")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then the cells' and SRAMs'")
     parser.add_argument("--libs", action="append", default=[], metavar="CORNER:LIB",
                         help="a Liberty file of the cells or SRAMs at a corner")
-    parser.add_argument("--mode", action="append", default=[], help="modes to compare, func if none is given")
+    parser.add_argument("--mode", action="append", default=[], choices=MODES, help="modes to compare, all if none is given")
     parser.add_argument("--corner", action="append", default=[], help="corners to compare, each with --libs")
     parser.add_argument("--optimistic", type=float, default=OPTIMISM,
                         help="largest optimism of a model that passes, in ns")
@@ -426,7 +426,7 @@ def main():
             parser.error(f"--libs {entry}: give CORNER:FILE with a corner of {', '.join(CORNERS)}")
         libraries.setdefault(corner, []).append(path)
     args.libs = libraries
-    args.mode = args.mode or ["func"]
+    args.mode = args.mode or MODES
     for corner in args.corner:
         if corner not in libraries:
             parser.error(f"--corner {corner}: no --libs for it")
@@ -472,6 +472,14 @@ def main():
         if worst is None:
             print(f"FAIL {title}: not compared")
             continue
+        for side in ("optimistic", "pessimistic"):
+            candidates = [(worst[figure, side][0], figure, worst[figure, side][1])
+                          for figure in OPTIMISTIC if (figure, side) in worst]
+            if candidates and max(candidates)[0] > 0:
+                amount, figure, port = max(candidates)
+                print(f"{title}: most {side} {amount * 1000:.1f} ps ({figure} of {port})")
+            elif candidates:
+                print(f"{title}: nowhere {side}")
         figures = []
         for figure in OPTIMISTIC:
             parts = [f"{worst[figure, side][0] * 1000:.1f} ps {side} ({worst[figure, side][1]})"
