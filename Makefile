@@ -407,10 +407,11 @@ own-checks: gds
 	echo "$$failed own checks failed"; \
 	test $$failed -eq 0
 
-# The layout's own checks and sign-off, and for the main design then stepping B's (mk/signoff_b.mk),
-# one whole sign-off at a time. SIGNOFF_STEPPINGS=a or b runs one of the main design's steppings, and
-# SIGNOFF_OWN_CHECKS=0 leaves the own checks out where they have run already.
-SIGNOFF_STEPPINGS_pic = a b
+# The layout's own checks and sign-off, and for the main design then stepping B's (mk/signoff_b.mk)
+# and stepping C's (mk/pic_c.mk), one whole sign-off at a time. SIGNOFF_STEPPINGS=a, b or c runs
+# some of the main design's steppings, and SIGNOFF_OWN_CHECKS=0 leaves stepping A's own checks out
+# where they have run already.
+SIGNOFF_STEPPINGS_pic = a b c
 SIGNOFF_STEPPINGS_pic_compact = a
 SIGNOFF_STEPPINGS ?= $(SIGNOFF_STEPPINGS_$(LAYOUT))
 SIGNOFF_OWN_CHECKS ?= 1
@@ -428,14 +429,20 @@ signoff: gds
 	  echo "=== stepping B"; \
 	  $(MAKE) --no-print-directory signoff-b || failed=$$((failed + 1)); \
 	fi; \
+	if echo "$(SIGNOFF_STEPPINGS)" | grep -qw c; then \
+	  echo "=== stepping C"; \
+	  $(MAKE) --no-print-directory signoff-c || failed=$$((failed + 1)); \
+	fi; \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
 
-# The release: both steppings of the main design and the derivative, each with its own checks and
-# whole sign-off under the release bars, where nothing may be open, and the main design's routed
-# layouts held to release 1.1's. The two layouts are built side by side, and the derivative's own
-# checks run beside the main design's sign-offs, which run one at a time.
-RELEASE_1_1_LAYOUTS = runs/release_1_1_layouts.sha256
+# The release: the three steppings of the main design and the derivative, each with its own checks
+# and whole sign-off under the release bars, where nothing may be open. Stepping A's routed layout is
+# held to release 1.1's and the derivative's to release 1.2's, while stepping B's, which now carries
+# spare cells, and stepping C's are printed with their own hashes for the run record. The two layouts
+# are built side by side, and the derivative's own checks run beside the main design's sign-offs,
+# which run one at a time.
+RELEASED_LAYOUTS = runs/release_1_3_held_layouts.sha256
 
 .PHONY: release
 release:
@@ -445,8 +452,10 @@ release:
 	$(MAKE) --no-print-directory own-checks LAYOUT=pic_compact > build/pic_compact/own_checks.log 2>&1 & \
 	compact_checks=$$!; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || failed=$$((failed + 1)); \
-	echo "=== release 1.1's routed layouts"; \
-	sha256sum -c $(RELEASE_1_1_LAYOUTS) || failed=$$((failed + 1)); \
+	echo "=== released routed layouts"; \
+	sha256sum -c $(RELEASED_LAYOUTS) || failed=$$((failed + 1)); \
+	echo "=== routed layouts of steppings B and C"; \
+	sha256sum $(ECO_DEF) $(ECO_C_DEF) || failed=$$((failed + 1)); \
 	echo "=== derivative's own checks"; \
 	wait $$compact_checks || failed=$$((failed + 1)); \
 	cat build/pic_compact/own_checks.log; \
