@@ -698,9 +698,11 @@ timer, which writes the models, reads that path into the symbol unit's
 estimate buffer 38 ps faster than OpenROAD does, 33 ps of it in one ``a22oi``
 gate, and its own flat timing of the port gives the model's figure. Without
 ``est_valid`` the hold arcs agree within 9.0 ps and the setup arcs within 6.8
-ps. The scan shift models of stepping A, compared the same way by the script's
-``--mode shift``, came within 0.2 ps of these figures, and those of stepping B
-were not compared. The comparison fails where a model is more than 5 ps
+ps. ``make views-compare`` now compares both modes of every view set, stepping B
+included. The scan shift models of steppings A and B and of the derivative came
+within 0.2 ps of these figures, and stepping B's layout with its spare cells
+(routed DEF SHA-256 610d9868...) gave the functional figures of the table
+within 0.1 ps, in both modes at every corner. The comparison fails where a model is more than 5 ps
 optimistic or more than 50 ps pessimistic, and on a missing file or a line
 that it cannot read. With the fast model in place of the slow one it failed on
 the model's name and corner and on every figure, by up to 3.15 ns. Release
@@ -767,19 +769,25 @@ Masks, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 Stepping C keeps stepping B's cells in their places, so it needs only new
-metal and via masks. The aim is five, Metal1, Via1, Metal2, Via2 and Metal3,
-with Via3 and everything above unchanged. The run record Stepping C lists the
-mask layers that changed against stepping B.
+metal and via masks. The aim was five, Metal1, Via1, Metal2, Via2 and Metal3,
+with Via3 and everything above unchanged, and the layout meets it: against
+stepping B, 55 nets changed on Metal1 to Metal3 and their vias, with about
+4.0 mm of wire added (1.9 mm on Metal2, 2.2 mm on Metal3), and Via3, Metal4,
+Via4, Metal5, TopVia1 and TopMetal1 are unchanged (run record Stepping C).
 
 The change adds one flip-flop, a spare of stepping B, on the ungated ``clk``.
-It is one more sink on a leaf of the clock tree, whose cells and places are
-stepping B's. Stepping C's insertion delay and skew come from its own clock
-check and its views, which the run record Stepping C gives beside stepping B's.
+It is one more sink on a leaf of the clock tree (``clknet_leaf_45_clk``, five
+sinks before), whose cells and places are stepping B's. Its own clock check
+reads an insertion delay of 2.696 ns and a skew of 0.574 ns at the slow corner
+and 1.151 and 0.265 ns at the fast one, as stepping B's, and the new
+flip-flop's clock arrives at 2.518 ns (slow, late).
 
-The new flip-flop is scanned. It joins one of the ``clk`` chains 0 to 6, which
-grows by one flip-flop, while the other chains keep stepping B's lengths. The
-run record Stepping C names the grown chain and gives its length, as the scan
-flush traced it on stepping C's routed netlist.
+The new flip-flop is scanned. It joins chain 1, between
+``u_sequencer.last_window[3]`` and ``last_window[2]``, which grows from 3,100
+to 3,101 flip-flops, while the other chains keep stepping B's lengths (3,100
+or 3,101 on ``clk``, 59 on ``fe_clk``), as the scan flush traced them on
+stepping C's routed netlist. A tester's pattern for chain 1 is one bit longer
+than stepping B's.
 
 Spares left for later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -792,10 +800,12 @@ buffer, multiplexer, OR-AND and XOR), each with a ``sg13g2_tielo`` of its own
 that ties all its inputs low (the Voltri-PIC plan, section Spare cells). The
 3,936 cells take 52,966 um2, 1.95% of stepping B's cell area (run record Spare
 cells in stepping B). A spare is named ``spare_c<cluster>_<kind>_<index>``,
-and its tie cell and tie net add ``_tie`` and ``_tied``. Stepping C uses a few
-spares near the sequencer's register block, and the rest stay for later
-metal-only changes.
-The run record Stepping C gives the spares used and those left, by type. A
+and its tie cell and tie net add ``_tie`` and ``_tied``. Stepping C uses 18
+spares near the sequencer's register block (one flip-flop, eight AND-OR gates,
+two NAND, two NOR, one inverter, three multiplexers and one buffer, in clusters
+122, 137 and 138), and the other 1,950 stay for later metal-only changes: 327
+flip-flops, 484 AND-OR gates, 162 NAND, 162 NOR, 163 inverters, 163 buffers,
+161 multiplexers, 164 OR-AND and 164 XOR gates. A
 used spare keeps its name, and its tie cell stays in place with its output
 open.
 
@@ -808,3 +818,9 @@ the other steppings' (section Hand-off views), and its libraries are named
 those of steppings A and B, and ``make views-c`` alone. The abstract's pins
 and the port budgets are stepping B's, so stepping C's views, with their own
 timing models, take the place of stepping B's in the chip.
+
+The rules for stepping C's views were tried on a stand-in, stepping B's layout
+of release 1.2, where the views passed their check with all 272 port bits and
+all 16 damaged copies failed, and ``make views-compare`` passed in both modes
+at every corner. Stepping C's own views have not been built yet, so the chip
+team should not take them from this revision.

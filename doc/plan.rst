@@ -1817,10 +1817,14 @@ layers. Spare and register pins lie on Metal1, and the short wires from a
 cluster fit the three lower metals. A comparison of stepping C's routed layout
 with stepping B's, layer by layer, gives the layers that changed.
 
-Stepping C's own checks read its layout as stepping B's do. The spare check
-counts the used spares by type and holds the others to their ties, and the
-scan check finds the new flip-flop on its chain, since its clock is no longer
-tied. The run record Stepping C lists the spares used by type, says which of
+Stepping C's own checks read its layout as stepping B's do: the layers that
+changed against stepping B, the clock check, the ECO check against stepping B's
+layout (no cell moved, setup kept at both corners), equivalence with the
+patched RTL's netlist, the scan flush, which finds the new flip-flop on its
+chain since its clock is no longer tied, and the reset check, whose bench is a
+patched copy that expects stepping C's ``ID``. The spare check is not run on
+stepping C, so that the unused spares keep their ties is not checked on its
+own there. The run record Stepping C lists the spares used by type, says which of
 the events and the write decode came from existing nets and which from spares,
 and gives the new flip-flop's leaf and its sinks, the chain it joined, the
 added wire by layer, the layers that changed, and the timing of the changed

@@ -149,14 +149,35 @@ The sign-off's frozen check accepts the spares with ``except = ["spare_*"]`` in
 ``signoff/pic_b.toml``. It notes 328 allowed changes of the logic and of the clock tree, which
 are the spare flip-flops.
 
-What was not run
-----------------
+The whole sign-off
+------------------
 
-The whole sign-off of stepping B was not run, so its equiv, rtl, structure, gatesim, constrained,
-power, IR, DRC and LVS checks have not seen the spares. OpenSTA's ``check_setup``, run by hand on
-the routed DEF with the functional constraints, lists the 328 spare flip-flops' clock pins as
-unclocked register pins, beside the two reset inputs without an input delay that it also lists
-on stepping A's layout. Neither ``set_case_analysis`` nor ``set_disable_timing`` on the spares
-takes them off that list, so the sign-off's constrained check may report them. The cell area
-grew by 1.99% against ``runs/signoff.csv``, which leaves the record check near its 2% bound until
-the table is recorded again.
+Run 1.3-B1 is the whole sign-off of this layout (routed DEF SHA-256 610d9868...), made after
+``make signoff-b``'s own checks had passed, as ``signoff run signoff/pic_b.toml -j 8`` in the
+working tree, without the release bars. It passed:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       7 of 7 items passed
+           note: logic: frozen.except allows 328 changes
+           note: clock_tree: frozen.except allows 328 changes
+   PASS  constrained  19 of 19 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS pic_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures: setup +0.713 ns (func, slow), hold +0.054 ns (func and shift, fast), workload power
+61.25 mW, static drop 0.059% (0.711 mV) on VDD, cell area 2,710,028 um2, 4,021 cells added (3,936
+of them spares and ties), 119 moved, 20 resized, 3,526 nets rerouted. The constrained check
+passed, so the spare flip-flops' tied clocks, which OpenSTA's ``check_setup`` lists as unclocked
+when run by hand, are not counted against it. The record check passed within its 2% bound
+against the figures of release 1.2 in runs/signoff.csv, which were not recorded again.
+
+Two earlier whole runs of the same layout were stopped by the kernel, out of memory, when other
+runs (a partial sign-off and the own checks of stepping C) took memory beside the sign-off's
+DRC and LVS; each had passed every check that it had finished. Those runs gave no verdict.

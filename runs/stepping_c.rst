@@ -197,6 +197,13 @@ clock tree, fast                                 insertion 1.151 ns, skew 0.265 
 clock slew                                       0.212 ns slow, 0.116 ns fast                   ``make clock-check-c``
 layers                                           Metal1 to Metal3, Via1, Via2; no cell changed  ``make eco-c-layers``
 scan flush                                       8 chains, chain 1 at 3,101, flushed            ``make scan-shift-c``
+control outputs after reset, four-state          known after both resets and each alone; reads  ``make gate-reset-c``
+                                                 of ID, CTRL and STATUS known
+moved, frozen cells, hold cells                  0 moved, 0 frozen cells changed, hold cells    ``make eco-check-c``
+                                                 0.45% of the cell area
+setup kept at both corners (OpenSTA, kit         func slow +0.490 ns (B +0.490), shift slow     ``make eco-check-c``
+Liberty)                                         +3.507, func fast +2.653 (B +2.652), shift
+                                                 fast +6.626
 ================================================ ============================================== ===========================
 
 The new sink moved its leaf's five sinks from 2.497 to 2.518 ns at the slow corner, still 0.18 ns
@@ -230,13 +237,12 @@ The scan hop holds by +0.201 and +0.223 ns in shift mode at the fast corner.
 What failed or went unchecked
 -----------------------------
 
-The reset check fails on stepping C as it stands: the four-state reset bench expects ``ID``
-0x504901 after every reset and reads 0x504902, three times. Every control output was known after
-each reset, and no read, ``STATUS`` included, returned an unknown bit, so the check does see
-``STATUS[3]``. With the bench's expected ``ID[15:8]`` as a parameter, which ``make gate-reset-c``
-passes as 2, the same run passes (3 s); until the bench and ``scripts/gate_reset_check.py`` take
-it, the target stops on the unknown option.
+The reset check failed on stepping C with the released reset bench, which expects ``ID`` 0x504901
+after every reset and read 0x504902, three times; every control output was known after each reset,
+and no read, ``STATUS`` included, returned an unknown bit. ``make gate-reset-c`` now runs the
+patched copy of the bench that expects 0x02 and passes (3 s), as does its self-test with the scan
+flush's (``make gatesim-self-test-c``).
 
-Not run here: the whole sign-off, the bench on stepping C's final netlist, the self-tests of the
-ECO check and of the gate-level checks on stepping C, DRC, LVS and the stricter antenna deck on the
-GDS.
+Not run here: the whole sign-off, the bench on stepping C's final netlist, the ECO check's
+self-test on stepping C (``make eco-check-self-test-c``), DRC, LVS and the stricter antenna deck on
+the GDS.
