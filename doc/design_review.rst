@@ -404,7 +404,9 @@ notes, and reported five serious and four minor faults.
        derivative's to release 1.2's, and records stepping B's and stepping
        C's with hashes of their own.
      - the release run's comparison of the routed DEFs
-     - release run of 1.3 (run record Release 1.3)
+     - not yet run: the release run of 1.3 has not been made; the held
+       hashes (``runs/release_1_3_held_layouts.sha256``) matched stepping
+       A's and the derivative's rebuilt DEFs in the working tree
    * - M-7
      - A spare cluster far from the register block was taken to put the
        register port's output budget at risk, but ``reg_rdata`` leaves from a
