@@ -31,6 +31,22 @@ pic_b,synth_cells,136753
 pic_b,timed_endpoints,115107
 pic_b,window_cycles_at_16_lanes,2238
 pic_b,wire_length_um,9.99789e+06
+pic_c,bench_lanes,16
+pic_c,bench_window_cycles,2238
+pic_c,cell_area_um2,2.71003e+06
+pic_c,core_area_um2,6.0429e+06
+pic_c,die_area_um2,6.15799e+06
+pic_c,excepted_endpoints,26958
+pic_c,exceptions,13
+pic_c,hold_slack_ns,0.054029
+pic_c,max_delays_ns,8.68
+pic_c,period_ns,8.68
+pic_c,power_mw,61.2563
+pic_c,setup_slack_ns,0.713412
+pic_c,synth_cells,136728
+pic_c,timed_endpoints,115113
+pic_c,window_cycles_at_16_lanes,2238
+pic_c,wire_length_um,1.00119e+07
 pic_compact,bench_lanes,16
 pic_compact,bench_window_cycles,2238
 pic_compact,cell_area_um2,2.68653e+06

@@ -243,6 +243,48 @@ and no read, ``STATUS`` included, returned an unknown bit. ``make gate-reset-c``
 patched copy of the bench that expects 0x02 and passes (3 s), as does its self-test with the scan
 flush's (``make gatesim-self-test-c``).
 
-Not run here: the whole sign-off, the bench on stepping C's final netlist, the ECO check's
-self-test on stepping C (``make eco-check-self-test-c``), DRC, LVS and the stricter antenna deck on
-the GDS.
+Not run: the ECO check's self-test on stepping C (``make eco-check-self-test-c``), and the
+stricter antenna deck of the closing notes on the GDS. DRC, LVS and the bench on stepping C's final
+netlist ran within the whole sign-off only (below).
+
+The whole sign-off
+------------------
+
+The layout of commit bed9ce5 (routed DEF SHA-256 33db96ce...), with its GDS made again by
+``make gds-c``, was signed off as ``signoff run signoff/pic_c.toml -j 8`` in the working tree,
+without the release bars. The first whole run passed every check but one:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       12 of 12 items passed
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  gatesim      24 of 24 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          13 of 13 items passed
+   PASS  rtl          7 of 7 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for pic_c: run once with --record, and commit it
+   SIGNOFF FAIL pic_c (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+A new level has no row in runs/signoff.csv until a run records one, so run 1.3-C1 repeated the
+whole sign-off with ``--record`` on the same layout: every check passed, and the record check, with nothing to compare,
+wrote the level's first 16 figures.
+
+.. code-block:: text
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pic_c: 30 passed; not applicable: rebuilt, levels, faults, record
+
+
+Its figures: setup +0.713 ns (func, slow), +2.782 ns (func, fast), +3.569 ns (shift, slow), hold
++0.054 ns (fast), worst data slew 0.952 ns, workload power 61.26 mW, static drop 0.059% (0.711 mV)
+on VDD, no cell added or moved and 55 nets rerouted against stepping B. The equiv check proved all
+21,762 registers, 108 outputs and 1,728 macro inputs against the patched RTL's netlist, and the rtl
+check 21,748 of 21,870 next states, with 122 of 67,260 compare points on 20,000 random cycles.
+An earlier whole run of the same layout was stopped by the kernel, out of memory, beside a second
+sign-off, and gave no verdict. The second one came from ``make -n signoff-c``: make runs a recipe
+line that calls ``$(MAKE)`` even under ``-n``, and that line of ``signoff-c`` also starts the
+sign-off, so the target must not be tried with ``-n`` while a sign-off runs.

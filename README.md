@@ -13,13 +13,17 @@ SRAMs, for up to eight users with four fingers per antenna each at spreading fac
 register groups that hold most of the time, which halves the workload power of release 1.0
 and changes nothing at the ports. Release 1.2 adds a compact derivative, `pic_compact`, for a
 chip that places three copies: the same RTL and ports in a 15% smaller die, closed directly at
-stepping B's limits.
+stepping B's limits. In release 1.3 stepping B carries spare cells and becomes the production
+base, and stepping C, `pic_c`, adds an error bit to `STATUS` and reads `ID[15:8]` as 0x02, made in
+metal and via layers alone on stepping B's spares.
 
 ![Routed layout](doc/images/routed.png)
 
 The stepping-A layout of release 1.1 (antenna buffers west, residual banks east, finger
 table and code RAM north), drawn by `make picture`. Stepping B's layout differs from it in
-88 added and 20 resized cells. The placement by unit is in the plan, section Floorplan. The
+88 added and 20 resized cells and in 164 clusters of spare cells (3,936 cells with their tie
+cells), and stepping C's differs from stepping B's only in the wiring of 55 nets on Metal1 to
+Metal3. The placement by unit is in the plan, section Floorplan. The
 derivative's layout is shown with its results below.
 
 ## Releases
@@ -29,13 +33,25 @@ derivative's layout is shown with its results below.
 | 1.0 | 8cd2485 | first release | 117.6 mW | +0.278 / +0.681 ns | +0.049 / +0.036 ns | release run of 1.0, run record Release 1.0 |
 | 1.1 | cc6eece | 36 clock gates, the flow's via resistance, control-tree sizing | 61.2 mW | +0.485 / +0.717 ns | +0.043 / +0.054 ns | release run of 1.1, run record Release 1.1 |
 | 1.2 | 42877ef | the compact derivative `pic_compact`; both steppings of 1.1 rebuilt byte-identical | 61.2 mW, compact 61.0 mW | +0.485 / +0.717, +0.467 ns | +0.043 / +0.054, +0.050 ns | release run of 1.2, run record Release 1.2 |
+| 1.3, not yet released | main | spare cells in stepping B; stepping C, a metal-only change of two registers | B 61.2 mW, C 61.26 mW | B +0.713, C +0.713 ns | B +0.054, C +0.054 ns | sign-off runs 1.3-B1 and 1.3-C1; no release run yet |
 
 Release 1.0 rebuilds from its own commit: `git checkout 8cd2485 && make release` in a clean
-checkout, and release 1.1 from cc6eece in the same way. Their run records (Release 1.1 and
+checkout, and releases 1.1 and 1.2 from cc6eece and 42877ef in the same way (stepping B
+without spare cells is release 1.2's). Their run records (Release 1.1 and
 those before it) stay as written. Release 1.0 kept its open items in `signoff/pending`, from
 before the testbench was locked.
 
-## Targets and results of release 1.2
+## Targets and results
+
+Release 1.3 is in work. Stepping B with its spare cells and stepping C are each signed off by a
+whole sign-off run in the working tree (runs 1.3-B1 and 1.3-C1, below), but the release run
+(`make release` on a clean clone, with the release bars) has not been made, so release 1.3 is
+not released. Stepping A's and the derivative's layouts are those of releases 1.1 and 1.2: after
+release 1.3's change to the clock-tree stage (its skew bound now comes from tools/) their routed
+DEFs rebuilt byte-identical to the released ones (SHA-256 da00f101... and b3be8b36..., `runs/release_1_3_held_layouts.sha256`),
+so their tables keep the released figures.
+
+### Release 1.2
 
 Release 1.2 is commit 42877ef. `make release` on a clean clone of it, with an empty build
 folder and an empty HOME, rebuilt all three layouts from the RTL in 143 minutes and gave
@@ -47,15 +63,16 @@ folder and an empty HOME, rebuilt all three layouts from the RTL in 143 minutes 
 with every own check passing. Its comparison found the routed DEFs of both steppings
 byte-identical to release 1.1's, and the derivative's routed DEF is byte-identical to the one
 that its sign-off run C1 recorded, by its SHA-256 after the run (run record Release 1.2). CI (`bash .ci/run`, empty HOME) on a clean clone of 42877ef
-passed 20 of 20 steps in 15 minutes. Later commits change only documents, and the name of one
-setting of the derivative (which now leaves the router's own option to tools/), after which its
-routed DEF rebuilt byte-identical (SHA-256 b3be8b36...). "Own check" names the
+passed 20 of 20 steps in 15 minutes. The commits after it up to 888d87b changed only documents
+and the name of one setting of the derivative (which leaves the router's own option to tools/),
+after which its routed DEF rebuilt byte-identical (SHA-256 b3be8b36...). "Own check" names the
 make target that `make release` runs; runs/ has the records and runs/runs.csv the run table.
 The tools each step uses are listed in tools/.
 
-The main design's layouts are those of release 1.1, so the tables of stepping A and B give
-release 1.1's figures, from its release run and the sign-off runs A1 and B1, which the release
-run of 1.2 gave again. Release 1.1's release run (cc6eece) took 100 minutes and its CI 12.4.
+Stepping A's layout is release 1.1's, so its table gives release 1.1's figures, from its
+release run and the sign-off run A1, which the release run of 1.2 gave again. Release 1.1's
+release run (cc6eece) took 100 minutes and its CI 12.4. Stepping B's table gives the figures of
+its layout with spare cells, from run 1.3-B1 and its own checks.
 
 ### Stepping A
 
@@ -86,20 +103,50 @@ run of 1.2 gave again. Release 1.1's release run (cc6eece) took 100 minutes and 
 
 ### Stepping B
 
+Stepping B's figures come from the whole sign-off run 1.3-B1 (`signoff run signoff/pic_b.toml -j 8`
+on the layout of commit c2b510d, routed DEF SHA-256 610d9868..., without the release bars) and
+its own checks (`make signoff-b`), unless the row names another run. Release 1.2's figures are
+given beside them where the spares moved them (run record Spare cells in stepping B).
+
 | target | specification | measured | source | state |
 |---|---|---|---|---|
-| workload power | at most 90 mW | 61.2 mW | power, goals | met |
-| max transition | 1.0 ns | 37 pins on 16 nets over before the ECO (worst 1.167 ns); after it none (worst slack +0.100 ns at slow) | ECO record; electrical | met |
-| setup and hold at 60 ps hold uncertainty | no violation | setup +0.717 ns (func, slow), hold +0.054 ns (fast) | slack | met |
-| setup kept at both corners | not below zero | func slow +0.284 to +0.495 ns, shift slow +3.740 to +3.508 ns, fast +2.658 / +6.627 ns (OpenSTA, kit Liberty) | own check `eco-check` | met |
-| instances moved | at most 3% | 0.075% (119 of 159,396); 88 added, 20 resized | own check `eco-check` | met |
-| frozen logic, pins, outline, clock tree | unchanged | 0 changes; no flip-flop, clock gate or SRAM moved or resized | frozen, own check `eco-check` | met |
+| workload power | at most 90 mW | 61.25 mW (1.2: 61.2 mW) | power, goals | met |
+| max transition | 1.0 ns | 37 pins on 16 nets over before the ECO (worst 1.167 ns); after it none, worst data slew 0.917 ns at slow | ECO record; electrical | met |
+| setup and hold at 60 ps hold uncertainty | no violation | setup +0.713 ns (func, slow; 1.2: +0.717), hold +0.054 ns (fast) | slack | met |
+| setup kept at both corners | not below zero | func slow +0.490 ns, shift slow +3.507 ns, fast +2.652 / +6.626 ns (OpenSTA, kit Liberty) | own check `eco-check` | met |
+| instances moved | at most 3% | 0.075% (119); 88 added and 20 resized by the fixes | own check `eco-check`; frozen | met |
+| spare cells | a cluster about every 175 um, 1 to 2% of the cell area, inputs tied | 164 clusters on a 175 um grid, 3,936 spares and tie cells (two scan flip-flops, three AND-OR gates, one NAND, NOR, inverter, buffer, mux, OR-AND and XOR each, 12 tie cells), 52,966 um2, 1.95% | own check `spare-check` with its self-test | met |
+| frozen logic, pins, outline, clock tree | unchanged but for the listed spares | 0 changes beyond the 328 spare flip-flops and their gates, which the configuration lists | frozen, own check `eco-check` | met |
 | hold cells | under 8% of cell area | 0.45% | own check `eco-check` | met |
-| clock insertion and skew | as stepping A | 2.70 / 0.58 ns slow, 1.15 / 0.27 ns fast, clock slew 0.212 ns against 1.0 ns | own check `eco-check` | met |
-| scan chains and resets on the ECO netlist | as stepping A | the same 8 chains traced and flushed; control outputs known after both resets, rst_n alone, fe_rst_n alone | own checks `scan-shift`, `gate-reset` | met |
-| equivalence | with RTL 1.1 and stepping A's synthesized netlist | rtl: 21,749 of 21,869 next states proved, the rest of the compare points on 20,000 random cycles; equiv: all 21,761 registers proved | rtl, equiv | met |
-| static IR drop | 3% per rail | 0.059% (0.71 mV) on the worse rail, on the assumed grid | ir | met, on the assumed grid |
-| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS pic_b: 31 passed | release run | met, signed off |
+| clock insertion and skew | 3.0 ns, 0.6 ns | 2.696 / 0.574 ns slow, 1.151 / 0.265 ns fast, clock slew 0.212 ns against 1.0 ns | own check `eco-check` | met |
+| scan chains and resets on the ECO netlist | as stepping A, spares off the chains | the same 8 chains traced and flushed, 328 spare flip-flops with tied clocks; control outputs known after both resets, rst_n alone, fe_rst_n alone | own checks `scan-shift`, `gate-reset` | met |
+| equivalence | with RTL 1.1 and stepping A's synthesized netlist | rtl: as stepping A, the rest of the compare points on 20,000 random cycles; equiv: every register proved | rtl, equiv | met |
+| static IR drop | 3% per rail | 0.059% (0.711 mV) on VDD, on the assumed grid | ir | met, on the assumed grid |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS pic_b: 31 passed (run 1.3-B1, without the release bars) | sign-off | met; release run not yet made |
+
+### Stepping C
+
+Stepping C is a metal-only ECO on stepping B's routed layout: the patched RTL (`eco/pic_c_rtl.patch`)
+is synthesized, its difference found and mapped onto 18 of stepping B's spares, and only the
+55 changed nets are routed, on Metal1 to Metal3 (run record Stepping C). Its figures come from
+the whole sign-off run 1.3-C1 (`signoff run signoff/pic_c.toml -j 8` on the layout of commit
+bed9ce5, routed DEF SHA-256 33db96ce...) and its own checks, unless the row names another run.
+
+| target | specification | measured | source | state |
+|---|---|---|---|---|
+| function | `STATUS[3]` error and `ID[15:8]` = 0x02 (interface, section Stepping C) | the whole bench on the patched RTL, with `registers_c` in the `registers` run's place: 12 of 12; the new case fails on stepping B's RTL | `make bench-c`; bench, gatesim | met |
+| coverage, mutants on the patched RTL | 90%; 26 of 30 and 14 of 20 | 99.75% lines, 98.63% branches; 27 of 30, control 18 of 20 | `make coverage-c`, `make mutants-c`; coverage, mutants | met |
+| masks | metal only; aim: Metal1 to Metal3 with Via1 and Via2 | the same cells in the same places, fill included; five layers changed (Metal1, Via1, Metal2, Via2, Metal3), Via3 to TopMetal1 unchanged | frozen (base layers, held layers), own check `eco-c-layers` | met |
+| spares used | nearest free spares of each type | 1 scan flip-flop, 8 AND-OR, 2 NAND, 2 NOR, 1 inverter, 3 mux, 1 buffer, in clusters 122, 137 and 138; 1,950 left | run record Stepping C | reported |
+| new flip-flop | ungated clk leaf of at most 7 sinks, no late sink; core reset leaf; a clk chain 0 to 6 | leaf clknet_leaf_45_clk, 5 sinks before, at 2.518 ns with the new sink against the latest sink's 2.697 ns; reset leaf with 6 loads; chain 1, from 3,100 to 3,101 flops, hop hold +0.201 / +0.223 ns (shift, fast) | run record Stepping C | met |
+| setup and hold at 60 ps hold uncertainty | no violation | setup +0.713 ns (func, slow), +2.782 ns (func, fast), +3.569 ns (shift, slow); hold +0.054 ns (fast); changed paths: `reg_rdata[3]` +2.172 to +1.486 ns setup, the new register +2.241 ns, hold above +0.30 ns | slack | met |
+| max transition, capacitance, fanout | 1.0 ns and the Liberty limits | no pin over; worst data slew 0.952 ns at slow; the new loads kept each net under 8 | electrical | met |
+| clock insertion and skew | 3.0 ns, 0.6 ns | 2.696 / 0.574 ns slow, 1.151 / 0.265 ns fast | own check `clock-check-c` | met |
+| instances moved, hold cells | at most 3%, under 8% | 0 moved, 0 added; hold cells 0.45% | own check `eco-check-c`; frozen | met |
+| scan chains and resets | flushed through the grown chain; `STATUS[3]` known after reset | 8 chains flushed, chain 1 at 3,101; control outputs and the reads of ID, CTRL and STATUS known after both resets, rst_n alone, fe_rst_n alone (patched reset bench) | own checks `scan-shift-c`, `gate-reset-c` | met |
+| equivalence | with the patched RTL's netlist and the patched RTL | equiv: all 21,762 registers, 108 outputs and 1,728 macro inputs proved against the patched RTL's netlist; rtl: 21,748 of 21,870 next states proved, 122 of 67,260 compare points on 20,000 random cycles | equiv, rtl; `make equiv-eco-c` | met |
+| workload power | at most 65 mW | 61.26 mW | power, goals | met |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS pic_c: 30 passed; record not applicable, since this run wrote the level's first rows (run 1.3-C1, with `--record`, without the release bars) | sign-off | met |
 
 ### Compact derivative
 
@@ -135,23 +182,50 @@ d75225c, which the release run rebuilt byte-identical, unless the row names anot
 
 ## What is closed and what is open
 
-Both steppings of release 1.1 and the compact derivative of release 1.2 are signed off. Closed and signed off: the specification (the Voltri-PIC plan and interface), the reference
+Both steppings of release 1.1 and the compact derivative of release 1.2 are signed off and
+released. In release 1.3, stepping B with its spare cells (run 1.3-B1) and stepping C (run
+1.3-C1) are signed off each by a whole sign-off run in the working tree, and stepping A's and
+the derivative's layouts rebuild byte-identical to their releases; the release run of 1.3 is
+still to be made. Closed and signed off: the specification (the Voltri-PIC plan and interface), the reference
 model, RTL 1.1 (release 1.0's RTL with 36 clock gates, frozen again with this layout; see the
 plan, section RTL freeze), the testbench, both modes' constraints for both steppings,
 synthesis, scan, floorplan, placement, clock trees, control and reset trees, routing, fill and
 the GDS of stepping A, and stepping B's ECO with its own checks. The derivative has its own
 outline, floorplan, placement settings, clock tree, constraints (stepping B's) and sign-off
 configuration (the plan, section Derivative: compact outline), and is closed and signed off
-with its own checks. The hand-off views of both steppings and of the derivative
-(`make views`, `make views LAYOUT=pic_compact`) pass their check and its self-test, and
-`make views-compare` holds their models to flat timing; the integration notes give their
-figures.
+with its own checks. Stepping B's spare cells (the plan, section Spare cells) are counted and
+held to their grid and ties by their own check, and stepping C's change (the plan, section
+Stepping C, and the interface, section Stepping C) is made by patches in eco/ on copies of the
+RTL, the model and the bench, and by a metal-only ECO on stepping B's spares with its own
+checks. The hand-off views of steppings A and B and of the derivative (`make views`,
+`make views LAYOUT=pic_compact`) pass their check and its self-test, and `make views-compare`
+holds their models of both modes to flat timing; the integration notes give their figures.
+Stepping C's views are not built yet (below).
 
 The testbench (tb/ and tests/cases/) is locked as released in 1.0, so the sign-off reads the
 open items from `tb/pending`, which is empty while nothing is open. A new test goes in as a
-new case folder and a new bench run in design.json.
+new case folder and a new bench run in design.json. Stepping C's bench is a patch on a copy
+(`eco/pic_c_bench.patch`), and its new case `registers_c` runs in the place of `registers`,
+since the sign-off takes at most twelve runs; it begins with the `registers` case unchanged.
 
 Open, each with its best figure and cause:
+- Release 1.3's release run has not been made: `make release` on a clean clone now builds the
+  four levels and runs four whole sign-offs one after another (about three hours).
+- Stepping C's new case reaches every case of the interface's table but two: an event at
+  saturation (65,535 events, millions of cycles, beyond the bench's time) rests on the model's
+  self-test alone, and the same-cycle cases are aligned for the bench's default seed only,
+  bracketed so that a drift fails the case. A `LATE_WINDOW`, `ABANDONED` or `SYM_DROP` event
+  cannot meet a clear, because the port serves no access while a window runs. The sign-off's
+  draw of mutants put none into the new status logic; nine faults planted by hand there were
+  each caught by the new case.
+- Stepping C's own hand-off views have not been built: their rules were tried on stepping B's
+  layout as a stand-in only. The ECO check's self-test was not run on stepping C, nor the
+  stricter antenna deck of the closing notes on its GDS, and the spare check, which holds the
+  unused spares to their ties, runs on stepping B alone.
+- The spare flip-flops are `sg13g2_sdfrbp_1`, with both outputs, while the design's own are
+  `sg13g2_sdfrbpq_1` (the plan, section Spare cells). Registers in the pin channels and at the
+  core's corners are up to about 450 and 235 um from a cluster, because grid points there are
+  dropped.
 - One listed miss, R2-1: in stage 2 a symbol that runs past the window end is regenerated
   from the rake's estimate, so at SF 128 with a wide delay spread part of a finger's signal
   never uses a stage-1 estimate. `tb/run_known_miss.sh` holds the case `stage2_source` to its
@@ -194,9 +268,14 @@ equal the generator's output, the bench, coverage, mutants and the listed miss t
 sign-off command and the four-state simulator, then synthesis, equivalence with the RTL,
 floorplan, placement, the floorplan and scan check, the scan flush and reset check on the
 placed netlist (with their self-tests on broken copies), equivalence of the placed netlist,
-and the sign-off's early check on the placed DEF. It then places the derivative, holds it to
+and the sign-off's early check on the placed DEF. It also applies stepping C's patches to copies
+of the RTL, the model and the bench (`make pic-c-sources`), runs the patched model's self-test
+and case check (`make model-c`), and the bench and coverage on the patched RTL through stepping
+C's configuration (`make bench-c`, `make coverage-c`). It then places the derivative, holds it to
 its own floorplan and scan targets and runs the sign-off's early check on its placed DEF. Each
-stage reruns only when its inputs' content changes.
+stage reruns only when its inputs' content changes. CI (`bash .ci/run`, empty HOME) on a clean
+clone of ac9c50a passed 23 of 23 steps in 16 minutes; the commits after it change documents and
+records only.
 
 Every make target builds the main design unless `LAYOUT=pic_compact` names the derivative,
 which reads `flow/settings_compact.tcl` over the main design's settings, is timed with
@@ -210,22 +289,28 @@ checks on the routed layout (clock insertion, skew and slew, the control trees, 
 share, the floorplan, pin and scan check, the scan flush and the reset check with their
 self-tests), and then the whole sign-off, `signoff run signoff/pic.toml` (about 40 minutes on
 15 cores, up to 20 GB in one process). It then applies stepping B's ECO (`make eco`,
-`make gds-b`), runs stepping B's own checks (`make eco-check` with its self-test and the
-simulations on its netlist) and `signoff run signoff/pic_b.toml`. It fails if any of them
-fails. `make signoff LAYOUT=pic_compact` runs the derivative's own checks (those of stepping A,
+`make gds-b`), runs stepping B's own checks (`make eco-check` and `make spare-check`, each with
+its self-test, and the simulations on its netlist) and `signoff run signoff/pic_b.toml`, and
+then stepping C's: the patched RTL's synthesis (`make synth-c`), the metal-only ECO
+(`make eco-c`, `make gds-c`), its own checks (`make own-checks-c`: the layers changed, the
+clock check, the ECO check, equivalence with the patched netlist, the scan flush through the
+grown chain, the reset check and the changed paths' timing) and `signoff run signoff/pic_c.toml`.
+It fails if any of them fails. `make signoff LAYOUT=pic_compact` runs the derivative's own checks (those of stepping A,
 with its skew aim of 0.54 ns and the 1.0 ns transition limit, and the check that its
 configuration follows stepping A's) and `signoff run signoff/pic_compact.toml` (about 27
-minutes). `make release` builds both layouts side by side and runs all three with the
-sign-off's release bars (`--release`), under which nothing may be open, and compares the main
-design's routed DEFs with release 1.1's hashes (`runs/release_1_1_layouts.sha256`). Run one
-whole sign-off at a time: two side by side ran the machine out of memory.
+minutes). `make release` builds both layouts side by side and runs all four levels with the
+sign-off's release bars (`--release`), under which nothing may be open, holds stepping A's routed
+DEF to release 1.1's hash and the derivative's to release 1.2's
+(`runs/release_1_3_held_layouts.sha256`), and prints the hashes of stepping B's and C's. Run one
+whole sign-off at a time: two side by side ran the machine out of memory, and so did one beside
+a second, partial run (run record Stepping C).
 
 Outside CI: `make equiv-release` and `make equiv-release-units` prove the working RTL against
 release 1.0's, `make formal` proves that mutant 20 of release 1.0 changes no lane output,
 `make activity` measures each register group's load activity and each clock gate's duty on
 the workload, `make power-units` splits a sign-off run's power by unit, register group and
 clock branch, `make drop-report` lists a sign-off run's worst drop points and the current around
-them, `make views` builds and checks the hand-off views of both steppings (or of the
+them, `make views` builds and checks the hand-off views of the three steppings (or of the
 derivative), `make views-clock` measures their clocks, `make views-compare` holds the timing
 models to flat timing, `make correlate` tables the flow's and the sign-off's timing of one
 layout, `make cts-clock-check` judges a clock tree before routing, `make area-by-stage` tables
@@ -243,15 +328,16 @@ tools/ names with their versions and steps. `make picture` also needs pngquant.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; top `pic`, package `pic_pkg` |
+| eco/ | stepping C's patches to the RTL, the model and the bench, applied to copies in build/pic_c/src, and its design file |
 | tb/ | the self-checking testbench, the listed-miss script and the open items (`tb/pending`), locked since release 1.0 |
 | model/ | the reference model and the generator of tests/cases/ |
 | tests/cases/ | generated bench cases (samples, stimulus, expected outputs) |
 | constraints/ | one SDC per mode and stepping |
-| flow/ | floorplan, power grid, scan, placement, history fence, control trees, clock-tree, routing, ECO and view scripts; the derivative's settings |
+| flow/ | floorplan, power grid, scan, placement, history fence, control trees, clock-tree, routing, ECO, spare-cell, stepping C and view scripts; the derivative's settings |
 | formal/ | the lane miter and proof of mutant 20 |
 | tools/ | the tool layer: make include, synthesis script, wrappers |
-| scripts/ | the own checks (floorplan, clock tree, control trees, hold share, scan flush, reset, ECO, views), the activity and power tables, the feed points, the plan's schedule table |
-| signoff/ | the sign-off configurations of both steppings and the derivative, and their locked limits |
-| mk/ | make rules of stepping B, the derivative's configuration, the hand-off views and the proofs against release 1.0 |
+| scripts/ | the own checks (floorplan, clock tree, control trees, hold share, scan flush, reset, ECO, spares, stepping C's layers, views), stepping C's patch and routing, the activity and power tables, the feed points, the plan's schedule table |
+| signoff/ | the sign-off configurations of the three steppings and the derivative, and their locked limits |
+| mk/ | make rules of steppings B and C, the derivative's configuration, the hand-off views and the proofs against release 1.0 |
 | doc/ | plan, interface, design review, integration notes |
 | runs/ | the run table and the records of runs that decided something |
