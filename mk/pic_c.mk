@@ -131,9 +131,12 @@ gatesim-self-test-c: eco-c pic-c-sources
 	python3 scripts/gate_reset_check.py $(ECO_C_NETLIST) $(GATESIM_ARGS) --bench $(PIC_C_GATE_BENCH) \
 	  --work $(SIGNOFF_C_BUILD)/gatesim/reset_self_test --self-test
 
-# moved instances, hold cells, setup at both corners and the clock tree against stepping B's layout
+# moved instances, hold cells, setup at both corners and the clock tree against stepping B's layout.
+# The spare flip-flop that the ECO chose as the new register (its choices.tsv) is the only spare of
+# stepping B whose clock may leave its tie cell.
 ECO_C_CHECK_ARGS = $(ECO_C_DEF) --start-def $(ECO_DEF) --spef $(ECO_C_SPEF) --start-spef $(ECO_SPEF) \
-  --sdc $(SDC_FUNC_B) $(SDC_SHIFT_B) --max-moved 0 --threads 4
+  --sdc $(SDC_FUNC_B) $(SDC_SHIFT_B) --max-moved 0 --threads 4 \
+  --new-register $(shell awk '$$1 == "register" {print $$2}' $(ECO_C_DIR)/edit/choices.tsv 2>/dev/null)
 
 eco-check-c: eco-c
 	python3 scripts/eco_check.py $(ECO_C_CHECK_ARGS) --work $(SIGNOFF_C_BUILD)/eco_check --report $(SIGNOFF_C_BUILD)/eco_check.txt

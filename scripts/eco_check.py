@@ -238,6 +238,9 @@ class Layouts:
         self.final = read_components(args.layout)
         self.prefix = args.spare_prefix
         self.spares = read_clock_ties(args.layout, self.final, self.prefix)
+        # spares of the start layout, which a later metal-only change may put to use
+        self.start_spares = read_clock_ties(args.start_def, self.start, self.prefix)
+        self.new_registers = set(args.new_register or [])
         for components, path in ((self.start, args.start_def), (self.final, args.layout)):
             for name, (master, *_) in components.items():
                 if master not in self.lef or self.lef[master]["size"] is None:
@@ -303,10 +306,23 @@ def check_frozen(layouts, report):
     for name, cell in sorted(final.items()):
         if name not in start:
             faults.append(f"{name} ({cell[0]}) is new")
+    # A spare flip-flop of the start layout whose clock has left its tie cell is a new register,
+    # and only the listed ones may be.
+    joined = sorted(name for name in layouts.start_spares if name in layouts.final and name not in layouts.spares)
+    for name in joined:
+        if name not in layouts.new_registers:
+            faults.append(f"{name}: a spare of the start layout with its clock off its tie cell, not a listed new register")
+    for name in sorted(layouts.new_registers):
+        if name not in joined:
+            faults.append(f"{name} is listed as a new register but is no spare of the start layout clocked now")
     macros = sum(1 for cell in start.values() if layouts.is_macro(cell[0]))
     report.say(f"frozen: {len(start) - macros} flip-flops, latches and clock gates and {macros} SRAMs in stepping A, "
                f"{len(final)} frozen cells in the ECO's layout")
     report.say(f"  {len(spares)} spare flip-flops ({layouts.prefix}*) with their clock pins on tie cells, counted apart")
+    if layouts.start_spares:
+        report.say(f"  {len(layouts.start_spares)} spare flip-flops with tied clocks in the start layout, "
+                   f"{len(joined)} of them clocked now ({', '.join(joined) or 'none'}), "
+                   f"listed as new registers: {', '.join(sorted(layouts.new_registers)) or 'none'}")
     for fault in faults[:20]:
         report.say(f"  {fault}")
     if len(faults) > 20:
@@ -739,6 +755,8 @@ def main():
     parser.add_argument("--max-slew", type=float, default=1.0, help="stepping B's set_max_transition")
     parser.add_argument("--hold-prefix", default=HOLD_PREFIX)
     parser.add_argument("--spare-prefix", default=SPARE_PREFIX)
+    parser.add_argument("--new-register", action="append",
+                        help="a spare flip-flop of the start layout that the change clocks as a new register (repeatable)")
     parser.add_argument("--timer", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for one timer run")
