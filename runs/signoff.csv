@@ -17,20 +17,20 @@ pic,window_cycles_at_16_lanes,2238
 pic,wire_length_um,9.99777e+06
 pic_b,bench_lanes,16
 pic_b,bench_window_cycles,2238
-pic_b,cell_area_um2,2.65706e+06
+pic_b,cell_area_um2,2.71003e+06
 pic_b,core_area_um2,6.0429e+06
 pic_b,die_area_um2,6.15799e+06
 pic_b,excepted_endpoints,26956
 pic_b,exceptions,13
-pic_b,hold_slack_ns,0.053852
+pic_b,hold_slack_ns,0.054029
 pic_b,max_delays_ns,8.68
 pic_b,period_ns,8.68
-pic_b,power_mw,61.2427
-pic_b,setup_slack_ns,0.71704
+pic_b,power_mw,61.2491
+pic_b,setup_slack_ns,0.713412
 pic_b,synth_cells,136753
 pic_b,timed_endpoints,115107
 pic_b,window_cycles_at_16_lanes,2238
-pic_b,wire_length_um,9.99789e+06
+pic_b,wire_length_um,1.00085e+07
 pic_c,bench_lanes,16
 pic_c,bench_window_cycles,2238
 pic_c,cell_area_um2,2.71003e+06

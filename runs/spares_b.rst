@@ -181,3 +181,21 @@ against the figures of release 1.2 in runs/signoff.csv, which were not recorded 
 Two earlier whole runs of the same layout were stopped by the kernel, out of memory, when other
 runs (a partial sign-off and the own checks of stepping C) took memory beside the sign-off's
 DRC and LVS; each had passed every check that it had finished. Those runs gave no verdict.
+
+Run 1.3-B2 repeated the whole sign-off of the same layout (routed DEF SHA-256 610d9868...) with
+``--record``, as ``signoff run signoff/pic_b.toml -j 8 --record`` in the working tree at commit
+6dc8857, from 18:53 to 19:25 (32 minutes), and wrote stepping B's 16 figures to
+runs/signoff.csv in place of release 1.2's. Every check passed, and record, which writes in such a
+run and compares nothing, was not applicable:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1534 s
+   PASS  ir           2 of 2 items passed, 1544 s
+   PASS  rtl          7 of 7 items passed, 1887 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pic_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The rows that moved: cell area 2,657,060 to 2,710,030 um2 (+1.99%, the spares), wire length
+9,997,890 to 10,008,500 um, setup slack +0.71704 to +0.71341 ns, hold slack +0.05385 to
++0.05403 ns, and power 61.243 to 61.249 mW.
