@@ -173,7 +173,8 @@ eco-c-paths: eco-c
 
 # Stepping C's own checks; each runs even where an earlier one failed, and any failure fails the target.
 SIGNOFF_C_CHECKS = signoff-c-config-check eco-c-layers eco-c-layers-self-test clock-check-c eco-check-c \
-  eco-check-self-test-c equiv-eco-c scan-shift-c gate-reset-c gatesim-self-test-c eco-c-paths
+  eco-check-self-test-c spare-check-c spare-check-self-test-c equiv-eco-c scan-shift-c gate-reset-c \
+  gatesim-self-test-c eco-c-paths
 
 own-checks-c: gds-c
 	@failed=0; \
@@ -193,3 +194,17 @@ signoff-c: gds-c
 	signoff run $(SIGNOFF_C_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
+
+# The spares of stepping C: stepping B's check, with the spares that the ECO's record names as used
+# (each input driven and an output loaded), and every other spare still tied with its outputs open
+ECO_C_USED_SPARES = $(shell grep -oE '(on|repeater|spare) spare_c[0-9]+_[a-z0-9]+_[0-9]+' \
+  $(ECO_C_DIR)/edit/reports/choices.rpt 2>/dev/null | awk '{print $$2}' | sort -u)
+
+.PHONY: spare-check-c spare-check-self-test-c
+spare-check-c: eco-c
+	python3 scripts/check_spares.py $(ECO_C_DEF) $(addprefix --used ,$(ECO_C_USED_SPARES)) \
+	  --report $(SIGNOFF_C_BUILD)/spare_check.txt
+
+spare-check-self-test-c: eco-c
+	python3 scripts/check_spares.py $(ECO_C_DEF) $(addprefix --used ,$(ECO_C_USED_SPARES)) --self-test \
+	  --work $(SIGNOFF_C_BUILD)/spare_check_self_test --report $(SIGNOFF_C_BUILD)/spare_check_self_test.txt

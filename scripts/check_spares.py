@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""The spare clusters of stepping B's routed layout."""
+"""The spare clusters of stepping B's routed layout, or of a later stepping that has put some to use.
+
+A spare that a later metal-only change uses is named with --used. Its inputs must each be driven
+(by its tie cell or by the logic) and some output must drive a load, while every spare not named
+keeps its inputs tied and its outputs open."""
 
 import argparse
 import collections
@@ -289,13 +293,39 @@ def check(args, path, report):
             continue
         cluster["kinds"][kind] += 1
 
-    # every spare input on a net that a tie cell drives, every output open
+    # every spare input on a net that a tie cell drives, every output open; a used spare's inputs
+    # driven and one of its outputs loaded
+    used = set(args.used or [])
+    for name in sorted(used):
+        if name not in spares or name in ties:
+            faults.append(f"{name} is listed as used but is no spare of the layout")
     tied = 0
     held_in_reset = 0
+    used_inputs = 0
     for name, component in sorted(spares.items()):
         if name in ties:
             continue
         cell = layout.lef[component["master"]]
+        if name in used:
+            loaded = False
+            for pin, info in sorted(cell["pins"].items()):
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                net = pin_net.get((name, pin))
+                others = [(inst, other) for inst, other in layout.nets.get(net, []) if (inst, other) != (name, pin)]
+                if info["direction"] == "INPUT":
+                    drivers = [inst for inst, other in others if inst in layout.components
+                               and layout.lef.get(layout.components[inst]["master"], {}).get("pins", {}).get(other, {}).get("direction") == "OUTPUT"]
+                    ports = [other for inst, other in others if inst == "PIN"]
+                    if len(drivers) + len(ports) != 1:
+                        faults.append(f"input {name}/{pin} of a used spare has {len(drivers) + len(ports)} drivers (net {net or 'none'})")
+                    else:
+                        used_inputs += 1
+                elif others:
+                    loaded = True
+            if not loaded:
+                faults.append(f"{name} is listed as used but no output of it drives a load")
+            continue
         for pin, info in sorted(cell["pins"].items()):
             if info["use"] in ("POWER", "GROUND"):
                 continue
@@ -404,6 +434,9 @@ def check(args, path, report):
     report.say(f"  {spare_count} spares and {len(ties)} tie cells, {spare_area:.1f} um2, {share:.2f}% of "
                f"{total:.1f} um2 of standard cells")
     report.say(f"  {tied} spare inputs tied, {held_in_reset} flip-flops held in reset")
+    if used:
+        report.say(f"  {len(used)} spares listed as used, {used_inputs} of their inputs driven; "
+                   f"the other {spare_count - len(used)} tied")
     report.say(f"  {'kind':<6} {'per cluster':>11} {'total':>6}")
     totals = collections.Counter()
     for cluster in clusters.values():
@@ -499,8 +532,9 @@ def self_test(args, report):
     work.mkdir(parents=True, exist_ok=True)
     broken = work / "broken.def"
     layout = Layout(args, args.layout)
+    used = set(args.used or [])
     flops = sorted(name for name, component in layout.components.items()
-                   if name.startswith(args.prefix) and kind_of(component["master"]) == "flop")
+                   if name.startswith(args.prefix) and kind_of(component["master"]) == "flop" and name not in used)
     if not flops:
         raise CheckError("the layout has no spare flip-flop")
     flop = flops[len(flops) // 2]
@@ -511,12 +545,26 @@ def self_test(args, report):
         (f"{flop}/CLK on the clock net {clock}", dict(untie=(flop, "CLK"), clock_net=clock)),
         (f"cluster {cluster}* removed", dict(drop=cluster)),
     ]
+    if used:
+        # a used spare with an input taken off its net
+        spare = sorted(used)[0]
+        cell = layout.lef[layout.components[spare]["master"]]
+        pin = sorted(pin for pin, info in cell["pins"].items()
+                     if info["direction"] == "INPUT" and info["use"] not in ("POWER", "GROUND"))[0]
+        cases.append((f"used spare {spare}/{pin} taken off its net", dict(untie=(spare, pin))))
+        # the list of used spares without the last, which the layout then shows as untied
+        cases.append((f"used spare {sorted(used)[-1]} left off the list", None))
     results = []
     for what, change in cases:
         report.say(f"=== self-test: {what}")
         try:
-            broken_copy(args.layout, broken, **change)
-            passed = check(args, broken, report)
+            if change is None:
+                shorter = argparse.Namespace(**vars(args))
+                shorter.used = sorted(used)[:-1]
+                passed = check(shorter, args.layout, report)
+            else:
+                broken_copy(args.layout, broken, **change)
+                passed = check(args, broken, report)
         except CheckError as error:
             report.say(f"  cannot run: {error}")
             passed = None
@@ -545,6 +593,7 @@ def main():
     parser.add_argument("--work", type=pathlib.Path, default=REPOSITORY / "build" / "pic_b" / "spares")
     parser.add_argument("--report", type=pathlib.Path)
     parser.add_argument("--self-test", action="store_true", help="run the check on broken copies of the layout instead")
+    parser.add_argument("--used", action="append", help="a spare that a later change uses (repeatable)")
     args = parser.parse_args()
     report = Report(args.report)
     try:
