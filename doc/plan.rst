@@ -1819,12 +1819,13 @@ with stepping B's, layer by layer, gives the layers that changed.
 
 Stepping C's own checks read its layout as stepping B's do: the layers that
 changed against stepping B, the clock check, the ECO check against stepping B's
-layout (no cell moved, setup kept at both corners), equivalence with the
-patched RTL's netlist, the scan flush, which finds the new flip-flop on its
+layout (no cell moved, setup kept at both corners, and no spare of stepping B
+clocked but the new flip-flop that the ECO chose), the spare check with the
+spares that the ECO's record names as used (each input driven and an output
+loaded, every other spare still tied with its outputs open), equivalence with
+the patched RTL's netlist, the scan flush, which finds the new flip-flop on its
 chain since its clock is no longer tied, and the reset check, whose bench is a
-patched copy that expects stepping C's ``ID``. The spare check is not run on
-stepping C, so that the unused spares keep their ties is not checked on its
-own there. The run record Stepping C lists the spares used by type, says which of
+patched copy that expects stepping C's ``ID``. The run record Stepping C lists the spares used by type, says which of
 the events and the write decode came from existing nets and which from spares,
 and gives the new flip-flop's leaf and its sinks, the chain it joined, the
 added wire by layer, the layers that changed, and the timing of the changed
