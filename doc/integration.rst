@@ -558,7 +558,7 @@ and so on, with the comment "Voltri-PIC compact derivative". The cell is
      - ``build/pic_c/views``
      - the metal-only ECO layout (``build/pic_c/eco``)
      - ``pic_func_b.sdc``, ``pic_shift_b.sdc``
-     - as the run record Stepping C gives
+     - made and checked on the layout of run 1.3-C1 (92e1640)
    * - derivative
      - ``build/pic_compact/views``
      - the routed layout (``build/pic_compact/route``)
@@ -819,8 +819,16 @@ those of steppings A and B, and ``make views-c`` alone. The abstract's pins
 and the port budgets are stepping B's, so stepping C's views, with their own
 timing models, take the place of stepping B's in the chip.
 
-The rules for stepping C's views were tried on a stand-in, stepping B's layout
-of release 1.2, where the views passed their check with all 272 port bits and
-all 16 damaged copies failed, and ``make views-compare`` passed in both modes
-at every corner. Stepping C's own views have not been built yet, so the chip
-team should not take them from this revision.
+The rules for stepping C's views were first tried on a stand-in, stepping B's
+layout of release 1.2. Stepping C's own views were then made by ``make views-c``
+at 92e1640 on the layout of run 1.3-C1 (routed DEF SHA-256 33db96ce...). They
+passed their check with all 272 port bits, held to the patched RTL's top
+module, and all 16 damaged copies failed. ``make views-compare-c`` passed in
+both modes at every corner: the models' differences from flat timing equal
+stepping B's in the table of section Hand-off views within 0.1 ps, with no
+model more than 1.9 ps optimistic (the early arrival of ``sym_data[9]`` at the
+slow corner) and the largest pessimism the 39.7 ps hold of ``est_valid``.
+``make views-clock-c`` on the views' parasitics read 21,712 sinks of ``clk``
+(stepping B's 21,711 and the new flip-flop), an insertion delay of 2.685 ns
+and a skew of 0.572 ns at the slow corner, 1.145 and 0.262 ns at the fast one,
+and a worst clock slew of 0.206 ns, stepping B's figures to two digits.
