@@ -364,10 +364,13 @@ notes, and reported five serious and four minor faults.
        fail, and stepping C's fail on the spares it leaves unused.
      - serious
      - Spares carry the name prefix ``spare_``, and both checks count a
-       flip-flop with that prefix and a tied clock as a spare.
+       flip-flop with that prefix and a tied clock as a spare. On stepping
+       C the ECO check also holds every spare of stepping B but the new
+       register to its tied clock.
      - stepping B's and stepping C's own checks, each seen to fail once on a
-       spare with an untied clock
-     - run records Spare cells in stepping B and Stepping C
+       spare with an untied clock (stepping C's ECO check only since
+       4c11810: before it, its self-test's clocked spare passed)
+     - run records Spare cells in stepping B, Stepping C and Release 1.3
    * - M-4
      - A stitch into the nearest hop can put the new flip-flop into chain 7,
        which holds the ``fe_clk`` flip-flops (the sample writer and the
@@ -404,9 +407,10 @@ notes, and reported five serious and four minor faults.
        derivative's to release 1.2's, and records stepping B's and stepping
        C's with hashes of their own.
      - the release run's comparison of the routed DEFs
-     - not yet run: the release run of 1.3 has not been made; the held
-       hashes (``runs/release_1_3_held_layouts.sha256``) matched stepping
-       A's and the derivative's rebuilt DEFs in the working tree
+     - release run of 1.3: stepping A's and the derivative's routed DEFs
+       held to their releases' hashes, stepping B's (610d9868...) and
+       stepping C's (33db96ce...) printed, equal to runs 1.3-B1 and 1.3-C1
+       (run record Release 1.3)
    * - M-7
      - A spare cluster far from the register block was taken to put the
        register port's output budget at risk, but ``reg_rdata`` leaves from a

@@ -44,3 +44,7 @@ signoff,0.467,0.00,0.050,0,0,2686530,42877ef (release 1.2: make release on a cle
 signoff,0.713,0.00,0.054,0,0,2710028,c2b510d (stepping B with 164 spare clusters: sign-off run 1.3-B1 in the working tree without the release bars; SIGNOFF PASS pic_b; 61.25 mW),runs/spares_b.rst
 signoff,0.713,0.00,0.054,0,0,2710028,bed9ce5 (stepping C: sign-off run 1.3-C1 with --record in the working tree without the release bars; SIGNOFF PASS pic_c; five masks; 61.26 mW),runs/stepping_c.rst
 signoff,0.713,0.00,0.054,0,0,2710028,6dc8857 (stepping B with spares: sign-off run 1.3-B2 with --record in the working tree on run 1.3-B1's layout; SIGNOFF PASS pic_b; stepping B's rows of runs/signoff.csv written again),runs/spares_b.rst
+signoff,0.485,0.00,0.043,0,0,2656291,94da1b1 (release 1.3: make release on a clean clone; SIGNOFF PASS pic with --release; routed DEF byte-identical to release 1.1's),runs/release_1_3.rst
+signoff,0.713,0.00,0.054,0,0,2710028,94da1b1 (release 1.3: make release on a clean clone; SIGNOFF PASS pic_b with --release; routed DEF byte-identical to run 1.3-B1's, with spares),runs/release_1_3.rst
+signoff,0.713,0.00,0.054,0,0,2710028,94da1b1 (release 1.3: make release on a clean clone; SIGNOFF PASS pic_c with --release; routed DEF byte-identical to run 1.3-C1's; five masks),runs/release_1_3.rst
+signoff,0.467,0.00,0.050,0,0,2686533,94da1b1 (release 1.3: make release on a clean clone; SIGNOFF PASS pic_compact with --release; routed DEF byte-identical to release 1.2's),runs/release_1_3.rst

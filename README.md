@@ -33,46 +33,43 @@ derivative's layout is shown with its results below.
 | 1.0 | 8cd2485 | first release | 117.6 mW | +0.278 / +0.681 ns | +0.049 / +0.036 ns | release run of 1.0, run record Release 1.0 |
 | 1.1 | cc6eece | 36 clock gates, the flow's via resistance, control-tree sizing | 61.2 mW | +0.485 / +0.717 ns | +0.043 / +0.054 ns | release run of 1.1, run record Release 1.1 |
 | 1.2 | 42877ef | the compact derivative `pic_compact`; both steppings of 1.1 rebuilt byte-identical | 61.2 mW, compact 61.0 mW | +0.485 / +0.717, +0.467 ns | +0.043 / +0.054, +0.050 ns | release run of 1.2, run record Release 1.2 |
-| 1.3, not yet released | main | spare cells in stepping B; stepping C, a metal-only change of two registers | B 61.2 mW, C 61.26 mW | B +0.713, C +0.713 ns | B +0.054, C +0.054 ns | sign-off runs 1.3-B1 and 1.3-C1; no release run yet |
+| 1.3 | 94da1b1 | spare cells in stepping B; stepping C (`pic_c`), a metal-only change of two registers on five masks; stepping A and the derivative rebuilt byte-identical | B 61.25 mW, C 61.26 mW | +0.485 / +0.713, C +0.713, +0.467 ns | +0.043 / +0.054, C +0.054, +0.050 ns | release run of 1.3, run record Release 1.3 |
 
 Release 1.0 rebuilds from its own commit: `git checkout 8cd2485 && make release` in a clean
-checkout, and releases 1.1 and 1.2 from cc6eece and 42877ef in the same way (stepping B
-without spare cells is release 1.2's). Their run records (Release 1.1 and
+checkout, and releases 1.1, 1.2 and 1.3 from cc6eece, 42877ef and 94da1b1 in the same way
+(stepping B without spare cells is release 1.2's). Their run records (Release 1.2 and
 those before it) stay as written. Release 1.0 kept its open items in `signoff/pending`, from
 before the testbench was locked.
 
 ## Targets and results
 
-Release 1.3 is in work. Stepping B with its spare cells and stepping C are each signed off by a
-whole sign-off run in the working tree (runs 1.3-B1 and 1.3-C1, below), but the release run
-(`make release` on a clean clone, with the release bars) has not been made, so release 1.3 is
-not released. Stepping A's and the derivative's layouts are those of releases 1.1 and 1.2: after
-release 1.3's change to the clock-tree stage (its skew bound now comes from tools/) their routed
-DEFs rebuilt byte-identical to the released ones (SHA-256 da00f101... and b3be8b36..., `runs/release_1_3_held_layouts.sha256`),
-so their tables keep the released figures.
+### Release 1.3
 
-### Release 1.2
-
-Release 1.2 is commit 42877ef. `make release` on a clean clone of it, with an empty build
-folder and an empty HOME, rebuilt all three layouts from the RTL in 143 minutes and gave
+Release 1.3 is commit 94da1b1. `make release` on a clean clone of it, with an empty build
+folder and an empty HOME, rebuilt all four levels from the RTL in 274 minutes and gave
 
     SIGNOFF PASS pic: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS pic_b: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pic_c: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS pic_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-with every own check passing. Its comparison found the routed DEFs of both steppings
-byte-identical to release 1.1's, and the derivative's routed DEF is byte-identical to the one
-that its sign-off run C1 recorded, by its SHA-256 after the run (run record Release 1.2). CI (`bash .ci/run`, empty HOME) on a clean clone of 42877ef
-passed 20 of 20 steps in 15 minutes. The commits after it up to 888d87b changed only documents
-and the name of one setting of the derivative (which leaves the router's own option to tools/),
-after which its routed DEF rebuilt byte-identical (SHA-256 b3be8b36...). "Own check" names the
-make target that `make release` runs; runs/ has the records and runs/runs.csv the run table.
-The tools each step uses are listed in tools/.
+with every own check passing. Its comparison held stepping A's routed DEF to release 1.1's and
+the derivative's to release 1.2's (SHA-256 da00f101... and b3be8b36...,
+`runs/release_1_3_held_layouts.sha256`), and stepping B's and stepping C's routed DEFs came out
+byte-identical to those of the sign-off runs 1.3-B1 and 1.3-C1 (SHA-256 610d9868... and
+33db96ce...), so the figures of those runs hold for the released layouts (run record Release
+1.3). CI (`bash .ci/run`, empty HOME) on a clean clone of 94da1b1 passed 23 of 23 steps in 14
+minutes. The commits after it add stepping C's spare check to its own checks and change
+documents and records only; stepping C's views, its spare check and the stricter antenna deck
+ran on the released layout of stepping C outside the release run. "Own check" names the make
+target that `make release` runs; runs/ has the records and runs/runs.csv the run table. The
+tools each step uses are listed in tools/.
 
 Stepping A's layout is release 1.1's, so its table gives release 1.1's figures, from its
-release run and the sign-off run A1, which the release run of 1.2 gave again. Release 1.1's
-release run (cc6eece) took 100 minutes and its CI 12.4. Stepping B's table gives the figures of
-its layout with spare cells, from run 1.3-B1 and its own checks.
+release run and the sign-off run A1, which the release runs of 1.2 and 1.3 gave again. Release
+1.2's release run (42877ef) took 143 minutes and its CI 15. Stepping B's table gives the
+figures of its layout with spare cells, from run 1.3-B1 and its own checks, which the release
+run gave again.
 
 ### Stepping A
 
@@ -99,7 +96,7 @@ its layout with spare cells, from run 1.3-B1 and its own checks.
 | static IR drop | 3% per rail | 0.059% (0.71 mV) on the worse rail, on an assumed 180 um chip grid | ir | met, on the assumed grid |
 | scan chains | 8 chains, flushed in shift mode, gates open | 7 x 3,100 or 3,101 on clk, 59 on fe_clk, flushed | own check `scan-shift` | met |
 | control outputs after reset | never unknown | known after both resets, rst_n alone, fe_rst_n alone | own check `gate-reset` | met |
-| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS pic: 30 passed | release run | met, signed off |
+| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS pic: 30 passed | release runs of 1.1 to 1.3 | met, signed off |
 
 ### Stepping B
 
@@ -122,7 +119,7 @@ given beside them where the spares moved them (run record Spare cells in steppin
 | scan chains and resets on the ECO netlist | as stepping A, spares off the chains | the same 8 chains traced and flushed, 328 spare flip-flops with tied clocks; control outputs known after both resets, rst_n alone, fe_rst_n alone | own checks `scan-shift`, `gate-reset` | met |
 | equivalence | with RTL 1.1 and stepping A's synthesized netlist | rtl: as stepping A, the rest of the compare points on 20,000 random cycles; equiv: every register proved | rtl, equiv | met |
 | static IR drop | 3% per rail | 0.059% (0.711 mV) on VDD, on the assumed grid | ir | met, on the assumed grid |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS pic_b: 31 passed (run 1.3-B1, without the release bars) | sign-off | met; release run not yet made |
+| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS pic_b: 31 passed (run 1.3-B1, and the release run of 1.3 with the release bars) | sign-off, release run | met, signed off |
 
 ### Stepping C
 
@@ -130,23 +127,26 @@ Stepping C is a metal-only ECO on stepping B's routed layout: the patched RTL (`
 is synthesized, its difference found and mapped onto 18 of stepping B's spares, and only the
 55 changed nets are routed, on Metal1 to Metal3 (run record Stepping C). Its figures come from
 the whole sign-off run 1.3-C1 (`signoff run signoff/pic_c.toml -j 8` on the layout of commit
-bed9ce5, routed DEF SHA-256 33db96ce...) and its own checks, unless the row names another run.
+bed9ce5, routed DEF SHA-256 33db96ce...) and its own checks, which the release run of 1.3 gave
+again on the same DEF, unless the row names another run.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | function | `STATUS[3]` error and `ID[15:8]` = 0x02 (interface, section Stepping C) | the whole bench on the patched RTL, with `registers_c` in the `registers` run's place: 12 of 12; the new case fails on stepping B's RTL | `make bench-c`; bench, gatesim | met |
 | coverage, mutants on the patched RTL | 90%; 26 of 30 and 14 of 20 | 99.75% lines, 98.63% branches; 27 of 30, control 18 of 20 | `make coverage-c`, `make mutants-c`; coverage, mutants | met |
 | masks | metal only; aim: Metal1 to Metal3 with Via1 and Via2 | the same cells in the same places, fill included; five layers changed (Metal1, Via1, Metal2, Via2, Metal3), Via3 to TopMetal1 unchanged | frozen (base layers, held layers), own check `eco-c-layers` | met |
-| spares used | nearest free spares of each type | 1 scan flip-flop, 8 AND-OR, 2 NAND, 2 NOR, 1 inverter, 3 mux, 1 buffer, in clusters 122, 137 and 138; 1,950 left | run record Stepping C | reported |
+| spares used | nearest free spares of each type | 1 scan flip-flop, 8 AND-OR, 2 NAND, 2 NOR, 1 inverter, 3 mux, 1 buffer, in clusters 122, 137 and 138; 1,950 left, each still tied with open outputs | run record Stepping C; own check `spare-check-c` with its self-test (run outside the release run) | met |
 | new flip-flop | ungated clk leaf of at most 7 sinks, no late sink; core reset leaf; a clk chain 0 to 6 | leaf clknet_leaf_45_clk, 5 sinks before, at 2.518 ns with the new sink against the latest sink's 2.697 ns; reset leaf with 6 loads; chain 1, from 3,100 to 3,101 flops, hop hold +0.201 / +0.223 ns (shift, fast) | run record Stepping C | met |
 | setup and hold at 60 ps hold uncertainty | no violation | setup +0.713 ns (func, slow), +2.782 ns (func, fast), +3.569 ns (shift, slow); hold +0.054 ns (fast); changed paths: `reg_rdata[3]` +2.172 to +1.486 ns setup, the new register +2.241 ns, hold above +0.30 ns | slack | met |
 | max transition, capacitance, fanout | 1.0 ns and the Liberty limits | no pin over; worst data slew 0.952 ns at slow; the new loads kept each net under 8 | electrical | met |
 | clock insertion and skew | 3.0 ns, 0.6 ns | 2.696 / 0.574 ns slow, 1.151 / 0.265 ns fast | own check `clock-check-c` | met |
-| instances moved, hold cells | at most 3%, under 8% | 0 moved, 0 added; hold cells 0.45% | own check `eco-check-c`; frozen | met |
+| instances moved, hold cells | at most 3%, under 8% | 0 moved, 0 added; hold cells 0.45%; of stepping B's 328 tied spare flip-flops only the new register clocked | own check `eco-check-c` with its self-test; frozen | met |
 | scan chains and resets | flushed through the grown chain; `STATUS[3]` known after reset | 8 chains flushed, chain 1 at 3,101; control outputs and the reads of ID, CTRL and STATUS known after both resets, rst_n alone, fe_rst_n alone (patched reset bench) | own checks `scan-shift-c`, `gate-reset-c` | met |
 | equivalence | with the patched RTL's netlist and the patched RTL | equiv: all 21,762 registers, 108 outputs and 1,728 macro inputs proved against the patched RTL's netlist; rtl: 21,748 of 21,870 next states proved, 122 of 67,260 compare points on 20,000 random cycles | equiv, rtl; `make equiv-eco-c` | met |
 | workload power | at most 65 mW | 61.26 mW | power, goals | met |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS pic_c: 30 passed; record not applicable, since this run wrote the level's first rows (run 1.3-C1, with `--record`, without the release bars) | sign-off | met |
+| hand-off views | built and checked like stepping B's | 272 port bits, 16 damaged copies fail; models within 1.9 ps optimistic of flat timing in both modes at every corner | `make views-c`, `make views-compare-c` (outside the release run) | met |
+| antenna, stricter deck | no marker | 31 rule categories, no marker, on stepping C's GDS | the closing notes' stricter copy of the kit's deck, outside the repository | met |
+| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS pic_c: 31 passed (release run of 1.3); run 1.3-C1 with `--record` wrote the level's first rows | sign-off, release run | met, signed off |
 
 ### Compact derivative
 
@@ -182,11 +182,9 @@ d75225c, which the release run rebuilt byte-identical, unless the row names anot
 
 ## What is closed and what is open
 
-Both steppings of release 1.1 and the compact derivative of release 1.2 are signed off and
-released. In release 1.3, stepping B with its spare cells (run 1.3-B1) and stepping C (run
-1.3-C1) are signed off each by a whole sign-off run in the working tree, and stepping A's and
-the derivative's layouts rebuild byte-identical to their releases; the release run of 1.3 is
-still to be made. Closed and signed off: the specification (the Voltri-PIC plan and interface), the reference
+Steppings A, B and C and the compact derivative are signed off and released in release 1.3,
+whose release run gave SIGNOFF PASS at all four levels with the release bars. Stepping A's and
+the derivative's layouts rebuild byte-identical to releases 1.1 and 1.2. Closed and signed off: the specification (the Voltri-PIC plan and interface), the reference
 model, RTL 1.1 (release 1.0's RTL with 36 clock gates, frozen again with this layout; see the
 plan, section RTL freeze), the testbench, both modes' constraints for both steppings,
 synthesis, scan, floorplan, placement, clock trees, control and reset trees, routing, fill and
@@ -197,10 +195,9 @@ with its own checks. Stepping B's spare cells (the plan, section Spare cells) ar
 held to their grid and ties by their own check, and stepping C's change (the plan, section
 Stepping C, and the interface, section Stepping C) is made by patches in eco/ on copies of the
 RTL, the model and the bench, and by a metal-only ECO on stepping B's spares with its own
-checks. The hand-off views of steppings A and B and of the derivative (`make views`,
+checks. The hand-off views of the three steppings and of the derivative (`make views`,
 `make views LAYOUT=pic_compact`) pass their check and its self-test, and `make views-compare`
 holds their models of both modes to flat timing; the integration notes give their figures.
-Stepping C's views are not built yet (below).
 
 The testbench (tb/ and tests/cases/) is locked as released in 1.0, so the sign-off reads the
 open items from `tb/pending`, which is empty while nothing is open. A new test goes in as a
@@ -209,8 +206,6 @@ new case folder and a new bench run in design.json. Stepping C's bench is a patc
 since the sign-off takes at most twelve runs; it begins with the `registers` case unchanged.
 
 Open, each with its best figure and cause:
-- Release 1.3's release run has not been made: `make release` on a clean clone now builds the
-  four levels and runs four whole sign-offs one after another (about three hours).
 - Stepping C's new case reaches every case of the interface's table but two: an event at
   saturation (65,535 events, millions of cycles, beyond the bench's time) rests on the model's
   self-test alone, and the same-cycle cases are aligned for the bench's default seed only,
@@ -218,10 +213,9 @@ Open, each with its best figure and cause:
   cannot meet a clear, because the port serves no access while a window runs. The sign-off's
   draw of mutants put none into the new status logic; nine faults planted by hand there were
   each caught by the new case.
-- Stepping C's own hand-off views have not been built: their rules were tried on stepping B's
-  layout as a stand-in only. The ECO check's self-test was not run on stepping C, nor the
-  stricter antenna deck of the closing notes on its GDS, and the spare check, which holds the
-  unused spares to their ties, runs on stepping B alone.
+- Stepping C's views, its spare check and the stricter antenna deck ran on its released layout
+  outside the release run: the spare check joined stepping C's own checks after the release
+  commit, and the views and the deck are not part of `make release`.
 - The spare flip-flops are `sg13g2_sdfrbp_1`, with both outputs, while the design's own are
   `sg13g2_sdfrbpq_1` (the plan, section Spare cells). Registers in the pin channels and at the
   core's corners are up to about 450 and 235 um from a cluster, because grid points there are
@@ -274,8 +268,7 @@ and case check (`make model-c`), and the bench and coverage on the patched RTL t
 C's configuration (`make bench-c`, `make coverage-c`). It then places the derivative, holds it to
 its own floorplan and scan targets and runs the sign-off's early check on its placed DEF. Each
 stage reruns only when its inputs' content changes. CI (`bash .ci/run`, empty HOME) on a clean
-clone of ac9c50a passed 23 of 23 steps in 16 minutes; the commits after it change documents and
-records only.
+clone of 94da1b1, the release commit, passed 23 of 23 steps in 14 minutes, and on a clean clone of 99a9b57, which adds stepping C's spare check and documents, 23 of 23 in 14 minutes; the commits after it change documents and records only.
 
 Every make target builds the main design unless `LAYOUT=pic_compact` names the derivative,
 which reads `flow/settings_compact.tcl` over the main design's settings, is timed with
@@ -293,7 +286,7 @@ self-tests), and then the whole sign-off, `signoff run signoff/pic.toml` (about 
 its self-test, and the simulations on its netlist) and `signoff run signoff/pic_b.toml`, and
 then stepping C's: the patched RTL's synthesis (`make synth-c`), the metal-only ECO
 (`make eco-c`, `make gds-c`), its own checks (`make own-checks-c`: the layers changed, the
-clock check, the ECO check, equivalence with the patched netlist, the scan flush through the
+clock check, the ECO check, the spare check with the spares used, equivalence with the patched netlist, the scan flush through the
 grown chain, the reset check and the changed paths' timing) and `signoff run signoff/pic_c.toml`.
 It fails if any of them fails. `make signoff LAYOUT=pic_compact` runs the derivative's own checks (those of stepping A,
 with its skew aim of 0.54 ns and the 1.0 ns transition limit, and the check that its
@@ -301,7 +294,9 @@ configuration follows stepping A's) and `signoff run signoff/pic_compact.toml` (
 minutes). `make release` builds both layouts side by side and runs all four levels with the
 sign-off's release bars (`--release`), under which nothing may be open, holds stepping A's routed
 DEF to release 1.1's hash and the derivative's to release 1.2's
-(`runs/release_1_3_held_layouts.sha256`), and prints the hashes of stepping B's and C's. Run one
+(`runs/release_1_3_held_layouts.sha256`), and prints the hashes of stepping B's and C's (about
+four and a half hours on a clean clone). Thread counts are part of each stage's command, so a stage run with
+another `THREADS` than the default 8 is built again, and its layout differs. Run one
 whole sign-off at a time: two side by side ran the machine out of memory, and so did one beside
 a second, partial run (run record Stepping C).
 
