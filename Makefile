@@ -364,8 +364,9 @@ coverage:
 
 # The derivative is a level of its own: CI also places it, holds it to its floorplan and scan targets
 # and runs the sign-off's early check on its placed layout. Stepping C's patches are applied to copies,
-# and its model, bench and coverage run on them.
-CI_STEPS = tools model bench coverage mutants model-c bench-c coverage-c fourstate known-miss synth equiv floorplan place floorplan-check scan-shift gate-reset gatesim-self-test equiv-place early \
+# its model, bench and coverage run on them, and STATUS.error is proved on them with the proof's
+# self-test.
+CI_STEPS = tools model bench coverage mutants model-c bench-c coverage-c status-proof-c status-proof-self-test-c fourstate known-miss synth equiv floorplan place floorplan-check scan-shift gate-reset gatesim-self-test equiv-place early \
   compact-place compact-floorplan-check compact-early
 
 compact-%:

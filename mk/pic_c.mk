@@ -174,7 +174,7 @@ eco-c-paths: eco-c
 # Stepping C's own checks; each runs even where an earlier one failed, and any failure fails the target.
 SIGNOFF_C_CHECKS = signoff-c-config-check eco-c-layers eco-c-layers-self-test clock-check-c eco-check-c \
   eco-check-self-test-c spare-check-c spare-check-self-test-c equiv-eco-c scan-shift-c gate-reset-c \
-  gatesim-self-test-c eco-c-paths
+  gatesim-self-test-c eco-c-paths status-proof-c status-proof-self-test-c
 
 own-checks-c: gds-c
 	@failed=0; \

@@ -51,3 +51,17 @@ coverage-c: pic-c-sources
 
 mutants-c: pic-c-sources
 	$(PIC_C_SIGNOFF) --only mutants -j 4 --out $(PIC_C_BUILD)/mutants
+
+# STATUS.error and the counters whose events set it, proved from any state of the patched sequencer
+# and symbol unit (formal/status_c.sby with formal/status_c_check.sv), which covers an event at
+# saturation and every alignment of an event with a clear; the self-test plants 14 faults in copies
+# of the patched RTL, and each must fail the property named for it.
+STATUS_C_PROOF = python3 scripts/status_c_proof.py --rtl $(PIC_C_SRC)/rtl --formal formal
+
+.PHONY: status-proof-c status-proof-self-test-c
+status-proof-c: pic-c-rtl
+	$(STATUS_C_PROOF) --work $(PIC_C_BUILD)/status_proof --report $(PIC_C_BUILD)/status_proof.txt
+
+status-proof-self-test-c: pic-c-rtl
+	$(STATUS_C_PROOF) --self-test --work $(PIC_C_BUILD)/status_proof_self_test \
+	  --report $(PIC_C_BUILD)/status_proof_self_test.txt

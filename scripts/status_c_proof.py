@@ -1,0 +1,221 @@
+#!/usr/bin/env python3
+"""Proof of stepping C's STATUS.error and of the counters whose events set it.
+
+Runs formal/status_c.sby (the properties of formal/status_c_check.sv, bound into the patched
+sequencer and symbol unit) on a copy of the patched RTL. Each property relates one clock edge to
+the next and is proved by induction from any state of the unit, so the proof covers every counter
+value, saturation included, and every alignment of an event with a clear.
+
+With --self-test, the proof is run instead on copies of the RTL with one fault planted each, and
+every copy must fail with the property named for its fault. A run that ends in an error, a time-out
+or a pass fails the self-test.
+
+Passes (exit 0) only when every task proves, or, with --self-test, when every fault is caught.
+"""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+TASKS = ("seq", "sym")
+
+# every property of status_c_check.sv, by the task that proves it
+PROPERTIES = {
+    "seq": ["error_set", "error_cleared", "error_held", "error_reset", "late_counts",
+            "abandoned_counts", "res_drop_counts", "res_drop_clear_wins", "late_saturated",
+            "abandoned_saturated", "res_drop_saturated", "status_read", "id_read"],
+    "sym": ["sym_event_is_count", "sym_counts", "sym_clear_keeps", "sym_saturated",
+            "sym_event_counts"],
+}
+
+RTL_FILES = ["pic_pkg.sv", "pic_sync.sv", "pic_clock_gate.sv", "pic_sram_1p_64x64.sv",
+             "pic_round_robin.sv", "pic_term_scale.sv", "pic_segment_product.sv",
+             "pic_status_counter.sv", "pic_sequencer.sv", "pic_symbol_unit.sv"]
+FORMAL_FILES = ["status_c.sby", "status_c_check.sv", "sg13g2_slgcp_1.sv",
+                "sram_1p_64x64_blackbox.sv"]
+
+# (name, task, file, text, replacement, property that must fail)
+FAULTS = [
+    ("clear before event", "seq", "pic_sequencer.sv",
+     "    end else if (status_event) begin\n      status_error <= 1'b1;\n"
+     "    end else if (write_strobe && port_addr == 8'h02) begin\n      status_error <= 1'b0;\n",
+     "    end else if (write_strobe && port_addr == 8'h02) begin\n      status_error <= 1'b0;\n"
+     "    end else if (status_event) begin\n      status_error <= 1'b1;\n",
+     "error_set"),
+    ("SYM_DROP event left out", "seq", "pic_sequencer.sv",
+     "assign status_event = window_drop || abandon || output_drop || sym_drop_event;",
+     "assign status_event = window_drop || abandon || output_drop;",
+     "error_set"),
+    ("residual cut left out", "seq", "pic_sequencer.sv",
+     "assign status_event = window_drop || abandon || output_drop || sym_drop_event;",
+     "assign status_event = window_drop || abandon || sym_drop_event;",
+     "error_set"),
+    ("clear decoded at another address", "seq", "pic_sequencer.sv",
+     "    end else if (write_strobe && port_addr == 8'h02) begin\n      status_error <= 1'b0;\n",
+     "    end else if (write_strobe && port_addr == 8'h03) begin\n      status_error <= 1'b0;\n",
+     "error_cleared"),
+    ("bit set to 1 by reset", "seq", "pic_sequencer.sv",
+     "    if (!rst_n) begin\n      status_error <= 1'b0;\n",
+     "    if (!rst_n) begin\n      status_error <= 1'b1;\n",
+     "error_reset"),
+    ("RES_DROP clear loses to its event", "seq", "pic_sequencer.sv",
+     "        res_drop_count <= '0;\n",
+     "        res_drop_count <= saturate_add(16'd0, 2'(window_drop) + 2'(output_drop));\n",
+     "res_drop_clear_wins"),
+    ("ABANDONED counts late windows", "seq", "pic_sequencer.sv",
+     "abandoned_count <= saturate_add(abandoned_count, 2'(abandon));",
+     "abandoned_count <= saturate_add(abandoned_count, 2'(window_drop));",
+     "abandoned_counts"),
+    ("counters wrap at 0xFFFF", "seq", "pic_sequencer.sv",
+     "    return sum[16] ? 16'hffff : sum[15:0];",
+     "    return sum[15:0];",
+     "late_saturated"),
+    ("bit read at STATUS[2]", "seq", "pic_sequencer.sv",
+     "{28'd0, status_error, 1'b0, hold,",
+     "{28'd0, 1'b0, status_error, hold,",
+     "status_read"),
+    ("ID[15:8] left at 0x01", "seq", "pic_sequencer.sv",
+     "{16'h5049, 8'h02, 8'(LANES)}",
+     "{16'h5049, 8'h01, 8'(LANES)}",
+     "id_read"),
+    ("SYM_DROP event on every drop scan", "sym", "pic_symbol_unit.sv",
+     "assign sym_drop_event = drop_step != 7'd0;",
+     "assign sym_drop_event = drop_scan;",
+     "sym_event_is_count"),
+    ("SYM_DROP leaves 0xFFFF on an event", "sym", "pic_status_counter.sv",
+     "count <= sum[16] ? 16'hffff : sum[15:0];",
+     "count <= (base == 16'hffff) ? 16'd0 : sum[16] ? 16'hffff : sum[15:0];",
+     "sym_saturated"),
+    ("SYM_DROP misses single drops", "sym", "pic_status_counter.sv",
+     "end else if (clear || step != '0) begin",
+     "end else if (clear || step > 1) begin",
+     "sym_event_counts"),
+    ("SYM_DROP clear loses the cycle's count", "sym", "pic_status_counter.sv",
+     "assign sum = {1'b0, base} + 17'(step);",
+     "assign sum = {1'b0, base} + (clear ? 17'd0 : 17'(step));",
+     "sym_clear_keeps"),
+]
+
+
+def prepare(work, rtl, formal, fault=None):
+    """Copies the RTL and the proof's files into work/, with one fault planted if given."""
+    if os.path.exists(work):
+        shutil.rmtree(work)
+    os.makedirs(os.path.join(work, "rtl"))
+    for name in RTL_FILES:
+        shutil.copyfile(os.path.join(rtl, name), os.path.join(work, "rtl", name))
+    for name in FORMAL_FILES:
+        shutil.copyfile(os.path.join(formal, name), os.path.join(work, name))
+    if fault:
+        _, _, path, text, replacement, _ = fault
+        target = os.path.join(work, "rtl", path)
+        source = open(target).read()
+        count = source.count(text)
+        if count != 1:
+            raise RuntimeError(f"{path}: the fault's text stands {count} times, not once")
+        open(target, "w").write(source.replace(text, replacement))
+
+
+def run_task(work, task, timeout):
+    """Runs one task; returns (status, failed properties, seconds, log)."""
+    start = time.time()
+    try:
+        result = subprocess.run(["sby", "-f", "status_c.sby", task], cwd=work, capture_output=True,
+                                text=True, timeout=timeout)
+        log = result.stdout + result.stderr
+        code = result.returncode
+    except subprocess.TimeoutExpired as error:
+        log = (error.stdout or b"").decode(errors="replace") if isinstance(error.stdout, bytes) else (error.stdout or "")
+        return "TIMEOUT", [], time.time() - start, log
+    except OSError as error:
+        return "ERROR", [], time.time() - start, f"sby could not start: {error}"
+    seconds = time.time() - start
+    done = re.search(r"DONE \((PASS|FAIL|ERROR|UNKNOWN|TIMEOUT)[^)]*\)", log)
+    status = done.group(1) if done else "ERROR"
+    if status == "PASS" and code != 0:
+        status = "ERROR"
+    failed = sorted(set(re.findall(r"failed assertion \S*\.\\?u_status_c_\w+_check\.(\w+) at", log)))
+    return status, failed, seconds, log
+
+
+def model_properties(work, task):
+    """Names of the properties that the task's model holds."""
+    path = os.path.join(work, f"status_c_{task}", "model", "design_smt2.smt2")
+    if not os.path.exists(path):
+        return None
+    text = open(path).read()
+    return [name for name in PROPERTIES[task] if re.search(r"\b%s\b" % re.escape(name), text)]
+
+
+def proof(args, lines):
+    ok = True
+    work = os.path.join(args.work, "proof")
+    prepare(work, args.rtl, args.formal)
+    for task in TASKS:
+        status, failed, seconds, log = run_task(work, task, args.timeout)
+        open(os.path.join(args.work, f"proof_{task}.log"), "w").write(log)
+        present = model_properties(work, task)
+        missing = [name for name in PROPERTIES[task] if present is None or name not in present]
+        verdict = "PASS" if status == "PASS" and not missing else "FAIL"
+        ok = ok and verdict == "PASS"
+        lines.append(f"{verdict} task {task}: sby {status} in {seconds:.0f} s, "
+                     f"{len(PROPERTIES[task]) - len(missing)} of {len(PROPERTIES[task])} properties in the model"
+                     + (f", missing {' '.join(missing)}" if missing else "")
+                     + (f", failed {' '.join(failed)}" if failed else ""))
+    return ok
+
+
+def self_test(args, lines):
+    ok = True
+    for index, fault in enumerate(FAULTS):
+        name, task, _, _, _, expected = fault
+        work = os.path.join(args.work, f"fault_{index:02d}")
+        try:
+            prepare(work, args.rtl, args.formal, fault)
+        except (RuntimeError, OSError) as error:
+            lines.append(f"FAIL fault {index} ({name}): not planted: {error}")
+            ok = False
+            continue
+        status, failed, seconds, log = run_task(work, task, args.timeout)
+        open(os.path.join(work, "sby.log"), "w").write(log)
+        caught = status == "FAIL" and expected in failed
+        ok = ok and caught
+        lines.append(f"{'PASS' if caught else 'FAIL'} fault {index} ({name}): sby {status} in {seconds:.0f} s, "
+                     f"failed {' '.join(failed) if failed else 'nothing'}; expected {expected}")
+    return ok
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--rtl", required=True, help="folder of the patched RTL")
+    parser.add_argument("--formal", default="formal", help="folder of the proof's files")
+    parser.add_argument("--work", required=True, help="scratch folder, emptied first")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for each sby run")
+    args = parser.parse_args()
+
+    if os.path.exists(args.work):
+        shutil.rmtree(args.work)
+    os.makedirs(args.work)
+    lines = []
+    try:
+        ok = self_test(args, lines) if args.self_test else proof(args, lines)
+    except (RuntimeError, OSError) as error:
+        lines.append(f"FAIL could not run: {error}")
+        ok = False
+    kind = "self-test of the STATUS.error proof" if args.self_test else "STATUS.error proof"
+    lines.append(f"{'PASS' if ok else 'FAIL'} {kind}")
+    text = "\n".join(lines) + "\n"
+    os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
+    open(args.report, "w").write(text)
+    sys.stdout.write(text)
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
