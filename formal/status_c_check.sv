@@ -144,9 +144,60 @@ module pic_status_c_sym_check (
 
 endmodule
 
+// A LATE_WINDOW or ABANDONED event never meets a register write, so the clear's priority over those
+// two counters' events, which the RTL gives as in steppings A and B, cannot be seen at the port.
+// This proof starts from the core reset and holds only for reachable states. Its assumption: the
+// top four bits of the front end's Gray chip pointer hold for at least 16 clk cycles after each
+// change (they change once every 32 chips, about 960 cycles). A front-end reset that sets the
+// pointer to 0 within 16 cycles of a step breaks it, and that case is not covered.
+module pic_status_c_port_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [8:0] ptr_gray,
+  input logic       write_strobe,
+  input logic       window_drop,
+  input logic       abandon
+);
+
+  logic       started = 1'b0;
+  logic [4:0] still = 5'd0;
+  logic [3:0] last_pointer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b1;
+    end else begin
+      started <= started;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_pointer <= ptr_gray[8:5];
+    still <= (ptr_gray[8:5] != last_pointer) ? 5'd0 : (still == 5'd31 ? still : still + 5'd1);
+  end
+
+  always_comb begin
+    // the proof starts in the core reset
+    if (!started) begin
+      reset_first: assume (!rst_n);
+    end
+    if (ptr_gray[8:5] != last_pointer) begin
+      pointer_still: assume (still >= 5'd16);
+    end
+    if (started && rst_n) begin
+      no_late_on_write: assert (!(write_strobe && window_drop));
+      no_abandon_on_write: assert (!(write_strobe && abandon));
+    end
+  end
+
+endmodule
+
 // each proof elaborates one of the two units
 `ifdef STATUS_C_SEQUENCER
 bind pic_sequencer pic_status_c_seq_check u_status_c_seq_check (.*);
+`endif
+`ifdef STATUS_C_PORT
+bind pic_sequencer pic_status_c_port_check u_status_c_port_check (.*);
 `endif
 `ifdef STATUS_C_SYMBOL_UNIT
 bind pic_symbol_unit pic_status_c_sym_check u_status_c_sym_check (.*);

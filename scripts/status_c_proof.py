@@ -2,9 +2,11 @@
 """Proof of stepping C's STATUS.error and of the counters whose events set it.
 
 Runs formal/status_c.sby (the properties of formal/status_c_check.sv, bound into the patched
-sequencer and symbol unit) on a copy of the patched RTL. Each property relates one clock edge to
-the next and is proved by induction from any state of the unit, so the proof covers every counter
-value, saturation included, and every alignment of an event with a clear.
+sequencer and symbol unit) on a copy of the patched RTL. The tasks seq and sym relate one clock
+edge to the next and prove by induction from any state of the unit, so they cover every counter
+value, saturation included, and every alignment of an event with a clear. The task port proves
+from the core reset, under the assumption stated in status_c_check.sv, that no LATE_WINDOW or
+ABANDONED event meets a register write.
 
 With --self-test, the proof is run instead on copies of the RTL with one fault planted each, and
 every copy must fail with the property named for its fault. A run that ends in an error, a time-out
@@ -14,6 +16,7 @@ Passes (exit 0) only when every task proves, or, with --self-test, when every fa
 """
 
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -21,13 +24,14 @@ import subprocess
 import sys
 import time
 
-TASKS = ("seq", "sym")
+TASKS = ("seq", "sym", "port")
 
 # every property of status_c_check.sv, by the task that proves it
 PROPERTIES = {
     "seq": ["error_set", "error_cleared", "error_held", "error_reset", "late_counts",
             "abandoned_counts", "res_drop_counts", "res_drop_clear_wins", "late_saturated",
             "abandoned_saturated", "res_drop_saturated", "status_read", "id_read"],
+    "port": ["no_late_on_write", "no_abandon_on_write"],
     "sym": ["sym_event_is_count", "sym_counts", "sym_clear_keeps", "sym_saturated",
             "sym_event_counts"],
 }
@@ -82,6 +86,14 @@ FAULTS = [
      "{16'h5049, 8'h02, 8'(LANES)}",
      "{16'h5049, 8'h01, 8'(LANES)}",
      "id_read"),
+    ("late window outside windows", "port", "pic_sequencer.sv",
+     "assign window_drop = tick_use && (processing || tick_pending);",
+     "assign window_drop = tick_use && (processing || tick_pending || port_state != PORT_IDLE);",
+     "no_late_on_write"),
+    ("abandon outside windows", "port", "pic_sequencer.sv",
+     "assign abandon = hold && processing;",
+     "assign abandon = hold && (processing || port_state != PORT_IDLE);",
+     "no_abandon_on_write"),
     ("SYM_DROP event on every drop scan", "sym", "pic_symbol_unit.sv",
      "assign sym_drop_event = drop_step != 7'd0;",
      "assign sym_drop_event = drop_scan;",
@@ -144,10 +156,13 @@ def run_task(work, task, timeout):
 
 def model_properties(work, task):
     """Names of the properties that the task's model holds."""
-    path = os.path.join(work, f"status_c_{task}", "model", "design_smt2.smt2")
-    if not os.path.exists(path):
+    # the model that the task's engine reads: SMT-LIB for induction, the AIGER map for PDR
+    model = os.path.join(work, f"status_c_{task}", "model")
+    paths = [os.path.join(model, name) for name in ("design_smt2.smt2", "design_aiger.ywa")]
+    paths = [path for path in paths if os.path.exists(path)]
+    if not paths:
         return None
-    text = open(path).read()
+    text = open(paths[0]).read()
     return [name for name in PROPERTIES[task] if re.search(r"\b%s\b" % re.escape(name), text)]
 
 
@@ -169,24 +184,26 @@ def proof(args, lines):
     return ok
 
 
+def run_fault(args, index, fault):
+    """Plants one fault and runs its task; returns (caught, report line)."""
+    name, task, _, _, _, expected = fault
+    work = os.path.join(args.work, f"fault_{index:02d}")
+    try:
+        prepare(work, args.rtl, args.formal, fault)
+    except (RuntimeError, OSError) as error:
+        return False, f"FAIL fault {index} ({name}): not planted: {error}"
+    status, failed, seconds, log = run_task(work, task, args.timeout)
+    open(os.path.join(work, "sby.log"), "w").write(log)
+    caught = status == "FAIL" and expected in failed
+    return caught, (f"{'PASS' if caught else 'FAIL'} fault {index} ({name}): sby {status} in {seconds:.0f} s, "
+                    f"failed {' '.join(failed) if failed else 'nothing'}; expected {expected}")
+
+
 def self_test(args, lines):
-    ok = True
-    for index, fault in enumerate(FAULTS):
-        name, task, _, _, _, expected = fault
-        work = os.path.join(args.work, f"fault_{index:02d}")
-        try:
-            prepare(work, args.rtl, args.formal, fault)
-        except (RuntimeError, OSError) as error:
-            lines.append(f"FAIL fault {index} ({name}): not planted: {error}")
-            ok = False
-            continue
-        status, failed, seconds, log = run_task(work, task, args.timeout)
-        open(os.path.join(work, "sby.log"), "w").write(log)
-        caught = status == "FAIL" and expected in failed
-        ok = ok and caught
-        lines.append(f"{'PASS' if caught else 'FAIL'} fault {index} ({name}): sby {status} in {seconds:.0f} s, "
-                     f"failed {' '.join(failed) if failed else 'nothing'}; expected {expected}")
-    return ok
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda item: run_fault(args, *item), enumerate(FAULTS)))
+    lines.extend(line for _, line in results)
+    return all(caught for caught, _ in results)
 
 
 def main():
@@ -197,6 +214,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each sby run")
+    parser.add_argument("--jobs", type=int, default=4, help="faults run side by side in the self-test")
     args = parser.parse_args()
 
     if os.path.exists(args.work):
