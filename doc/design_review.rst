@@ -439,5 +439,6 @@ notes, and reported five serious and four minor faults.
      - The bit follows the events, whatever a counter does with them (the
        Voltri-PIC interface, section Stepping C).
      - the new bench case (a ``RES_DROP`` event in the cycle of its clear) on
-       the RTL and the netlist
-     - run record Stepping C
+       the RTL and the netlist, and the proof of ``STATUS.error`` at every
+       alignment of an event with a clear on the patched RTL
+     - run records Stepping C and STATUS.error proof

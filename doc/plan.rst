@@ -1825,7 +1825,13 @@ spares that the ECO's record names as used (each input driven and an output
 loaded, every other spare still tied with its outputs open), equivalence with
 the patched RTL's netlist, the scan flush, which finds the new flip-flop on its
 chain since its clock is no longer tied, and the reset check, whose bench is a
-patched copy that expects stepping C's ``ID``. The run record Stepping C lists the spares used by type, says which of
+patched copy that expects stepping C's ``ID``. A proof on the patched RTL
+holds ``STATUS.error`` and the four counters to the interface's table from any
+state of the sequencer and the symbol unit, which covers an event at a
+saturated counter and every alignment of an event with a clear, where the
+bench case reaches one alignment and no saturation; from the core reset it
+also shows that no ``LATE_WINDOW`` or ``ABANDONED`` event meets a register
+write. Faults planted in copies of the RTL must each fail it. The run record Stepping C lists the spares used by type, says which of
 the events and the write decode came from existing nets and which from spares,
 and gives the new flip-flop's leaf and its sinks, the chain it joined, the
 added wire by layer, the layers that changed, and the timing of the changed

@@ -134,6 +134,7 @@ again on the same DEF, unless the row names another run.
 |---|---|---|---|---|
 | function | `STATUS[3]` error and `ID[15:8]` = 0x02 (interface, section Stepping C) | the whole bench on the patched RTL, with `registers_c` in the `registers` run's place: 12 of 12; the new case fails on stepping B's RTL | `make bench-c`; bench, gatesim | met |
 | coverage, mutants on the patched RTL | 90%; 26 of 30 and 14 of 20 | 99.75% lines, 98.63% branches; 27 of 30, control 18 of 20 | `make coverage-c`, `make mutants-c`; coverage, mutants | met |
+| `STATUS.error` at every alignment and at saturation | each case of the interface's table, section Stepping C | 18 properties of the bit and the four counters proved by induction from any state of the patched sequencer and symbol unit; from reset, no `LATE_WINDOW` or `ABANDONED` event meets a register write (assuming the front end's pointer holds 16 cycles after each step); 16 planted faults each fail their property (at 65418ce, after the release) | own checks `status-proof-c`, `status-proof-self-test-c`; run record STATUS.error proof | met, on the patched RTL |
 | masks | metal only; aim: Metal1 to Metal3 with Via1 and Via2 | the same cells in the same places, fill included; five layers changed (Metal1, Via1, Metal2, Via2, Metal3), Via3 to TopMetal1 unchanged | frozen (base layers, held layers), own check `eco-c-layers` | met |
 | spares used | nearest free spares of each type | 1 scan flip-flop, 8 AND-OR, 2 NAND, 2 NOR, 1 inverter, 3 mux, 1 buffer, in clusters 122, 137 and 138; 1,950 left, each still tied with open outputs | run record Stepping C; own check `spare-check-c` with its self-test (run outside the release run) | met |
 | new flip-flop | ungated clk leaf of at most 7 sinks, no late sink; core reset leaf; a clk chain 0 to 6 | leaf clknet_leaf_45_clk, 5 sinks before, at 2.518 ns with the new sink against the latest sink's 2.697 ns; reset leaf with 6 loads; chain 1, from 3,100 to 3,101 flops, hop hold +0.201 / +0.223 ns (shift, fast) | run record Stepping C | met |
@@ -206,13 +207,18 @@ new case folder and a new bench run in design.json. Stepping C's bench is a patc
 since the sign-off takes at most twelve runs; it begins with the `registers` case unchanged.
 
 Open, each with its best figure and cause:
-- Stepping C's new case reaches every case of the interface's table but two: an event at
-  saturation (65,535 events, millions of cycles, beyond the bench's time) rests on the model's
-  self-test alone, and the same-cycle cases are aligned for the bench's default seed only,
-  bracketed so that a drift fails the case. A `LATE_WINDOW`, `ABANDONED` or `SYM_DROP` event
-  cannot meet a clear, because the port serves no access while a window runs. The sign-off's
-  draw of mutants put none into the new status logic; nine faults planted by hand there were
-  each caught by the new case.
+- Stepping C's new case reaches every case of the interface's table but two in simulation: an
+  event at saturation (65,535 events, millions of cycles, beyond the bench's time), and the
+  same-cycle cases at other alignments than the bench's default seed gives (bracketed so that a
+  drift fails the case). Both are covered since 65418ce, after the release, by the proof of
+  `STATUS.error` on the patched sequencer and symbol unit, not on stepping C's netlist, which
+  the sign-off's equivalence ties to the patched RTL (run record STATUS.error proof). That proof
+  shows, under an assumption on the front end's pointer, that no `LATE_WINDOW` or `ABANDONED`
+  event meets a register write, so the RTL's clear priority over those two counters cannot be
+  seen; a front-end reset within 16 cycles of a pointer step is outside the assumption. A
+  `SYM_DROP` event meeting its clear is not proved impossible, and its count is kept either way.
+  The sign-off's draw of mutants put none into the new status logic; nine faults planted by hand
+  there were each caught by the new case, and 16 planted in copies each fail the proof.
 - Stepping C's views, its spare check and the stricter antenna deck ran on its released layout
   outside the release run: the spare check joined stepping C's own checks after the release
   commit, and the views and the deck are not part of `make release`.
@@ -265,7 +271,9 @@ placed netlist (with their self-tests on broken copies), equivalence of the plac
 and the sign-off's early check on the placed DEF. It also applies stepping C's patches to copies
 of the RTL, the model and the bench (`make pic-c-sources`), runs the patched model's self-test
 and case check (`make model-c`), and the bench and coverage on the patched RTL through stepping
-C's configuration (`make bench-c`, `make coverage-c`). It then places the derivative, holds it to
+C's configuration (`make bench-c`, `make coverage-c`), and proves `STATUS.error` on the patched RTL
+with the proof's self-test (`make status-proof-c`, `make status-proof-self-test-c`, about a
+minute). It then places the derivative, holds it to
 its own floorplan and scan targets and runs the sign-off's early check on its placed DEF. Each
 stage reruns only when its inputs' content changes. CI (`bash .ci/run`, empty HOME) on a clean
 clone of 94da1b1, the release commit, passed 23 of 23 steps in 14 minutes, and on a clean clone of 99a9b57, which adds stepping C's spare check and documents, 23 of 23 in 14 minutes; the commits after it change documents and records only.
@@ -287,7 +295,8 @@ its self-test, and the simulations on its netlist) and `signoff run signoff/pic_
 then stepping C's: the patched RTL's synthesis (`make synth-c`), the metal-only ECO
 (`make eco-c`, `make gds-c`), its own checks (`make own-checks-c`: the layers changed, the
 clock check, the ECO check, the spare check with the spares used, equivalence with the patched netlist, the scan flush through the
-grown chain, the reset check and the changed paths' timing) and `signoff run signoff/pic_c.toml`.
+grown chain, the reset check, the changed paths' timing and the proof of `STATUS.error` with its
+self-test) and `signoff run signoff/pic_c.toml`.
 It fails if any of them fails. `make signoff LAYOUT=pic_compact` runs the derivative's own checks (those of stepping A,
 with its skew aim of 0.54 ns and the 1.0 ns transition limit, and the check that its
 configuration follows stepping A's) and `signoff run signoff/pic_compact.toml` (about 27
@@ -329,9 +338,9 @@ tools/ names with their versions and steps. `make picture` also needs pngquant.
 | tests/cases/ | generated bench cases (samples, stimulus, expected outputs) |
 | constraints/ | one SDC per mode and stepping |
 | flow/ | floorplan, power grid, scan, placement, history fence, control trees, clock-tree, routing, ECO, spare-cell, stepping C and view scripts; the derivative's settings |
-| formal/ | the lane miter and proof of mutant 20 |
+| formal/ | the lane miter and proof of mutant 20; the properties of stepping C's `STATUS.error` and their proof job |
 | tools/ | the tool layer: make include, synthesis script, wrappers |
-| scripts/ | the own checks (floorplan, clock tree, control trees, hold share, scan flush, reset, ECO, spares, stepping C's layers, views), stepping C's patch and routing, the activity and power tables, the feed points, the plan's schedule table |
+| scripts/ | the own checks (floorplan, clock tree, control trees, hold share, scan flush, reset, ECO, spares, stepping C's layers, views, the `STATUS.error` proof), stepping C's patch and routing, the activity and power tables, the feed points, the plan's schedule table |
 | signoff/ | the sign-off configurations of the three steppings and the derivative, and their locked limits |
 | mk/ | make rules of steppings B and C, the derivative's configuration, the hand-off views and the proofs against release 1.0 |
 | doc/ | plan, interface, design review, integration notes |
