@@ -1,8 +1,4 @@
-// Stepping C's STATUS.error and the counters whose events set it (the interface, section
-// Stepping C), as properties bound into the patched sequencer and symbol unit. Each property
-// relates one clk edge to the next, out of reset at both, and is meant to hold from any state:
-// the proof then covers every value of the counters, saturation included, and every alignment
-// of an event with a clear, not only those that a bench case reaches.
+// Properties of stepping C's STATUS.error and its four counters
 
 module pic_status_c_seq_check (
   input logic        clk,
@@ -26,8 +22,8 @@ module pic_status_c_seq_check (
     return sum[16] ? 16'hffff : sum[15:0];
   endfunction
 
-  // values at the last edge; 'seen' is 1 once an edge has passed out of reset, and starts at 0 so
-  // that the first step of a proof, from any state of the unit, checks nothing
+  // Each property compares one edge with the next, and the proof starts from any state, so 'seen'
+  // starts at 0 to keep the first step unchecked.
   logic        seen = 1'b0;
   logic        p_event;
   logic        p_write_status;
@@ -50,9 +46,7 @@ module pic_status_c_seq_check (
     end
   end
 
-  // An event is a cycle in which LATE_WINDOW, ABANDONED, RES_DROP or SYM_DROP has something to
-  // count: the steps below feed the three counters here, and sym_drop_event is the symbol unit's
-  // (its own check ties it to SYM_DROP).
+  // last edge's events, writes and values
   always_ff @(posedge clk) begin
     p_late_step <= 2'(window_drop);
     p_abandoned_step <= 2'(abandon);

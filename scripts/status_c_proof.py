@@ -1,19 +1,5 @@
 #!/usr/bin/env python3
-"""Proof of stepping C's STATUS.error and of the counters whose events set it.
-
-Runs formal/status_c.sby (the properties of formal/status_c_check.sv, bound into the patched
-sequencer and symbol unit) on a copy of the patched RTL. The tasks seq and sym relate one clock
-edge to the next and prove by induction from any state of the unit, so they cover every counter
-value, saturation included, and every alignment of an event with a clear. The task port proves
-from the core reset, under the assumption stated in status_c_check.sv, that no LATE_WINDOW or
-ABANDONED event meets a register write.
-
-With --self-test, the proof is run instead on copies of the RTL with one fault planted each, and
-every copy must fail with the property named for its fault. A run that ends in an error, a time-out
-or a pass fails the self-test.
-
-Passes (exit 0) only when every task proves, or, with --self-test, when every fault is caught.
-"""
+"""Proof of stepping C's STATUS.error on the patched RTL, or its self-test on planted faults."""
 
 import argparse
 import concurrent.futures
@@ -106,6 +92,10 @@ FAULTS = [
      "end else if (clear || step != '0) begin",
      "end else if (clear || step > 1) begin",
      "sym_event_counts"),
+    ("SYM_DROP's base[15] stuck at 0 (the sign-off's survivor 13)", "sym", "pic_status_counter.sv",
+     "assign base = clear ? 16'd0 : count;",
+     "assign base = clear ? 16'd0 : {1'b0, count[14:0]};",
+     "sym_counts"),
     ("SYM_DROP clear loses the cycle's count", "sym", "pic_status_counter.sv",
      "assign sum = {1'b0, base} + 17'(step);",
      "assign sum = {1'b0, base} + (clear ? 17'd0 : 17'(step));",
