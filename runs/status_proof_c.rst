@@ -69,7 +69,7 @@ that case is not covered.
 Self-test
 ---------
 
-``make status-proof-self-test-c`` plants 16 faults, one in each copy of the patched RTL, and
+``make status-proof-self-test-c`` plants 17 faults, one in each copy of the patched RTL, and
 runs the task that should see it; each must end in a counterexample on the property named for
 it, and an error, a time-out or a proof fails the self-test. The faults: the clear given
 priority over the event; the ``SYM_DROP`` event, or the residual cut, left out of the event;
@@ -77,7 +77,12 @@ the clear decoded at another address; the bit set by reset; ``RES_DROP``'s clear
 event; ``ABANDONED`` counting late windows; the sequencer's counters wrapping at 0xFFFF; the bit
 read at ``STATUS[2]``; ``ID[15:8]`` left at 0x01; a late window counted outside windows; an
 abandon outside windows; the symbol unit's event on every drop scan; ``SYM_DROP`` leaving 0xFFFF
-on an event; ``SYM_DROP`` missing single drops; and ``SYM_DROP``'s clear losing the cycle's count.
+on an event; ``SYM_DROP`` missing single drops; ``SYM_DROP``'s clear losing the cycle's count;
+and the sign-off's survivor 13 of RTL 1.1 (``u_symbol_unit.u_sym_drop.base[15]`` stuck at 0),
+which the bench cannot reach, since it needs 32,768 dropped symbols. ``sym_counts`` catches it.
+The counter's file, ``rtl/pic_status_counter.sv``, is the same in RTL 1.1 and in stepping C's
+patched copy, so this is a test of steppings A and B and the derivative too, though not one
+that the sign-off's mutation count reads.
 
 Run
 ---
@@ -94,8 +99,14 @@ self-test four faults at a time)::
     ...
     PASS self-test of the STATUS.error proof
 
-All 16 faults were caught. Both targets run in CI after the bench and coverage on the patched
-RTL, and in stepping C's own checks.
+All 16 faults were caught. At commit ffb5018, which adds survivor 13 as the 17th fault, the same
+targets gave the same three proofs and caught all 17 faults in 68 s::
+
+    PASS fault 15 (SYM_DROP's base[15] stuck at 0 (the sign-off's survivor 13)): sby FAIL in 11 s, failed sym_counts sym_event_counts; expected sym_counts
+    PASS self-test of the STATUS.error proof
+
+Both targets run in CI after the bench and coverage on the patched RTL, and in stepping C's own
+checks.
 
 What this does not cover
 ------------------------
