@@ -56,7 +56,7 @@ mutants-c: pic-c-sources
 # and symbol unit (formal/status_c.sby with formal/status_c_check.sv), which covers an event at
 # saturation and every alignment of an event with a clear, and, from reset under a stated assumption
 # on the front end's pointer, that no LATE_WINDOW or ABANDONED event meets a register write. The
-# self-test plants 17 faults in copies of the patched RTL, and each must fail the property named for it.
+# self-test plants 18 faults in copies of the patched RTL, and each must fail the property named for it.
 STATUS_C_PROOF = python3 scripts/status_c_proof.py --rtl $(PIC_C_SRC)/rtl --formal formal
 
 .PHONY: status-proof-c status-proof-self-test-c

@@ -69,12 +69,14 @@ that case is not covered.
 Self-test
 ---------
 
-``make status-proof-self-test-c`` plants 17 faults, one in each copy of the patched RTL, and
+``make status-proof-self-test-c`` plants 18 faults, one in each copy of the patched RTL, and
 runs the task that should see it; each must end in a counterexample on the property named for
-it, and an error, a time-out or a proof fails the self-test. The faults: the clear given
-priority over the event; the ``SYM_DROP`` event, or the residual cut, left out of the event;
-the clear decoded at another address; the bit set by reset; ``RES_DROP``'s clear losing to its
-event; ``ABANDONED`` counting late windows; the sequencer's counters wrapping at 0xFFFF; the bit
+it, and an error, a time-out or a proof fails the self-test. Each fault is written so that every
+counterexample breaks the named property, since the solver may pick any one. The faults: the
+clear given priority over the event; the ``SYM_DROP`` event, or the residual cut, left out of
+the event; a write to ``STATUS`` ignored; the clear also decoded at another address; the bit set
+by reset; ``RES_DROP``'s clear losing to its event; ``ABANDONED`` counting late windows;
+``LATE_WINDOW`` wrapping at 0xFFFF; the bit
 read at ``STATUS[2]``; ``ID[15:8]`` left at 0x01; a late window counted outside windows; an
 abandon outside windows; the symbol unit's event on every drop scan; ``SYM_DROP`` leaving 0xFFFF
 on an event; ``SYM_DROP`` missing single drops; ``SYM_DROP``'s clear losing the cycle's count;
