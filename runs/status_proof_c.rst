@@ -107,6 +107,18 @@ targets gave the same three proofs and caught all 17 faults in 68 s::
     PASS fault 15 (SYM_DROP's base[15] stuck at 0 (the sign-off's survivor 13)): sby FAIL in 11 s, failed sym_counts sym_event_counts; expected sym_counts
     PASS self-test of the STATUS.error proof
 
+CI on a clean clone of 86dbd8c (16 faults) then failed the self-test: the wrapping counters,
+planted in the sequencer's shared saturating add, gave a counterexample on ``RES_DROP``'s
+properties and not on ``LATE_WINDOW``'s, which the fault named. The solver may pick any
+counterexample, so at a7734d0 each fault can break only the property it names, and the
+ambiguous clear fault became two. There, the same targets gave the same three proofs and caught
+all 18 faults in 71 s::
+
+    PASS fault 3 (write to STATUS ignored): sby FAIL in 2 s, failed error_cleared; expected error_cleared
+    PASS fault 4 (clear at another address): sby FAIL in 2 s, failed error_held; expected error_held
+    PASS fault 8 (LATE_WINDOW wraps at 0xFFFF): sby FAIL in 2 s, failed late_counts late_saturated; expected late_saturated
+    PASS self-test of the STATUS.error proof
+
 Both targets run in CI after the bench and coverage on the patched RTL, and in stepping C's own
 checks.
 

@@ -134,7 +134,7 @@ again on the same DEF, unless the row names another run.
 |---|---|---|---|---|
 | function | `STATUS[3]` error and `ID[15:8]` = 0x02 (interface, section Stepping C) | the whole bench on the patched RTL, with `registers_c` in the `registers` run's place: 12 of 12; the new case fails on stepping B's RTL | `make bench-c`; bench, gatesim | met |
 | coverage, mutants on the patched RTL | 90%; 26 of 30 and 14 of 20 | 99.75% lines, 98.63% branches; 27 of 30, control 18 of 20 | `make coverage-c`, `make mutants-c`; coverage, mutants | met |
-| `STATUS.error` at every alignment and at saturation | each case of the interface's table, section Stepping C | 18 properties of the bit and the four counters proved by induction from any state of the patched sequencer and symbol unit; from reset, no `LATE_WINDOW` or `ABANDONED` event meets a register write (assuming the front end's pointer holds 16 cycles after each step); 17 planted faults each fail their property, one of them the sign-off's survivor 13 (at ffb5018, after the release) | own checks `status-proof-c`, `status-proof-self-test-c`; run record STATUS.error proof | met, on the patched RTL |
+| `STATUS.error` at every alignment and at saturation | each case of the interface's table, section Stepping C | 18 properties of the bit and the four counters proved by induction from any state of the patched sequencer and symbol unit; from reset, no `LATE_WINDOW` or `ABANDONED` event meets a register write (assuming the front end's pointer holds 16 cycles after each step); 18 planted faults each fail their property, one of them the sign-off's survivor 13 (at a7734d0, after the release) | own checks `status-proof-c`, `status-proof-self-test-c`; run record STATUS.error proof | met, on the patched RTL |
 | masks | metal only; aim: Metal1 to Metal3 with Via1 and Via2 | the same cells in the same places, fill included; five layers changed (Metal1, Via1, Metal2, Via2, Metal3), Via3 to TopMetal1 unchanged | frozen (base layers, held layers), own check `eco-c-layers` | met |
 | spares used | nearest free spares of each type | 1 scan flip-flop, 8 AND-OR, 2 NAND, 2 NOR, 1 inverter, 3 mux, 1 buffer, in clusters 122, 137 and 138; 1,950 left, each still tied with open outputs | run record Stepping C; own check `spare-check-c` with its self-test (run outside the release run) | met |
 | new flip-flop | ungated clk leaf of at most 7 sinks, no late sink; core reset leaf; a clk chain 0 to 6 | leaf clknet_leaf_45_clk, 5 sinks before, at 2.518 ns with the new sink against the latest sink's 2.697 ns; reset leaf with 6 loads; chain 1, from 3,100 to 3,101 flops, hop hold +0.201 / +0.223 ns (shift, fast) | run record Stepping C | met |
@@ -218,7 +218,7 @@ Open, each with its best figure and cause:
   seen; a front-end reset within 16 cycles of a pointer step is outside the assumption. A
   `SYM_DROP` event meeting its clear is not proved impossible, and its count is kept either way.
   The sign-off's draw of mutants put none into the new status logic; nine faults planted by hand
-  there were each caught by the new case, and 17 planted in copies each fail the proof.
+  there were each caught by the new case, and 18 planted in copies each fail the proof.
 - Stepping C's views, its spare check and the stricter antenna deck ran on its released layout
   outside the release run: the spare check joined stepping C's own checks after the release
   commit, and the views and the deck are not part of `make release`.
@@ -276,7 +276,7 @@ with the proof's self-test (`make status-proof-c`, `make status-proof-self-test-
 minute). It then places the derivative, holds it to
 its own floorplan and scan targets and runs the sign-off's early check on its placed DEF. Each
 stage reruns only when its inputs' content changes. CI (`bash .ci/run`, empty HOME) on a clean
-clone of 94da1b1, the release commit, passed 23 of 23 steps in 14 minutes, and on a clean clone of 99a9b57, which adds stepping C's spare check and documents, 23 of 23 in 14 minutes; the commits after it change documents and records only.
+clone of 94da1b1, the release commit, passed 23 of 23 steps in 14 minutes, on a clean clone of 99a9b57, which adds stepping C's spare check and documents, 23 of 23 in 14 minutes, and on a clean clone of a7734d0, which adds the proof of `STATUS.error`, 25 of 25 in 16 minutes. On 86dbd8c it had failed the proof's self-test (run record STATUS.error proof).
 
 Every make target builds the main design unless `LAYOUT=pic_compact` names the derivative,
 which reads `flow/settings_compact.tcl` over the main design's settings, is timed with
