@@ -492,6 +492,19 @@ and supply straps lie within those blockages. The chip may route over the
 block only on TopMetal2, where it must draw its supply straps as above.
 Signal pins are reached from outside the outline, on their own layer.
 
+Metal density
+-------------
+
+The block carries no metal or active fill. Over its outline the kit's density
+rules find every metal and Activ below their minimum density: Metal1 28%,
+Metal2 13%, Metal3 18%, Metal4 14%, Metal5 10% against 35%, TopMetal1 6%
+against 25%, and Activ 34.9% against 35% (run record Metal density of
+stepping C). Because the abstract blocks Metal1 to TopMetal1 over the whole
+outline, the chip's fill step must be told to fill inside the block's outline
+on those layers, keeping the kit's fill spacing to the block's own shapes. The
+block's timing was signed off without fill, so the chip's timing must be run
+again with the fill extracted.
+
 Hand-off views
 --------------
 

@@ -252,7 +252,12 @@ Open, each with its best figure and cause:
   which moved a few registers by up to 1,700 um, so some chain hops are long (shift timing
   passes).
 - DRC ran without the kit's extra rules and its density rules, and the flow adds no metal
-  fill. The drop figures rest on an assumed chip grid (the integration notes, section Power).
+  fill. The kit's density deck, run alone on stepping C's released layout after the release,
+  finds every metal below its minimum density (Metal2 13.4% against 35%, TopMetal1 6.0%
+  against 25%) and Activ at 34.9% against 35%, so fill must be added inside the outline before
+  tape-out, and the timing was signed off without it (run record Metal density of stepping C;
+  the integration notes, section Metal density). The drop figures rest on an assumed chip grid
+  (the integration notes, section Power).
 - The hand-off models are written from the kit's Liberty files, while the sign-off times with
   the flow scripts' older copy. The views' check holds the early arcs' corner order output by
   output, and nothing holds the early times to the block's own minimum clock-to-output.
