@@ -29,8 +29,9 @@ TopMetal2   0.00%  25 to 70%
 
 Every metal and Activ fall short of their minimum, so the global rules M1.j to M5.j, TM1.c,
 TM2.c and AFil.g fail, and the window rules M2Fil.h to M5Fil.h fail in 33 to 35 windows each.
-TopMetal2 is the chip's layer over the block. Steppings A and B and the derivative have the
-same cells and nearly the same wiring, so they stand the same way; they were not run.
+TopMetal2 is the chip's layer over the block. Steppings A and B have the same cells and nearly
+the same wiring, so they stand the same way. The derivative holds the same logic in 15% less
+area, which scales Metal2 to about 16%, still far short. None of the three was run.
 
 The block therefore needs fill before tape-out. Its abstract blocks Metal1 to TopMetal1 over
 the whole outline, so a chip fill step that honours blockages leaves the block empty; the
