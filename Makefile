@@ -322,6 +322,14 @@ formal:
 	python3 formal/mutant_walk.py --build $(FORMAL_DIR) --revision 8cd2485 --task pdr
 	python3 formal/mutant_walk.py --build $(FORMAL_DIR) --revision work --task pdr
 
+# Proofs that survivors 17, 102 and 110 of the RTL 1.1 draw change nothing that the rest of the
+# block reads, and of the sequencer's and the lane's sides of their environments, each beside a
+# self-test that must fail. Outside CI: about four minutes on four solvers.
+.PHONY: formal-survivors
+
+formal-survivors:
+	python3 formal/survivors.py --build build/formal_survivors
+
 # register load activity and clock-gate duty of the bench's workload run on the RTL
 ACTIVITY_DIR = $(BUILD)/activity
 
