@@ -231,12 +231,16 @@ Open, each with its best figure and cause:
   never uses a stage-1 estimate. `tb/run_known_miss.sh` holds the case `stage2_source` to its
   failure. A fix needs stage 2 to trail by one window: 319 code rows against the 256 of the
   code RAM, or about 130 more cycles a window against the 62 left (the design review, R2-1).
-- Four mutants survive without a test (run record RTL 1.1): 13 (needs 32,768 dropped
-  symbols, over a minute of bench time), 17 and 110 (change no output), and 102, new in
-  1.1's draw (a lane's `context_active` without a reset, read only once a pass has loaded or
-  cleared it). None of these is proved by a tool. Survivor 20, believed unreachable in 1.0, is
-  now proved by SBY (`make formal`), but under three stated assumptions on how the sequencer
-  drives the lane, which are not proved.
+- Four mutants survive the sign-off's draw (run record RTL 1.1), which counts only its own
+  bench runs. Since d325ce8, after the release, each has a tool's answer outside it: 13
+  (32,768 dropped symbols, beyond the bench's time) is caught by the STATUS.error proof, and
+  17, 102 (both slots) and 110 are proved by miters to change no output of the block, 110 only
+  the first flags while their valid is low (`make formal-survivors`, outside CI, four minutes;
+  run record Proofs of the mutation survivors). Each proof of 102 and 110 rests on one property
+  of the other unit, which is proved on that unit; their composition is by reasoning on how
+  `pic` joins the two. Survivor 20, believed unreachable in 1.0, is proved by SBY
+  (`make formal`), but under three stated assumptions on how the sequencer drives the lane,
+  which are not proved.
 - The register comparison with RTL 1.1 proves 21,749 of 21,869 next states; 120 of 67,257
   compare points in the arithmetic rest on 20,000 random cycles. The proofs against release
   1.0's RTL hold `scan_en` at 0, read the gates as load enables, and leave 25 unread bits of
@@ -316,6 +320,7 @@ a second, partial run (run record Stepping C).
 
 Outside CI: `make equiv-release` and `make equiv-release-units` prove the working RTL against
 release 1.0's, `make formal` proves that mutant 20 of release 1.0 changes no lane output,
+`make formal-survivors` proves survivors 17, 102 and 110 of RTL 1.1 with their self-tests,
 `make activity` measures each register group's load activity and each clock gate's duty on
 the workload, `make power-units` splits a sign-off run's power by unit, register group and
 clock branch, `make drop-report` lists a sign-off run's worst drop points and the current around
@@ -343,7 +348,7 @@ tools/ names with their versions and steps. `make picture` also needs pngquant.
 | tests/cases/ | generated bench cases (samples, stimulus, expected outputs) |
 | constraints/ | one SDC per mode and stepping |
 | flow/ | floorplan, power grid, scan, placement, history fence, control trees, clock-tree, routing, ECO, spare-cell, stepping C and view scripts; the derivative's settings |
-| formal/ | the lane miter and proof of mutant 20; the properties of stepping C's `STATUS.error` and their proof job |
+| formal/ | the lane and sequencer miters and the proofs of the mutation survivors; the properties of stepping C's `STATUS.error` and their proof job |
 | tools/ | the tool layer: make include, synthesis script, wrappers |
 | scripts/ | the own checks (floorplan, clock tree, control trees, hold share, scan flush, reset, ECO, spares, stepping C's layers, views, the `STATUS.error` proof), stepping C's patch and routing, the activity and power tables, the feed points, the plan's schedule table |
 | signoff/ | the sign-off configurations of the three steppings and the derivative, and their locked limits |
