@@ -285,7 +285,7 @@ with the proof's self-test (`make status-proof-c`, `make status-proof-self-test-
 minute). It then places the derivative, holds it to
 its own floorplan and scan targets and runs the sign-off's early check on its placed DEF. Each
 stage reruns only when its inputs' content changes. CI (`bash .ci/run`, empty HOME) on a clean
-clone of 94da1b1, the release commit, passed 23 of 23 steps in 14 minutes, on a clean clone of 99a9b57, which adds stepping C's spare check and documents, 23 of 23 in 14 minutes, and on a clean clone of a7734d0, which adds the proof of `STATUS.error`, 25 of 25 in 16 minutes. On 86dbd8c it had failed the proof's self-test (run record STATUS.error proof).
+clone of 94da1b1, the release commit, passed 23 of 23 steps in 14 minutes, on a clean clone of 99a9b57, which adds stepping C's spare check and documents, 23 of 23 in 14 minutes, on a clean clone of a7734d0, which adds the proof of `STATUS.error`, 25 of 25 in 16 minutes, and on a clean clone of c5e1745, which adds the survivors' proofs outside CI, 25 of 25 in 15 minutes. On 86dbd8c it had failed the proof's self-test (run record STATUS.error proof).
 
 Every make target builds the main design unless `LAYOUT=pic_compact` names the derivative,
 which reads `flow/settings_compact.tcl` over the main design's settings, is timed with
