@@ -264,7 +264,8 @@ Open, each with its best figure and cause:
   (the integration notes, section Power).
 - The hand-off models are written from the kit's Liberty files, while the sign-off times with
   the flow scripts' older copy. The views' check holds the early arcs' corner order output by
-  output, and nothing holds the early times to the block's own minimum clock-to-output.
+  output, and `make views-compare`, outside the release run, holds each output's early clock to
+  output to flat timing of the routed layout (at most 5 ps optimistic, 1.9 ps seen).
 
 ## Building and testing
 
