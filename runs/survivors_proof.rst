@@ -118,7 +118,7 @@ What this does not cover
   under its enable; a multiclock search to about 185 steps did not end within 15 minutes.
 - The PDR runs are not exactly repeatable from run to run: an earlier form of the clear
   property, two assertions under ``abc pdr``, took from 29 s to over 15 minutes on the same
-  model. The helper invariant and induction replaced it, and the other PDR tasks took within
+  model. A strengthening invariant and induction replaced it, and the other PDR tasks took within
   10% of their times here in four runs.
 - The sign-off's mutation count still lists the three as survivors, since it reads its own runs
   and not these proofs. The task runs outside CI.
