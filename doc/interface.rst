@@ -230,9 +230,11 @@ The block processes windows only after a restart. A restart begins when
 ``CTRL.run`` is 1. The block waits until the front end is within chips 32 to 95
 of a window, takes that window's index ``W``, and sets
 ``wf0 = (W + 2) mod 300``. ``WINDOW[24:16]`` then shows ``wf0``. When
-``W`` is taken, the block clears every estimate and every soft-symbol sum,
-cuts a residual output in progress (``RES_DROP`` counts it) and drops the
-soft symbols not yet sent (not counted). The status counters keep their
+``W`` is taken, the block clears every estimate and every soft-symbol sum.
+A word waiting in the input buffer stays, and is decided against
+``m_low(u, wf0)`` once the intake opens. The block also cuts a residual output
+in progress (``RES_DROP`` counts it) and drops the soft symbols not yet sent
+(not counted). The status counters keep their
 values. From then on the estimate intake is open between windows. The block
 prepares the code generators and then sets ``STATUS.done``. The first window
 it processes is ``wf0``, at its tick, and every window after it follows in
@@ -314,7 +316,7 @@ then takes 8 cycles to move ``m_low(u)``, during which ``est_ready`` is 0.
 
 The block compares ``m`` with ``m_low(u)``, which is ``m_low(u, w_next)`` for
 the next window to be processed (``wf0`` after a restart, ``wf + 1`` once
-window ``wf`` has ended or been skipped). With ``dist = (m - m_low(u)) mod
+window ``wf`` has ended). With ``dist = (m - m_low(u)) mod
 Nsym(u)``:
 
 .. list-table::
@@ -345,7 +347,7 @@ user's enable.
 
 An estimate is in time when the block takes it before the tick of the first
 window that touches its symbol. For the latest such symbol (SF 128, seen at a
-delay of 63 chips) the tick comes 66 chips after the symbol's last chip has
+delay of 63 chips) the tick comes 193 chips after the symbol's last chip has
 arrived. An estimate that the block does not hold when a stage-1 term needs it
 is taken as zero, and ``MISSING_EST`` counts the term request. A finger
 requests a term for every symbol that it touches in the window, in its
@@ -440,7 +442,8 @@ one in which it is taken, and ``reg_ack`` comes in the fourth, or in the sixth
 for a read of a finger word. ``reg_ack`` is a one-cycle pulse, and
 ``reg_rdata`` is valid in that cycle (0 for a write). A read returns the value
 in the cycle before the acknowledge. Unmapped addresses read as 0 and ignore
-writes, and so do writes to read-only registers.
+writes, and so do writes to read-only registers. Bits outside a register's
+listed fields read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +553,7 @@ Finger ``f`` (0 to 63) is finger ``j`` of user ``u`` on antenna ``a``, with
    * - [62:56]
      - delay ``D`` in half chips, 0 to 127
    * - [55:48]
-     - 0
+     - unused: stored and read back, ignored by processing
    * - [47:36]
      - channel estimate, I, signed
    * - [35:24]
@@ -624,7 +627,9 @@ Where requests meet
      - The new window is skipped. ``LATE_WINDOW`` and ``RES_DROP`` count it,
        its code rows are still written, and the next tick starts the window
        after it. The same holds for a tick that comes while an earlier tick
-       still waits for its window to start.
+       still waits for its window to start. This needs ``clk`` far below its
+       rated frequency. Which estimates the block takes from the skip until
+       the next window has ended is then free.
    * - ``CTRL.run`` cleared
      - No window starts from the next tick on. Outputs already started go
        out in full.
