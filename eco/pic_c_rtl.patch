@@ -42,7 +42,7 @@
    logic [15:0] window_cycles_max;
    logic [8:0]  last_window;
    logic [8:0]  first_window;
-@@ -412,9 +414,9 @@
+@@ -405,9 +407,9 @@
    always_comb begin
      register_value = '0;
      case (port_addr)
@@ -54,7 +54,7 @@
        8'h03: register_value = {7'd0, first_window, 7'd0, last_window};
        8'h04: register_value = {16'd0, window_cycles_max};
        8'h05: register_value = {16'd0, late_window_count};
-@@ -1316,6 +1318,22 @@
+@@ -1339,6 +1341,22 @@
      return sum[16] ? 16'hffff : sum[15:0];
    endfunction
  
@@ -87,7 +87,7 @@
    input  logic                 clear_missing,
    input  logic                 clear_late,
    input  logic                 clear_stale,
-@@ -963,13 +964,18 @@
+@@ -965,13 +966,18 @@
      .count(stale_est)
    );
  

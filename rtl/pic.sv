@@ -304,13 +304,13 @@ module pic
   logic [4:0]  seg_sym [LANES];
   logic [39:0] seg_z [LANES];
   logic        seg_gnt [LANES];
-  logic        scan_busy;
+  logic        symbol_busy;
 
-  // The symbol unit sleeps only with the block stopped and its output sent.
+  // The symbol unit sleeps only with the block stopped and its work finished.
   logic symbol_enable;
   logic symbol_clk;
 
-  assign symbol_enable = run_level || scan_busy || !symbol_idle || symbol_restart || window_start || window_end || clear_missing || clear_late || clear_stale || clear_symdrop;
+  assign symbol_enable = run_level || symbol_busy || !symbol_idle || symbol_restart || window_start || window_end || clear_missing || clear_late || clear_stale || clear_symdrop;
 
   pic_clock_gate u_symbol_gate (
     .clk(clk),
@@ -333,7 +333,7 @@ module pic
     .window_index(window_index),
     .stage2(stage2),
     .window_end(window_end),
-    .scan_busy(scan_busy),
+    .busy(symbol_busy),
     .intake_enable(intake_enable),
     .est_valid(est_valid),
     .est_data(est_data),

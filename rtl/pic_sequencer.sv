@@ -324,22 +324,15 @@ module pic_sequencer
   logic        scan_read;
   logic [5:0]  scan_addr;
   logic        loader_read;
-  logic [5:0]  loader_addr;
 
   always_comb begin
     table_en = 1'b0;
     table_we = 1'b0;
-    table_addr = port_addr[6:1];
-    table_wdata = {port_wdata, finger_low};
     if (port_state == PORT_EXECUTE && port_addr[7]) begin
       table_en = !port_we || port_addr[0];
       table_we = port_we && port_addr[0];
-    end else if (scan_read) begin
+    end else if (scan_read || loader_read) begin
       table_en = 1'b1;
-      table_addr = scan_addr;
-    end else if (loader_read) begin
-      table_en = 1'b1;
-      table_addr = loader_addr;
     end
   end
 
@@ -780,14 +773,19 @@ module pic_sequencer
   logic [15:0] window_cycles;
   logic        cycles_running;
 
-  always_comb begin
-    pick = '0;
+  // lowest finger of a group mask
+  function automatic logic [4:0] first_set(input logic [31:0] mask);
+    logic [4:0] position;
+    position = '0;
     for (int b = 31; b >= 0; b--) begin
-      if (group_left[b]) begin
-        pick = 5'(b);
+      if (mask[b]) begin
+        position = 5'(b);
       end
     end
-  end
+    return position;
+  endfunction
+
+  assign pick = first_set(group_left);
 
   // mask of the fingers of one group on one stream
   function automatic logic [31:0] members(input logic [31:0] mask, input logic [2:0] groups [USERS], input logic [2:0] group);
@@ -810,7 +808,27 @@ module pic_sequencer
   assign loader_read = (load_state == LOAD_FINGERS) && group_left != 32'd0;
   assign load_members = (group_count[load_pass.stream] == 4'd0) ? 32'd0 : members(stream_mask[load_pass.stream], user_group[load_pass.stream], load_pass.group);
   assign load_next = pass_next(load_pass, group_count);
-  assign loader_addr = {pick[4:2], load_pass.stream[1], pick[1:0]};
+
+  // The finger table's address and write data pins are driven from flip-flops without a reset,
+  // set one cycle ahead of the access, so that a core reset meeting a write can drop it but
+  // never move it to another row. A port access never overlaps a window, so it takes the
+  // last branch.
+  logic [4:0] pick_next;
+
+  assign pick_next = (load_state == LOAD_WAIT) ? first_set(load_members) : first_set(group_left & ~(32'd1 << pick));
+
+  always_ff @(posedge clk) begin
+    table_wdata <= {port_wdata, finger_low};
+    if (window_begin) begin
+      table_addr <= '0;
+    end else if (scan_read) begin
+      table_addr <= scan_addr + 6'd1;
+    end else if (load_state == LOAD_WAIT || load_state == LOAD_FINGERS) begin
+      table_addr <= {pick_next[4:2], load_pass.stream[1], pick_next[1:0]};
+    end else begin
+      table_addr <= port_addr[6:1];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1025,7 +1043,11 @@ module pic_sequencer
       dispatch_parity <= 1'b0;
       candidate_valid <= 1'b0;
       stall_second <= 1'b0;
-      stage2 <= 1'b0;
+      // A flush keeps the stage, because the symbol unit can still hold terms and segments
+      // of it. The next window start clears it.
+      if (window_begin) begin
+        stage2 <= 1'b0;
+      end
       turn_count <= '0;
       slot_draining[0] <= 1'b0;
       slot_draining[1] <= 1'b0;
@@ -1273,7 +1295,8 @@ module pic_sequencer
   assign code_gen_start = restart_rows || window_rows;
   assign code_gen_count = restart_rows ? 8'(WINDOW_CHIPS + LOOKBACK) : 8'(WINDOW_CHIPS);
   assign window_low = window_index[1:0];
-  assign passes_active = (window_state == WINDOW_PASSES) || (window_state == WINDOW_HISTORY);
+  // The chips of an abandoned pass still reach the banks in the flush cycle.
+  assign passes_active = (window_state == WINDOW_PASSES) || (window_state == WINDOW_HISTORY) || flush;
 
   // lane clocks run for the window's lanes in use, and for a clear
   always_comb begin

@@ -20,7 +20,7 @@ module pic_symbol_unit
   input  logic [8:0]           window_index,
   input  logic                 stage2,
   input  logic                 window_end,
-  output logic                 scan_busy,
+  output logic                 busy,
   input  logic                 intake_enable,
   input  logic                 est_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -800,7 +800,9 @@ module pic_symbol_unit
     end
   end
 
-  assign scan_busy = end_pending || (control == CONTROL_ADVANCE && advance_output) || (scan_state != SCAN_IDLE);
+  // Work left once the block stops: an event or window move, the output scan, a symbol on
+  // offer, an estimate being decided, or a stage change not yet taken in.
+  assign busy = any_pending || (control == CONTROL_ADVANCE) || (scan_state != SCAN_IDLE) || sym_valid || (buffer == BUFFER_NEW) || (eval_phase != 2'd0) || (stage2 != stage2_held);
 
   // carry read ports, shared by stage and by the scan
   assign carry1_user = stage2_held ? tb_user : pd_user;
