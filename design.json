@@ -35,16 +35,16 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload_peak",
       "+test=delay63",
-      "+test=split",
+      "+test=split_reset",
       "+test=streams",
-      "+test=estimates",
+      "+test=estimates_restart",
       "+test=finger_move",
-      "+test=fe_reset",
+      "+test=fe_reset_output",
       "+test=core_reset",
       "+test=resets",
-      "+test=backpressure",
+      "+test=backpressure_restart",
       "+test=registers",
       "+test=resets +seed=7 +fe_drift_ps=1"
     ]

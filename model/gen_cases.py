@@ -30,6 +30,16 @@ FINAL_END = 150
 END_RESET_OFFSET = 272
 MOVED_DELAY = 6
 ROUNDING_REACH = 96
+# chips from a restart taking W to the end of its preparation, with margin
+RESTART_DONE = 340
+# Front-end resets listed 8 chips after a tick and held back by this many front-end cycles, so that
+# the hold reaches the core near cycle 395 of the window, in stage 1 of fe_reset's light load (cycles
+# 68 to 632), and near cycle 1,745, in stage 2 of split's load (cycles 1,197 to 2,317 at 16 lanes and
+# 1,218 to 2,359 at 24).
+STAGE1_RESET_OFFSET = 43
+STAGE2_RESET_OFFSET = 403
+INTAKE_FILLERS = 4
+ACCESS_FILLERS = 3
 
 
 def read_lanes(path=ROOT / "rtl" / "pic_pkg.sv"):
@@ -102,6 +112,10 @@ class Case:
         self.estimate_gain = {}
         self.renumbered = []
         self.rounding_finger = None
+        # users of the segments that a front-end reset began with a new configuration
+        self.segment_users = {}
+        # chips from which the noise is drawn anew, so that the chips before keep another case's samples
+        self.noise_split = None
 
     # configuration
 
@@ -116,9 +130,20 @@ class Case:
         return (user["code"], pm.user_config_word(user["enable"], user["sf_code"], user["index"],
                                                   user["w1"], user["w2"]))
 
-    def gain(self, magnitude):
-        phase = self.rng.uniform(0, 2 * np.pi)
-        size = magnitude * self.rng.uniform(0.8, 1.2)
+    def users_of(self, segment):
+        return self.segment_users.get(segment, self.users)
+
+    def change_users(self, segment, users):
+        """New users from a segment on, while the earlier segments keep theirs."""
+        for earlier in range(segment):
+            self.segment_users.setdefault(earlier, copy.deepcopy(self.users))
+        self.users = users
+        self.segment_users[segment] = users
+
+    def gain(self, magnitude, rng=None):
+        rng = self.rng if rng is None else rng
+        phase = rng.uniform(0, 2 * np.pi)
+        size = magnitude * rng.uniform(0.8, 1.2)
         return complex(size * np.cos(phase), size * np.sin(phase))
 
     def finger_words(self, fingers):
@@ -214,11 +239,15 @@ class Case:
         self.bits = []
         self.estimate_draws = []
         bounds = self.segments + [total]
+        split_after = None
+        if self.noise_split is not None:
+            split_after = max(i for i, start in enumerate(self.segments) if start < self.noise_split)
         for segment in range(len(self.segments)):
             start, stop = bounds[segment], bounds[segment + 1]
+            users = self.users_of(segment)
             bits = {}
             draws = {}
-            for number, user in enumerate(self.users):
+            for number, user in enumerate(users):
                 nsym = pm.FRAME_CHIPS // (16 << user["sf_code"])
                 bits[number] = self.rng.choice((-1, 1), size=nsym)
                 draws[number] = self.rng.normal(size=nsym)
@@ -234,7 +263,7 @@ class Case:
                 frame_chips = np.arange(low, high)
                 for finger, (delay, g) in epoch["fingers"].items():
                     number = finger >> 3
-                    user = self.users[number]
+                    user = users[number]
                     if not user["enable"]:
                         continue
                     sf = 16 << user["sf_code"]
@@ -243,7 +272,12 @@ class Case:
                     symbols = bits[number][code_chips // sf]
                     stream = 2 * ((finger >> 2) & 1) + (delay & 1)
                     streams[stream, start + frame_chips] += symbols * g * (code_i[code_chips] + 1j * code_q[code_chips])
-        noise = self.rng.normal(scale=self.noise, size=(4, total, 2))
+            if segment == split_after:
+                noise_before = self.rng.normal(scale=self.noise, size=(4, self.noise_split, 2))
+        if self.noise_split is None:
+            noise = self.rng.normal(scale=self.noise, size=(4, total, 2))
+        else:
+            noise = np.concatenate((noise_before, self.rng.normal(scale=self.noise, size=(4, total - self.noise_split, 2))), axis=1)
         real = np.clip(np.round(streams.real + noise[:, :, 0]), -128, 127).astype(np.int64)
         imag = np.clip(np.round(streams.imag + noise[:, :, 1]), -128, 127).astype(np.int64)
         clipped = int(np.sum(np.abs(streams.real) > 127) + np.sum(np.abs(streams.imag) > 127))
@@ -275,7 +309,7 @@ class Case:
             segment = self.segments.index(entry["base"])
             latest = [r for r in restarts if r["chip"] <= entry["chip"]][-1]
             first = latest["first"] == window and latest["base"] == entry["base"]
-            for number, user in enumerate(self.users):
+            for number, user in enumerate(self.users_of(segment)):
                 if not user["enable"]:
                     continue
                 sf = 16 << user["sf_code"]
@@ -951,9 +985,214 @@ def case_stage2_source(lanes):
     return case
 
 
+# cases that continue another one
+
+def extend(case, name, note, seed):
+    """Continue a case past its end, so that its stimulus, samples and expected outputs come first unchanged.
+    The continuation draws its own random values from the generator returned."""
+    case.name = name
+    case.note += note
+    case.noise_split = case.end + MARGIN_CHIPS
+    return np.random.RandomState(seed)
+
+
+def following_window(case):
+    """The window that ticks after the last one of the case, and its front-end origin. It starts before
+    the case's end, so it runs only in the continuation."""
+    base = case.segments[-1]
+    last, rest = divmod(case.end - FINAL_END - base - pm.TICK_OFFSET, pm.WINDOW_CHIPS)
+    assert rest == 0, f"{case.name} does not end as finish() ends a case"
+    return last + 1, base
+
+
+def drop_estimates(case, window, base):
+    """The window's estimates would come before the end of the case that is continued, so none is sent."""
+    segment = case.segments.index(base)
+    for number, user in enumerate(case.users_of(segment)):
+        if user["enable"]:
+            sf = 16 << user["sf_code"]
+            for count in range((pm.WINDOW_CHIPS * window - 1) // sf + 1, (pm.WINDOW_CHIPS * window + pm.WINDOW_CHIPS - 1) // sf + 1):
+                case.dropped.add((segment, number, count))
+
+
+def new_segment(case, chip, offset=None):
+    """A front-end reset, with the channel of the segment before it."""
+    case.front_end_reset(chip, 4, offset)
+    previous = [e for e in case.epochs if e["segment"] == len(case.segments) - 2]
+    case.epochs.append(dict(max(previous, key=lambda e: e["start"]), segment=len(case.segments) - 1, start=0))
+
+
+def window_chip(chip, base=0, at=10):
+    """A chip at a given distance into the first window that begins at or after chip."""
+    return base + -(-(chip - base) // pm.WINDOW_CHIPS) * pm.WINDOW_CHIPS + at
+
+
+def restart_taken(run, base=0):
+    """The chip at which a restart that run is set at takes W."""
+    return base + pm.WINDOW_CHIPS * sampled_window(run - base) + pm.SAMPLE_WINDOW[0]
+
+
+def case_backpressure_restart(lanes):
+    case = case_backpressure(lanes)
+    extend(case, "backpressure_restart", ", then a soft symbol on offer across a restart by a run write and one by a "
+           "front-end reset, each taken once after run is cleared", 113)
+    window, base = following_window(case)
+    drop_estimates(case, window, base)
+
+    # The first symbol of the window stays on offer, and run is cleared as the window ends.
+    stop = case.end
+    case.add(stop, "SYMREADY", value=0)
+    case.write(stop, pm.CTRL, 0)
+
+    # A restart by a run write drops the window's other symbols. Once it is done, run is cleared and the
+    # decoder takes the symbol.
+    run = window_chip(stop + 100)
+    case.write(run, pm.CTRL, 1)
+    done = restart_taken(run) + RESTART_DONE
+    case.read(done, pm.STATUS, mask=0x1)
+    case.write(done, pm.CTRL, 0)
+    case.add(done + 10, "SYMREADY", value=1)
+
+    # The same with the restart from a front-end reset while run is 1, after the first window of a restart
+    run = window_chip(done + 20)
+    case.write(run, pm.CTRL, 1)
+    first = sampled_window(run) + 2
+    case.add(tick(first) - 10, "SYMREADY", value=0)
+    reset = tick(first) + 110
+    new_segment(case, reset)
+    done = restart_taken(reset + 1, reset) + RESTART_DONE
+    case.read(done, pm.STATUS, mask=0x1)
+    case.write(done, pm.CTRL, 0)
+    case.add(done + 10, "SYMREADY", value=1)
+
+    # The bench counts the symbols missing before the next one received, or at the end, as drops unless a
+    # reset came before, and a restart drops symbols without counting them. An idle front-end reset
+    # therefore closes the case.
+    new_segment(case, done + 20)
+    case.read(done + 40, pm.STATUS, mask=0x3)
+    case.end = done + 60
+    return case
+
+
+def case_estimates_restart(lanes):
+    case = case_estimates(lanes)
+    extend(case, "estimates_restart", ", then an estimate taken in the cycle in which a write clears run, "
+           "decided at the spreading factor of its transfer before a restart at another one", 114)
+    window, base = following_window(case)
+    drop_estimates(case, window, base)
+
+    # An SF-32 estimate 5 symbols ahead of the next window is taken one cycle before a write clears run,
+    # so that its decision ends after the write. The block takes an estimate every fifth cycle and a
+    # register access every sixth, so four estimates and three reads ahead of them put the estimate two
+    # cycles after the port takes the write. The user then moves to SF 16 and the block restarts, which
+    # clears the stored words.
+    number = 1
+    user = case.users[number]
+    assert user["sf_code"] == 1
+    between = tick(window, base) + 110
+    case.write(between - 5, pm.STALE_EST, 0)
+    low = pm.symbol_low(32, (window + 1) % pm.FRAME_WINDOWS)
+    for ahead in range(INTAKE_FILLERS):
+        case.add(between, "E", word=pm.estimate_word(number, low + 6 + ahead, 100 + ahead), ahead=True)
+    case.add(between, "E", word=pm.estimate_word(number, low + 5, 321), ahead=True)
+    for address in (pm.USER_CFG + number, pm.STALE_EST, pm.LATE_EST)[:ACCESS_FILLERS]:
+        case.read(between, address)
+    case.write(between, pm.CTRL, 0)
+    case.write(between, pm.USER_CFG + number, pm.user_config_word(1, 0, user["index"], user["w1"], user["w2"]))
+    run = window_chip(between + 1, base)
+    case.write(run, pm.CTRL, 1)
+    taken = restart_taken(run, base)
+    for address in (pm.STALE_EST, pm.LATE_EST):
+        case.read(taken + 10, address)
+    case.read(taken + 10, pm.USER_CFG + number)
+    case.write(taken + 10, pm.CTRL, 0)
+    case.write(taken + 10, pm.USER_CFG + number, pm.user_config_word(1, 1, user["index"], user["w1"], user["w2"]))
+    case.read(taken + 11, pm.STALE_EST)
+    case.end = taken + 60
+    return case
+
+
+def case_fe_reset_output(lanes):
+    case = case_fe_reset(lanes)
+    extend(case, "fe_reset_output", ", then a window's residual held into the next window's passes and a "
+           "front-end reset in that window's first stage", 115)
+    window, base = following_window(case)
+    drop_estimates(case, window, base)
+    # The residual of the window after it waits in the output while the passes of the next window run,
+    # and a front-end reset abandons that window in stage 1.
+    held = window + 1
+    case.add(tick(held, base) + 4, "RESREADY", value=0)
+    reset = tick(held + 1, base) + 8
+    case.add(reset, "RESREADY", value=1)
+    new_segment(case, reset, STAGE1_RESET_OFFSET)
+    case.read(reset, pm.ABANDONED)
+    case.read(reset, pm.STATUS, mask=0x5)
+    finish(case, 3, base=reset, reads=[(pm.ABANDONED, None), (pm.WINDOW, None)])
+    return case
+
+
+def case_split_reset(lanes):
+    case = case_split(lanes)
+    extend(case, "split_reset", ", then a front-end reset in stage 2 of a window", 116)
+    window, base = following_window(case)
+    drop_estimates(case, window, base)
+    # The model keeps no count of a window that is abandoned, so the reset comes a window later, where every
+    # estimate is in time and no term request is counted.
+    reset = tick(window + 2, base) + 8
+    new_segment(case, reset, STAGE2_RESET_OFFSET)
+    case.read(reset, pm.ABANDONED)
+    case.read(reset, pm.STATUS, mask=0x5)
+    finish(case, 3, base=reset, reads=[(pm.ABANDONED, None), (pm.MISSING_EST, None)])
+    return case
+
+
+def peak_channel(case, rng, lanes):
+    """Four fingers per antenna for each user, LANES + 1 of each antenna's on phase 0, at chip delays that are
+    not multiples of 16, so that every finger meets nine SF-16 symbols a window."""
+    split, _ = worst_split(lanes)
+    phase0 = [4 - count for count in split]
+    delays = [d for d in range(64) if d % 16]
+    fingers = {}
+    for number in range(pm.USERS):
+        for antenna in range(2):
+            chips = rng.choice(delays, size=4, replace=False)
+            for j in range(4):
+                parity = 0 if j < phase0[number] else 1
+                fingers[8 * number + 4 * antenna + j] = (2 * int(chips[j]) + parity, case.gain(5, rng))
+    return fingers
+
+
+def case_workload_peak(lanes):
+    case = case_workload(lanes)
+    rng = extend(case, "workload_peak", ", then the worst load: eight SF-16 users with 64 fingers, LANES + 1 of "
+                 "each antenna's on phase 0, every finger meeting nine symbols a window", 117)
+    window, base = following_window(case)
+    drop_estimates(case, window, base)
+    case.write(case.end, pm.CTRL, 0)
+
+    # new users from a front-end reset on, so that the samples follow them
+    reset = tick(window, base) + 110
+    case.front_end_reset(reset, 4)
+    segment = len(case.segments) - 1
+    users = []
+    for number in range(pm.USERS):
+        users.append(dict(enable=1, code=int(rng.randint(1, 1 << 24)), sf_code=0, index=int(rng.randint(0, 16)),
+                          w1=96, w2=120))
+    case.change_users(segment, users)
+    fingers = peak_channel(case, rng, lanes)
+    case.configure_users(reset + 1, run=False)
+    case.set_fingers(reset + 1, fingers, segment=segment)
+    case.write(reset + 1, pm.WINDOW_CYCLES_MAX, 0)
+    case.write(reset + 1, pm.CTRL, 1)
+    case.flags = ["figures"]
+    finish(case, 6, base=reset, reads=[(pm.MISSING_EST, None), (pm.LATE_EST, None), (pm.WINDOW_CYCLES_MAX, 0)])
+    return case
+
+
 BUILDERS = [case_workload, case_delay63, case_split, case_streams, case_estimates, case_finger_move,
             case_fe_reset, case_core_reset, case_resets, case_backpressure, case_registers,
-            case_stage2_source]
+            case_stage2_source, case_workload_peak, case_backpressure_restart, case_estimates_restart,
+            case_fe_reset_output, case_split_reset]
 
 
 def generate(folder, lanes, names=None, verbose=True):

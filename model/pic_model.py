@@ -639,6 +639,12 @@ class Timeline:
                     event["value"] = pic.read(event["address"])
                 elif kind == "E":
                     queue.append(event)
+                    # A word offered in the cycle in which the access listed after it is taken is
+                    # transferred first, and decided on the configuration of that cycle.
+                    if event.get("ahead"):
+                        while queue and pic.offer_estimate(queue[0]["word"]):
+                            queue[0]["taken"] = chip
+                            queue.popleft()
                 elif kind == "SKIP":
                     # the bench sends these chips faster than real time, so nothing may run
                     if pic.run or queue:

@@ -508,6 +508,60 @@ def test_code_writes_while_running():
     return failures
 
 
+def test_estimate_ahead():
+    """An estimate taken in the cycle of a write that clears run is decided at the spreading factor of its
+    transfer, worked by hand for an SF-32 user that then moves to SF 16."""
+    failures = []
+    for ahead, stale in ((True, 0), (False, 1)):
+        events = [dict(chip=0, kind="W", address=pm.USER_CFG, data=pm.user_config_word(1, 1, 0, 128, 128)),
+                  dict(chip=0, kind="W", address=pm.CTRL, data=1),
+                  # W is taken at chip 32 and window 2 comes first, which starts at SF-32 symbol 6
+                  dict(chip=200, kind="E", word=pm.estimate_word(0, 11, 5), ahead=ahead),
+                  dict(chip=200, kind="W", address=pm.CTRL, data=0),
+                  dict(chip=200, kind="W", address=pm.USER_CFG, data=pm.user_config_word(1, 0, 0, 128, 128)),
+                  # W is taken at once, and window 4 starts at SF-16 symbol 28
+                  dict(chip=300, kind="W", address=pm.CTRL, data=1),
+                  dict(chip=310, kind="R", address=pm.STALE_EST)]
+        pm.Timeline(pm.Pic(16), np.zeros(2 * 404, dtype=np.int64)).run(events, 400)
+        if events[-1]["value"] != stale:
+            failures.append(f"STALE_EST with the estimate {'ahead of' if ahead else 'behind'} the write")
+    return failures
+
+
+def test_continues(first, builder, lanes):
+    """A case that continues another begins with it: its stimulus, samples and expected outputs."""
+    import gen_cases
+    failures = []
+    before = first(lanes).build()
+    after = builder(lanes).build()
+    lines = [line for line in before.stimulus_lines() if not line.startswith(("#", "END"))]
+    if [line for line in after.stimulus_lines() if not line.startswith("#")][:len(lines)] != lines:
+        failures.append("stimulus")
+    samples = 2 * (before.end + gen_cases.MARGIN_CHIPS)
+    if list(after.words[:samples]) != list(before.words):
+        failures.append("samples")
+    if after.pic.res_words[:len(before.pic.res_words)] != before.pic.res_words:
+        failures.append("expected residual")
+    if after.pic.sym_words[:len(before.pic.sym_words)] != before.pic.sym_words:
+        failures.append("expected soft symbols")
+    return failures
+
+
+def continued_cases(lanes):
+    import gen_cases
+    pairs = ((gen_cases.case_workload, gen_cases.case_workload_peak),
+             (gen_cases.case_backpressure, gen_cases.case_backpressure_restart),
+             (gen_cases.case_estimates, gen_cases.case_estimates_restart),
+             (gen_cases.case_fe_reset, gen_cases.case_fe_reset_output),
+             (gen_cases.case_split, gen_cases.case_split_reset))
+    tests = []
+    for first, builder in pairs:
+        name = builder.__name__[len("case_"):]
+        tests.append((f"{name} begins with {first.__name__[len('case_'):]}",
+                      lambda first=first, builder=builder: test_continues(first, builder, lanes)))
+    return tests
+
+
 def break_masked_taps():
     """Use y(i+5) for y(i+6) in the masked c_long,2, to show that the comparison fails."""
     original = pm.scrambling_bits
@@ -539,7 +593,8 @@ def main():
         ("estimate intake and restart", test_intake),
         ("estimate intake across the frame end", test_frame_end_intake),
         ("code numbers written while running", test_code_writes_while_running),
-    ]
+        ("estimate taken with a write that clears run", test_estimate_ahead),
+    ] + continued_cases(args.lanes)
     passed = 0
     failed = 0
     for name, test in tests:
