@@ -374,7 +374,7 @@ coverage:
 # and runs the sign-off's early check on its placed layout. Stepping C's patches are applied to copies,
 # its model, bench and coverage run on them, and STATUS.error is proved on them with the proof's
 # self-test.
-CI_STEPS = tools model bench coverage mutants model-c bench-c coverage-c status-proof-c status-proof-self-test-c fourstate known-miss synth equiv floorplan place floorplan-check scan-shift gate-reset gatesim-self-test equiv-place early \
+CI_STEPS = tools model bench coverage mutants model-c bench-c coverage-c status-proof-c status-proof-self-test-c fourstate known-miss synth finger-table-check finger-table-check-self-test equiv floorplan place floorplan-check scan-shift gate-reset gatesim-self-test equiv-place early \
   compact-place compact-floorplan-check compact-early
 
 compact-%:
@@ -474,4 +474,4 @@ release:
 	test $$failed -eq 0
 
 # stepping B and the hand-off views
-include mk/eco.mk mk/signoff_b.mk mk/compact.mk mk/views.mk mk/equiv_release.mk mk/pic_c.mk mk/pic_c_bench.mk
+include mk/eco.mk mk/signoff_b.mk mk/compact.mk mk/views.mk mk/equiv_release.mk mk/pic_c.mk mk/pic_c_bench.mk mk/finger_table_check.mk
