@@ -373,44 +373,73 @@ Below 16 lanes the goal cannot be met at all. At 12 lanes the worst split takes
 3,072 x 12 / 16 = 2,304, which is over 2,300. At 13 to 15 lanes the scaled
 span with no overhead is 2,496 to 2,880.
 
-The workload run measures the span with the 17/15 split on both antennas, a
-finger at delay 63 and users at SF 16 to 64:
+The goal is measured on the worst legal load, in the bench run ``workload_peak``,
+whose figure the sign-off reads. Every user is at SF 16 and all 64 fingers are
+enabled, with 17 fingers on phase 0 and 15 on phase 1 on each antenna (25 and 7
+at 24 lanes), and no finger delay on a 16-chip boundary, so that every finger
+touches nine symbols a window. The estimates come in time. The workload run,
+which also gives the power, has users at SF 16 to 64 with the 17/15 split and a
+finger at delay 63.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 20 16 16 18
+   :widths: 10 20 10 16 10 16 18
 
    * - lanes
+     - load
      - passes
      - ``window_cycles``
      - ``P``
      - scaled span
      - goal
+   * - 16
+     - worst legal load
+     - 16
+     - 2,355
+     - 19.2
+     - 2,355
+     - missed
+   * - 24
+     - worst legal load
+     - 16
+     - 2,883
+     - 52.2
+     - 2,883
+     - missed
    * - 12
+     - workload
      - 24
      - 3,264
      - 8.0
      - 2,448
      - missed
    * - 16
+     - workload
      - 16
      - 2,238
      - 11.9
      - 2,238
      - met
    * - 24
+     - workload
      - 8
      - 1,222
      - 24.8
      - 1,222
      - met
 
-At 16 lanes the 190 cycles of overhead are 27 cycles of first setup, a 56-cycle
-stage turn, a 29-cycle final drain, 48 cycles of gaps between passes on one
-antenna and about 30 stall cycles. At 24 lanes the workload's split fits each
-stream into one pass, so that row does not show the 25/7 split, which would
-take 16 passes. The 12-lane and 24-lane figures come from builds with
-``LANES`` set to those values.
+The goal is therefore missed at 16 and at 24 lanes. The symbol unit takes one
+term and one segment a cycle, and a full pass of the worst load sends nine
+segments a lane, which is 144 at 16 lanes and 216 at 24 against a pass of 128
+chips. At 24 lanes the 25/7 split needs as many passes as 16 lanes do, each
+with more segments, so the 24-lane build is the slower one. Meeting the goal
+would need a symbol unit that takes more than one segment a cycle.
+
+At 16 lanes the 190 cycles of the workload's overhead are 27 cycles of first
+setup, a 56-cycle stage turn, a 29-cycle final drain, 48 cycles of gaps between
+passes on one antenna and about 30 stall cycles. The 12-lane and 24-lane
+figures come from builds with ``LANES`` set to those values, and the figures of
+the worst load from seeds 1 to 8, which all gave the same span.
 
 Before the RTL we estimated the schedule with ``scripts/pass_schedule.py``,
 which follows the rules above with every user at SF 16, fingers at delays 1
@@ -723,8 +752,10 @@ synchronizers pass their pins straight through and every clock gate is open
 through its test enable. There is one clock gate for each lane, on during a
 clear and, for the lanes that the window uses, during its passes. One gate
 serves the code generators, on while they are busy or asked to start, and one
-the symbol unit, on while ``CTRL.run`` is 1, while it is busy and for each
-pulse to it.
+the symbol unit, on while ``CTRL.run`` is 1 and for each pulse to it. Once the
+run bit is cleared, that gate stays open for as long as the unit has work left:
+an event or a window move, the output scan, a soft symbol on offer, an
+estimate word being decided, or a stage change not yet taken in.
 
 Behind these, release 1.1 gates the register groups that hold most of the
 time. Each gate's enable is the OR of the conditions under which the group's
