@@ -17,7 +17,7 @@ set SPARE_FLOPS 2
 set SPARE_TIE sg13g2_tielo
 set SPARE_PITCH 175.0
 set SPARE_AREA_LIMIT 2.0
-set SPARE_REACH 60.0
+set SPARE_REACH 70.0
 
 proc master_area {name} {
   set master [[ord::get_db] findMaster $name]
