@@ -387,14 +387,6 @@ foreach gate $eco_gates {
     }
   }
 }
-# The changed registers take their new D first, so that their old D nets show the pins they keep.
-foreach rewire_item $eco_rewires {
-  lassign $rewire_item register pin source
-  if {$register ne "new"} {
-    rewire [[find_object Inst $register] findITerm $pin] [dict get $outputs [lindex $source 1]]
-    puts $choices "$register/$pin <- [[dict get $outputs [lindex $source 1]] getName]"
-  }
-}
 set placed [dict create]
 foreach rewire_item $eco_rewires {
   lassign $rewire_item register pin source
@@ -426,7 +418,8 @@ proc pick_net {nets point} {
 }
 # An existing net whose nearest pin lies far from the spare that it feeds gets a spare buffer in the
 # first half of the way, since its driver was sized for its old loads alone and a long new branch
-# would break the transition limit. Every load of the patch on that net shares the buffer.
+# would break the transition limit. Every load of the patch on that net shares the buffer, whose
+# output net is named after the gate pin that asked first, since one gate can need two.
 set REPEAT_REACH [expr {200 * $dbu}]
 set repeats [dict create]
 proc repeated {net point label} {
@@ -550,7 +543,7 @@ foreach gate [lreverse $eco_gates] {
     switch [lindex $source 0] {
       net {
         set net [pick_net [lindex $source 1] $spare_point]
-        set net [repeated $net $spare_point $name]
+        set net [repeated $net $spare_point ${name}_[string tolower $pin]]
       }
       gate {set net [dict get $outputs [lindex $source 1]]}
       register {set net $register_net}
@@ -566,6 +559,16 @@ foreach gate [lreverse $eco_gates] {
     }
   }
   puts $choices "gate $name ($function) on [$spare getName] ($kind) at ([um [lindex $spare_point 0]], [um [lindex $spare_point 1]]) um, [um $reach] um from its target: [join $wiring {, }]"
+}
+
+# The changed registers take their new D once the gates are placed. Until then an old D net still
+# shows the register's pin, where its wire ends and where a patch gate that reads it joins that wire.
+foreach rewire_item $eco_rewires {
+  lassign $rewire_item register pin source
+  if {$register ne "new"} {
+    rewire [[find_object Inst $register] findITerm $pin] [dict get $outputs [lindex $source 1]]
+    puts $choices "$register/$pin <- [[dict get $outputs [lindex $source 1]] getName]"
+  }
 }
 
 # the new register

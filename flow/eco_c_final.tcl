@@ -1,5 +1,5 @@
 # SPLICED_DEF: the edited layout with the changed nets' wires spliced in
-# MENDABLE_NETS: file of the changed nets whose wires lie on Metal1 to Metal3 alone
+# MENDABLE_NETS: file of the nets on Metal1 to Metal4 alone that a mend may route again
 # ECO_HOOKS: the router's own commands under neutral names
 # RESULTS_DIR: folder that gets the layout, its netlist and parasitics, and the reports
 set flow_dir [file dirname [file normalize [info script]]]
@@ -27,12 +27,15 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set violations [count_route_violations $reports/final_drt_check.rpt]
 
 # Violations that the scratch route could not see (its kept wires stood as ports there) are mended
-# on the spliced layout: the changed nets that they name and that lie on the five masks alone are
-# routed again there, with every other net held.
+# on the spliced layout: the nets that they name and that lie on the seven masks alone are routed
+# again there, with every other net held.
 set handle [open $::env(MENDABLE_NETS)]
-set mendable [split [string trim [read $handle]] \n]
+set mendable [dict create]
+foreach name [split [string trim [read $handle]] \n] {
+  dict set mendable $name 1
+}
 close $handle
-set ECO_TOP_LAYER Metal3
+set ECO_TOP_LAYER Metal4
 for {set round 0} {$round < 2 && $violations > 0} {incr round} {
   set handle [open $reports/final_drt_check.rpt]
   set text [read $handle]
@@ -40,7 +43,7 @@ for {set round 0} {$round < 2 && $violations > 0} {incr round} {
   set named [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $text] {set name}]]
   set mend {}
   foreach name $named {
-    if {$name in $mendable} {
+    if {[dict exists $mendable $name]} {
       lappend mend $name
     }
   }

@@ -32,8 +32,8 @@ foreach net [$block getNets] {
 }
 puts "nets held $held, nets to route [dict size $route_nets]"
 
-# the new wires keep to the five masks of a metal-only change
-set ECO_TOP_LAYER Metal3
+# the new wires keep to the seven masks of a metal-only change
+set ECO_TOP_LAYER Metal4
 set_routing_layers -signal $MIN_ROUTING_LAYER-$ECO_TOP_LAYER
 foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -49,7 +49,7 @@ equiv-c: synth-c
 
 # The metal-only ECO on stepping B's routed database with the spares: the patch found between the
 # two netlists, mapped onto the nearest free spares and connected (eco_c.tcl), the changed nets
-# routed on Metal1 to Metal3 with every other wire held (eco_c_route.py and eco_c_route.tcl), and
+# routed on Metal1 to Metal4 with every other wire held (eco_c_route.py and eco_c_route.tcl), and
 # the spliced layout checked, extracted and written (eco_c_final.tcl).
 ECO_C_DIR = $(SIGNOFF_C_BUILD)/eco
 ECO_C_DB = $(ECO_C_DIR)/eco.odb
@@ -98,8 +98,8 @@ gds-c: eco-c
 	     -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_C_DIR)/gds.log"
 
 # Cells, fill and wires against stepping B's layout by mask layer: no cell may change, and the
-# layers above Metal3 are the aim of five masks.
-ECO_C_HELD_LAYERS = Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
+# layers above Metal4 are held, seven masks at most.
+ECO_C_HELD_LAYERS = Via4 Metal5 TopVia1 TopMetal1
 
 eco-c-layers: eco-c
 	python3 scripts/eco_c_layers.py $(ECO_DEF) $(ECO_C_DEF) --lef $(TECH_LEF) --frozen $(ECO_C_HELD_LAYERS) \

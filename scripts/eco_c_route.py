@@ -7,7 +7,7 @@ import collections
 import json
 import re
 
-ROUTABLE = ("Metal1", "Via1", "Metal2", "Via2", "Metal3")
+ROUTABLE = ("Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4")
 METALS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 ORIENTS = {"N", "S", "FN", "FS"}
 
@@ -275,7 +275,7 @@ def cut(name, pieces, lost, kept_pins, gained, tech, layout, widths):
                 neighbours[i].add(j)
                 neighbours[j].add(i)
     removable = [all(layer in ROUTABLE for layer, _ in shapes[i]) for i in range(len(pieces))]
-    # Where the net gains no pin, a piece next to one that may not go (a via to Metal4) stays, so that
+    # Where the net gains no pin, a piece next to one that may not go (a via to Metal5) stays, so that
     # no lone via pad is left. Where it gains one, the new wire joins the cut there.
     anchored = [meets(metal[i], kept_shapes) or (not gained and any(not removable[j] for j in neighbours[i]))
                 for i in range(len(pieces))]
@@ -287,15 +287,51 @@ def cut(name, pieces, lost, kept_pins, gained, tech, layout, widths):
     for i in removed:
         if anchored[i] or not removable[i]:
             raise SystemExit(f"eco-c route: a wire of {name} on {pieces[i].split()[0]} meets a pin it lost and "
-                             f"{'a pin it keeps' if anchored[i] else 'cannot be taken off on the five masks'}")
-    frontier = set(j for i in removed for j in neighbours[i]) - removed
-    while frontier:
-        i = frontier.pop()
-        if anchored[i] or not removable[i] or i in removed:
-            continue
-        if len(neighbours[i] - removed) <= 1:
+                             f"{'a pin it keeps' if anchored[i] else 'cannot be taken off on the seven masks'}")
+    # Then every piece that joins no two of the pieces that must stay goes as well. Pieces that meet
+    # at one node all touch each other, so a stub that ends in a via stack has no single free end.
+    held_pieces = [i for i in range(len(pieces)) if anchored[i] or not removable[i]]
+
+    def partition(gone):
+        group = {}
+        for start in range(len(pieces)):
+            if start in gone or start in group:
+                continue
+            group[start] = start
+            stack = [start]
+            while stack:
+                i = stack.pop()
+                for j in neighbours[i]:
+                    if j not in gone and j not in group:
+                        group[j] = start
+                        stack.append(j)
+        joined = collections.defaultdict(set)
+        for i in held_pieces:
+            joined[group[i]].add(i)
+        return {frozenset(members) for members in joined.values()}
+
+    # Only the branch that led to the lost pins is pruned, and a patch (a RECT piece, which the
+    # router adds for minimum area) goes only once everything it touches has gone.
+    patch = [" RECT " in f" {piece} " for piece in pieces]
+    branch = set()
+    stack = list(removed)
+    while stack:
+        i = stack.pop()
+        for j in neighbours[i]:
+            if j not in branch and j not in removed and removable[j] and not anchored[j]:
+                branch.add(j)
+                stack.append(j)
+    pruning = bool(removed)
+    while pruning:
+        pruning = False
+        base = partition(removed)
+        for i in sorted(branch - removed):
+            if not patch[i] and partition(removed | {i}) == base:
+                removed.add(i)
+                pruning = True
+    for i in sorted(branch - removed):
+        if patch[i] and neighbours[i] <= removed:
             removed.add(i)
-            frontier |= neighbours[i] - removed
     kept = [i for i in range(len(pieces)) if i not in removed]
 
     # what is kept must still join every pin the net keeps
@@ -323,7 +359,7 @@ def cut(name, pieces, lost, kept_pins, gained, tech, layout, widths):
 
 
 def nearest_part(pieces, kept, gained, tech, layout, widths, frontier=()):
-    """Metal shapes of the part of the kept wires, joined on the five masks, that lies nearest the new pins,
+    """Metal shapes of the part of the kept wires, joined on the seven masks, that lies nearest the new pins,
     among the parts at a cut where the net was cut. The parts are joined above them anyway, and a pin
     of several parts would have the router reach each."""
     shapes = [[(layer, rect) for layer, rect in piece_shapes(pieces[i], tech, layout, widths)
@@ -367,6 +403,10 @@ def special_net(name, pieces, pins, tech, layout, widths):
             wiring.append(f"{layer} 0 ( {x} {y} ) {via[0]}")
         for shape_layer, (x0, y0, x1, y1) in piece_shapes(piece, tech, layout, widths):
             if shape_layer == layer and not via:
+                # The router's patches can be odd in both sides, which the DEF reader refuses for a
+                # special net's rectangle. Such an obstacle is grown by one unit.
+                if (x1 - x0) % 2 and (y1 - y0) % 2:
+                    x1 += 1
                 wiring.append(("RECT", f"+ RECT {layer} ( {x0} {y0} ) ( {x1} {y1} )"))
     routed = [item for item in wiring if isinstance(item, str)]
     rects = [item[1] for item in wiring if isinstance(item, tuple)]
@@ -395,7 +435,7 @@ def prepare(arguments):
         routable = all(layer in ROUTABLE for piece in pieces for layer, _ in piece_shapes(piece, tech, layout, widths))
         held = None
         if pieces and lost and routable:
-            # A net on the five masks alone that lost pins is routed again whole.
+            # A net on the seven masks alone that lost pins is routed again whole.
             kept, removed = [], list(range(len(pieces)))
             reach = gained + kept_pins if len(gained) + len(kept_pins) > 1 else []
         elif pieces:
@@ -545,10 +585,21 @@ def splice(arguments):
         handle.write("\n".join(lines))
     with open(arguments.record, "w") as handle:
         json.dump(record, handle, indent=1)
-    # nets whose wires lie on the five masks alone, which a mending route may take up again
+    # Nets whose wires lie on the seven masks alone, which a mending route may take up again: the
+    # changed nets, and the other signal nets without a non-default rule, since a new wire can meet
+    # one of those where the scratch route saw only a port.
     with open(arguments.mendable, "w") as handle:
         for name, item in sorted(record.items()):
             pieces = item["kept"] + item.get("added", [])
+            if pieces and all(layer in ROUTABLE for piece in pieces for layer, _ in piece_shapes(piece, tech, layout, {})):
+                handle.write(name + "\n")
+        for name in sorted(layout.nets):
+            if name in record:
+                continue
+            text = layout.entry(name)
+            if re.search(r"\+\s*USE\s+(CLOCK|POWER|GROUND)\b|NONDEFAULTRULE|TAPER", text):
+                continue
+            _, pieces, _ = split_entry(text)
             if pieces and all(layer in ROUTABLE for piece in pieces for layer, _ in piece_shapes(piece, tech, layout, {})):
                 handle.write(name + "\n")
     added = sum(len(item.get("added", [])) for item in record.values())
@@ -622,7 +673,7 @@ def main():
     second.add_argument("--record", required=True)
     second.add_argument("--lef", nargs="+", required=True)
     second.add_argument("--out", required=True)
-    second.add_argument("--mendable", required=True, help="file of the changed nets on Metal1 to Metal3 alone")
+    second.add_argument("--mendable", required=True, help="file of the nets that a mending route may take up again")
     arguments = parser.parse_args()
     if arguments.step == "access":
         access(arguments)
