@@ -446,12 +446,12 @@ signoff: gds
 	test $$failed -eq 0
 
 # The release: the three steppings of the main design and the derivative, each with its own checks
-# and whole sign-off under the release bars, where nothing may be open. Stepping A's routed layout is
-# held to release 1.1's and the derivative's to release 1.2's, while stepping B's, which now carries
-# spare cells, and stepping C's are printed with their own hashes for the run record. The two layouts
-# are built side by side, and the derivative's own checks run beside the main design's sign-offs,
-# which run one at a time.
-RELEASED_LAYOUTS = runs/release_1_3_held_layouts.sha256
+# and whole sign-off under the release bars, where nothing may be open, and the four routed layouts
+# held to the release's hashes. The two layouts are built side by side, and the derivative's own
+# checks run beside the main design's sign-offs, which run one at a time. While an item stays open
+# in tb/pending the bars fail, and RELEASE_BARS= runs the same sign-offs without them.
+RELEASED_LAYOUTS = runs/release_1_4_layouts.sha256
+RELEASE_BARS ?= --release
 
 .PHONY: release
 release:
@@ -460,16 +460,14 @@ release:
 	mkdir -p build/pic_compact; \
 	$(MAKE) --no-print-directory own-checks LAYOUT=pic_compact > build/pic_compact/own_checks.log 2>&1 & \
 	compact_checks=$$!; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || failed=$$((failed + 1)); \
-	echo "=== released routed layouts"; \
-	sha256sum -c $(RELEASED_LAYOUTS) || failed=$$((failed + 1)); \
-	echo "=== routed layouts of steppings B and C"; \
-	sha256sum $(ECO_DEF) $(ECO_C_DEF) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=$(RELEASE_BARS) || failed=$$((failed + 1)); \
 	echo "=== derivative's own checks"; \
 	wait $$compact_checks || failed=$$((failed + 1)); \
 	cat build/pic_compact/own_checks.log; \
-	$(MAKE) --no-print-directory signoff LAYOUT=pic_compact SIGNOFF_OWN_CHECKS=0 SIGNOFF_FLAGS=--release \
+	$(MAKE) --no-print-directory signoff LAYOUT=pic_compact SIGNOFF_OWN_CHECKS=0 SIGNOFF_FLAGS=$(RELEASE_BARS) \
 	  || failed=$$((failed + 1)); \
+	echo "=== released routed layouts"; \
+	sha256sum -c $(RELEASED_LAYOUTS) || failed=$$((failed + 1)); \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
 
