@@ -33,10 +33,13 @@ SDC_SHIFT_pic_compact = constraints/pic_shift_b.sdc
 MAX_SLEW_pic_compact = 1.0
 MAX_SKEW_pic_compact = 0.54
 LAYOUT_SETTINGS_pic_compact = flow/settings_compact.tcl
+PIN_TABLE_pic = flow/pins/pic.pins
+PIN_TABLE_pic_compact = flow/pins/pic_compact.pins
 SDC_FUNC = $(SDC_FUNC_$(LAYOUT))
 SDC_SHIFT = $(SDC_SHIFT_$(LAYOUT))
 MAX_SLEW = $(MAX_SLEW_$(LAYOUT))
 MAX_SKEW = $(MAX_SKEW_$(LAYOUT))
+PIN_TABLE = $(PIN_TABLE_$(LAYOUT))
 export LAYOUT_SETTINGS = $(LAYOUT_SETTINGS_$(LAYOUT))
 ifeq ($(SDC_FUNC),)
 $(error no layout $(LAYOUT): give LAYOUT=pic or LAYOUT=pic_compact)
@@ -57,8 +60,8 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 MACRO_LEFS = $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro)_c2_bm_bist.lef) $(KIT)/sg13g2_sram/lef/$(macro)_c2_bm_bist.lef))
 
 # each stage's own scripts
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/floorplan.py flow/settings.tcl $(LAYOUT_SETTINGS) flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/place.tcl flow/settings.tcl $(LAYOUT_SETTINGS) flow/history_fence.tcl flow/scan_stitch.tcl flow/control_trees.tcl
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/floorplan.py flow/settings.tcl $(LAYOUT_SETTINGS) $(PIN_TABLE) flow/scan_swap.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/settings.tcl $(LAYOUT_SETTINGS) $(PIN_TABLE) flow/history_fence.tcl flow/scan_stitch.tcl flow/control_trees.tcl
 ROUTE_SCRIPTS = flow/route.tcl flow/settings.tcl $(LAYOUT_SETTINGS) flow/corners.tcl $(ROUTER_HOOKS)
 
 # stage folders and results
@@ -374,8 +377,8 @@ coverage:
 # and runs the sign-off's early check on its placed layout. Stepping C's patches are applied to copies,
 # its model, bench and coverage run on them, and STATUS.error is proved on them with the proof's
 # self-test.
-CI_STEPS = tools model bench coverage mutants model-c bench-c coverage-c status-proof-c status-proof-self-test-c fourstate known-miss synth finger-table-check finger-table-check-self-test equiv floorplan place floorplan-check scan-shift gate-reset gatesim-self-test equiv-place early \
-  compact-place compact-floorplan-check compact-early
+CI_STEPS = tools model bench coverage mutants model-c bench-c coverage-c status-proof-c status-proof-self-test-c fourstate known-miss synth finger-table-check finger-table-check-self-test equiv floorplan place floorplan-check pin-check-placed scan-shift gate-reset gatesim-self-test equiv-place early \
+  compact-place compact-floorplan-check compact-pin-check-placed compact-early
 
 compact-%:
 	@$(MAKE) --no-print-directory LAYOUT=pic_compact $*
@@ -395,7 +398,7 @@ ci:
 
 # The project's own checks on the routed layout, then the whole sign-off. Each own check runs even
 # where an earlier one failed, and any failure fails the target.
-SIGNOFF_CHECKS_pic = clock-check control-trees hold-share layout-check scan-shift gate-reset gatesim-self-test
+SIGNOFF_CHECKS_pic = clock-check control-trees hold-share layout-check pin-check scan-shift gate-reset gatesim-self-test
 SIGNOFF_CHECKS_pic_compact = signoff-compact-config-check $(SIGNOFF_CHECKS_pic)
 SIGNOFF_CHECKS = $(SIGNOFF_CHECKS_$(LAYOUT))
 
@@ -404,6 +407,17 @@ hold-share: route
 
 layout-check: route
 	python3 scripts/check_floorplan.py $(ROUTED_DEF) --floorplan-def $(FLOORPLAN_DIR)/floorplan.def
+
+# Every signal pin of the layout at its pin table's position (the placed layout in CI, the routed
+# one in the own checks), and the check seen to fail on a moved and a lost pin.
+.PHONY: pin-check pin-check-placed
+pin-check: route
+	python3 scripts/pin_table.py $(ROUTED_DEF) --check $(PIN_TABLE)
+	python3 scripts/pin_table.py $(ROUTED_DEF) --check $(PIN_TABLE) --self-test
+
+pin-check-placed: place
+	python3 scripts/pin_table.py $(PLACED_DEF) --check $(PIN_TABLE)
+	python3 scripts/pin_table.py $(PLACED_DEF) --check $(PIN_TABLE) --self-test
 
 .PHONY: own-checks
 own-checks: gds

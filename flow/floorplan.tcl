@@ -69,7 +69,34 @@ source $flow_dir/scan_swap.tcl
 set ::clock_tree_built 0
 read_sdc $::env(SDC_FUNC)
 
-# pins by edge
+# Pins at their pin table's positions where the settings name a table, else by edge. A table must
+# place every signal port and name no other.
+if {$PIN_TABLE ne ""} {
+  set table_pins {}
+  set table [open $PIN_TABLE]
+  while {[gets $table line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "pin table $PIN_TABLE: six fields expected in '$line'"
+    }
+    lassign $line name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pin table $PIN_TABLE: no port $name"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    dict set table_pins $name 1
+  }
+  close $table
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $table_pins [$bterm getName]]} {
+      error "pin table $PIN_TABLE: no position for port [$bterm getName]"
+    }
+  }
+  puts "pins: [dict size $table_pins] placed from $PIN_TABLE"
+} else {
 foreach region $pin_regions {
   lassign $region patterns edge
   set names {}
@@ -85,6 +112,7 @@ foreach span $pin_exclusions {
   lappend exclusions -exclude $span
 }
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance 10 {*}$exclusions
+}
 
 # power grid
 source $PDN_TCL

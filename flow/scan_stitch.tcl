@@ -260,7 +260,11 @@ foreach index [lsort -integer [dict keys $chains]] {
 }
 
 # Scan pins go on the south edge beneath their chain's ends, east of the register port and two tracks
-# clear of every other pin.
+# clear of every other pin, unless the floorplan has placed them from the pin table.
+if {$::PIN_TABLE ne ""} {
+  puts "scan pins: kept at the positions of $::PIN_TABLE"
+  set pin_targets {}
+}
 set pitch [expr {2 * round(0.48 * $dbu)}]
 set floor [expr {round(([lindex $core_area 0] + $SOUTHWEST_PIN_SPAN + 10) * $dbu)}]
 proc crowded {x taken pitch} {

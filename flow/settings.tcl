@@ -25,6 +25,10 @@ set MACRO_CHANNEL 100
 set SOUTHWEST_PIN_SPAN 320
 set IO_PLACER_H Metal3
 set IO_PLACER_V Metal2
+# Every signal pin at its position in the pin table, taken from the routed layout of release 1.1
+# (scripts/pin_table.py), so that a layout of new RTL keeps the pins that the chip has routed to.
+# Left empty, the pin placer chooses them within each group's edge.
+set PIN_TABLE [file join [file dirname [file normalize [info script]]] pins pic.pins]
 
 # the outline of the frozen RTL, which 53% start utilization gave: {0 0 width height} in um
 set DIE_AREA {0 0 3039.36 2026.08}

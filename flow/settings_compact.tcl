@@ -11,6 +11,8 @@ set STEPPING_B_ROOMS 0
 # The residual banks stand on the south edge beside the regeneration, which leaves the north-east
 # corner below the code RAM to the code history.
 set EAST_COLUMN south
+# the derivative's pins, taken from its routed layout of release 1.2
+set PIN_TABLE [file join [file dirname [file normalize [info script]]] pins pic_compact.pins]
 
 # placement
 # The cells with the placer's padding fill 0.69 of the placeable area. The history fence holds its
