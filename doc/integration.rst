@@ -10,30 +10,26 @@ block. The ports and their rules are in the Voltri-PIC interface, and the
 floorplan and clocking in the Voltri-PIC plan.
 
 Stepping B is stepping A's routed layout after an ECO that raises the hold
-uncertainty to 60 ps and cuts the transition limit to 1.0 ns. The outline,
-pins, clock tree, SRAMs and flip-flops are the same in both. Where the two
-steppings differ, the tables give both. The figures are those of release
-1.1, from the layouts that its RTL and scripts build (stepping A, and the ECO
-of it for stepping B), as signed off in the sign-off runs of the run record
-Release 1.1, and from the views made from them. Release 1.1 added clock gates
-for power and changed no port, pin or timing budget of release 1.0.
+uncertainty to 60 ps and cuts the transition limit to 1.0 ns, and it carries
+spare cells for metal-only changes. They are tied off and on no clock tree or
+scan chain. The outline, pins, clock tree, SRAMs and flip-flops are the same
+in steppings A and B. Where they differ, the tables give both. Stepping C is
+stepping B's layout with a change in metal and via layers only, which
+software sees in two register fields (section Stepping C).
 
-Release 1.2 adds a derivative, ``pic_compact``, made from the same RTL 1.1 in
-a smaller outline. It has the same ports, pin edges, macros, clocks, modes and
-port budgets, and it is closed directly at stepping B's limits with stepping
-B's constraints, so it has no ECO and one set of views. Its figures stand
-beside the main design's below. They come from its routed layout at commit
-d75225c (``make gds LAYOUT=pic_compact``, routed DEF with SHA-256 b3be8b36),
-from the views made from it, and from the sign-off run C1 of that layout,
-which gave SIGNOFF PASS.
+A derivative, ``pic_compact``, is made from the same RTL in a smaller
+outline. It has the same ports, pin edges, macros, clocks, modes and port
+budgets, and it is closed directly at stepping B's limits with stepping B's
+constraints, so it has no ECO and one set of views. Its figures stand beside
+the main design's below.
 
-Release 1.3 adds stepping C, stepping B's layout with a change in metal and via
-layers only, which software sees in two register fields (section Stepping C).
-For such changes stepping B now carries spare cells. They are tied off and on
-no clock tree or scan chain, so stepping B's pins, clock tree and chains stay
-as they were. The figures of stepping B in the sections below are release
-1.1's, and the run record Spare cells in stepping B gives them before and
-after the spares.
+Release 1.4 lays out every level again from RTL 1.2, which mends four defects
+of RTL 1.1 and changes no port, register field or timing budget (the
+Voltri-PIC plan, section RTL freeze). Each level keeps its pins where release
+1.1 (the main design) and release 1.2 (the derivative) placed them. The
+figures below are release 1.4's, from the layouts that commit 77a0607 builds,
+the sign-off runs of the run record Release 1.4 and the views made from those
+layouts, unless a figure names another run.
 
 Outline and pins
 ----------------
@@ -42,18 +38,21 @@ The outline is 3039.36 by 2026.08 um. Every signal pin lies on the block's
 edge, as a shape 0.2 um wide and 0.72 um deep, on Metal2 on the north and
 south edges and on Metal3 on the east and west edges. The positions below are
 the pins' centres, measured along the edge from the southwest corner, in the
-abstracts of both steppings, which place every pin alike. They are the
-centres in release 1.1's routed layout (routed DEF with SHA-256 da00f101),
-which the main design's build for release 1.2 gives byte for byte. On the
-east edge the two groups share the span from 722 to 745 um, where the pin
-placer mixed their pins.
+abstracts of the three steppings, which place every pin alike. They are the
+centres in release 1.1's routed layout (routed DEF with SHA-256 da00f101).
+Every later layout of the main design places its pins from a table taken
+from that layout (``flow/pins/pic.pins``), and the own check ``pin-check``
+holds each routed layout to it. On the east edge the two groups share the
+span from 722 to 745 um, where the pin placer of release 1.1 mixed their
+pins.
 
 The derivative's outline is 2800.80 by 1867.32 um (5,229,990 um2), with a core
 of 2777.76 by 1844.64 um. Its pins have the same shapes and layers and keep
 the same edges and order, and the last column gives their centres, measured
-the same way on its routed DEF. The floorplan gives each group its edge or a
-span of it, and the pin placer chooses the positions inside, so they differ
-from the main design's.
+the same way on its routed DEF. The pin placer of release 1.2 chose them
+within each group's edge, so they differ from the main design's, and its
+later layouts take them from a table of their own
+(``flow/pins/pic_compact.pins``).
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +139,14 @@ the clock tree path of each pin at each corner.
 In scan shift both clocks run at 40 ns.
 
 The insertion delay and skew of ``clk`` were measured by the clock check
-(``scripts/clock_check.py``, run by ``make views-clock``) over all 21,711
-sinks, with the 5% derates and no pessimism removal, on the parasitics of
-each layout's hand-off views. The timing models give the clock tree path of
-each clock pin, shortest to longest, below at a sharp edge on the pin. With
-the slowest edge in the models' tables (1.49 ns in stepping A, 0.99 ns in
-stepping B and in the derivative) the longest ``clk`` path at the slow corner
-grows to 2.82 ns (A), 2.76 ns (B) and 2.65 ns (derivative).
+(``scripts/clock_check.py``, run by ``make views-clock``) over all 21,781
+sinks (21,782 in stepping C), SRAM clock pins included, with the 5% derates
+and no pessimism removal, on the parasitics of each layout's hand-off views.
+The timing models give the clock tree path of each clock pin, shortest to
+longest, below at a sharp edge on the pin. With the slowest edge in the
+models' tables (1.49 ns in stepping A, 0.99 ns in steppings B and C and in the
+derivative) the longest ``clk`` path at the slow corner grows to 2.94 ns (A),
+2.86 ns (B and C) and 2.60 ns (derivative).
 
 .. list-table::
    :header-rows: 1
@@ -155,64 +155,61 @@ grows to 2.82 ns (A), 2.76 ns (B) and 2.65 ns (derivative).
    * - figure
      - A, slow
      - A, fast
-     - B, slow
-     - B, fast
+     - B and C, slow
+     - B and C, fast
      - derivative, slow
      - derivative, fast
    * - ``clk`` insertion, latest sink
-     - 2.67 ns
-     - 1.15 ns
-     - 2.69 ns
-     - 1.15 ns
-     - 2.57 ns
-     - 1.16 ns
+     - 2.805 ns
+     - 1.234 ns
+     - 2.805 ns
+     - 1.234 ns
+     - 2.500 ns
+     - 1.108 ns
    * - ``clk`` skew
-     - 0.56 ns
-     - 0.26 ns
-     - 0.57 ns
-     - 0.26 ns
-     - 0.51 ns
-     - 0.28 ns
+     - 0.540 ns
+     - 0.269 ns
+     - 0.540 ns
+     - 0.269 ns
+     - 0.437 ns
+     - 0.254 ns
    * - ``clk`` clock tree path in the models
-     - 2.079 to 2.460 ns
-     - 0.892 to 1.063 ns
-     - 2.079 to 2.471 ns
-     - 0.892 to 1.063 ns
-     - 1.971 to 2.361 ns
-     - 0.874 to 1.080 ns
+     - 2.249 to 2.573 ns
+     - 0.965 to 1.145 ns
+     - 2.250 to 2.573 ns
+     - 0.965 to 1.145 ns
+     - 1.986 to 2.311 ns
+     - 0.842 to 1.033 ns
    * - ``fe_clk`` clock tree path in the models
-     - 0.610 to 0.658 ns
-     - 0.282 to 0.314 ns
-     - 0.610 to 0.658 ns
-     - 0.282 to 0.314 ns
-     - 0.721 to 0.804 ns
-     - 0.318 to 0.363 ns
+     - 0.604 to 0.658 ns
+     - 0.285 to 0.317 ns
+     - 0.604 to 0.658 ns
+     - 0.285 to 0.317 ns
+     - 0.575 to 0.640 ns
+     - 0.270 to 0.306 ns
    * - worst clock slew, both modes
-     - 0.206 ns
-     - 0.115 ns
-     - 0.206 ns
-     - 0.115 ns
-     - 0.234 ns
-     - 0.132 ns
+     - 0.174 ns
+     - 0.108 ns
+     - 0.174 ns
+     - 0.108 ns
+     - 0.251 ns
+     - 0.151 ns
 
-At the typical corner the models give 1.328 to 1.566 ns on ``clk`` in both
-steppings and 0.399 to 0.442 ns on ``fe_clk``, and 1.285 to 1.538 ns and 0.465
-to 0.525 ns in the derivative. No SRAM clock pin is more than 0.09 ns ahead of
-the registers' mean arrival. The ECO changed no clock-tree cell or net, and
-the two steppings' slow-corner figures differ by up to 12 ps. The flow's own
-extraction per corner reads 2.68 ns of insertion and 0.56 ns of skew at the
-slow corner for stepping A (``make clock-check``). The skew is larger than
-release 1.0's 0.47 ns because the registers behind the symbol unit's new store
-gates lie one gate and one tree level deeper than the unit's other registers.
+At the typical corner the models give 1.439 to 1.675 ns on ``clk`` in all three
+steppings and 0.398 to 0.444 ns on ``fe_clk``, and 1.269 to 1.500 ns and 0.377
+to 0.430 ns in the derivative. No SRAM clock pin arrives more than 0.07 ns
+before or after the registers' mean arrival. Steppings B and C keep stepping
+A's clock tree, and the clock check gives the three the same insertion and
+skew to the picosecond. The flow's own extraction per corner reads 2.804 ns
+of insertion and 0.532 ns of skew at the slow corner for stepping A, and
+1.233 and 0.264 ns at the fast one (``make clock-check``).
 
 The derivative's tree differs from the main design's. It is built of
 four-drive buffers and up, with every level on the double-width rule, and it
-is evened out by its arrivals after routing. The derivative holds its skew to
-0.54 ns, and the main design's tree gave it 0.58 to 0.59 ns (the run record
-Derivative floorplans, section Clock tree). Its insertion and its skew are
-both smaller than the main design's. Its own clock check on the flow's
-extraction per corner (``make clock-check LAYOUT=pic_compact``, run by
-``make own-checks LAYOUT=pic_compact`` on the layout of d75225c) reads:
+is evened out by its arrivals after routing, to hold its skew to 0.54 ns. Its
+insertion and its skew are both smaller than the main design's. Its own clock
+check on the flow's extraction per corner (``make clock-check
+LAYOUT=pic_compact``, run by ``make own-checks LAYOUT=pic_compact``) reads:
 
 .. list-table::
    :header-rows: 1
@@ -222,31 +219,26 @@ extraction per corner (``make clock-check LAYOUT=pic_compact``, run by
      - slow
      - fast
    * - ``clk`` insertion, latest sink
-     - 2.565 ns
-     - 1.162 ns
+     - 2.496 ns
+     - 1.103 ns
    * - earliest sink
-     - 2.059 ns
-     - 0.886 ns
+     - 2.061 ns
+     - 0.855 ns
    * - ``clk`` skew
-     - 0.506 ns
-     - 0.275 ns
+     - 0.435 ns
+     - 0.248 ns
    * - spread of the late arrivals
-     - 0.242 ns
-     - 0.150 ns
+     - 0.165 ns
+     - 0.124 ns
    * - register mean
-     - 2.441 ns
-     - 1.057 ns
+     - 2.410 ns
+     - 1.042 ns
    * - SRAM clock pins against the register mean
-     - 0.042 ns late to 0.065 ns early
-     - 0.028 ns late to 0.014 ns early
+     - 0.024 ns late to 0.047 ns early
+     - 0.034 ns late to 0.018 ns early
    * - worst clock slew, both modes
-     - 0.235 ns
-     - 0.131 ns
-
-The latest ``clk`` sink at the slow corner is 435 ps under the 3.0 ns limit on
-the flow's extraction and 433 ps under it on the views' parasitics. The skew
-is 34 ps under the derivative's aim of 0.54 ns on the flow's extraction and
-31 ps under it on the views' parasitics.
+     - 0.250 ns
+     - 0.148 ns
 
 Port budgets
 ------------
@@ -293,16 +285,21 @@ arrival at its port registers:
 
 Every input goes to a register, and every output comes from a register except
 ``est_ready``, which is a few gates on flip-flops. No path runs through the
-block from port to port. The block was signed off with an sg13g2_buf_4
+block from port to port. The sign-off times the block with an sg13g2_buf_4
 driving every input and 20 fF on every output. The timing models leave the
 input drive out, since the chip's own drivers take its place, and give the
-setup and hold at each input pin and the delay to each output pin against
-the block's ``clk`` or ``fe_clk`` pin. Because the tree inside is long, the
-inputs on ``clk`` need hold time after the edge at the pin, up to 1.69 ns at
-the slow corner and 0.75 ns at the fast one (``est_data[15]``, both steppings,
-at zero slews; up to 2.07 ns in stepping A and 1.99 ns in stepping B at slow
-with the slowest slews in the tables), which the chip meets by balancing the
-pin as above.
+setup and hold at each input pin and the delay to each output pin against the
+block's ``clk`` or ``fe_clk`` pin. Because the tree inside is long, the inputs
+on ``clk`` need hold time after the edge at the pin. At zero slews the
+functional inputs need up to 1.65 ns at the slow corner and 0.75 ns at the
+fast one (``reg_req``, 1.64 ns at the slow corner in stepping C), and the scan
+inputs up to 1.80 ns and 0.81 ns (``scan_in[2]`` at the slow corner,
+``scan_in[3]`` at the fast one). With the slowest slews in the tables the
+largest, on ``scan_in[2]`` at the slow corner, grows to 2.18 ns in stepping A
+and 2.10 ns in steppings B and C. In the derivative the functional inputs need
+up to 1.41 ns and 0.66 ns (``est_valid``) and the scan inputs up to 1.55 ns
+and 0.68 ns (``scan_in[4]``), 1.85 ns with the slowest slews. The chip meets
+these by balancing the pin as above.
 
 Resets
 ------
@@ -344,32 +341,62 @@ Every flip-flop is scanned. There are 8 chains, from ``scan_in[i]`` to
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 28 20 20
+   :widths: 16 16 24 22 22
 
-   * - chains
+   * - chain
      - clock
-     - flip-flops (stepping A)
-     - stepping B
+     - steppings A and B
+     - stepping C
      - derivative
-   * - 0 to 6
+   * - 0
      - ``clk``
-     - 3,100 or 3,101 each
-     - the same
-     - the same
+     - 3,110
+     - 3,110
+     - 3,110
+   * - 1
+     - ``clk``
+     - 3,110
+     - 3,110
+     - 3,110
+   * - 2
+     - ``clk``
+     - 3,111
+     - 3,112
+     - 3,110
+   * - 3
+     - ``clk``
+     - 3,109
+     - 3,109
+     - 3,110
+   * - 4
+     - ``clk``
+     - 3,110
+     - 3,110
+     - 3,110
+   * - 5
+     - ``clk``
+     - 3,110
+     - 3,110
+     - 3,110
+   * - 6
+     - ``clk``
+     - 3,111
+     - 3,111
+     - 3,111
    * - 7
      - ``fe_clk``
      - 59
-     - the same
-     - the same
+     - 59
+     - 59
 
-The chain lengths come from the scan flush (``make scan-shift``) on each
-stepping's routed netlist in the release run, which traced the eight chains
-and flushed a pattern through them in shift mode on both. The ECO keeps every
-flip-flop, so the chains stay the same. The derivative's chains are stitched
-by location in its own placement. The scan flush on its routed netlist of
-d75225c (``make scan-shift``, run by ``make own-checks LAYOUT=pic_compact``)
-traced 21,760 flip-flops in eight chains, six of 3,100, one of 3,101 and one
-of 59 on ``fe_clk``, and flushed them over 6,266 shifts.
+The chain lengths come from the scan flush (``make scan-shift``, an own check)
+on each routed netlist of 77a0607, which traced the eight chains and flushed a
+pattern through them in shift mode, over 6,286 shifts for the 21,830
+flip-flops of steppings A and B and of the derivative and 6,288 shifts for
+stepping C's 21,831. Stepping B's ECO keeps every flip-flop, and its spare
+flip-flops have tied clocks and stand on no chain, so its chains are stepping
+A's. Stepping C's one new flip-flop lengthens chain 2 (section Stepping C).
+The derivative's chains are stitched by location in its own placement.
 
 .. list-table::
    :header-rows: 1
@@ -402,12 +429,15 @@ the chip. The chip's horizontal TopMetal2 straps connect to our TopMetal1
 straps by vias wherever they cross, and the block draws nothing on TopMetal2.
 
 The requirements allow 3% static drop on each rail, and the block's drop and
-the chip's drop down to our straps add up within it. In the release run of
-release 1.1 the block dropped at most 0.711 mV (0.059%) on VDD and 0.654 mV on
-VSS, about 2% of the limit, with the drop check given the workload's 61.2 mW
-instance by instance. Sign-off run A1 gave the same figures from identical
-drop and power files. The chip's grid down to the TopMetal2 straps may
-therefore take the remaining 2.94%.
+the chip's drop down to our straps add up within it. In the sign-off run
+1.4-A1 stepping A drew 62.97 mW on the bench's peak workload (the run
+``workload_peak``), 18.77 mW of it in the clock tree, and with that power
+given to the drop check instance by instance it dropped at most 0.707 mV
+(0.059%) on VDD and 0.792 mV (0.066%) on VSS, about 2% of the limit. The
+chip's grid down to the TopMetal2 straps may therefore take the remaining
+2.93%. Stepping B drew 62.98 mW in the sign-off run 1.4-B1 and dropped as
+much at the same two points, and stepping C drew 62.99 mW in the sign-off run
+1.4-C1 with the same drop.
 
 The drop analysis assumes the chip's TopMetal2 straps run east to west over
 the block at a pitch of 180 um, one VDD and one VSS strap in each pitch. The
@@ -417,72 +447,70 @@ strap crosses one of its own TopMetal1 straps of the same net, which gives 504
 (VDD) or 462 (VSS) feed points. The derivative's die is lower, so 11 VDD and
 10 VSS straps of the same grid cross its 39 straps of each rail, which gives
 429 (VDD) or 390 (VSS) feed points. ``scripts/supply_sources.py`` writes these
-points from the routed DEF into each sign-off configuration. On the
-derivative's layout of d75225c it gives the same points as its configuration
-holds, and the sign-off run C1 fed the drop check at them. A chip grid with
-a wider pitch gives the block fewer feed points and more drop.
+points from the routed DEF into each sign-off configuration, and the sign-off
+runs 1.4-A1, 1.4-B1 and 1.4-D1 fed the drop check at them. A chip grid with a
+wider pitch gives the block fewer feed points and more drop.
 
 The worst drop follows the current of single rail crossings, not the total
 power. Each Metal1 rail reaches the TopMetal1 straps of its net every 72 um
 through a stack of vias of about 20 ohm, a figure fitted to the drop and the
-current at 9,325 of the VDD stacks in the release run. The worst VDD point lies
-midway between two stacks that carry 31.4 and 31.6 uA. Of its 0.711 mV, about
-0.63 mV falls across the stack, 0.07 mV along the rail and 0.01 mV on the
-straps from the feed points. It lies 70 um from the nearest feed point, while
-the point farthest from any feed point (101 um) drops 0.25 mV. The 35 cells on
-its 72 um of rail draw 36.8 uA, mostly leaf buffers of the ungated clock tree
-(``clkbuf_leaf_476_clk``, 7.6 uA) and registers of the regeneration sum, whose
-power release 1.1 left as it was (the run record Layout 1.1, section Power).
-The clock gates halved the average drop, but the busiest stacks, beside such
-buffers and registers, carry as much current as in release 1.0:
+current at 9,344 VDD and 9,335 VSS stacks in 1.4-A1, so most of a point's drop
+falls across the two stacks beside it. The drop report of that run (``make
+drop-report``, ``scripts/drop_report.py``) places the worst VSS point at
+(1786.5, 457.7) um, beside the clock-tree buffer ``clkbuf_13_51__f_clk``,
+between two stacks that carry 41.3 and 38.7 uA. The 24 cells on its 72 um of
+rail draw 58.4 uA. Three eight-drive buffers of the clock tree take 13.8, 10.8
+and 10.7 uA of it, and the largest of the other cells, a register of the
+regeneration sum, 4.6 uA. The point lies 42 um from the nearest feed point.
+The worst VDD point, at (2529.8, 287.0) um, is of the same kind. Its 72 um
+of rail draws 54.5 uA in 34 cells, led by a sixteen-drive clock buffer
+(``clkbuf_11_28_0_clk``, 21.1 uA), and it lies between stacks of 29.7 and
+33.0 uA, 79 um from the nearest feed point. The point farthest from any VDD
+feed point (101 um) drops 0.22 mV.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 22 22 22
 
    * - figure
-     - release 1.1
-     - release 1.0
-     - derivative
+     - stepping A, 1.4-A1
+     - stepping B, 1.4-B1
+     - derivative, 1.4-D1
    * - workload power
-     - 61.2 mW
-     - 117.6 mW
-     - 61.0 mW
+     - 62.97 mW
+     - 62.98 mW
+     - 62.18 mW
+   * - clock tree power
+     - 18.77 mW
+     - 18.78 mW
+     - 17.36 mW
    * - worst drop, VDD / VSS
-     - 0.711 / 0.654 mV
-     - 0.680 / 0.706 mV
-     - 0.777 / 0.731 mV
+     - 0.707 / 0.792 mV
+     - 0.707 / 0.792 mV
+     - 0.847 / 1.007 mV
    * - average drop, VDD / VSS
-     - 0.114 / 0.116 mV
-     - 0.216 / 0.219 mV
-     - 0.138 / 0.141 mV
+     - 0.117 / 0.120 mV
+     - 0.117 / 0.119 mV
+     - 0.142 / 0.145 mV
    * - current of a VDD via stack, median / largest
-     - 3.8 / 37.1 uA
-     - 9.6 / 34.9 uA
-     - 4.3 / 36.4 uA
+     - 3.8 / 33.8 uA
+     - 3.8 / 33.8 uA
+     - 4.2 / 40.5 uA
 
-Release 1.0's 0.71 mV was therefore another point, on VSS, beside a large
-clock-tree buffer and regeneration registers, with stacks at 31.6 and
-32.6 uA. Its figures come from the release run of de2f426 (the run record
-Release 1.0), which built release 1.0's layout from the same RTL and scripts
-and gave the same sign-off figures. ``scripts/drop_report.py`` prints these
-figures from a sign-off run's drop and power files and the routed layout.
-
-In the sign-off run C1 the derivative drew 61.0 mW on the workload and dropped
-at most 0.777 mV (0.065%) on VDD and 0.731 mV (0.061%) on VSS, so the chip's
-grid above it may take the remaining 2.93%. The drop report of that run (``make drop-report
-LAYOUT=pic_compact``) places the worst VDD point among registers of the
-regeneration sum, at (1879.7, 295.3) um, between two rail via stacks that
-carry 35.0 and 30.4 uA. The 21 cells on its 72 um of rail draw 43.6 uA, of
-which the leaf buffer ``clkbuf_leaf_426_clk`` takes 7.6 uA and each of the
-regeneration sum's registers up to 5.2 uA. The fit over 7,621 VDD stacks gives
-about 20 ohm a stack again, so most of the drop falls across the two stacks,
-as in release 1.1. The point lies 88 um from the nearest feed point, while the
-point farthest from any feed point (97 um) drops 0.11 mV. The worst VSS point
-lies about 120 um east of it, on a rail span of the same kind. The derivative
-draws about the same power from a die 15% smaller, so its stacks carry more
-current (4.3 uA at the median) and its worst rail span draws 43.6 uA against
-release 1.1's 36.8 uA. Its drop is therefore higher at the same power.
+In the sign-off run 1.4-D1 the derivative drew 62.18 mW on the same workload
+and dropped at most 0.847 mV (0.071%) on VDD and 1.007 mV (0.084%) on VSS, so
+the chip's grid above it may take the remaining 2.91%. The drop report of that
+run (``make drop-report LAYOUT=pic_compact``) places the worst VSS point at
+(2629.9, 767.0) um, beside the clock-tree buffer ``clkbuf_9_60__f_clk``,
+between two rail via stacks that carry 40.5 and 43.3 uA. The 42 cells on its
+72 um of rail draw 45.0 uA, of which two eight-drive buffers of the clock tree
+take 11.6 and 11.5 uA. The fit over 7,630 VDD and 7,640 VSS stacks gives about
+20 ohm a stack again, and the drop at the feet of the two stacks is 0.79 and
+0.85 mV, so most of the point's drop falls across them. The point lies 74 um
+from the nearest feed point, while the point farthest from any VSS feed point
+(122 um) drops 0.15 mV. The derivative draws about the same power from a die
+15% smaller, so its stacks carry more current and its drop is higher at the
+same power.
 
 Blockages
 ---------
@@ -495,15 +523,17 @@ Signal pins are reached from outside the outline, on their own layer.
 Metal density
 -------------
 
-The block carries no metal or active fill. Over its outline the kit's density
-rules find every metal and Activ below their minimum density: Metal1 28%,
-Metal2 13%, Metal3 18%, Metal4 14%, Metal5 10% against 35%, TopMetal1 6%
-against 25%, and Activ 34.9% against 35% (run record Metal density of
-stepping C). Because the abstract blocks Metal1 to TopMetal1 over the whole
-outline, the chip's fill step must be told to fill inside the block's outline
-on those layers, keeping the kit's fill spacing to the block's own shapes. The
-block's timing was signed off without fill, so the chip's timing must be run
-again with the fill extracted.
+The block carries no metal or active fill. The kit's density rules were not
+run on the layouts of release 1.4, since the sign-off leaves density out. On
+stepping C's layout of release 1.3, which also carries no fill, they found
+every metal and Activ below their minimum density: Metal1 28%, Metal2
+13%, Metal3 18%, Metal4 14%, Metal5 10% against 35%, TopMetal1 6% against
+25%, and Activ 34.9% against 35% (the run record Metal density of stepping
+C). Because the abstract blocks Metal1 to TopMetal1 over the whole outline,
+the chip's fill step must be told to fill inside the block's outline on
+those layers, keeping the kit's fill spacing to the block's own shapes. The
+sign-off times the block without fill, so the chip's timing must be run again
+with the fill extracted.
 
 Hand-off views
 --------------
@@ -561,22 +591,22 @@ and so on, with the comment "Voltri-PIC compact derivative". The cell is
      - ``build/pic/views``
      - the routed layout (``build/pic/route``)
      - ``pic_func.sdc``, ``pic_shift.sdc``
-     - made and checked on the 1.1 layouts (c0fc674)
+     - made and checked on the layout of 77a0607
    * - B
      - ``build/pic_b/views``
      - the ECO layout (``build/pic_b/eco``)
      - ``pic_func_b.sdc``, ``pic_shift_b.sdc``
-     - made and checked on the 1.1 layouts (c0fc674)
+     - made and checked on the layout of 77a0607
    * - C
      - ``build/pic_c/views``
      - the metal-only ECO layout (``build/pic_c/eco``)
      - ``pic_func_b.sdc``, ``pic_shift_b.sdc``
-     - made and checked on the layout of run 1.3-C1 (92e1640)
+     - made and checked on the layout of 77a0607
    * - derivative
      - ``build/pic_compact/views``
      - the routed layout (``build/pic_compact/route``)
      - ``pic_func_b.sdc``, ``pic_shift_b.sdc``
-     - made and checked on the layout of d75225c
+     - made and checked on the layout of 77a0607
 
 The parasitics are extracted as the sign-off extracts them, once with the
 kit's nominal rules, and the capacitance is then scaled through the unit line
@@ -590,16 +620,14 @@ applies to them, as to a cell's. Each output has a second arc group, marked
 with an always-true ``sdf_cond``, that holds its earliest times, which a hold
 check downstream of the block needs. A timer takes the larger of the two
 groups for setup and the smaller for hold. The models also give the clock
-pins' minimum pulse width and minimum period (8.357 ns for ``clk`` at the slow
-corner in stepping A, 8.142 ns in stepping B and 8.329 ns in the derivative,
-by the kit's Liberty). The router writes the abstract, the netlists and the
-models. OpenROAD's OpenRCX extracts the parasitics, as the sign-off does. The
-models, like the flow, use the kit's cell libraries. The sign-off times the
-block with the flow scripts' copy of the standard-cell Liberty, an older
-revision with slightly lower pin capacitances. On the kit's files and the
-sign-off's parasitics the worst setup slack of stepping A at the slow corner
-reads +0.325 ns, against +0.485 ns at sign-off (the run record Layout 1.1,
-section Flow against sign-off).
+pins' minimum pulse width and minimum period (8.065 ns for ``clk`` at the
+slow corner in stepping A, 7.908 ns in steppings B and C and 8.434 ns in the
+derivative, by the kit's Liberty). The router writes the abstract, the
+netlists and the models. OpenROAD's OpenRCX extracts the parasitics, as the
+sign-off does. The models, like the flow, use the kit's cell libraries. The
+sign-off times the block with the flow scripts' copy of the standard-cell
+Liberty, an older revision with slightly lower pin capacitances, so the
+models' slacks can differ slightly from the sign-off's.
 
 ``make views`` then reads the abstract, every Liberty file and both netlists
 back in OpenROAD, and holds their ports, directions and bus widths to the
@@ -617,25 +645,31 @@ and late arcs swapped, early arcs or all clock-to-output arcs removed, a wrong
 scale and the other stepping's constraints), 16 copies in all, and expects
 each to fail. The derivative's views are checked the same way with
 ``--stepping compact``, which holds their constraints to 60 ps of hold
-uncertainty and 1.0 ns of transition. On the layout of d75225c its views
-passed with all 272 port bits, and all 16 damaged copies failed.
+uncertainty and 1.0 ns of transition. On the layouts of 77a0607 every set
+of views passed with all 272 port bits, and all 16 damaged copies of each set
+failed.
 
-``make views-compare`` holds each functional model to flat timing of the
-routed layout (``scripts/model_timing_compare.py``) at all three corners. Both
-sides are timed in OpenROAD on the mode's hand-off constraints, with the port
-budgets taken out. Each input is launched by its clock's edge at the clock pin
-and each output is captured at its port with no external delay, so an input's
-slack is its required time and an output's arrival is its clock-to-output
-time. The flat side reads the routed DEF with the views' parasitics of the
-corner, and the other side reads the model in a wrapper. Both carry the
-block's clock uncertainty, which the models' setup and hold arcs leave out,
-and its derates, which act on the clock-to-output arcs alone. The one-cycle
-bound on the reset inputs is timed with the clock latency counted, because a
-model times every arc from its clock pin. The models' reset arcs are therefore
-looser than the block's own bound, by about 2.1 ns towards ``clk`` and 0.6 ns
-towards ``fe_clk``, and that bound is held by the sign-off alone. On release
-1.1's layouts and the derivative's the differences, model minus flat, over all
-ports are:
+``make views-compare`` holds each model to flat timing of the routed layout
+(``scripts/model_timing_compare.py``) in both modes at all three corners.
+Both sides are timed in OpenROAD on the mode's hand-off constraints, with the
+port budgets taken out. Each input is launched by its clock's edge at the
+clock pin and each output is captured at its port with no external delay, so
+an input's slack is its required time and an output's arrival is its
+clock-to-output time. The flat side reads the routed DEF with the views'
+parasitics of the corner, and the other side reads the model in a wrapper.
+Both carry the block's clock uncertainty, which the models' setup and hold
+arcs leave out, and its derates, which act on the clock-to-output arcs alone.
+The one-cycle bound on the reset inputs is timed with the clock latency
+counted, because a model times every arc from its clock pin. The models'
+reset arcs are therefore looser than the block's own bound, by about the
+shortest clock tree path (2.2 ns towards ``clk`` and 0.6 ns towards
+``fe_clk`` at the slow corner), and that bound is held by the sign-off alone.
+The comparison fails where a model is more than 5 ps optimistic or more than
+50 ps pessimistic, and on a missing file or a line that it cannot read.
+
+On the layouts of 77a0607 the models of steppings A and B and of the
+derivative passed in both modes at every corner. The differences of the
+functional models, model minus flat, over all ports are:
 
 .. list-table::
    :header-rows: 1
@@ -649,90 +683,71 @@ ports are:
      - early clock to output
    * - stepping A
      - slow
-     - -2.3 to +1.2 ps
-     - -0.4 to +39.7 ps
-     - -0.1 to +9.1 ps
-     - -4.1 to +1.9 ps
+     - -0.9 to +0.5 ps
+     - -0.9 to +38.9 ps
+     - -0.8 to +8.0 ps
+     - -6.4 to +2.1 ps
    * - stepping A
      - typical
-     - -0.2 to +1.6 ps
-     - -0.2 to +25.4 ps
-     - +0.4 to +3.2 ps
-     - -2.0 to +1.2 ps
+     - -13.3 to +1.5 ps
+     - 0.0 to +24.8 ps
+     - -0.2 to +2.8 ps
+     - -2.4 to +1.3 ps
    * - stepping A
      - fast
-     - -6.8 to +0.9 ps
-     - -0.1 to +16.1 ps
-     - +0.1 to +2.2 ps
-     - -1.7 to +0.9 ps
+     - -9.7 to +0.7 ps
+     - -0.1 to +15.9 ps
+     - +0.3 to +5.3 ps
+     - -4.2 to +0.8 ps
    * - stepping B
      - slow
-     - -2.3 to +1.2 ps
-     - -0.4 to +39.7 ps
-     - -0.4 to +9.1 ps
-     - -4.1 to +1.9 ps
+     - -0.9 to +0.5 ps
+     - -0.9 to +38.9 ps
+     - -1.2 to +7.6 ps
+     - -6.3 to +2.1 ps
    * - stepping B
      - typical
-     - -0.2 to +1.6 ps
-     - -0.2 to +25.4 ps
-     - -0.1 to +2.8 ps
-     - -2.0 to +1.2 ps
+     - -13.4 to +1.4 ps
+     - 0.0 to +24.8 ps
+     - +0.1 to +2.3 ps
+     - -2.4 to +1.2 ps
    * - stepping B
      - fast
-     - -6.8 to +0.9 ps
-     - -0.1 to +16.1 ps
-     - -0.2 to +1.9 ps
-     - -1.7 to +0.9 ps
+     - -10.0 to +0.7 ps
+     - -0.1 to +15.9 ps
+     - -0.1 to +4.9 ps
+     - -4.2 to +0.9 ps
    * - derivative
      - slow
-     - -15.3 to +1.8 ps
-     - -1.5 to +22.1 ps
-     - -0.5 to +7.8 ps
-     - -8.7 to +1.3 ps
+     - -11.8 to +0.6 ps
+     - -0.9 to +41.8 ps
+     - -0.9 to +8.3 ps
+     - -8.1 to +0.6 ps
    * - derivative
      - typical
-     - -7.8 to +0.9 ps
-     - -0.2 to +11.8 ps
-     - -0.2 to +19.6 ps
-     - -18.1 to +0.9 ps
+     - -1.3 to +0.9 ps
+     - -0.2 to +26.2 ps
+     - -0.2 to +2.8 ps
+     - -3.2 to +0.9 ps
    * - derivative
      - fast
-     - -2.1 to +0.9 ps
-     - -0.2 to +4.0 ps
-     - -0.1 to +1.9 ps
-     - -2.2 to +0.6 ps
+     - -8.4 to +0.7 ps
+     - -0.2 to +16.9 ps
+     - +0.1 to +4.4 ps
+     - -3.9 to +0.6 ps
 
 A positive setup difference, a negative hold difference, a negative late or a
-positive early difference makes a model optimistic. No model is more than 1.9
-ps optimistic (the early arrival of ``sym_data[9]`` at the slow corner). The
-largest difference is on the safe side: the models ask ``est_valid`` to be
-held 39.7 ps longer than flat timing does at the slow corner. The router's
-timer, which writes the models, reads that path into the symbol unit's
-estimate buffer 38 ps faster than OpenROAD does, 33 ps of it in one ``a22oi``
-gate, and its own flat timing of the port gives the model's figure. Without
-``est_valid`` the hold arcs agree within 9.0 ps and the setup arcs within 6.8
-ps. ``make views-compare`` now compares both modes of every view set, stepping B
-included. The scan shift models of steppings A and B and of the derivative came
-within 0.2 ps of these figures, and stepping B's layout with its spare cells
-(routed DEF SHA-256 610d9868...) gave the functional figures of the table
-within 0.1 ps, in both modes at every corner. The comparison fails where a model is more than 5 ps
-optimistic or more than 50 ps pessimistic, and on a missing file or a line
-that it cannot read. With the fast model in place of the slow one it failed on
-the model's name and corner and on every figure, by up to 3.15 ns. Release
-1.0's figures (6 ps on setup and hold and 5 ps on clock to output, stepping A
-at the slow corner) came from a comparison that left no script, and this one
-replaces them.
-
-In the derivative no model is more than 1.8 ps optimistic (the setup of
-``reg_wdata[14]`` at the slow corner). Its largest difference is also a hold
-on the safe side, at another port: the models ask ``reg_wdata[23]`` to be held
-22.1 ps longer than flat timing does at the slow corner (10.1 ps typical,
-1.6 ps fast), and they ask 15.3 ps more setup of the same input there. Next
-come 19.6 ps on the late and 18.1 ps on the early clock to output of
-``reg_rdata[29]``, both pessimistic and at the typical corner alone (at most
-2.8 ps at the other two corners). We have not traced these paths in the two
-timers. All lie within the comparison's bounds. The derivative's scan shift
-models were not compared.
+positive early difference makes a model optimistic. No model of steppings A
+and B is more than 2.1 ps optimistic (the early arrival of ``sym_data[7]`` at
+the slow corner), and none of the derivative more than 0.9 ps. The largest
+difference is on the safe side in all three: the models ask ``est_valid`` to
+be held 38.9 ps longer than flat timing does at the slow corner in steppings
+A and B (24.8 ps typical, 15.9 ps fast), and 41.8 ps in the derivative. We
+have not traced that path in the two timers. Without ``est_valid`` the hold
+arcs agree within 14.9 ps in steppings A and B and 17.8 ps in the derivative,
+and the setup arcs within 13.4 and 11.8 ps. The scan shift models came within
+0.1 ps of these figures. Stepping C's models were not compared on the
+layout of 77a0607.
 
 Stepping C
 ----------
@@ -741,7 +756,11 @@ Stepping C is stepping B's routed layout with a change in metal and via layers
 only, made on stepping B's spare cells. Its outline, pins, supply pins,
 blockages, port budgets, clocks, resets and modes are stepping B's, and so are
 its cells and their places, fill included. It is timed with stepping B's
-constraints of both modes and signed off at stepping B's limits.
+constraints of both modes and held to stepping B's limits. In the sign-off
+run 1.4-C1 nine pins exceed the 1.0 ns transition limit at the slow corner,
+the worst at 1.126 ns on an input of the used spare ``spare_c122_nand2_0``,
+on two nets that the change extends without a repeater. The Voltri-PIC
+README lists it as open; the chip must not take stepping C until it is mended.
 
 What software sees
 ~~~~~~~~~~~~~~~~~~
@@ -782,25 +801,26 @@ Masks, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 Stepping C keeps stepping B's cells in their places, so it needs only new
-metal and via masks. The aim was five, Metal1, Via1, Metal2, Via2 and Metal3,
-with Via3 and everything above unchanged, and the layout meets it: against
-stepping B, 55 nets changed on Metal1 to Metal3 and their vias, with about
-4.0 mm of wire added (1.9 mm on Metal2, 2.2 mm on Metal3), and Via3, Metal4,
-Via4, Metal5, TopVia1 and TopMetal1 are unchanged (run record Stepping C).
+metal and via masks. It changes seven: Metal1, Via1, Metal2, Via2, Metal3,
+Via3 and Metal4. Via4, Metal5, TopVia1, TopMetal1 and every base layer are
+stepping B's. Against stepping B, 65 nets changed, 23 of them new, with
+6.4 mm of wire added (3.6 mm on Metal4, 2.7 mm on Metal3) and 1.2 mm removed
+(own check ``eco-c-layers``).
 
-The change adds one flip-flop, a spare of stepping B, on the ungated ``clk``.
-It is one more sink on a leaf of the clock tree (``clknet_leaf_45_clk``, five
-sinks before), whose cells and places are stepping B's. Its own clock check
-reads an insertion delay of 2.696 ns and a skew of 0.574 ns at the slow corner
-and 1.151 and 0.265 ns at the fast one, as stepping B's, and the new
-flip-flop's clock arrives at 2.518 ns (slow, late).
+The change adds one flip-flop, stepping B's spare ``spare_c110_flop_1``, on
+the ungated ``clk``. It is one more sink on a leaf of the clock tree
+(``clknet_leaf_19_clk``, two sinks before), whose cells and places are
+stepping B's. Its own clock check (``make clock-check-c``) reads an insertion
+delay of 2.804 ns and a skew of 0.532 ns at the slow corner and 1.233 and
+0.264 ns at the fast one, as stepping B's, and the new flip-flop's clock
+arrives at 2.696 ns (slow, late), 108 ps before the latest sink.
 
-The new flip-flop is scanned. It joins chain 1, between
-``u_sequencer.last_window[3]`` and ``last_window[2]``, which grows from 3,100
-to 3,101 flip-flops, while the other chains keep stepping B's lengths (3,100
-or 3,101 on ``clk``, 59 on ``fe_clk``), as the scan flush traced them on
-stepping C's routed netlist. A tester's pattern for chain 1 is one bit longer
-than stepping B's.
+The new flip-flop is scanned. It joins chain 2, between
+``u_sequencer.reg_rdata[7]`` and ``reg_rdata[11]``, which grows from 3,111 to
+3,112 flip-flops, while the other chains keep stepping B's lengths, as the
+scan flush traced them on stepping C's routed netlist (``make
+scan-shift-c``). A tester's pattern for chain 2 is one bit longer than
+stepping B's.
 
 Spares left for later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -811,16 +831,17 @@ holds two scan flip-flops (``sg13g2_sdfrbp_1``, with Q and Q_N) and ten gates
 (three AND-OR gates ``sg13g2_a21oi_1`` and one each of NAND, NOR, inverter,
 buffer, multiplexer, OR-AND and XOR), each with a ``sg13g2_tielo`` of its own
 that ties all its inputs low (the Voltri-PIC plan, section Spare cells). The
-3,936 cells take 52,966 um2, 1.95% of stepping B's cell area (run record Spare
-cells in stepping B). A spare is named ``spare_c<cluster>_<kind>_<index>``,
-and its tie cell and tie net add ``_tie`` and ``_tied``. Stepping C uses 18
-spares near the sequencer's register block (one flip-flop, eight AND-OR gates,
-two NAND, two NOR, one inverter, three multiplexers and one buffer, in clusters
-122, 137 and 138), and the other 1,950 stay for later metal-only changes: 327
-flip-flops, 484 AND-OR gates, 162 NAND, 162 NOR, 163 inverters, 163 buffers,
-161 multiplexers, 164 OR-AND and 164 XOR gates. A
-used spare keeps its name, and its tie cell stays in place with its output
-open.
+1,968 spares and their 1,968 tie cells take 52,966 um2, 1.93% of stepping
+B's cell area (own check ``spare-check``). A spare is named
+``spare_c<cluster>_<kind>_<index>``, and its tie cell and tie net add
+``_tie`` and ``_tied``. Stepping C uses 23 spares (the new flip-flop, 15 gates
+and 7 repeaters on its longer nets): one flip-flop, eight AND-OR gates, two
+NAND, three NOR, three inverters, three multiplexers and three buffers, in
+clusters 097, 109, 110, 111, 122, 123, 124 and 138. The other 1,945 stay
+tied for later metal-only changes (own check ``spare-check-c``): 327
+flip-flops, 484 AND-OR gates, 162 NAND, 161 NOR, 161 inverters, 161 buffers,
+161 multiplexers, 164 OR-AND and 164 XOR gates. A used spare keeps its name,
+and its tie cell stays in place with its output open.
 
 Views
 ~~~~~
@@ -830,18 +851,7 @@ the other steppings' (section Hand-off views), and its libraries are named
 ``pic_c_func_slow_1p08V_125C`` and so on. ``make views`` builds them with
 those of steppings A and B, and ``make views-c`` alone. The abstract's pins
 and the port budgets are stepping B's, so stepping C's views, with their own
-timing models, take the place of stepping B's in the chip.
-
-The rules for stepping C's views were first tried on a stand-in, stepping B's
-layout of release 1.2. Stepping C's own views were then made by ``make views-c``
-at 92e1640 on the layout of run 1.3-C1 (routed DEF SHA-256 33db96ce...). They
-passed their check with all 272 port bits, held to the patched RTL's top
-module, and all 16 damaged copies failed. ``make views-compare-c`` passed in
-both modes at every corner: the models' differences from flat timing equal
-stepping B's in the table of section Hand-off views within 0.1 ps, with no
-model more than 1.9 ps optimistic (the early arrival of ``sym_data[9]`` at the
-slow corner) and the largest pessimism the 39.7 ps hold of ``est_valid``.
-``make views-clock-c`` on the views' parasitics read 21,712 sinks of ``clk``
-(stepping B's 21,711 and the new flip-flop), an insertion delay of 2.685 ns
-and a skew of 0.572 ns at the slow corner, 1.145 and 0.262 ns at the fast one,
-and a worst clock slew of 0.206 ns, stepping B's figures to two digits.
+timing models, take the place of stepping B's in the chip. On the layout of
+77a0607 they passed their check with all 272 port bits, held to the patched
+RTL's top module, and all 16 damaged copies failed. Their clock figures are
+stepping B's (section Clocks).

@@ -800,8 +800,8 @@ floorplan, and the chains are stitched by location after global placement.
 There are 8 chains. Chains 0 to 6 hold the ``clk`` flip-flops, cut into seven
 parts of equal length by location, and chain 7 holds the ``fe_clk``
 flip-flops. No chain ends on the first stage of a synchronizer. On the layout of
-release 1.1 the ``clk`` chains hold 3,100 or 3,101 flip-flops each and the
-``fe_clk`` chain 59, which is 21,760 in all.
+RTL 1.2 the ``clk`` chains hold 3,109 to 3,111 flip-flops each and the
+``fe_clk`` chain 59, which is 21,830 in all.
 
 ``scan_en``, ``test_mode`` and the output of each reset synchronizer drive
 designed buffer trees, built once their loads are placed. The loads are
@@ -813,10 +813,10 @@ each of its loads, up to 500 um each, and a wire longer than 500 um gets
 repeaters. Repair leaves the trees alone, so fanout and slew are bounded by
 construction. Every tied input also gets a tie cell of its own, because a
 shared tie net was stretched across the die by repair. On the layout of
-release 1.1 the ``scan_en`` tree has 4,728 buffers and reaches its 21,814
-loads 2.99 ns after the port at the slow corner in shift, within a tenth of
-the 40 ns period, with a worst slew of 0.958 ns. The core reset tree has
-2,371 buffers and takes 2.08 ns in ``func`` (the run records, layout 1.1).
+RTL 1.2 the ``scan_en`` tree has 4,728 buffers and reaches its 21,884
+loads 2.72 ns after the port at the slow corner in shift, within a tenth of
+the 40 ns period, with a worst slew of 0.831 ns. The core reset tree has
+2,371 buffers and takes 2.17 ns in ``func`` (the run record Release 1.4).
 
 Area and utilization
 --------------------
@@ -853,7 +853,7 @@ The ten macros take 0.751 mm2:
      - 1
      - 0.050
 
-The latest synthesis at 16 lanes (d142c1c) has 137,143 cells, 21,760 of
+The synthesis of RTL 1.2 at 16 lanes (fdad854) has 137,117 cells, 21,830 of
 them flip-flops. That is 4.4 times the first estimate of 31,000 cells, and
 the planned size was corrected after the first synthesis to about 122,000
 cells, with a check at twice that. The corrected plan is met; the first
@@ -1163,6 +1163,22 @@ were clocked in 99.7% of cycles and took a new value in under 5% of them. RTL
 The bench passes unchanged in all twelve runs with the same 2,238 window
 cycles. The RTL is frozen again once 1.1 is laid out, with the same outline,
 pins, macro slots and grid.
+
+RTL 1.2 mends four defects of RTL 1.1 and changes nothing else. The symbol
+unit's clock gate stays open while the unit has work left (section Modes and
+scan). After an abandon by ``fe_rst_n``, an output read of the residual waits
+until no bank access of the abandoned pass is in flight, and the flush keeps
+the stage until the next window starts. The finger table's address and write
+data come from 70 flip-flops without an asynchronous reset, loaded one cycle
+ahead of each access, so that a core reset that meets a ``FINGER_HI`` write can
+change no other row. The bench's twelve runs pass; five of them are new cases
+that each begin with a locked case and run in its place. Four of these fail
+on RTL 1.1, and ``workload_peak`` measures the window on the worst legal load
+(section Overhead per pass; the run records, RTL changes after the freeze). Synthesis
+gives 21,830 flip-flops, 70 more. Stepping A and the derivative are laid out
+again from RTL 1.2 with the same outline, pins, macro slots, grid and scripts,
+stepping B's ECO and spares and stepping C's metal change are made again on
+the new layouts, and the RTL is frozen again as 1.2.
 
 Stepping B
 ----------
@@ -1765,9 +1781,9 @@ one. In a first round, with the spares on any free site, the router left 689
 violations, 678 of them against clock nets (run record Spare cells in stepping
 B). Wires of other nets over a spare are moved by the router. For each grid
 point the script places the cluster's cells on the free sites nearest the
-point within 60 um, largest first, each with its tie cell on its left. The tie
-nets are routed with the rest of stepping B's ECO, and the fill goes in after
-the spares.
+point within 70 um, the spare check's reach for a cell (0.4 pitch), largest
+first, each with its tie cell on its left. The tie nets are routed with the
+rest of stepping B's ECO, and the fill goes in after the spares.
 
 Every spare is named ``spare_c<cluster>_<kind>_<index>``, with the cluster
 numbered in three digits in grid order, the kind one of ``flop``, ``nand2``,
@@ -1839,13 +1855,17 @@ spare keeps its name and its place.
 
 Only the changed nets are routed. A net that gains a load keeps its wires and
 gets a branch, and a net whose driver or loads change loses its wires and is
-routed again, on Metal1 to Metal3. Every other wire is held, and the fill
+routed again, on Metal1 to Metal4. Every other wire is held, and the fill
 stays as it is. The bar is the sign-off's metal-only check, its frozen base
-layers: the same cells in the same places, fill included. Within it we aim at
-five masks, Metal1, Via1, Metal2, Via2 and Metal3, with Via3, Metal4, Via4,
-Metal5, TopVia1 and TopMetal1 unchanged, which the sign-off holds by its frozen
-layers. Spare and register pins lie on Metal1, and the short wires from a
-cluster fit the three lower metals. A comparison of stepping C's routed layout
+layers: the same cells in the same places, fill included. Within it the aim
+was five masks, Metal1 to Metal3 with Via1 and Via2. On the layout of RTL 1.2
+the change takes seven, Metal1 to Metal4 with Via1 to Via3, and Via4, Metal5,
+TopVia1 and TopMetal1 stay unchanged, which the sign-off holds by its frozen
+layers. The read-data registers there stand up to 400 um from the gates that
+drive them, so the spares and their repeaters lie far apart, and on Metal1 to
+Metal3 alone the route did not close (the run record Release 1.4). Signal nets
+without a non-default rule that lie on those seven masks alone may be routed
+again where a new wire meets them. A comparison of stepping C's routed layout
 with stepping B's, layer by layer, gives the layers that changed.
 
 Stepping C's own checks read its layout as stepping B's do: the layers that
@@ -1879,15 +1899,16 @@ takes the ungated ``clk`` of the sequencer's status counters, from one leaf of
 that tree.
 
 The kit's fanout limit of 8 binds the tree's leaves, and a metal-only change
-can add no buffer, so the leaf must have at most seven sinks. Stepping B's
-skew is 0.575 ns at the slow corner against the limit of 0.6 ns (its own clock
-check, run record Layout 1.1), a margin of 25 ps. A two-drive leaf buffer, the
+can add no buffer, so the leaf must have at most seven sinks. On the layout
+of RTL 1.1 stepping B's skew was 0.575 ns at the slow corner against the limit
+of 0.6 ns (its own clock check, run record Layout 1.1), a margin of 25 ps. A
+two-drive leaf buffer, the
 size of most leaves, slows by about 2.2 ps for each fF of load at the slow
 corner (the kit's Liberty). The new clock pin (2.7 fF) and up to 175 um of wire
 (about 44 fF) can therefore delay every sink of the leaf by about 0.1 ns, four
 times the margin. The leaf must then have no late sink: its latest sink, with
-that delay added, must still arrive before the tree's latest sink (2.696 ns at
-the slow corner in stepping B), so that the skew cannot grow. A leaf beside the
+that delay added, must still arrive before the tree's latest sink, so that the
+skew cannot grow. A leaf beside the
 spare flip-flop keeps the new wire, and the added delay, short. The sign-off's
 frozen rule keeps the clock tree's cells, places and sinks, with the new
 flip-flop as its one listed exception, and stepping C's own clock check holds
@@ -1905,15 +1926,12 @@ to 1.1 ns, so a ``clk`` flip-flop on chain 7 would miss shift-mode hold by
 about 0.5 ns (M-4). It goes into one hop of the chain whose two flip-flops
 share its leaf or a neighbouring one, so that the three clocks arrive together,
 and takes its scan enable from the nearest buffer of the ``scan_en`` tree with
-at most seven loads. That chain grows by one flip-flop, from 3,100 or 3,101 to
-3,101 or 3,102. A metal-only change can add no hold cell, so the shift-mode
-hold of the two new hops is read at the fast corner, and the scan flush shifts
+at most seven loads. That chain grows by one flip-flop. A metal-only change
+can add no hold cell, so the shift-mode hold of the two new hops is read at the fast corner, and the scan flush shifts
 a pattern through the grown chain.
 
-Release 1.3 signs off all four levels. Its comparison holds stepping A's routed
-DEF to release 1.1's hash and the derivative's to release 1.2's, while stepping
-B's new layout, with the spares, and stepping C's are recorded with hashes of
-their own.
+Release 1.4 lays out all four levels again from RTL 1.2, and ``make release``
+holds each routed DEF to the hashes in ``runs/release_1_4_layouts.sha256``.
 
 Risks
 ~~~~~
@@ -1946,10 +1964,17 @@ Risks
    * - hold or antennas on a new net
      - No delay cell or diode can be added. A hold miss is mended with spare
        buffers and inverters, and an antenna by the router's own layer changes
-       within Metal1 to Metal3.
+       within the layers that the change routes.
+   * - a long new branch on a weak existing driver
+     - The ECO puts a spare buffer, or two spare inverters, in the first half
+       of a branch over 200 um, but goes on without one where none is free.
+       On the layout of RTL 1.2 two such nets miss the 1.0 ns transition
+       limit (run record Release 1.4); the ECO must place the gates nearer
+       their inputs or stop.
    * - a changed net that already runs on Metal4 or Metal5
-     - Routing it again changes those masks and misses the five-mask aim. The
-       layer comparison shows it, and the run record gives the cause.
+     - Routing it again changes those masks and misses the five-mask aim. On
+       the layout of RTL 1.2 the change takes Metal4 and Via3 (seven masks);
+       the layer comparison shows it, and the run record gives the cause.
 
 What was run
 ------------
@@ -1969,7 +1994,8 @@ placements, global routes, clock trees and area by stage are recorded in the
 run record Derivative floorplans. Release 1.2's ``make release`` built both
 layouts from a clean checkout and gave SIGNOFF PASS for both steppings and the
 derivative, with the main design's routed layouts byte-identical to release
-1.1's (the run record Release 1.2).
+1.1's (the run record Release 1.2). Release 1.4 lays out all four levels
+again from RTL 1.2; its sign-off runs are in the run record Release 1.4.
 
 The spare mix is counted from the synthesized netlist of RTL 1.1, the cluster
 areas come from the kit's LEF, the delay per fF from the kit's slow-corner
@@ -1978,4 +2004,5 @@ These are worked from those files. The grid's cluster count and the spares
 as built come from stepping B's ECO run, and the run record Spare cells in
 stepping B gives them with stepping B's figures after the spares. The spares'
 area in the rooms is summed from that run's list of placed spares. Stepping
-C's ECO and sign-off are in the run record Stepping C.
+C's ECO and sign-off are in the run record Stepping C, and those on the layout
+of RTL 1.2 in the run record Release 1.4.
