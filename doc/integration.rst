@@ -759,8 +759,9 @@ its cells and their places, fill included. It is timed with stepping B's
 constraints of both modes and held to stepping B's limits. In the sign-off
 run 1.4-C1 nine pins exceed the 1.0 ns transition limit at the slow corner,
 the worst at 1.126 ns on an input of the used spare ``spare_c122_nand2_0``,
-on two nets that the change extends without a repeater. The Voltri-PIC
-README lists it as open; the chip must not take stepping C until it is mended.
+on two nets that the change extends without a repeater. It is an open item
+of release 1.4 (the run record Release 1.4), and stepping C needs a new
+metal-only layout before a chip takes it.
 
 What software sees
 ~~~~~~~~~~~~~~~~~~

@@ -48,3 +48,9 @@ signoff,0.485,0.00,0.043,0,0,2656291,94da1b1 (release 1.3: make release on a cle
 signoff,0.713,0.00,0.054,0,0,2710028,94da1b1 (release 1.3: make release on a clean clone; SIGNOFF PASS pic_b with --release; routed DEF byte-identical to run 1.3-B1's, with spares),runs/release_1_3.rst
 signoff,0.713,0.00,0.054,0,0,2710028,94da1b1 (release 1.3: make release on a clean clone; SIGNOFF PASS pic_c with --release; routed DEF byte-identical to run 1.3-C1's; five masks),runs/release_1_3.rst
 signoff,0.467,0.00,0.050,0,0,2686533,94da1b1 (release 1.3: make release on a clean clone; SIGNOFF PASS pic_compact with --release; routed DEF byte-identical to release 1.2's),runs/release_1_3.rst
+route,0.584,0.00,0.029,0,0,,77a0607 (stepping A of RTL 1.2 with the pin table; router's timer; clock 2.804 / 0.532 ns),runs/release_1_4.rst
+route,0.119,0.00,0.004,0,0,,77a0607 (derivative of RTL 1.2 with the pin table; router's timer at 60 ps hold uncertainty; clock 2.496 / 0.435 ns),runs/release_1_4.rst
+signoff,0.784,0.00,0.038,0,0,2684621,77a0607 (release 1.4: sign-off run 1.4-A1 with --record in the working tree; SIGNOFF OPEN pic on the window goal; 62.97 mW),runs/release_1_4.rst
+signoff,0.918,0.00,0.042,0,0,2738630,77a0607 (release 1.4: sign-off run 1.4-B1 with --record and -j 8 in the working tree; SIGNOFF OPEN pic_b on the window goal; 62.98 mW),runs/release_1_4.rst
+signoff,0.516,0.00,0.028,0,0,2697138,77a0607 (release 1.4: sign-off run 1.4-D1 with --record in the working tree; SIGNOFF OPEN pic_compact on the window goal; 62.18 mW),runs/release_1_4.rst
+signoff,0.918,0.00,0.042,0,0,2738630,77a0607 (release 1.4: sign-off run 1.4-C1 with --record and -j 8 in the working tree; SIGNOFF OPEN pic_c on the window goal and 9 pins over 1.0 ns slew; seven masks; 62.99 mW),runs/release_1_4.rst
