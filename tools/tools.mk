@@ -43,3 +43,6 @@ SIM_RUN = $(SIM) sim --top pic_tb -f
 
 # four-state simulation of a gate-level bench on a netlist, from an unknown start: $(GATE_SIM_RUN) FILE_LIST
 GATE_SIM_RUN = $(SIM) sim -nospecify --threads 4 --top pic_gate_tb -f
+
+# the bench compiled once and run many times: $(SIM_BUILD) WORK_DIR SOURCES.. (the program is WORK_DIR/bench)
+SIM_BUILD = $(SIM) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps --build-jobs $(THREADS) --top-module pic_tb -o bench --Mdir
