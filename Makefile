@@ -486,4 +486,4 @@ release:
 	test $$failed -eq 0
 
 # stepping B and the hand-off views
-include mk/eco.mk mk/signoff_b.mk mk/compact.mk mk/views.mk mk/equiv_release.mk mk/pic_c.mk mk/pic_c_bench.mk mk/finger_table_check.mk
+include mk/eco.mk mk/signoff_b.mk mk/compact.mk mk/views.mk mk/equiv_release.mk mk/pic_c.mk mk/pic_c_bench.mk mk/finger_table_check.mk mk/window_sweep.mk
