@@ -373,13 +373,52 @@ Below 16 lanes the goal cannot be met at all. At 12 lanes the worst split takes
 3,072 x 12 / 16 = 2,304, which is over 2,300. At 13 to 15 lanes the scaled
 span with no overhead is 2,496 to 2,880.
 
-The goal is measured on the worst legal load, in the bench run ``workload_peak``,
-whose figure the sign-off reads. Every user is at SF 16 and all 64 fingers are
-enabled, with 17 fingers on phase 0 and 15 on phase 1 on each antenna (25 and 7
-at 24 lanes), and no finger delay on a 16-chip boundary, so that every finger
-touches nine symbols a window. The estimates come in time. The workload run,
+The goal is measured on the peak load. Every user is at SF 16 and all 64 fingers
+are enabled, with ``LANES + 1`` of each antenna's on phase 0 and the rest on
+phase 1 (finger ``j`` of user ``u`` is on phase 0 when ``4u + j < LANES + 1``,
+which gives 17 and 15 at 16 lanes, 25 and 7 at 24), no finger delay lies on a
+16-chip boundary, so that every finger touches nine symbols a window, and the
+estimates come in time. The span of this load
+depends on the finger delays as well as on the split. A finger's symbols end
+at the chips of one phase mod 16, so when the lanes of a pass share that phase
+their segments reach the symbol unit in the same cycles, and the lanes hold the
+dispatch while they wait for grants. We have no bound on the span over every
+set of delays. The figure given is the largest span of a sweep of finger delays
+at each lane count (``make window-sweep``), and the bench run ``workload_peak``,
+whose figure the sign-off reads, runs the load that gave it. The workload run,
 which also gives the power, has users at SF 16 to 64 with the 17/15 split and a
 finger at delay 63.
+
+The sweep runs each load as a bench case, which must pass, and reads
+``WINDOW_CYCLES_MAX`` after five windows. At each lane count it takes 15 loads
+with every finger at one chip phase, 300 with one phase for each stream,
+100 with delays drawn at random, and then climbs from the three slowest,
+moving one finger at a time to another delay and keeping each move under which
+the span does not fall (1,400 moves from each, seven tried at each step). That
+is 4,616 loads at each lane count, and every one passed. At 16 lanes they take
+2,299 to 2,557 cycles, and at 24 lanes 2,777 to 3,095. Loads with one phase for
+every finger or stream are the slow ones (2,381 to 2,521 cycles at 16 lanes,
+against 2,299 to 2,397 for random delays). At 24 lanes the climbs still gained
+in their last steps, so a longer search is likely to find slower loads there.
+
+These are the D fields of the finger words, in half chips, for fingers 0 to 63.
+At 16 lanes, 2,557 cycles:
+
+.. code-block:: text
+
+   36 36 102 36 100 4 68 40 102 68 6 14 104 100 104 76
+   114 4 48 106 106 16 44 68 6 54 112 100 36 18 56 36
+   4 31 63 5 98 37 101 3 5 37 69 91 101 3 69 101
+   37 9 101 5 37 69 37 101 43 3 125 71 37 37 101 5
+
+At 24 lanes, 3,095 cycles:
+
+.. code-block:: text
+
+   36 18 20 116 4 90 126 62 54 28 92 60 22 120 120 60
+   86 114 86 118 66 120 54 92 104 86 60 60 126 4 56 122
+   82 56 22 58 122 86 122 56 80 24 62 34 26 126 76 60
+   34 67 7 103 2 7 5 103 21 71 117 127 127 71 69 103
 
 .. list-table::
    :header-rows: 1
@@ -393,18 +432,18 @@ finger at delay 63.
      - scaled span
      - goal
    * - 16
-     - worst legal load
+     - peak, slowest of the sweep
      - 16
-     - 2,355
-     - 19.2
-     - 2,355
+     - 2,557
+     - 31.8
+     - 2,557
      - missed
    * - 24
-     - worst legal load
+     - peak, slowest of the sweep
      - 16
-     - 2,883
-     - 52.2
-     - 2,883
+     - 3,095
+     - 65.4
+     - 3,095
      - missed
    * - 12
      - workload
@@ -429,7 +468,7 @@ finger at delay 63.
      - met
 
 The goal is therefore missed at 16 and at 24 lanes. The symbol unit takes one
-term and one segment a cycle, and a full pass of the worst load sends nine
+term and one segment a cycle, and a full pass of the peak load sends nine
 segments a lane, which is 144 at 16 lanes and 216 at 24 against a pass of 128
 chips. At 24 lanes the 25/7 split needs as many passes as 16 lanes do, each
 with more segments, so the 24-lane build is the slower one. Meeting the goal
@@ -438,8 +477,7 @@ would need a symbol unit that takes more than one segment a cycle.
 At 16 lanes the 190 cycles of the workload's overhead are 27 cycles of first
 setup, a 56-cycle stage turn, a 29-cycle final drain, 48 cycles of gaps between
 passes on one antenna and about 30 stall cycles. The 12-lane and 24-lane
-figures come from builds with ``LANES`` set to those values, and the figures of
-the worst load from seeds 1 to 8, which all gave the same span.
+figures come from builds with ``LANES`` set to those values.
 
 Before the RTL we estimated the schedule with ``scripts/pass_schedule.py``,
 which follows the rules above with every user at SF 16, fingers at delays 1
@@ -1173,7 +1211,7 @@ data come from 70 flip-flops without an asynchronous reset, loaded one cycle
 ahead of each access, so that a core reset that meets a ``FINGER_HI`` write can
 change no other row. The bench's twelve runs pass; five of them are new cases
 that each begin with a locked case and run in its place. Four of these fail
-on RTL 1.1, and ``workload_peak`` measures the window on the worst legal load
+on RTL 1.1, and ``workload_peak`` measures the window on the peak load
 (section Overhead per pass; the run records, RTL changes after the freeze). Synthesis
 gives 21,830 flip-flops, 70 more. Stepping A and the derivative are laid out
 again from RTL 1.2 with the same outline, pins, macro slots, grid and scripts,

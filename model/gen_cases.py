@@ -1146,9 +1146,30 @@ def case_split_reset(lanes):
     return case
 
 
+# The slowest loads that the window sweep found (scripts/window_sweep.py), as finger delays in half
+# chips for fingers 0 to 63.
+PEAK_DELAYS = {
+    16: [
+        36, 36, 102, 36, 100, 4, 68, 40, 102, 68, 6, 14, 104, 100, 104, 76,
+        114, 4, 48, 106, 106, 16, 44, 68, 6, 54, 112, 100, 36, 18, 56, 36,
+        4, 31, 63, 5, 98, 37, 101, 3, 5, 37, 69, 91, 101, 3, 69, 101,
+        37, 9, 101, 5, 37, 69, 37, 101, 43, 3, 125, 71, 37, 37, 101, 5,
+    ],
+    24: [
+        36, 18, 20, 116, 4, 90, 126, 62, 54, 28, 92, 60, 22, 120, 120, 60,
+        86, 114, 86, 118, 66, 120, 54, 92, 104, 86, 60, 60, 126, 4, 56, 122,
+        82, 56, 22, 58, 122, 86, 122, 56, 80, 24, 62, 34, 26, 126, 76, 60,
+        34, 67, 7, 103, 2, 7, 5, 103, 21, 71, 117, 127, 127, 71, 69, 103,
+    ],
+}
+
+
 def peak_channel(case, rng, lanes):
     """Four fingers per antenna for each user, LANES + 1 of each antenna's on phase 0, at chip delays that are
-    not multiples of 16, so that every finger meets nine SF-16 symbols a window."""
+    not multiples of 16, so that every finger meets nine SF-16 symbols a window. At 16 and 24 lanes the delays
+    are those of the slowest load of the sweep."""
+    if lanes in PEAK_DELAYS:
+        return {finger: (delay, case.gain(5, rng)) for finger, delay in enumerate(PEAK_DELAYS[lanes])}
     split, _ = worst_split(lanes)
     phase0 = [4 - count for count in split]
     delays = [d for d in range(64) if d % 16]
@@ -1164,8 +1185,9 @@ def peak_channel(case, rng, lanes):
 
 def case_workload_peak(lanes):
     case = case_workload(lanes)
-    rng = extend(case, "workload_peak", ", then the worst load: eight SF-16 users with 64 fingers, LANES + 1 of "
-                 "each antenna's on phase 0, every finger meeting nine symbols a window", 117)
+    rng = extend(case, "workload_peak", ", then the peak load: eight SF-16 users with 64 fingers, LANES + 1 of "
+                 "each antenna's on phase 0, every finger meeting nine symbols a window, at the slowest delays of "
+                 "the window sweep", 117)
     window, base = following_window(case)
     drop_estimates(case, window, base)
     case.write(case.end, pm.CTRL, 0)
