@@ -1,6 +1,6 @@
 name,figure,value
 pic,bench_lanes,16
-pic,bench_window_cycles,2355
+pic,bench_window_cycles,2557
 pic,cell_area_um2,2.68462e+06
 pic,core_area_um2,6.0429e+06
 pic,die_area_um2,6.15799e+06
@@ -13,10 +13,10 @@ pic,power_mw,62.9726
 pic,setup_slack_ns,0.784375
 pic,synth_cells,137107
 pic,timed_endpoints,115387
-pic,window_cycles_at_16_lanes,2355
+pic,window_cycles_at_16_lanes,2557
 pic,wire_length_um,9.91067e+06
 pic_b,bench_lanes,16
-pic_b,bench_window_cycles,2355
+pic_b,bench_window_cycles,2557
 pic_b,cell_area_um2,2.73863e+06
 pic_b,core_area_um2,6.0429e+06
 pic_b,die_area_um2,6.15799e+06
@@ -29,10 +29,10 @@ pic_b,power_mw,62.9819
 pic_b,setup_slack_ns,0.917831
 pic_b,synth_cells,137107
 pic_b,timed_endpoints,115387
-pic_b,window_cycles_at_16_lanes,2355
+pic_b,window_cycles_at_16_lanes,2557
 pic_b,wire_length_um,9.92045e+06
 pic_c,bench_lanes,16
-pic_c,bench_window_cycles,2355
+pic_c,bench_window_cycles,2557
 pic_c,cell_area_um2,2.73863e+06
 pic_c,core_area_um2,6.0429e+06
 pic_c,die_area_um2,6.15799e+06
@@ -45,10 +45,10 @@ pic_c,power_mw,62.9927
 pic_c,setup_slack_ns,0.91783
 pic_c,synth_cells,137491
 pic_c,timed_endpoints,115393
-pic_c,window_cycles_at_16_lanes,2355
+pic_c,window_cycles_at_16_lanes,2557
 pic_c,wire_length_um,9.92567e+06
 pic_compact,bench_lanes,16
-pic_compact,bench_window_cycles,2355
+pic_compact,bench_window_cycles,2557
 pic_compact,cell_area_um2,2.69714e+06
 pic_compact,core_area_um2,5.12397e+06
 pic_compact,die_area_um2,5.22999e+06
@@ -61,5 +61,5 @@ pic_compact,power_mw,62.1831
 pic_compact,setup_slack_ns,0.515786
 pic_compact,synth_cells,137107
 pic_compact,timed_endpoints,115387
-pic_compact,window_cycles_at_16_lanes,2355
+pic_compact,window_cycles_at_16_lanes,2557
 pic_compact,wire_length_um,9.42037e+06

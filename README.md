@@ -17,14 +17,15 @@ stepping B's limits. In release 1.3 stepping B carries spare cells and becomes t
 base, and stepping C, `pic_c`, adds an error bit to `STATUS` and reads `ID[15:8]` as 0x02, made in
 metal and via layers alone on stepping B's spares. Release 1.4 mends four defects of RTL 1.1 in
 RTL 1.2 and lays every level out again with release 1.1's pins (release 1.2's for the
-derivative). It also measures the goal of at most 2,300 cycles a window at 16 lanes on the worst
-legal load, which misses it, so release 1.4 is not signed off: every level reads SIGNOFF OPEN,
-with that goal open, and stepping C also misses the transition limit on two nets of its metal
-change (section What is closed and what is open).
+derivative). Release 1.5 changes no design file and no layout. It runs the goal of at most 2,300
+cycles a window at 16 lanes on the slowest peak load of a sweep of finger delays, which takes
+2,557 cycles, so neither release is signed off: every level reads SIGNOFF OPEN with that goal
+open, and stepping C also misses the transition limit on two nets of its metal change (section
+What is closed and what is open).
 
 ![Routed layout](doc/images/routed.png)
 
-The stepping-A layout of release 1.4 (antenna buffers west, residual banks east, finger
+The stepping-A layout of releases 1.4 and 1.5 (antenna buffers west, residual banks east, finger
 table and code RAM north), drawn by `make picture`. Stepping B's layout differs from it in
 115 added and 18 resized cells and in 164 clusters of spare cells (3,936 cells with their tie
 cells), and stepping C's differs from stepping B's only in the wiring of 65 nets on Metal1
@@ -39,50 +40,60 @@ derivative's layout is shown with its results below.
 | 1.1 | cc6eece | 36 clock gates, the flow's via resistance, control-tree sizing | 61.2 mW | +0.485 / +0.717 ns | +0.043 / +0.054 ns | release run of 1.1, run record Release 1.1 |
 | 1.2 | 42877ef | the compact derivative `pic_compact`; both steppings of 1.1 rebuilt byte-identical | 61.2 mW, compact 61.0 mW | +0.485 / +0.717, +0.467 ns | +0.043 / +0.054, +0.050 ns | release run of 1.2, run record Release 1.2 |
 | 1.3 | 94da1b1 | spare cells in stepping B; stepping C (`pic_c`), a metal-only change of two registers on five masks; stepping A and the derivative rebuilt byte-identical | B 61.25 mW, C 61.26 mW | +0.485 / +0.713, C +0.713, +0.467 ns | +0.043 / +0.054, C +0.054, +0.050 ns | release run of 1.3, run record Release 1.3 |
-| 1.4 | af3015d | RTL 1.2: four defects of RTL 1.1 mended; all four levels laid out again with the released pins, stepping C on seven masks; the window goal measured on the worst legal load and missed, and stepping C's slew missed on two nets, so not signed off (SIGNOFF OPEN) | A 62.97 mW, B 62.98 mW, C 62.99 mW, compact 62.18 mW | +0.784 / +0.918, C +0.918, +0.516 ns | +0.038 / +0.042, C +0.042, +0.028 ns | runs 1.4-A1 to 1.4-D1, run record Release 1.4 |
+| 1.4 | af3015d | RTL 1.2: four defects of RTL 1.1 mended; all four levels laid out again with the released pins, stepping C on seven masks; the window goal measured on one set of delays of the peak load and missed, and stepping C's slew missed on two nets, so not signed off (SIGNOFF OPEN) | A 62.97 mW, B 62.98 mW, C 62.99 mW, compact 62.18 mW | +0.784 / +0.918, C +0.918, +0.516 ns | +0.038 / +0.042, C +0.042, +0.028 ns | runs 1.4-A1 to 1.4-D1, run record Release 1.4 |
+| 1.5 | this commit | no design change: the window goal run on the slowest peak load of a sweep of 4,616 sets of finger delays (2,557 cycles at 16 lanes, not a bound) and missed; release 1.4's layouts built again byte-identical; stepping C's slew still missed, so not signed off (SIGNOFF OPEN) | A 62.97 mW, B 62.98 mW, C 62.99 mW, compact 62.18 mW | +0.784 / +0.918, C +0.918, +0.516 ns | +0.038 / +0.042, C +0.042, +0.028 ns | runs 1.5-A1 to 1.5-D1, run record Release 1.5 |
 
 Release 1.0 rebuilds from its own commit: `git checkout 8cd2485 && make release` in a clean
 checkout, and releases 1.1, 1.2 and 1.3 from cc6eece, 42877ef and 94da1b1 in the same way
-(stepping B without spare cells is release 1.2's). Release 1.4 rebuilds from its commit with
-`make release RELEASE_BARS=`, since the release bars fail on its open items. The run records of
+(stepping B without spare cells is release 1.2's). Releases 1.4 and 1.5 rebuild from their
+commits with `make release RELEASE_BARS=`, since the release bars fail on their open items. The run records of
 the earlier releases stay as written. Release 1.0 kept its open items in `signoff/pending`,
 from before the testbench was locked.
 
 ## Targets and results
 
-### Release 1.4
+### Release 1.5
 
-Release 1.4 is commit af3015d and carries RTL 1.2 at every level. Its four layouts were built at 77a0607 with 8
-threads, and their routed DEFs are held by `runs/release_1_4_layouts.sha256`. Each level was
-signed off once in the working tree with `--record`, without the release bars, and gave
+Release 1.5 is the commit that adds this section. It carries RTL 1.2 and release 1.4's four
+layouts: built again for the runs from an empty build folder in the working tree at bc6ee35 with
+8 threads, all four routed DEFs came out byte-identical to release 1.4's
+(`runs/release_1_4_layouts.sha256`). Beside the documents, the bench case `workload_peak`
+changed, which now has the slowest load of the window sweep, and the sweep (`make window-sweep`)
+is new. Each level was signed off once in the working tree with `--record`, without the release
+bars, and gave
 
     SIGNOFF OPEN pic (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN pic_b (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
     SIGNOFF OPEN pic_c (not signed off): 28 passed; open: electrical, goals; not applicable: rebuilt, levels, faults, record
     SIGNOFF OPEN pic_compact (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 
-with every own check passing but stepping C's ECO check (its setup part was stopped twice for memory beside the sign-off runs and has no verdict, and its self-test did not finish). The open item at
-every level is the window goal, which the worst
-legal load misses, and stepping C also misses the transition limit on two nets of its metal
-change (section What is closed and what is open). "record" reads not applicable because
-`--record` wrote each run's figures to runs/signoff.csv. "Own check" names the make
-target that the sign-off targets run; runs/ has the records (run record Release 1.4) and
-runs/runs.csv the run table. The tools each step uses are listed in tools/.
+The open item at every level is the window goal, which the peak load misses, and stepping C
+also misses the transition limit on two nets of its metal change (section What is closed and
+what is open). Every figure of the runs but the window's equals release 1.4's. The own checks
+and the hand-off views were not run again, since neither the layouts nor their scripts
+changed, and their figures below are release 1.4's (run record Release 1.4). "record" reads not
+applicable because `--record` wrote each run's figures to runs/signoff.csv. "Own check" names
+the make target that the sign-off targets run; runs/ has the records (run record Release 1.5)
+and runs/runs.csv the run table. The tools each step uses are listed in tools/.
+
+Release 1.4 (af3015d) has the same layouts, with the window figure of one set of delays. Its
+tables are in that commit's README.
 
 Release 1.3 (94da1b1) was signed off with the release bars at all four levels, by `make
 release` on a clean clone (run record Release 1.3). Its tables are in that commit's README.
 
 ### Stepping A
 
-Stepping A's figures come from the whole sign-off run 1.4-A1 (`signoff run signoff/pic.toml
---record` on the layout of 77a0607, routed DEF SHA-256 9ebdac6f..., `runs/release_1_4_layouts.sha256`)
-and its own checks (`make own-checks`), unless the row names another run.
+Stepping A's figures come from the whole sign-off run 1.5-A1 (`signoff run signoff/pic.toml
+--record` in the working tree at bc6ee35, on release 1.4's layout built again, routed DEF SHA-256
+9ebdac6f..., `runs/release_1_4_layouts.sha256`) and its own checks (`make own-checks`, run for
+release 1.4 on the same layout), unless the row names another run.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | workload power | at most 90 mW (goal of release 1.1) | 62.97 mW (1.1: 61.2 mW, 1.0: 117.6 mW); clock 18.8 mW | power, goals | met |
-| window cycles at 16 lanes | at most 2,300 on every legal load | 2,355 on the worst legal load (run `workload_peak`: every user at SF 16, all 64 fingers); 2,238 on the workload | bench, goals | missed, listed in `tb/pending` |
-| window cycles | at most 3,840 | 2,355 | bench | met |
+| window cycles at 16 lanes | at most 2,300 on every legal load | 2,557 on the peak load (every user at SF 16, all 64 fingers), the largest span of a sweep of 4,616 sets of finger delays and not a bound; run `workload_peak` has that load; 2,238 on the workload | bench, goals; `make window-sweep` | missed, listed in `tb/pending` |
+| window cycles | at most 3,840 | 2,557, the most of the same sweep | bench; `make window-sweep` | met on every load of the sweep |
 | bench, twelve runs | all pass | 12 of 12, and on the synthesized and final netlists from four starts each | bench, gatesim | met |
 | line and branch coverage | 90% | 99.6% lines, 98.5% branches (four listed exclusions) | coverage | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 90% (18 of 20) | mutants | met |
@@ -102,18 +113,19 @@ and its own checks (`make own-checks`), unless the row names another run.
 | static IR drop | 3% per rail | 0.066% (0.792 mV) on VSS, 0.059% on VDD, on an assumed 180 um chip grid | ir | met, on the assumed grid |
 | scan chains | 8 chains, flushed in shift mode, gates open | 7 x 3,109 to 3,111 on clk, 59 on fe_clk, flushed | own check `scan-shift` | met |
 | control outputs after reset | never unknown | known after both resets, rst_n alone, fe_rst_n alone | own check `gate-reset` | met |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN pic (not signed off): 28 passed; open: goals (the window goal above) | run 1.4-A1 | open |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN pic (not signed off): 28 passed; open: goals (the window goal above) | run 1.5-A1 | open |
 
 ### Stepping B
 
-Stepping B's figures come from the whole sign-off run 1.4-B1 (`signoff run signoff/pic_b.toml
---record` on the layout of 77a0607, routed DEF SHA-256 ae28d4f4...) and its own checks (those
-of `make signoff-b`), unless the row names another run.
+Stepping B's figures come from the whole sign-off run 1.5-B1 (`signoff run signoff/pic_b.toml
+--record -j 8` in the working tree at bc6ee35, on release 1.4's layout built again, routed DEF SHA-256
+ae28d4f4...) and its own checks (those of `make signoff-b`, run for release 1.4 on the same
+layout), unless the row names another run.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | workload power | at most 90 mW | 62.98 mW; clock 18.8 mW | power, goals | met |
-| window cycles at 16 lanes | at most 2,300 on every legal load | 2,355 on the worst legal load, as stepping A | bench, goals | missed, listed in `tb/pending` |
+| window cycles at 16 lanes | at most 2,300 on every legal load | 2,557 on the peak load, the sweep's slowest, as stepping A | bench, goals | missed, listed in `tb/pending` |
 | max transition | 1.0 ns | 100 slew misses over 1.0 ns before the ECO; after it no pin over | ECO log; electrical | met |
 | setup and hold at 60 ps hold uncertainty | no violation | setup +0.918 ns (func, slow), hold +0.042 ns (fast) | slack | met |
 | setup kept at both corners | not below zero | func slow +0.684 ns, shift slow +4.894 ns, fast +2.715 / +7.046 ns (OpenSTA, kit Liberty) | own check `eco-check` | met |
@@ -125,16 +137,16 @@ of `make signoff-b`), unless the row names another run.
 | scan chains and resets on the ECO netlist | as stepping A, spares off the chains | the same 8 chains traced and flushed, 328 spare flip-flops with tied clocks; control outputs known after both resets, rst_n alone, fe_rst_n alone | own checks `scan-shift`, `gate-reset` | met |
 | equivalence | with RTL 1.2 and stepping A's synthesized netlist | rtl: 21,819 of 21,939 next states proved, no difference in 64 random runs of 20,000 cycles; equiv: every register, output and macro input proved | rtl, equiv | met |
 | static IR drop | 3% per rail | 0.066% (0.792 mV) on VSS, 0.059% on VDD, on the assumed grid | ir | met, on the assumed grid |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN pic_b (not signed off): 29 passed; open: goals (the window goal) | run 1.4-B1 | open |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN pic_b (not signed off): 29 passed; open: goals (the window goal) | run 1.5-B1 | open |
 
 ### Stepping C
 
 Stepping C is a metal-only ECO on stepping B's routed layout: the patched RTL (`eco/pic_c_rtl.patch`)
 is synthesized, its difference found and mapped onto stepping B's spares, and only the changed
 nets are routed, on Metal1 to Metal4 (the plan, section Stepping C). Its figures come from the
-whole sign-off run 1.4-C1 (`signoff run signoff/pic_c.toml --record` on the layout of 77a0607,
-routed DEF SHA-256 f756225c...) and its own checks (`make own-checks-c`), unless the row names
-another run.
+whole sign-off run 1.5-C1 (`signoff run signoff/pic_c.toml --record -j 8` in the working tree at
+bc6ee35, on release 1.4's layout built again, routed DEF SHA-256 f756225c...) and its own checks (`make
+own-checks-c`, run for release 1.4 on the same layout), unless the row names another run.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
@@ -151,27 +163,28 @@ another run.
 | scan chains and resets | flushed through the grown chain; `STATUS[3]` known after reset | 8 chains flushed, chain 2 at 3,112; control outputs and the reads of ID, CTRL and STATUS known after both resets, rst_n alone, fe_rst_n alone (patched reset bench) | own checks `scan-shift-c`, `gate-reset-c` | met |
 | equivalence | with the patched RTL's netlist and the patched RTL | equiv: every register, output and macro input proved against the patched RTL's netlist; rtl: 21,819 of 21,940 next states proved, no difference in 64 random runs of 20,000 cycles | equiv, rtl; `make equiv-eco-c` | met |
 | workload power | at most 65 mW | 62.99 mW; clock 18.8 mW | power, goals | met |
-| window cycles at 16 lanes | at most 2,300 on every legal load | 2,355 on the worst legal load, as stepping A | bench, goals | missed, listed in `tb/pending` |
+| window cycles at 16 lanes | at most 2,300 on every legal load | 2,557 on the peak load, the sweep's slowest, as stepping A | bench, goals | missed, listed in `tb/pending` |
 | hand-off views | built and checked like stepping B's | 272 port bits, 16 damaged copies fail; their models not compared with flat timing for release 1.4 | `make views-c` | met; comparison not run |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN pic_c (not signed off): 28 passed; open: electrical (the slew miss above), goals (the window goal) | run 1.4-C1 | open |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN pic_c (not signed off): 28 passed; open: electrical (the slew miss above), goals (the window goal) | run 1.5-C1 | open |
 
 ### Compact derivative
 
 ![Routed layout of the derivative](doc/images/routed_compact.png)
 
-The derivative's layout of release 1.4, drawn by `make picture LAYOUT=pic_compact`: the same ten
+The derivative's layout of releases 1.4 and 1.5, drawn by `make picture LAYOUT=pic_compact`: the same ten
 SRAMs and pins in a 2800.80 x 1867.32 um die, with the residual banks on the south end of the east
 edge and the code history fenced under the code RAM (the plan, section Derivative: compact
-outline). Its figures come from the sign-off run 1.4-D1 (`signoff run signoff/pic_compact.toml
---record` on the layout of 77a0607, routed DEF SHA-256 79dc3c5b...) and its own checks (`make
-own-checks LAYOUT=pic_compact`), unless the row names another run.
+outline). Its figures come from the sign-off run 1.5-D1 (`signoff run signoff/pic_compact.toml
+--record` in the working tree at bc6ee35, on release 1.4's layout built again, routed DEF SHA-256
+79dc3c5b...) and its own checks (`make own-checks LAYOUT=pic_compact`, run for release 1.4 on
+the same layout), unless the row names another run.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | die area | 3:2, at most 5,234,000 um2 (85% of the main design's die) | 2800.80 x 1867.32 um, 5,229,990 um2 (84.93%), 62.8% start utilization | goals, own check `layout-check` | met |
 | pins | release 1.2's positions | all 272 signal pins at the pin table's positions | own check `pin-check` with its self-test | met |
 | workload power | at most 65 mW | 62.18 mW (release 1.2: 61.03 mW); clock 17.4 mW | power, goals | met |
-| window cycles at 16 lanes | at most 2,300 on every legal load | 2,355 on the worst legal load, as the main design | bench, goals | missed, listed in `tb/pending` |
+| window cycles at 16 lanes | at most 2,300 on every legal load | 2,557 on the peak load, the sweep's slowest, as the main design | bench, goals | missed, listed in `tb/pending` |
 | setup and hold, func and shift, three corners, 60 ps hold uncertainty | no violation | setup +0.516 ns (func, slow), hold +0.028 ns (fast) | slack | met |
 | max transition, capacitance, fanout | 1.0 ns and the Liberty limits | no pin over | electrical | met |
 | clock insertion and skew, slow corner | 3.0 ns, 0.54 ns (own aim under the 0.6 ns limit) | 2.496 ns, 0.435 ns; fast 1.103 / 0.248 ns; clock slew 0.250 ns | own check `clock-check` | met |
@@ -184,13 +197,14 @@ own-checks LAYOUT=pic_compact`), unless the row names another run.
 | scan chains | 8 chains, flushed in shift mode, gates open | 6 x 3,110 and 3,111 on clk, 59 on fe_clk, flushed | own check `scan-shift` | met |
 | control outputs after reset | never unknown | known after both resets, rst_n alone, fe_rst_n alone | own check `gate-reset` | met |
 | bench, coverage, mutants | as the main design | 12 of 12 runs on RTL and netlists; coverage and mutants as stepping A | bench, gatesim, coverage, mutants | met |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN pic_compact (not signed off): 28 passed; open: goals (the window goal) | run 1.4-D1 | open |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN pic_compact (not signed off): 28 passed; open: goals (the window goal) | run 1.5-D1 | open |
 
 ## What is closed and what is open
 
-Release 1.4 is not signed off. Every level reads SIGNOFF OPEN with one open item, the window
-goal, which the worst legal load misses (below), and every other check of the sign-off and
-every own check passes. Release 1.3 (94da1b1) stays the last signed-off release, with RTL 1.1
+Releases 1.4 and 1.5 are not signed off. Every level reads SIGNOFF OPEN with the window goal
+open, which the peak load misses, and stepping C also with its slew miss (both below). Every
+other check of the sign-off passes, and every own check but stepping C's ECO check, which has no
+verdict on setup (below). Release 1.3 (94da1b1) stays the last signed-off release, with RTL 1.1
 and its four defects. Closed: the specification (the Voltri-PIC plan and interface), the
 reference model, RTL 1.2 (RTL 1.1 with the four mends and nothing else; the plan, section RTL
 freeze), the testbench with its new cases, both modes' constraints for both steppings,
@@ -217,14 +231,17 @@ same way.
 
 Open, each with its best figure and cause:
 - The window goal (requirements: a 128-chip window passes both stages in at most 2,300 cycles
-  at 16 lanes) is missed on the worst legal load: every user at SF 16, all 64 fingers, 17 on
-  phase 0 and 15 on phase 1 on each antenna, no delay on a 16-chip boundary. That load takes
-  2,355 cycles at 16 lanes (run `workload_peak`, seeds 1 to 8) and 2,883 at 24 lanes, against
-  2,238 on the workload. The symbol unit takes one term and one segment a cycle, and a pass of
-  that load sends 144 segments at 16 lanes and 216 at 24 against its 128 chips. Meeting the
-  goal needs a symbol unit that takes more than one segment a cycle (the plan, section Overhead
-  per pass; run record Window throughput on the worst legal load). The item stands in
-  `tb/pending`, and it holds every level at SIGNOFF OPEN.
+  at 16 lanes) is missed on the peak load: every user at SF 16, all 64 fingers, 17 on phase 0
+  and 15 on phase 1 on each antenna, no delay on a 16-chip boundary. Its span depends on where
+  the finger delays fall, and no bound on it is derived. The figure is the largest span of a
+  sweep of 4,616 sets of delays at each lane count (`make window-sweep`): 2,557 cycles at 16
+  lanes, on the load that the run `workload_peak` has, and 3,095 in a 24-lane build, against
+  2,238 on the workload. Of the sweep's loads at 16 lanes one met the goal. At 24 lanes the
+  search still found slower loads near its end. The symbol unit takes one term and one segment
+  a cycle, and a pass of the peak load sends 144 segments at 16 lanes and 216 at 24 against its
+  128 chips. Meeting the goal needs a symbol unit that takes more than one segment a cycle (the
+  plan, section Overhead per pass, which gives both loads; run record Release 1.5). The item
+  stands in `tb/pending`, and it holds every level at SIGNOFF OPEN.
 - Stepping C misses the 1.0 ns transition limit on 9 pins at the slow corner (worst 1.126 ns).
   Its change reads two existing nets, `_067665_` (driven by an `o21ai_1`) and `_067708_` (a
   `nand4_1`), at spare gates of cluster 122 about 275 and 235 um from their nearest pins. The
@@ -265,8 +282,10 @@ Open, each with its best figure and cause:
   time-out while the own checks were paused for memory, then a timer stopped by the kernel),
   and its self-test did not finish. Its frozen, hold-cell and clock parts passed, and the
   sign-off's slack check passed on stepping C.
-- `make release` has not run on a clean clone for release 1.4: each level was signed off once
-  in the working tree (runs 1.4-A1 to 1.4-D1), and the release bars would fail on the open goal.
+- `make release` has not run on a clean clone for releases 1.4 and 1.5: each level was signed
+  off once in the working tree (runs 1.5-A1 to 1.5-D1 for release 1.5), and the release bars
+  would fail on the open goal. For release 1.5 the four layouts were built again from an empty
+  build folder in the working tree and matched release 1.4's hashes.
   The stricter antenna deck of the sign-off's closing notes ran on release 1.3's stepping C, not
   on release 1.4's layouts.
 - The spare flip-flops are `sg13g2_sdfrbp_1`, with both outputs, while the design's own are
@@ -333,13 +352,11 @@ and case check (`make model-c`), and the bench and coverage on the patched RTL t
 C's configuration (`make bench-c`, `make coverage-c`), and proves `STATUS.error` on the patched RTL
 with the proof's self-test (`make status-proof-c`, `make status-proof-self-test-c`, about a
 minute). It then places the derivative, holds it to its own floorplan, scan and pin targets
-and runs the sign-off's early check on its placed DEF. Each
-stage reruns only when its inputs' content changes. CI (`bash .ci/run`, empty HOME) on a clean clone of fa95c68, which differs from release 1.4's
-commit in documents, records and the open items' list alone, ran its 29 steps in 32 minutes
-beside two sign-off runs and passed 28. Its `early` step failed because the kernel stopped that
-step's timer for lack of memory (exit -9, no verdict), and `make early` run again in the same
-clone then passed (sdc, constrained and exceptions). Earlier CI runs are recorded in the README
-of their commits.
+and runs the sign-off's early check on its placed DEF. Each stage reruns only when its inputs'
+content changes. CI (`bash .ci/run`, empty HOME) on a clean clone of bc6ee35, the last commit
+before release 1.5's documents, ran its 29 steps in 28 minutes, beside the build of steppings B
+and C and the first ten minutes of sign-off run 1.5-B1, and passed all 29. Earlier CI runs are
+recorded in the README of their commits.
 
 Every make target builds the main design unless `LAYOUT=pic_compact` names the derivative,
 which reads `flow/settings_compact.tcl` over the main design's settings, is timed with
@@ -375,6 +392,8 @@ a second, partial run (run record Stepping C).
 Outside CI: `make equiv-release` and `make equiv-release-units` prove RTL 1.1 against release
 1.0's RTL and run at 94da1b1 (RTL 1.2 changes function, so they are not run on it),
 `make formal` proves that mutant 20 of release 1.0 changes no lane output,
+`make window-sweep` runs the peak load over 4,616 sets of finger delays at 16 and at 24 lanes
+(about an hour) and writes `runs/window_sweep_16.csv` and `runs/window_sweep_24.csv`,
 `make formal-survivors` proves survivors 17, 102 and 110 with their self-tests,
 `make activity` measures each register group's load activity and each clock gate's duty on
 the workload, `make power-units` splits a sign-off run's power by unit, register group and
@@ -405,8 +424,8 @@ tools/ names with their versions and steps. `make picture` also needs pngquant.
 | flow/ | floorplan, power grid, scan, placement, history fence, control trees, clock-tree, routing, ECO, spare-cell, stepping C and view scripts; the derivative's settings; the pin tables (`flow/pins`, generated by `scripts/pin_table.py`) |
 | formal/ | the lane and sequencer miters and the proofs of the mutation survivors; the properties of stepping C's `STATUS.error` and their proof job |
 | tools/ | the tool layer: make include, synthesis script, wrappers |
-| scripts/ | the own checks (floorplan, pins, clock tree, control trees, hold share, scan flush, reset, finger-table pins, ECO, spares, stepping C's layers, views, the `STATUS.error` proof), stepping C's patch and routing, the activity and power tables, the feed points, the plan's schedule table |
+| scripts/ | the own checks (floorplan, pins, clock tree, control trees, hold share, scan flush, reset, finger-table pins, ECO, spares, stepping C's layers, views, the `STATUS.error` proof), stepping C's patch and routing, the activity and power tables, the feed points, the plan's schedule table, the window sweep |
 | signoff/ | the sign-off configurations of the three steppings and the derivative, and their locked limits |
-| mk/ | make rules of steppings B and C, the derivative's configuration, the hand-off views and the proofs against release 1.0 |
+| mk/ | make rules of steppings B and C, the derivative's configuration, the hand-off views, the proofs against release 1.0 and the window sweep |
 | doc/ | plan, interface, design review, integration notes |
-| runs/ | the run table and the records of runs that decided something |
+| runs/ | the run table, the records of runs that decided something, and the window sweep's tables (generated by `scripts/window_sweep.py`) |
