@@ -41,7 +41,7 @@ derivative's layout is shown with its results below.
 | 1.2 | 42877ef | the compact derivative `pic_compact`; both steppings of 1.1 rebuilt byte-identical | 61.2 mW, compact 61.0 mW | +0.485 / +0.717, +0.467 ns | +0.043 / +0.054, +0.050 ns | release run of 1.2, run record Release 1.2 |
 | 1.3 | 94da1b1 | spare cells in stepping B; stepping C (`pic_c`), a metal-only change of two registers on five masks; stepping A and the derivative rebuilt byte-identical | B 61.25 mW, C 61.26 mW | +0.485 / +0.713, C +0.713, +0.467 ns | +0.043 / +0.054, C +0.054, +0.050 ns | release run of 1.3, run record Release 1.3 |
 | 1.4 | af3015d | RTL 1.2: four defects of RTL 1.1 mended; all four levels laid out again with the released pins, stepping C on seven masks; the window goal measured on one set of delays of the peak load and missed, and stepping C's slew missed on two nets, so not signed off (SIGNOFF OPEN) | A 62.97 mW, B 62.98 mW, C 62.99 mW, compact 62.18 mW | +0.784 / +0.918, C +0.918, +0.516 ns | +0.038 / +0.042, C +0.042, +0.028 ns | runs 1.4-A1 to 1.4-D1, run record Release 1.4 |
-| 1.5 | this commit | no design change: the window goal run on the slowest peak load of a sweep of 4,616 sets of finger delays (2,557 cycles at 16 lanes, not a bound) and missed; release 1.4's layouts built again byte-identical; stepping C's slew still missed, so not signed off (SIGNOFF OPEN) | A 62.97 mW, B 62.98 mW, C 62.99 mW, compact 62.18 mW | +0.784 / +0.918, C +0.918, +0.516 ns | +0.038 / +0.042, C +0.042, +0.028 ns | runs 1.5-A1 to 1.5-D1, run record Release 1.5 |
+| 1.5 | 83ccc5c | no design change: the window goal run on the slowest peak load of a sweep of 4,616 sets of finger delays (2,557 cycles at 16 lanes, not a bound) and missed; release 1.4's layouts built again byte-identical; stepping C's slew still missed, so not signed off (SIGNOFF OPEN) | A 62.97 mW, B 62.98 mW, C 62.99 mW, compact 62.18 mW | +0.784 / +0.918, C +0.918, +0.516 ns | +0.038 / +0.042, C +0.042, +0.028 ns | runs 1.5-A1 to 1.5-D1, run record Release 1.5 |
 
 Release 1.0 rebuilds from its own commit: `git checkout 8cd2485 && make release` in a clean
 checkout, and releases 1.1, 1.2 and 1.3 from cc6eece, 42877ef and 94da1b1 in the same way
@@ -54,13 +54,12 @@ from before the testbench was locked.
 
 ### Release 1.5
 
-Release 1.5 is the commit that adds this section. It carries RTL 1.2 and release 1.4's four
-layouts: built again for the runs from an empty build folder in the working tree at bc6ee35 with
-8 threads, all four routed DEFs came out byte-identical to release 1.4's
-(`runs/release_1_4_layouts.sha256`). Beside the documents, the bench case `workload_peak`
-changed, which now has the slowest load of the window sweep, and the sweep (`make window-sweep`)
-is new. Each level was signed off once in the working tree with `--record`, without the release
-bars, and gave
+Release 1.5 is commit 83ccc5c. It carries RTL 1.2 and release 1.4's four layouts: built again
+for the runs from an empty build folder in the working tree at bc6ee35 with 8 threads, all four
+routed DEFs came out byte-identical to release 1.4's (`runs/release_1_4_layouts.sha256`). Beside
+the documents, the bench case `workload_peak` changed, which now has the slowest load of the
+window sweep, and the sweep (`make window-sweep`) is new. Each level was signed off once in the
+working tree with `--record`, without the release bars, and gave
 
     SIGNOFF OPEN pic (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN pic_b (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
