@@ -354,6 +354,15 @@ proc rewire {iterm net} {
     $object setDoNotTouch 1
   }
 }
+# an output pin of a spare left open again, as rewire lifts dont_touch for the edit alone
+proc unwire {iterm} {
+  note [$iterm getNet]
+  set inst [$iterm getInst]
+  set marked [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $inst setDoNotTouch $marked
+}
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
   $net setSigType SIGNAL
@@ -416,74 +425,181 @@ proc pick_net {nets point} {
   }
   return [lindex $best 1]
 }
-# An existing net whose nearest pin lies far from the spare that it feeds gets a spare buffer in the
-# first half of the way, since its driver was sized for its old loads alone and a long new branch
-# would break the transition limit. Every load of the patch on that net shares the buffer, whose
-# output net is named after the gate pin that asked first, since one gate can need two.
-set REPEAT_REACH [expr {200 * $dbu}]
+# An existing net's driver was sized for its old loads alone, so a branch to a spare can break the
+# transition limit. The timing engine judges each branch at the slow corner on wires estimated from
+# the placement. Where the net would pass SLEW_AIM with the branch, the branch gets a repeater: a
+# spare that passes its input, or two spare inverters. The REPEAT_TRIES candidates nearest the net
+# are tried, each lying nearer the net than the load does and with the way through it at most
+# twice the branch, and the one that gives the lowest estimate over the net and the repeater's own
+# nets is taken, if it is lower than the branch's own; the record lists every try. A load that
+# joins a net with a repeater joins the repeater's output, which is judged in its turn. The aim
+# lies a quarter below the 1.0 ns limit, since on long branches the extracted transition can read
+# a third above this estimate; the final stage's check of the extracted layout decides, and stops
+# before writing a layout where a pin is over its limit.
+set SLEW_AIM 0.75
+# Spares that pass their input, the others on their tie cells (low): a buffer, an XOR with B low
+# and a multiplexer with S low.
+set BUFFER_FORMS {{buf {A A}} {xor2 {A A}} {mux2 {A A0}}}
+set REPEAT_TRIES 10
 set repeats [dict create]
-proc repeated {net point label} {
+
+# the greatest transition, slow corner, at the pins of the given nets, on estimated wires
+proc estimated_slew {nets} {
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set value [get_property [sta::db_to_sta_pin $iterm] slew_max]
+      if {$value ne "" && $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+# The inverter forms of the spares, as kind and pin map.
+proc inverter_forms {} {
+  lmap form [dict get $::SPARE_FORMS inv] {
+    list [lindex $form 0] [lindex $form 1]
+  }
+}
+proc free_spares {forms} {
+  set found {}
+  foreach form $forms {
+    lassign $form kind map
+    if {![dict exists $::spares $kind]} {
+      continue
+    }
+    set used [lsort -unique [lmap {pin spare_pin} $map {set spare_pin}]]
+    foreach inst [dict get $::spares $kind] {
+      if {![dict exists $::taken [$inst getName]] && [clear_pins $inst $used]} {
+        lappend found [list $inst $map]
+      }
+    }
+  }
+  return $found
+}
+
+# Wires the stages of a repeater between a net and a load pin; returns what undo_stages needs.
+proc wire_stages {net stages label load} {
+  set in $net
+  set index 0
+  set undo {}
+  foreach stage $stages {
+    lassign $stage inst map
+    set out [new_net eco_c_${label}_repeat[expr {$index ? "_$index" : ""}]]
+    set pins {}
+    foreach {pin spare_pin} $map {
+      set iterm [$inst findITerm $spare_pin]
+      lappend pins $iterm [$iterm getNet]
+      rewire $iterm $in
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend pins $iterm [$iterm getNet]
+        rewire $iterm $out
+      }
+    }
+    lappend undo [list $pins $out]
+    set in $out
+    incr index
+  }
+  rewire $load $in
+  return [list $undo $in]
+}
+proc undo_stages {undo net load} {
+  rewire $load $net
+  foreach stage [lreverse $undo] {
+    lassign $stage pins out
+    foreach {iterm old} $pins {
+      if {$old eq "NULL"} {
+        unwire $iterm
+      } else {
+        rewire $iterm $old
+      }
+    }
+    dict unset ::before [$out getName]
+    odb::dbNet_destroy $out
+  }
+}
+
+proc repeated {net point label load} {
+  # a net with a repeater passes the load on to the repeater's output, which is judged in its turn
   set key [$net getName]
   if {[dict exists $::repeats $key]} {
-    return [dict get $::repeats $key]
+    return [repeated [dict get $::repeats $key] $point $label $load]
   }
   set reach [net_reach $net $point]
-  if {$reach <= $::REPEAT_REACH} {
+  rewire $load $net
+  set direct [estimated_slew [list $net]]
+  if {$direct <= $::SLEW_AIM} {
     return $net
   }
   set nearest {}
   foreach iterm [$net getITerms] {
-    if {$nearest eq "" || [distance [center $iterm] $point] < [distance $nearest $point]} {
+    if {$iterm ne $load && ($nearest eq "" || [distance [center $iterm] $point] < [distance $nearest $point])} {
       set nearest [center $iterm]
     }
   }
-  # a spare buffer, or else two spare inverters, in the first half of the way
-  set stages {}
-  foreach {kinds count} [list {buf} 1 [lmap form [dict get $::SPARE_FORMS inv] {lindex $form 0}] 2] {
-    set found {}
-    foreach kind $kinds {
-      if {![dict exists $::spares $kind]} {
-        continue
-      }
-      set map [expr {$kind eq "buf" ? {A A} : [lindex [lsearch -inline -index 0 [dict get $::SPARE_FORMS inv] $kind] 1]}]
-      set used [lsort -unique [lmap {pin spare_pin} $map {set spare_pin}]]
-      foreach inst [dict get $::spares $kind] {
-        set far [distance [center $inst] $nearest]
-        if {![dict exists $::taken [$inst getName]] && [clear_pins $inst $used] && 2 * $far <= $reach &&
-            [distance [center $inst] $point] < $reach} {
-          lappend found [list $far $inst $map]
+  # a spare that passes its input, or two spare inverters, the second the one nearest the first
+  set candidates {}
+  set inverters [free_spares [inverter_forms]]
+  set buffers [free_spares $::BUFFER_FORMS]
+  foreach item [concat $buffers $inverters] {
+    lassign $item inst map
+    set far [distance [center $inst] $nearest]
+    set stages [list $item]
+    set last $inst
+    if {$item ni $buffers} {
+      set second {}
+      foreach other $inverters {
+        set gap [distance [center [lindex $other 0]] [center $inst]]
+        if {[lindex $other 0] ne $inst && ($second eq "" || $gap < [lindex $second 0])} {
+          set second [list $gap $other]
         }
       }
+      if {$second eq ""} {
+        continue
+      }
+      lappend stages [lindex $second 1]
+      set last [lindex [lindex $second 1] 0]
     }
-    set found [lrange [lsort -integer -index 0 $found] 0 [expr {$count - 1}]]
-    if {[llength $found] == $count} {
-      set stages $found
-      break
+    set rest [distance [center $last] $point]
+    if {$far < $reach && $far + $rest <= 2 * $reach} {
+      lappend candidates [list $far [llength $stages] $stages $rest]
     }
+  }
+  set candidates [lrange [lsort -index 0 -integer [lsort -index 1 -integer $candidates]] 0 [expr {$::REPEAT_TRIES - 1}]]
+  set best [list $direct {} 0 0]
+  set tried {}
+  foreach candidate $candidates {
+    lassign $candidate far count stages rest
+    lassign [wire_stages $net $stages $label $load] undo out
+    set slew [estimated_slew [concat [list $net] [lmap stage $undo {lindex $stage 1}]]]
+    undo_stages $undo $net $load
+    lappend tried "[join [lmap stage $stages {[lindex $stage 0] getName}] +] [format %.3f $slew]"
+    if {$slew < [lindex $best 0]} {
+      set best [list $slew $stages $far $rest]
+    }
+  }
+  lassign $best slew stages far rest
+  if {[llength $tried]} {
+    puts $::choices "  tried on [$net getName] (ns estimated): [join $tried {, }]"
   }
   if {[llength $stages] == 0} {
+    puts $::choices "  no repeater on [$net getName], [um $reach] um from the load: [format %.3f $direct] ns estimated[expr {$direct > $::SLEW_AIM ? ", over the aim of $::SLEW_AIM ns, no better repeater among [llength $candidates]" : ""}]"
     return $net
   }
-  set in $net
-  set index 0
+  lassign [wire_stages $net $stages $label $load] undo out
   foreach stage $stages {
-    lassign $stage far inst map
+    set inst [lindex $stage 0]
     dict set ::taken [$inst getName] 1
-    set out [new_net eco_c_${label}_repeat[expr {$index ? "_$index" : ""}]]
-    foreach {pin spare_pin} $map {
-      rewire [$inst findITerm $spare_pin] $in
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        rewire $iterm $out
-      }
-    }
-    puts $::choices "  repeater [$inst getName] on [$in getName], [um $reach] um from the load, [um $far] um from the net"
-    set in $out
-    incr index
+    puts $::choices "  repeater [$inst getName] on [$net getName], [um $reach] um from the load, [um [distance [center $inst] $nearest]] um from the net"
   }
-  dict set ::repeats $key $in
-  return $in
+  puts $::choices "  repeated [$net getName]: [format %.3f $slew] ns estimated with the repeater, the lowest of [llength $candidates] tried, [format %.3f $direct] ns without[expr {$slew > $::SLEW_AIM ? ", over the aim of $::SLEW_AIM ns" : ""}]"
+  dict set ::repeats $key $out
+  return $out
 }
 
 foreach gate [lreverse $eco_gates] {
@@ -513,7 +629,7 @@ foreach gate [lreverse $eco_gates] {
   }
   set target [list [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}] \
     [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]]
-  set best {}
+  set options {}
   foreach form [dict get $SPARE_FORMS $function] {
     lassign $form kind map
     if {![dict exists $spares $kind]} {
@@ -524,15 +640,13 @@ foreach gate [lreverse $eco_gates] {
       if {[dict exists $taken [$inst getName]] || ![clear_pins $inst $used_pins]} {
         continue
       }
-      set reach [distance [center $inst] $target]
-      if {$best eq "" || $reach < [lindex $best 0]} {
-        set best [list $reach $inst $kind $map]
-      }
+      lappend options [list [distance [center $inst] $target] $inst $kind $map]
     }
   }
-  if {$best eq ""} {
+  if {[llength $options] == 0} {
     error "no free spare for $function"
   }
+  set best [lindex [lsort -integer -index 0 $options] 0]
   lassign $best reach spare kind map
   dict set taken [$spare getName] 1
   dict set placed $name [center $spare]
@@ -543,7 +657,7 @@ foreach gate [lreverse $eco_gates] {
     switch [lindex $source 0] {
       net {
         set net [pick_net [lindex $source 1] $spare_point]
-        set net [repeated $net $spare_point ${name}_[string tolower $pin]]
+        set net [repeated $net $spare_point ${name}_[string tolower $pin] [$spare findITerm $spare_pin]]
       }
       gate {set net [dict get $outputs [lindex $source 1]]}
       register {set net $register_net}
@@ -588,6 +702,7 @@ puts $choices "new register pins: D=eco_c_next CLK=[$leaf getName] RESET_B=[$res
 # changed nets: the pins each gained and lost
 set table [open $out_dir/changed_nets.tsv w]
 puts $table "net\tgained\tlost"
+set changed 0
 dict for {name pins} $before {
   set net [$block findNet $name]
   set now {}
@@ -606,10 +721,33 @@ dict for {name pins} $before {
       lappend lost $pin
     }
   }
-  puts $table "$name\t[join $gained { }]\t[join $lost { }]"
+  # a net that a tried repeater touched and that ends as it began is left out
+  if {[llength $gained] || [llength $lost]} {
+    incr changed
+    puts $table "$name\t[join $gained { }]\t[join $lost { }]"
+  }
 }
 close $table
-puts $choices "changed nets [dict size $before]"
+puts $choices "changed nets $changed"
+
+# the estimated transitions of every changed net, for the record; the final stage judges the
+# extracted ones
+set worst {0.0 none}
+set over {}
+foreach name [dict keys $before] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set slew [estimated_slew [list $net]]
+  if {$slew > [lindex $worst 0]} {
+    set worst [list $slew $name]
+  }
+  if {$slew > $SLEW_AIM} {
+    lappend over "$name [format %.3f $slew] ns"
+  }
+}
+puts $choices "estimated transition of the changed nets: worst [format %.3f [lindex $worst 0]] ns on [lindex $worst 1]; over the aim of $SLEW_AIM ns: [expr {[llength $over] ? [join $over {, }] : {none}}]"
 close $choices
 
 # the choices for the checks that follow

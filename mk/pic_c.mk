@@ -50,7 +50,8 @@ equiv-c: synth-c
 # The metal-only ECO on stepping B's routed database with the spares: the patch found between the
 # two netlists, mapped onto the nearest free spares and connected (eco_c.tcl), the changed nets
 # routed on Metal1 to Metal4 with every other wire held (eco_c_route.py and eco_c_route.tcl), and
-# the spliced layout checked, extracted and written (eco_c_final.tcl).
+# the spliced layout checked and extracted, and written only where no pin is over its transition
+# or capacitance limit (eco_c_final.tcl).
 ECO_C_DIR = $(SIGNOFF_C_BUILD)/eco
 ECO_C_DB = $(ECO_C_DIR)/eco.odb
 ECO_C_DEF = $(ECO_C_DIR)/routed.def
@@ -83,8 +84,27 @@ eco-c: eco synth-c
 	     --record $(ECO_C_DIR)/route/record.json --lef $(ECO_C_LEFS) --out $(ECO_C_DIR)/route/spliced.def \
 	     --mendable $(ECO_C_DIR)/route/mendable.txt && \
 	   SPLICED_DEF=$(ECO_C_DIR)/route/spliced.def MENDABLE_NETS=$(ECO_C_DIR)/route/mendable.txt ECO_HOOKS=$(ECO_HOOKS) RESULTS_DIR=$(ECO_C_DIR) \
+	     SDC_FUNC_B=$(SDC_FUNC_B) CHANGED_NETS=$(ECO_C_DIR)/edit/changed_nets.tsv \
 	     $(PNR_RUN) $(ECO_C_DIR)/eco_c_final.log flow/eco_c_final.tcl && \
 	   cat $(ECO_C_DIR)/reports/patch.txt $(ECO_C_DIR)/edit/reports/choices.rpt $(ECO_C_DIR)/reports/final_checks.rpt"
+
+# The final stage's limit check seen to fail: the same stage on stepping C's spliced layout, with the
+# transition limit lowered to 0.5 ns, must stop on pins over the limit and write no layout.
+ECO_C_LIMITS_TEST = $(SIGNOFF_C_BUILD)/eco_limits_self_test
+
+.PHONY: eco-c-limits-self-test
+eco-c-limits-self-test: eco-c
+	@rm -rf $(ECO_C_LIMITS_TEST) && mkdir -p $(ECO_C_LIMITS_TEST)
+	@printf 'source %s\nset_max_transition 0.5 [current_design]\n' $(abspath $(SDC_FUNC_B)) > $(ECO_C_LIMITS_TEST)/strict.sdc
+	@if SPLICED_DEF=$(ECO_C_DIR)/route/spliced.def MENDABLE_NETS=$(ECO_C_DIR)/route/mendable.txt ECO_HOOKS=$(ECO_HOOKS) \
+	     SDC_FUNC_B=$(ECO_C_LIMITS_TEST)/strict.sdc CHANGED_NETS=$(ECO_C_DIR)/edit/changed_nets.tsv RESULTS_DIR=$(ECO_C_LIMITS_TEST) \
+	     $(PNR_RUN) $(ECO_C_LIMITS_TEST)/eco_c_final.log flow/eco_c_final.tcl > $(ECO_C_LIMITS_TEST)/run.txt 2>&1; then \
+	   echo "FAIL: the final stage passed a layout with a 0.5 ns transition limit"; exit 1; \
+	 fi; \
+	 grep -q 'pins over their transition or capacitance limit; no layout written' $(ECO_C_LIMITS_TEST)/run.txt || \
+	   { echo "FAIL: the final stage stopped for another reason"; tail -5 $(ECO_C_LIMITS_TEST)/run.txt; exit 1; }; \
+	 test ! -e $(ECO_C_LIMITS_TEST)/routed.def || { echo "FAIL: a layout was written"; exit 1; }; \
+	 echo "PASS: the final stage stopped: $$(grep 'transition and capacitance violations' $(ECO_C_LIMITS_TEST)/reports/final_checks.rpt), no layout written"
 
 # the GDS of stepping C's layout, streamed as stepping B's
 gds-c: eco-c
@@ -172,7 +192,7 @@ eco-c-paths: eco-c
 	  --after $(ECO_C_DEF) $(ECO_C_CORNER_SPEFS) --sdc $(SDC_FUNC_B) $(SDC_SHIFT_B) --report $(ECO_C_DIR)/reports/paths.md
 
 # Stepping C's own checks; each runs even where an earlier one failed, and any failure fails the target.
-SIGNOFF_C_CHECKS = signoff-c-config-check eco-c-layers eco-c-layers-self-test clock-check-c eco-check-c \
+SIGNOFF_C_CHECKS = signoff-c-config-check eco-c-limits-self-test eco-c-layers eco-c-layers-self-test clock-check-c eco-check-c \
   eco-check-self-test-c spare-check-c spare-check-self-test-c equiv-eco-c scan-shift-c gate-reset-c \
   gatesim-self-test-c eco-c-paths status-proof-c status-proof-self-test-c
 

@@ -552,6 +552,28 @@ def snap(piece, kept_nodes, new_nodes, tech, reach=500):
     return f"{layer} ( {x0} {y0} ) ( * {y1} )"
 
 
+def join(new, kept_nodes, tech, reach=1000):
+    """A piece that joins new wires which meet the kept ones only by overlapping a kept shape, at no
+    node of theirs, to the nearest kept node in line with a new node on the same layer, so that the
+    wires meet at a node as the router's checks want; none where they meet at a node already."""
+    new_nodes = {node for piece in new for node in nodes(piece, tech)}
+    if not new or new_nodes & kept_nodes:
+        return []
+    best = None
+    for layer, (x, y) in sorted(new_nodes):
+        for kept_layer, (kx, ky) in sorted(kept_nodes):
+            if kept_layer == layer and (kx == x or ky == y):
+                gap = abs(kx - x) + abs(ky - y)
+                if gap <= reach and (best is None or gap < best[0]):
+                    best = (gap, layer, kx, ky, x, y)
+    if best is None:
+        return []
+    _, layer, kx, ky, x, y = best
+    if kx == x:
+        return [f"{layer} ( {kx} {ky} ) ( * {y} )"]
+    return [f"{layer} ( {kx} {ky} ) ( {x} * )"]
+
+
 def splice(arguments):
     tech = read_lef(arguments.lef)
     layout = Layout(arguments.layout)
@@ -571,6 +593,7 @@ def splice(arguments):
             kept_nodes = {node for piece in record[name]["kept"] for node in nodes(piece, tech)}
             new_nodes = collections.Counter(node for piece in new for node in nodes(piece, tech))
             new = [snap(piece, kept_nodes, new_nodes, tech) for piece in new]
+            new += join(new, kept_nodes, tech)
         pieces = record[name]["kept"] + new
         if record[name]["gained"] and not new:
             raise SystemExit(f"eco-c route: the scratch route has no wire for {name}")
