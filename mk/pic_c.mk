@@ -117,6 +117,15 @@ gds-c: eco-c
 	     -rd out_file=$(ECO_C_GDS) -rd tech_file=$(ECO_C_DIR)/$(TOP).lyt -rd layer_map=$(GDS_LAYER_MAP) \
 	     -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_C_DIR)/gds.log"
 
+# the picture of stepping C's change in the README, drawn by OpenROAD's viewer without a display
+.PHONY: picture-c
+picture-c: eco-c
+	@mkdir -p doc/images
+	DEF=$(ECO_C_DEF) CHANGED_NETS=$(ECO_C_DIR)/edit/changed_nets.tsv CHOICES=$(ECO_C_DIR)/edit/reports/choices.rpt \
+	  PICTURE=$(ECO_C_DIR)/eco_c.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -exit flow/eco_c_picture.tcl > $(ECO_C_DIR)/picture.log 2>&1
+	pngquant --force --output doc/images/eco_c.png 16 $(ECO_C_DIR)/eco_c.png
+
 # Cells, fill and wires against stepping B's layout by mask layer: no cell may change, and the
 # layers above Metal4 are held, seven masks at most.
 ECO_C_HELD_LAYERS = Via4 Metal5 TopVia1 TopMetal1
