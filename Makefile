@@ -464,7 +464,7 @@ signoff: gds
 # held to the release's hashes. The two layouts are built side by side, and the derivative's own
 # checks run beside the main design's sign-offs, which run one at a time. While an item stays open
 # in tb/pending the bars fail, and RELEASE_BARS= runs the same sign-offs without them.
-RELEASED_LAYOUTS = runs/release_1_4_layouts.sha256
+RELEASED_LAYOUTS = runs/release_1_6_layouts.sha256
 RELEASE_BARS ?= --release
 
 .PHONY: release
