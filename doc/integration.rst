@@ -756,12 +756,10 @@ Stepping C is stepping B's routed layout with a change in metal and via layers
 only, made on stepping B's spare cells. Its outline, pins, supply pins,
 blockages, port budgets, clocks, resets and modes are stepping B's, and so are
 its cells and their places, fill included. It is timed with stepping B's
-constraints of both modes and held to stepping B's limits. In the sign-off
-run 1.4-C1 nine pins exceed the 1.0 ns transition limit at the slow corner,
-the worst at 1.126 ns on an input of the used spare ``spare_c122_nand2_0``,
-on two nets that the change extends without a repeater. It is an open item
-of release 1.4 (the run record Release 1.4), and stepping C needs a new
-metal-only layout before a chip takes it.
+constraints of both modes and held to stepping B's limits. The layout of
+release 1.6 replaces those of releases 1.4 and 1.5, which left nine pins over
+the 1.0 ns transition limit; on it no pin is over a limit (the run record
+Release 1.6).
 
 What software sees
 ~~~~~~~~~~~~~~~~~~
@@ -804,17 +802,17 @@ Masks, clock and scan
 Stepping C keeps stepping B's cells in their places, so it needs only new
 metal and via masks. It changes seven: Metal1, Via1, Metal2, Via2, Metal3,
 Via3 and Metal4. Via4, Metal5, TopVia1, TopMetal1 and every base layer are
-stepping B's. Against stepping B, 65 nets changed, 23 of them new, with
-6.4 mm of wire added (3.6 mm on Metal4, 2.7 mm on Metal3) and 1.2 mm removed
-(own check ``eco-c-layers``).
+stepping B's. Against stepping B, 72 nets changed, 26 of them new, with
+6.8 mm of wire added (4.2 mm on Metal4, 2.5 mm on Metal3) and 1.3 mm removed
+(own check ``eco-c-layers`` on the layout of release 1.6).
 
 The change adds one flip-flop, stepping B's spare ``spare_c110_flop_1``, on
 the ungated ``clk``. It is one more sink on a leaf of the clock tree
 (``clknet_leaf_19_clk``, two sinks before), whose cells and places are
-stepping B's. Its own clock check (``make clock-check-c``) reads an insertion
-delay of 2.804 ns and a skew of 0.532 ns at the slow corner and 1.233 and
-0.264 ns at the fast one, as stepping B's, and the new flip-flop's clock
-arrives at 2.696 ns (slow, late), 108 ps before the latest sink.
+stepping B's. On the layout of release 1.6 its own clock check (``make
+clock-check-c``) reads an insertion delay of 2.804 ns and a skew of 0.529 ns
+at the slow corner and 1.233 and 0.264 ns at the fast one, over 21,782 sinks,
+the new flip-flop among them.
 
 The new flip-flop is scanned. It joins chain 2, between
 ``u_sequencer.reg_rdata[7]`` and ``reg_rdata[11]``, which grows from 3,111 to
@@ -835,13 +833,13 @@ that ties all its inputs low (the Voltri-PIC plan, section Spare cells). The
 1,968 spares and their 1,968 tie cells take 52,966 um2, 1.93% of stepping
 B's cell area (own check ``spare-check``). A spare is named
 ``spare_c<cluster>_<kind>_<index>``, and its tie cell and tie net add
-``_tie`` and ``_tied``. Stepping C uses 23 spares (the new flip-flop, 15 gates
-and 7 repeaters on its longer nets): one flip-flop, eight AND-OR gates, two
-NAND, three NOR, three inverters, three multiplexers and three buffers, in
-clusters 097, 109, 110, 111, 122, 123, 124 and 138. The other 1,945 stay
+``_tie`` and ``_tied``. Stepping C uses 26 spares (the new flip-flop, 15 gates
+and 10 repeaters on the nets that its branches would slow): one flip-flop,
+nine AND-OR gates, three NAND, four NOR, four inverters, four multiplexers and
+one buffer, in clusters 097, 109, 110, 122, 123 and 139. The other 1,942 stay
 tied for later metal-only changes (own check ``spare-check-c``): 327
-flip-flops, 484 AND-OR gates, 162 NAND, 161 NOR, 161 inverters, 161 buffers,
-161 multiplexers, 164 OR-AND and 164 XOR gates. A used spare keeps its name,
+flip-flops, 483 AND-OR gates, 161 NAND, 160 NOR, 160 inverters, 163 buffers,
+160 multiplexers, 164 OR-AND and 164 XOR gates. A used spare keeps its name,
 and its tie cell stays in place with its output open.
 
 Views

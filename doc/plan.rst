@@ -1889,7 +1889,10 @@ the write strobe are signals of the RTL and may have kept nets of their own,
 while a decode of a write to ``STATUS`` may not exist at all, since ``STATUS``
 was read-only. The rest is mapped onto spares. For each gate the script finds by query the nearest free spare of its
 type to the pins that the gate joins, marks it used and connects it. A used
-spare keeps its name and its place.
+spare keeps its name and its place. A net of stepping B that the change
+extends was sized for its old loads alone, so each such branch is timed on
+estimated wires, and one that would take its net past the aim gets a spare
+as a repeater (the risk table below).
 
 Only the changed nets are routed. A net that gains a load keeps its wires and
 gets a branch, and a net whose driver or loads change loses its wires and is
@@ -2004,11 +2007,15 @@ Risks
        buffers and inverters, and an antenna by the router's own layer changes
        within the layers that the change routes.
    * - a long new branch on a weak existing driver
-     - The ECO puts a spare buffer, or two spare inverters, in the first half
-       of a branch over 200 um, but goes on without one where none is free.
-       On the layout of RTL 1.2 two such nets miss the 1.0 ns transition
-       limit (run record Release 1.4); the ECO must place the gates nearer
-       their inputs or stop.
+     - The ECO judges each branch by the timing engine at the slow corner,
+       on wires estimated from the placement, and gives a branch that would
+       take its net past 0.75 ns a repeater: of the nearest free spares that
+       pass their input (a buffer, an XOR or a multiplexer with the other
+       inputs on their tie cells) or pairs of inverters, the one with the
+       lowest estimate. The estimate can read a third low on a long branch,
+       so the last stage extracts the routed change and writes no layout
+       where a pin is over its transition or capacitance limit (run record
+       Release 1.6).
    * - a changed net that already runs on Metal4 or Metal5
      - Routing it again changes those masks and misses the five-mask aim. On
        the layout of RTL 1.2 the change takes Metal4 and Via3 (seven masks);

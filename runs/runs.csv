@@ -58,3 +58,4 @@ signoff,0.918,0.00,0.042,0,0,2738630,bc6ee35 (release 1.5: sign-off run 1.5-B1 w
 signoff,0.918,0.00,0.042,0,0,2738630,bc6ee35 (release 1.5: sign-off run 1.5-C1 with --record and -j 8 in the working tree on release 1.4's layout built again; SIGNOFF OPEN pic_c on the window goal and 9 pins over 1.0 ns slew; 62.99 mW),runs/release_1_5.rst
 signoff,0.516,0.00,0.028,0,0,2697138,bc6ee35 (release 1.5: sign-off run 1.5-D1 with --record in the working tree on release 1.4's layout built again; SIGNOFF OPEN pic_compact on the window goal at 2557 cycles; 62.18 mW),runs/release_1_5.rst
 signoff,0.784,0.00,0.038,0,0,2684621,bc6ee35 (release 1.5: sign-off run 1.5-A1 with --record in the working tree on release 1.4's layout built again; SIGNOFF OPEN pic on the window goal at 2557 cycles; 62.97 mW),runs/release_1_5.rst
+signoff,0.918,0.00,0.042,0,0,2738630,3eaae3f (release 1.6: sign-off run 1.6-C1 with --record and -j 8 in the working tree on the layout of stepping C that c5fa7f2 builds; SIGNOFF OPEN pic_c on the window goal alone; 63.00 mW),runs/release_1_6.rst

@@ -41,12 +41,12 @@ pic_c,exceptions,13
 pic_c,hold_slack_ns,0.042439
 pic_c,max_delays_ns,8.68
 pic_c,period_ns,8.68
-pic_c,power_mw,62.9927
+pic_c,power_mw,62.9956
 pic_c,setup_slack_ns,0.91783
 pic_c,synth_cells,137491
 pic_c,timed_endpoints,115393
 pic_c,window_cycles_at_16_lanes,2557
-pic_c,wire_length_um,9.92567e+06
+pic_c,wire_length_um,9.92588e+06
 pic_compact,bench_lanes,16
 pic_compact,bench_window_cycles,2557
 pic_compact,cell_area_um2,2.69714e+06

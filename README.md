@@ -19,18 +19,19 @@ metal and via layers alone on stepping B's spares. Release 1.4 mends four defect
 RTL 1.2 and lays every level out again with release 1.1's pins (release 1.2's for the
 derivative). Release 1.5 changes no design file and no layout. It runs the goal of at most 2,300
 cycles a window at 16 lanes on the slowest peak load of a sweep of finger delays, which takes
-2,557 cycles, so neither release is signed off: every level reads SIGNOFF OPEN with that goal
-open, and stepping C also misses the transition limit on two nets of its metal change (section
-What is closed and what is open).
+2,557 cycles. Release 1.6 makes stepping C's metal change again, with repeaters chosen by
+estimated transition, so that no pin is over the 1.0 ns limit. No release since 1.3 is signed
+off: every level reads SIGNOFF OPEN with the window goal alone open (section What is closed and
+what is open).
 
 ![Routed layout](doc/images/routed.png)
 
-The stepping-A layout of releases 1.4 and 1.5 (antenna buffers west, residual banks east, finger
+The stepping-A layout of releases 1.4 to 1.6 (antenna buffers west, residual banks east, finger
 table and code RAM north), drawn by `make picture`. Stepping B's layout differs from it in
 115 added and 18 resized cells and in 164 clusters of spare cells (3,936 cells with their tie
-cells), and stepping C's differs from stepping B's only in the wiring of 65 nets on Metal1
-to Metal4. The placement by unit is in the plan, section Floorplan. The
-derivative's layout is shown with its results below.
+cells), and stepping C's differs from stepping B's only in the wiring of 72 nets on Metal1
+to Metal4 (drawn below with its results). The placement by unit is in the plan, section
+Floorplan. The derivative's layout is shown with its results below.
 
 ## Releases
 
@@ -42,41 +43,43 @@ derivative's layout is shown with its results below.
 | 1.3 | 94da1b1 | spare cells in stepping B; stepping C (`pic_c`), a metal-only change of two registers on five masks; stepping A and the derivative rebuilt byte-identical | B 61.25 mW, C 61.26 mW | +0.485 / +0.713, C +0.713, +0.467 ns | +0.043 / +0.054, C +0.054, +0.050 ns | release run of 1.3, run record Release 1.3 |
 | 1.4 | af3015d | RTL 1.2: four defects of RTL 1.1 mended; all four levels laid out again with the released pins, stepping C on seven masks; the window goal measured on one set of delays of the peak load and missed, and stepping C's slew missed on two nets, so not signed off (SIGNOFF OPEN) | A 62.97 mW, B 62.98 mW, C 62.99 mW, compact 62.18 mW | +0.784 / +0.918, C +0.918, +0.516 ns | +0.038 / +0.042, C +0.042, +0.028 ns | runs 1.4-A1 to 1.4-D1, run record Release 1.4 |
 | 1.5 | 83ccc5c | no design change: the window goal run on the slowest peak load of a sweep of 4,616 sets of finger delays (2,557 cycles at 16 lanes, not a bound) and missed; release 1.4's layouts built again byte-identical; stepping C's slew still missed, so not signed off (SIGNOFF OPEN) | A 62.97 mW, B 62.98 mW, C 62.99 mW, compact 62.18 mW | +0.784 / +0.918, C +0.918, +0.516 ns | +0.038 / +0.042, C +0.042, +0.028 ns | runs 1.5-A1 to 1.5-D1, run record Release 1.5 |
+| 1.6 | this commit | stepping C's metal change made again on the same stepping-B layout, with repeaters chosen by estimated transition and no layout written with a pin over a limit: no pin over 1.0 ns, seven masks; steppings A and B and the derivative unchanged; the window goal still missed, so not signed off (SIGNOFF OPEN) | A 62.97 mW, B 62.98 mW, C 63.00 mW, compact 62.18 mW | +0.784 / +0.918, C +0.918, +0.516 ns | +0.038 / +0.042, C +0.042, +0.028 ns | run 1.6-C1 with runs 1.5-A1, 1.5-B1 and 1.5-D1, run record Release 1.6 |
 
 Release 1.0 rebuilds from its own commit: `git checkout 8cd2485 && make release` in a clean
 checkout, and releases 1.1, 1.2 and 1.3 from cc6eece, 42877ef and 94da1b1 in the same way
-(stepping B without spare cells is release 1.2's). Releases 1.4 and 1.5 rebuild from their
-commits with `make release RELEASE_BARS=`, since the release bars fail on their open items. The run records of
+(stepping B without spare cells is release 1.2's). Releases 1.4, 1.5 and 1.6 rebuild from their
+commits with `make release RELEASE_BARS=`, since the release bars fail on their open items;
+the stepping-C layout of releases 1.4 and 1.5, with its slew miss, builds from 83ccc5c with
+`make gds-c`. The run records of
 the earlier releases stay as written. Release 1.0 kept its open items in `signoff/pending`,
 from before the testbench was locked.
 
 ## Targets and results
 
-### Release 1.5
+### Release 1.6
 
-Release 1.5 is commit 83ccc5c. It carries RTL 1.2 and release 1.4's four layouts: built again
-for the runs from an empty build folder in the working tree at bc6ee35 with 8 threads, all four
-routed DEFs came out byte-identical to release 1.4's (`runs/release_1_4_layouts.sha256`). Beside
-the documents, the bench case `workload_peak` changed, which now has the slowest load of the
-window sweep, and the sweep (`make window-sweep`) is new. Each level was signed off once in the
-working tree with `--record`, without the release bars, and gave
+Release 1.6 is the commit that adds this section. It changes stepping C's layout alone. The metal-only ECO
+(`flow/eco_c.tcl`) now times each branch that the change adds to a net of stepping B, on wires
+estimated from the placement, and gives a branch that would take its net past 0.75 ns a spare
+repeater: of the nearest candidates, the one with the lowest estimate. Its last stage
+(`flow/eco_c_final.tcl`) extracts the routed change and writes no layout where a pin is over its
+transition or capacitance limit. The change was made again on the same stepping-B layout (`make
+gds-c` in the working tree at c5fa7f2 with 8 threads) and signed off once in the working tree at
+3eaae3f with `--record -j 8`:
 
-    SIGNOFF OPEN pic (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF OPEN pic_b (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
-    SIGNOFF OPEN pic_c (not signed off): 28 passed; open: electrical, goals; not applicable: rebuilt, levels, faults, record
-    SIGNOFF OPEN pic_compact (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN pic_c (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
 
-The open item at every level is the window goal, which the peak load misses, and stepping C
-also misses the transition limit on two nets of its metal change (section What is closed and
-what is open). Every figure of the runs but the window's equals release 1.4's. The own checks
-and the hand-off views were not run again, since neither the layouts nor their scripts
-changed, and their figures below are release 1.4's (run record Release 1.4). "record" reads not
-applicable because `--record` wrote each run's figures to runs/signoff.csv. "Own check" names
-the make target that the sign-off targets run; runs/ has the records (run record Release 1.5)
-and runs/runs.csv the run table. The tools each step uses are listed in tools/.
+Its one open item is the window goal, as at every level. Steppings A and B and the derivative
+keep release 1.4's layouts (`runs/release_1_6_layouts.sha256` holds all four routed DEFs), and
+their figures and verdicts are those of runs 1.5-A1, 1.5-B1 and 1.5-D1 at bc6ee35, which were
+not run again: since then only stepping C's flow, layout and rows of `tb/pending` changed.
+Stepping C's own checks ran on its new layout (run record Release 1.6). "record" reads not
+applicable because `--record` wrote the run's figures to runs/signoff.csv. "Own check" names
+the make target that the sign-off targets run; runs/ has the records and runs/runs.csv the run
+table. The tools each step uses are listed in tools/.
 
-Release 1.4 (af3015d) has the same layouts, with the window figure of one set of delays. Its
-tables are in that commit's README.
+Release 1.5 (83ccc5c) has stepping C's layout of release 1.4, with 9 pins over the transition
+limit. Its tables are in that commit's README.
 
 Release 1.3 (94da1b1) was signed off with the release bars at all four levels, by `make
 release` on a clean clone (run record Release 1.3). Its tables are in that commit's README.
@@ -142,35 +145,43 @@ layout), unless the row names another run.
 
 Stepping C is a metal-only ECO on stepping B's routed layout: the patched RTL (`eco/pic_c_rtl.patch`)
 is synthesized, its difference found and mapped onto stepping B's spares, and only the changed
-nets are routed, on Metal1 to Metal4 (the plan, section Stepping C). Its figures come from the
-whole sign-off run 1.5-C1 (`signoff run signoff/pic_c.toml --record -j 8` in the working tree at
-bc6ee35, on release 1.4's layout built again, routed DEF SHA-256 f756225c...) and its own checks (`make
-own-checks-c`, run for release 1.4 on the same layout), unless the row names another run.
+nets are routed, on Metal1 to Metal4 (the plan, section Stepping C). A branch that would take a
+net of stepping B past 0.75 ns on estimated wires gets a spare as a repeater, and the last stage
+writes no layout with a pin over its limit. Its figures come from the whole sign-off run 1.6-C1
+(`signoff run signoff/pic_c.toml --record -j 8` in the working tree at 3eaae3f, on the layout
+that c5fa7f2 builds, routed DEF SHA-256 4a582100...) and its own checks (`make own-checks-c`, on
+the same layout; run record Release 1.6), unless the row names another run.
+
+![Stepping C's change](doc/images/eco_c.png)
+
+Stepping C's change, drawn by `make picture-c` in a window of about 600 x 770 um round the
+spares that it uses: in yellow the 18 nets of stepping B that it extends or routes again, in
+magenta the 26 nets that it adds, in green the 26 spares, with their cluster numbers.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | function | `STATUS[3]` error and `ID[15:8]` = 0x02 (interface, section Stepping C) | the whole bench on the patched RTL, with `registers_c` in the `registers` run's place: 12 of 12 | bench, gatesim | met |
 | coverage, mutants on the patched RTL | 90%; 26 of 30 and 14 of 20 | 99.75% lines, 98.65% branches; 27 of 30, control 18 of 20 | coverage, mutants | met |
 | `STATUS.error` at every alignment and at saturation | each case of the interface's table, section Stepping C | 18 properties of the bit and the four counters proved by induction from any state of the patched sequencer and symbol unit, and the property on register writes from reset (assuming the front end's pointer holds 16 cycles after each step); every planted fault fails its property | own checks `status-proof-c`, `status-proof-self-test-c`; run record STATUS.error proof | met, on the patched RTL |
-| masks | metal only; aim: Metal1 to Metal3 with Via1 and Via2 | the same cells in the same places, fill included; seven layers changed (Metal1 to Metal4, Via1 to Via3) on 65 nets, Via4 to TopMetal1 unchanged | frozen (base layers, held layers), own check `eco-c-layers` | metal only met; five-mask aim missed |
-| spares used | nearest free spares of each type | 23 of stepping B's spares: the new flip-flop, 15 gates and 7 repeaters (one flip-flop, eight AND-OR, two NAND, three NOR, three inverters, three multiplexers, three buffers) in clusters 097, 109, 110, 111, 122, 123, 124 and 138, 54 inputs driven; 1,945 left, each still tied with open outputs | own check `spare-check-c` with its self-test; run record Release 1.4 | met |
-| new flip-flop | ungated clk leaf of at most 7 sinks, no late sink; core reset leaf; a clk chain 0 to 6 | `spare_c110_flop_1` on leaf `clknet_leaf_19_clk`, 2 sinks before, latest 2.664 ns against the tree's latest 2.804 ns; reset leaf with 7 loads; chain 2, between `reg_rdata[7]` and `reg_rdata[11]` | run record Release 1.4 | met |
-| setup and hold at 60 ps hold uncertainty | no violation | setup +0.918 ns (func, slow), hold +0.042 ns (fast); the changed paths: `reg_rdata[3]` +2.708 to +1.995 ns setup, the new register +0.867 ns, hold above +0.20 ns | slack | met |
-| max transition, capacitance, fanout | 1.0 ns and the Liberty limits | 9 pins over 1.0 ns at the slow corner in both modes (worst 1.126 ns), on the two existing nets `_067665_` and `_067708_`, which the change extends about 275 and 235 um to spares of cluster 122 without a repeater; capacitance and fanout within | electrical | missed, listed in `tb/pending` |
-| clock insertion and skew | 3.0 ns, 0.6 ns | 2.804 / 0.532 ns slow, 1.233 / 0.264 ns fast, as stepping B; the new flip-flop's clock at 2.696 ns (slow) | own check `clock-check-c` | met |
-| instances moved, hold cells | at most 3%, under 8% | 0 moved, 0 added; hold cells 0.52%; of stepping B's 328 tied spare flip-flops only the new register clocked; the check's setup part did not finish (see the open items) | own check `eco-check-c` with its self-test; frozen | met |
-| scan chains and resets | flushed through the grown chain; `STATUS[3]` known after reset | 8 chains flushed, chain 2 at 3,112; control outputs and the reads of ID, CTRL and STATUS known after both resets, rst_n alone, fe_rst_n alone (patched reset bench) | own checks `scan-shift-c`, `gate-reset-c` | met |
-| equivalence | with the patched RTL's netlist and the patched RTL | equiv: every register, output and macro input proved against the patched RTL's netlist; rtl: 21,819 of 21,940 next states proved, no difference in 64 random runs of 20,000 cycles | equiv, rtl; `make equiv-eco-c` | met |
-| workload power | at most 65 mW | 62.99 mW; clock 18.8 mW | power, goals | met |
+| masks | metal only; aim: Metal1 to Metal3 with Via1 and Via2 | the same cells in the same places, fill included; seven layers changed (Metal1 to Metal4, Via1 to Via3) on 72 nets, Via4 to TopMetal1 unchanged | frozen (base layers, held layers), own check `eco-c-layers` | metal only met; five-mask aim missed |
+| spares used | nearest free spares of each type | 26 of stepping B's spares: the new flip-flop, 15 gates and 10 repeaters (one flip-flop, nine AND-OR, three NAND, four NOR, four inverters, four multiplexers, one buffer) in clusters 097, 109, 110, 122, 123 and 139, 63 inputs driven; 1,942 left, each still tied with open outputs | own check `spare-check-c` with its self-test | met |
+| new flip-flop | ungated clk leaf of at most 7 sinks, no late sink; core reset leaf; a clk chain 0 to 6 | `spare_c110_flop_1` on leaf `clknet_leaf_19_clk`, 2 sinks before, latest 2.664 ns against the tree's latest 2.804 ns; reset leaf with 7 loads; chain 2, between `reg_rdata[7]` and `reg_rdata[11]`, as in release 1.4 | the ECO's record; run record Release 1.6 | met |
+| setup and hold at 60 ps hold uncertainty | no violation | setup +0.918 ns (func, slow), hold +0.042 ns (fast); the changed paths: `reg_rdata[3]` +2.708 to +2.190 ns setup, `reg_rdata[8]` and `[9]` +1.909 and +1.907 ns, the new register +1.078 ns, hold +0.203 ns or more | slack; own check `eco-c-paths` | met |
+| max transition, capacitance, fanout | 1.0 ns and the Liberty limits | no pin over, at either mode; the ECO's last stage read the worst pin of a changed net at 0.876 ns (slow, its own extraction) and stops where any pin is over, seen on release 1.5's layout (9 pins) and with a 0.5 ns limit | electrical; ECO stage `eco-c`, own check `eco-c-limits-self-test` | met |
+| clock insertion and skew | 3.0 ns, 0.6 ns | 2.804 / 0.529 ns slow, 1.233 / 0.264 ns fast, 21,782 sinks; clock slew 0.173 ns | own check `clock-check-c` | met |
+| instances moved, hold cells, setup kept | at most 3%, under 8%, not below zero | 0 moved, 0 added; hold cells 0.52%; of stepping B's 328 tied spare flip-flops only the new register clocked; setup at both corners in both modes within 0.007 ns of stepping B's, worst +0.684 ns (func, slow, OpenSTA with the kit's Liberty) | own check `eco-check-c` with its self-test; frozen | met |
+| scan chains and resets | flushed through the grown chain; `STATUS[3]` known after reset | 8 chains flushed, chain 2 at 3,112, 327 spare flip-flops off the chains; control outputs and the reads of ID, CTRL and STATUS known after both resets, rst_n alone, fe_rst_n alone (patched reset bench) | own checks `scan-shift-c`, `gate-reset-c`, `gatesim-self-test-c` | met |
+| equivalence | with the patched RTL's netlist and the patched RTL | equiv: every register, output and macro input proved against the patched RTL's netlist; rtl: 21,819 of 21,940 next states proved, no difference in 64 random runs of 20,000 cycles; the routed netlist equivalent to the patched RTL's netlist | equiv, rtl; own check `equiv-eco-c` | met |
+| workload power | at most 65 mW | 63.00 mW (release 1.5: 62.99 mW) | power, goals | met |
 | window cycles at 16 lanes | at most 2,300 on every legal load | 2,557 on the peak load, the sweep's slowest, as stepping A | bench, goals | missed, listed in `tb/pending` |
-| hand-off views | built and checked like stepping B's | 272 port bits, 16 damaged copies fail; their models not compared with flat timing for release 1.4 | `make views-c` | met; comparison not run |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN pic_c (not signed off): 28 passed; open: electrical (the slew miss above), goals (the window goal) | run 1.5-C1 | open |
+| hand-off views | built and checked like stepping B's | made again from this layout: 272 port bits, 16 damaged copies fail; their models not compared with flat timing | `make views-c`, `make views-check-c` | met; comparison not run |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN pic_c (not signed off): 29 passed; open: goals (the window goal) | run 1.6-C1 | open |
 
 ### Compact derivative
 
 ![Routed layout of the derivative](doc/images/routed_compact.png)
 
-The derivative's layout of releases 1.4 and 1.5, drawn by `make picture LAYOUT=pic_compact`: the same ten
+The derivative's layout of releases 1.4 to 1.6, drawn by `make picture LAYOUT=pic_compact`: the same ten
 SRAMs and pins in a 2800.80 x 1867.32 um die, with the residual banks on the south end of the east
 edge and the code history fenced under the code RAM (the plan, section Derivative: compact
 outline). Its figures come from the sign-off run 1.5-D1 (`signoff run signoff/pic_compact.toml
@@ -200,10 +211,9 @@ the same layout), unless the row names another run.
 
 ## What is closed and what is open
 
-Releases 1.4 and 1.5 are not signed off. Every level reads SIGNOFF OPEN with the window goal
-open, which the peak load misses, and stepping C also with its slew miss (both below). Every
-other check of the sign-off passes, and every own check but stepping C's ECO check, which has no
-verdict on setup (below). Release 1.3 (94da1b1) stays the last signed-off release, with RTL 1.1
+Releases 1.4, 1.5 and 1.6 are not signed off. Every level reads SIGNOFF OPEN with the window
+goal alone open, which the peak load misses (below). Every other check of the sign-off passes,
+and every own check passes, stepping C's ECO check now with its verdict on setup. Release 1.3 (94da1b1) stays the last signed-off release, with RTL 1.1
 and its four defects. Closed: the specification (the Voltri-PIC plan and interface), the
 reference model, RTL 1.2 (RTL 1.1 with the four mends and nothing else; the plan, section RTL
 freeze), the testbench with its new cases, both modes' constraints for both steppings,
@@ -215,9 +225,10 @@ outline), with its own checks. Stepping B's spare cells (the plan, section Spare
 counted and held to their grid and ties by their own check, and stepping C's change (the plan,
 section Stepping C, and the interface, section Stepping C) is made by patches in eco/ on copies
 of the RTL, the model and the bench, and by a metal-only ECO on stepping B's spares with its own
-checks. The hand-off views of the three steppings and of the derivative (`make views`,
-`make views LAYOUT=pic_compact`) were made from the layouts of 77a0607 and pass their check and
-its self-test; the integration notes give their figures.
+checks. The hand-off views of steppings A and B and of the derivative (`make views`,
+`make views LAYOUT=pic_compact`) were made from the layouts of 77a0607, and stepping C's
+(`make views-c`) from its layout of release 1.6; all pass their check and its self-test, and
+the integration notes give their figures.
 
 The testbench (tb/ and tests/cases/) is locked as released in 1.0, so the sign-off reads the
 open items from `tb/pending`. A new test goes in as a new case folder and a new bench run in
@@ -241,13 +252,6 @@ Open, each with its best figure and cause:
   128 chips. Meeting the goal needs a symbol unit that takes more than one segment a cycle (the
   plan, section Overhead per pass, which gives both loads; run record Release 1.5). The item
   stands in `tb/pending`, and it holds every level at SIGNOFF OPEN.
-- Stepping C misses the 1.0 ns transition limit on 9 pins at the slow corner (worst 1.126 ns).
-  Its change reads two existing nets, `_067665_` (driven by an `o21ai_1`) and `_067708_` (a
-  `nand4_1`), at spare gates of cluster 122 about 275 and 235 um from their nearest pins. The
-  ECO gives such a branch a spare buffer, or two spare inverters, in the first half of the way,
-  and here found none free, so it went on without one. A mend needs the ECO to place those gates
-  nearer their inputs or to stop where no repeater is free, and a new metal-only layout of
-  stepping C. Both slew items stand in `tb/pending`.
 - Weaknesses of release 1.4's new cases. `estimates_restart` relies on today's rates of one
   estimate every five cycles and one access every six, and `fe_reset_output` and `split_reset`
   place their front-end resets by today's pass lengths, so a change of schedule could let them
@@ -263,8 +267,16 @@ Open, each with its best figure and cause:
   so they were left as they are, unchecked by `finger-table-check`.
 - Stepping C changes seven masks (Metal1 to Metal4, Via1 to Via3) against the aim of five,
   because on the layout of RTL 1.2 the read-data registers stand up to 400 um from the logic
-  that drives them. Its gates lie up to 287 um from their targets, with seven spares used as
-  repeaters (run record Release 1.4).
+  that drives them. Its gates lie up to 287 um from their targets, with ten spares used as
+  repeaters (run record Release 1.6).
+- Stepping C's repeaters are chosen on estimated wires, which on this change read up to a
+  third low after routing, and three of its nets stay over the ECO's 0.75 ns aim on that
+  estimate (`_078835_` 0.816 ns, `_059290_` 0.773 ns, `_067665_` 0.751 ns), where no spare near
+  enough gave less. The limit is held by the ECO's last stage, which extracts the routed change
+  and writes no layout with a pin over 1.0 ns, and by the sign-off; the worst changed net read
+  0.876 ns there. The ECO places its gates by their consumers and inputs alone, and does not
+  move a gate nearer a weak input; a later change may stop at that stage for want of a near
+  spare. The rule has run on this one change.
 - Stepping C's new case reaches every case of the interface's table but two in simulation: an
   event at saturation (65,535 events, millions of cycles, beyond the bench's time), and the
   same-cycle cases at other alignments than the bench's default seed gives (bracketed so that a
@@ -277,14 +289,12 @@ Open, each with its best figure and cause:
   not proved impossible, and its count is kept either way. The sign-off's draw of mutants put
   none into the new status logic; nine faults planted by hand there were each caught by the new
   case, and 18 planted in copies each fail the proof.
-- Stepping C's own ECO check has no verdict on setup: both runs were cut short (a 1,800 s
-  time-out while the own checks were paused for memory, then a timer stopped by the kernel),
-  and its self-test did not finish. Its frozen, hold-cell and clock parts passed, and the
-  sign-off's slack check passed on stepping C.
-- `make release` has not run on a clean clone for releases 1.4 and 1.5: each level was signed
-  off once in the working tree (runs 1.5-A1 to 1.5-D1 for release 1.5), and the release bars
-  would fail on the open goal. For release 1.5 the four layouts were built again from an empty
-  build folder in the working tree and matched release 1.4's hashes.
+- `make release` has not run on a clean clone for releases 1.4, 1.5 and 1.6: each level was
+  signed off once in the working tree (runs 1.5-A1 to 1.5-D1 for release 1.5, and 1.6-C1 for
+  stepping C's new layout), and the release bars would fail on the open goal. For release 1.5
+  the four layouts were built again from an empty build folder in the working tree and matched
+  release 1.4's hashes; for release 1.6 stepping C's layout was built once, in the working tree
+  on release 1.4's stepping-B layout.
   The stricter antenna deck of the sign-off's closing notes ran on release 1.3's stepping C, not
   on release 1.4's layouts.
 - The spare flip-flops are `sg13g2_sdfrbp_1`, with both outputs, while the design's own are
@@ -352,9 +362,9 @@ C's configuration (`make bench-c`, `make coverage-c`), and proves `STATUS.error`
 with the proof's self-test (`make status-proof-c`, `make status-proof-self-test-c`, about a
 minute). It then places the derivative, holds it to its own floorplan, scan and pin targets
 and runs the sign-off's early check on its placed DEF. Each stage reruns only when its inputs'
-content changes. CI (`bash .ci/run`, empty HOME) on a clean clone of bc6ee35, the last commit
-before release 1.5's documents, ran its 29 steps in 28 minutes, beside the build of steppings B
-and C and the first ten minutes of sign-off run 1.5-B1, and passed all 29. Earlier CI runs are
+content changes. CI (`bash .ci/run`, empty HOME) on a clean clone of c4ff2af, the last commit
+before release 1.6's documents, ran its 29 steps in 24 minutes, beside stepping C's own checks
+and hand-off views, and passed all 29. It builds no stepping-C layout. Earlier CI runs are
 recorded in the README of their commits.
 
 Every make target builds the main design unless `LAYOUT=pic_compact` names the derivative,
@@ -372,8 +382,8 @@ the reset check with their self-tests), and then the whole sign-off, `signoff ru
 `make gds-b`), runs stepping B's own checks (`make eco-check` and `make spare-check`, each with
 its self-test, and the simulations on its netlist) and `signoff run signoff/pic_b.toml`, and
 then stepping C's: the patched RTL's synthesis (`make synth-c`), the metal-only ECO
-(`make eco-c`, `make gds-c`), its own checks (`make own-checks-c`: the layers changed, the
-clock check, the ECO check, the spare check with the spares used, equivalence with the patched netlist, the scan flush through the
+(`make eco-c`, `make gds-c`), its own checks (`make own-checks-c`: the self-test of the ECO's
+limit check, the layers changed, the clock check, the ECO check, the spare check with the spares used, equivalence with the patched netlist, the scan flush through the
 grown chain, the reset check, the changed paths' timing and the proof of `STATUS.error` with its
 self-test) and `signoff run signoff/pic_c.toml`.
 It fails if any of them fails. `make signoff LAYOUT=pic_compact` runs the derivative's own checks (those of stepping A,
@@ -381,7 +391,7 @@ with its skew aim of 0.54 ns and the 1.0 ns transition limit, and the check that
 configuration follows stepping A's) and `signoff run signoff/pic_compact.toml` (about 27
 minutes). `make release` builds both layouts side by side, runs all four levels with the
 sign-off's release bars (`--release`), under which nothing may be open, and holds the four
-routed DEFs to release 1.4's hashes (`runs/release_1_4_layouts.sha256`); release 1.3's took
+routed DEFs to release 1.6's hashes (`runs/release_1_6_layouts.sha256`); release 1.3's took
 four and a half hours on a clean clone. While the window goal stays open in `tb/pending` the
 bars fail, and `make release RELEASE_BARS=` runs the same sign-offs without them. Thread counts are part of each stage's command, so a stage run with
 another `THREADS` than the default 8 is built again, and its layout differs. Run one
@@ -401,14 +411,14 @@ them, `make views` builds and checks the hand-off views of the three steppings (
 derivative), `make views-clock` measures their clocks, `make views-compare` holds the timing
 models to flat timing, `make correlate` tables the flow's and the sign-off's timing of one
 layout, `make cts-clock-check` judges a clock tree before routing, `make area-by-stage` tables
-the cell area by stage against release 1.1's, and `make picture` and `make unit-picture` draw
-the layout.
+the cell area by stage against release 1.1's, and `make picture`, `make unit-picture` and
+`make picture-c` draw the layout and stepping C's change.
 The sign-off's own verdict is the last line; only SIGNOFF PASS signs the block off.
 
 Required tools: the sign-off command `signoff`, OpenROAD, KLayout, Verilator, Yosys with
 SymbiYosys, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`, with the flow scripts in
 `$FLOW_HOME`, plus the flow's synthesis, layout, simulation and equivalence tools, which
-tools/ names with their versions and steps. `make picture` also needs pngquant.
+tools/ names with their versions and steps. `make picture`, `make unit-picture` and `make picture-c` also need pngquant.
 
 ## Layout of the repository
 
