@@ -43,7 +43,7 @@ Floorplan. The derivative's layout is shown with its results below.
 | 1.3 | 94da1b1 | spare cells in stepping B; stepping C (`pic_c`), a metal-only change of two registers on five masks; stepping A and the derivative rebuilt byte-identical | B 61.25 mW, C 61.26 mW | +0.485 / +0.713, C +0.713, +0.467 ns | +0.043 / +0.054, C +0.054, +0.050 ns | release run of 1.3, run record Release 1.3 |
 | 1.4 | af3015d | RTL 1.2: four defects of RTL 1.1 mended; all four levels laid out again with the released pins, stepping C on seven masks; the window goal measured on one set of delays of the peak load and missed, and stepping C's slew missed on two nets, so not signed off (SIGNOFF OPEN) | A 62.97 mW, B 62.98 mW, C 62.99 mW, compact 62.18 mW | +0.784 / +0.918, C +0.918, +0.516 ns | +0.038 / +0.042, C +0.042, +0.028 ns | runs 1.4-A1 to 1.4-D1, run record Release 1.4 |
 | 1.5 | 83ccc5c | no design change: the window goal run on the slowest peak load of a sweep of 4,616 sets of finger delays (2,557 cycles at 16 lanes, not a bound) and missed; release 1.4's layouts built again byte-identical; stepping C's slew still missed, so not signed off (SIGNOFF OPEN) | A 62.97 mW, B 62.98 mW, C 62.99 mW, compact 62.18 mW | +0.784 / +0.918, C +0.918, +0.516 ns | +0.038 / +0.042, C +0.042, +0.028 ns | runs 1.5-A1 to 1.5-D1, run record Release 1.5 |
-| 1.6 | this commit | stepping C's metal change made again on the same stepping-B layout, with repeaters chosen by estimated transition and no layout written with a pin over a limit: no pin over 1.0 ns, seven masks; steppings A and B and the derivative unchanged; the window goal still missed, so not signed off (SIGNOFF OPEN) | A 62.97 mW, B 62.98 mW, C 63.00 mW, compact 62.18 mW | +0.784 / +0.918, C +0.918, +0.516 ns | +0.038 / +0.042, C +0.042, +0.028 ns | run 1.6-C1 with runs 1.5-A1, 1.5-B1 and 1.5-D1, run record Release 1.6 |
+| 1.6 | aa7f78e | stepping C's metal change made again on the same stepping-B layout, with repeaters chosen by estimated transition and no layout written with a pin over a limit: no pin over 1.0 ns, seven masks; steppings A and B and the derivative unchanged; the window goal still missed, so not signed off (SIGNOFF OPEN) | A 62.97 mW, B 62.98 mW, C 63.00 mW, compact 62.18 mW | +0.784 / +0.918, C +0.918, +0.516 ns | +0.038 / +0.042, C +0.042, +0.028 ns | run 1.6-C1 with runs 1.5-A1, 1.5-B1 and 1.5-D1, run record Release 1.6 |
 
 Release 1.0 rebuilds from its own commit: `git checkout 8cd2485 && make release` in a clean
 checkout, and releases 1.1, 1.2 and 1.3 from cc6eece, 42877ef and 94da1b1 in the same way
@@ -58,7 +58,7 @@ from before the testbench was locked.
 
 ### Release 1.6
 
-Release 1.6 is the commit that adds this section. It changes stepping C's layout alone. The metal-only ECO
+Release 1.6 is commit aa7f78e. It changes stepping C's layout alone. The metal-only ECO
 (`flow/eco_c.tcl`) now times each branch that the change adds to a net of stepping B, on wires
 estimated from the placement, and gives a branch that would take its net past 0.75 ns a spare
 repeater: of the nearest candidates, the one with the lowest estimate. Its last stage
