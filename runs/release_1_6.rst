@@ -219,5 +219,10 @@ Not done
 The ECO places its gates as before, by their consumers and inputs, and judges only the branches
 that it adds; it moves no gate nearer a weak input. Three nets stay over its 0.75 ns aim on the
 estimate, where no spare near enough gave less, and the last stage's check on the extracted
-layout is what holds the limit. The stricter antenna deck and the density deck were not run on
-this layout, and ``make release`` was not run on a clean clone.
+layout is what holds the limit. The density deck was not run on this layout, and ``make
+release`` was not run on a clean clone.
+
+After the release commit, the stricter copy of the kit's antenna deck from the sign-off's closing
+notes on IHP, made at run time outside the repository, ran with KLayout on this layout's GDS
+(``make gds-c``) from 09:36 to 10:37: 31 rule categories and no marker, as on release 1.3's
+stepping C.

@@ -295,8 +295,9 @@ Open, each with its best figure and cause:
   the four layouts were built again from an empty build folder in the working tree and matched
   release 1.4's hashes; for release 1.6 stepping C's layout was built once, in the working tree
   on release 1.4's stepping-B layout.
-  The stricter antenna deck of the sign-off's closing notes ran on release 1.3's stepping C, not
-  on release 1.4's layouts.
+  The stricter antenna deck of the sign-off's closing notes ran on release 1.3's stepping C and
+  on release 1.6's (no marker either time), not on the layouts of steppings A and B and the
+  derivative of release 1.4.
 - The spare flip-flops are `sg13g2_sdfrbp_1`, with both outputs, while the design's own are
   `sg13g2_sdfrbpq_1` (the plan, section Spare cells). Registers in the pin channels and at the
   core's corners are up to about 450 and 235 um from a cluster, because grid points there are
